@@ -1,0 +1,619 @@
+Sheathbill-BIME plan
+====================
+
+Sheathbill-BIME is the back-invalidate page-migration engine of a CXL memory expander with four
+hosts and four DDR5-8000 channels, one engine per channel. An inclusive snoop filter records which
+hosts hold each line of the channel. To move a 4 KB page, the engine recalls the page's cached lines
+with back-invalidate snoops (BISnp), merges the dirty data of the answers (BIRsp), copies the page
+and commits the remap to the memory controller. The block is one flat level, ``bime``, on ASAP7 in
+SystemVerilog, at 1.0 GHz on mclk and lclk.
+
+What is seen at the ports and registers is specified in the interface specification, which this
+plan does not repeat. This plan gives the units, the pipeline, the floorplan, the clocking and the
+budgets behind them. Figures marked (estimate) rest on hand arithmetic, on typical-only SRAM views
+or on the cell count before first synthesis, and are replaced by measured ones as runs come in.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit (instance)
+     - Clock
+     - Function
+   * - bime_ingest (u_ingest)
+     - lclk, mclk
+     - lk_req port, 16-entry asynchronous request FIFO, head register with its blocking checks,
+       8-entry wait queue with order and reservations
+   * - bime_filter (u_filter)
+     - mclk
+     - Bank select, arbitration of requests and page walks, the four banks u_bank0 to u_bank3
+   * - bime_filter_bank
+     - mclk
+     - 256 sets by 8 ways in two 256x128 SRAMs (u_sram_lo ways 0 to 3, u_sram_hi ways 4 to 7), the
+       five-stage lookup, two-row write buffer, forwarding, local credit pool
+   * - bime_tracker (u_tracker)
+     - mclk
+     - TRACKER_DEPTH snoop entries, line and page match, credit pools, dirty data routing
+   * - bime_link (u_link)
+     - lclk, mclk
+     - 16-entry downstream FIFO for completions and snoops, lk_cpl, lk_snp and lk_rsp ports,
+       outstanding bit per tag, dirty beat writes, 8-entry response FIFO
+   * - bime_copy (u_copy)
+     - mclk
+     - Page buffer u_page0 to u_page7 (256x64), dirty buffer read side, fill, merge, drain and
+       write-back, mc_rd and mc_wr ports
+   * - u_dirty0 to u_dirty3
+     - lclk write, mclk read
+     - Dirty buffer, four 64x64 two-clock SRAMs. Row tag*2+beat, SRAM k holds beat bits 64k+63:64k
+   * - bime_seq (u_seq)
+     - mclk
+     - 8-entry command queue, four page slots, walk requests, page blocking, mc_remap, 8-entry
+       completion queue
+   * - bime_regs (u_regs)
+     - cfg_clk, mclk
+     - Register port, four-phase crossing into mclk, register file, STATUS snapshot
+   * - bime_occ (u_occ_mclk, u_occ_lclk)
+     - PLL clock, scan_clk
+     - On-chip clock controller at the root of each fast tree
+
+Every cell that synthesis must not choose sits behind a wrapper: bime_sram_256x128,
+bime_sram_256x64, bime_sram_2c_64x64, bime_clock_gate, bime_clock_mux, bime_sync and
+bime_reset_sync. The kit's behavioural models of the SRAMs OR their writes and have other ports on
+the register file, so the project has its own models with the LEF's pin names.
+
+Lookup pipeline
+---------------
+
+A request is read from the request FIFO in order, or replayed from the wait queue ahead of the
+FIFO, and takes five mclk cycles to its result. The SRAM's input and output registers are inside
+these five cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - L1
+     - Head register. Line match against the tracker, page match against busy slots, line match
+       against older requests in L2 to L5 and in the wait queue. A match sends the request to its
+       wait-queue place without a bank access
+   * - L2
+     - Bank select and the SRAM address register, placed in the bank's macro channel. Reads go
+       first, the write buffer writes in cycles without a read
+   * - L3
+     - SRAM read into the macro's output register. The forwarding select (write buffer rows and
+       rows written since this lookup's read) is computed here from registered addresses
+   * - L4
+     - Tag compare, hit or victim way, new row with NRU and parity, snoop count against the bank's
+       own credit pool, and the repeated tracker line match, which sees every entry that older
+       lookups have allocated
+   * - L5
+     - Completion push into the downstream FIFO, write of the new row into the write buffer, snoop
+       allocation, or entry into the wait queue
+
+Each bank makes one SRAM access a cycle. A lookup that changes its row places it in the bank's
+two-row write buffer, which writes it in the bank's next cycle without a read. The write buffer
+and every row written after a lookup's SRAM read reach that lookup in L4 through forwarding, so a
+same-set update always reaches the next lookup. L1 admits a lookup to a bank only while the bank's
+write buffer can take the rows of every lookup of that bank in L2 to L4 plus this one. With writing
+lookups to one bank every cycle, this holds a lookup in L1 for at most 2 cycles, and the bank runs
+at one writing lookup every two cycles.
+
+A page walk reads one set a cycle in each bank, in the read slots that requests leave free. A walk
+set that has waited 4 cycles takes the next slot, which delays one request by one cycle. The walk
+set then follows L3 to L5 like a request, frees the page's entry in the set and allocates one snoop
+for each holder.
+
+L4 never stalls. A lookup that needs more snoops than its bank's pool holds, or meets a line under
+recall, writes nothing, and a request then goes to the wait queue while a walk set is tried again.
+No lookup or walk set needs more than four snoops: a hit recalls at most three other holders, a
+victim has at most four, and each set holds at most one line of a page.
+
+Wait queue and request order
+----------------------------
+
+The wait queue has eight places. A request reserves a place when it is read from the FIFO, keeps it
+through every replay and releases it when its completion is pushed. The FIFO is read only while a
+place is free, so at most eight requests are between FIFO read and completion, and a full queue
+holds every host without blocking walks or snoops.
+
+A request enters its place when L1 finds a match, or at L5 when L4 found a line under recall, too
+few credits, or issued the request's own snoops. Each place records the request's age, taken from
+a counter at FIFO read, and the cause. The oldest waiting request whose cause has cleared, and that
+has no older request to the same line anywhere in L1 to L5 or the queue, is replayed through L1
+ahead of the FIFO. Requests to one line therefore take effect in FIFO order, which closes the case
+of an evict and a read own from one host that a victim recall would otherwise reverse.
+
+Tracker, credits and snoops
+---------------------------
+
+Each tracker entry is one BISnp to one host. Its index is the snoop tag, and it owns dirty buffer
+rows tag*2 and tag*2+1. An entry records the host, the line, whether it belongs to a page walk (and
+the slot), and its phase (queued, sent, dirty, writing). The tracker tells the sequencer, for each
+slot s, whether an entry of s's walk is still held (slot_recall_pending) and whether any other entry
+lies in s's page (slot_other_pending).
+
+Each bank keeps a local pool of up to four credits, which the tracker tops up from its free entries
+for banks that are busy. A bank with no lookup in L1 to L4 and no walk set pending for 4 cycles
+returns its unused credits, so one busy bank can draw up to TRACKER_DEPTH less the credits held by
+the other active banks. A page whose cached lines all fall in one bank therefore costs one snoop
+round trip per TRACKER_DEPTH snoops, as a page spread over the banks does.
+
+Completions and snoops enter one 16-entry downstream FIFO in issue order. A completion push has no
+ready, so L1 admits a request only while the FIFO's registered free count covers every possible push
+from L2 to L5. A completion and a snoop in the same cycle go completion first. The lclk side loads a
+snoop into the lk_snp output only when no earlier completion is still waiting for lk_cpl.
+
+The lclk side of the link sets a tag's outstanding bit at the lk_snp transfer and clears it with
+the response's last beat. It writes dirty beats of outstanding tags into the dirty buffer on lclk
+and then pushes the tag with its kind (clean, dirty, protocol error or stray) into the response
+FIFO, so the data is written before the mclk side learns of it. On mclk a clean answer frees its
+entry. A dirty answer of a page walk is merged into page-buffer row slot*64 + line index, whose
+merged bit is set. A dirty answer of any other recall is written back on mc_wr with mc_wr_phys low,
+and its entry is freed at the mc_wr handshake at the pins, not when the line enters the skid
+buffer.
+
+Page migration
+--------------
+
+A command (source host page, destination frame) enters the 8-entry command queue from the register
+port. The lowest free slot takes the head unless its source page or destination frame matches a busy
+slot's, and the page is blocked for requests from then on. The slot then steps as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Step
+     - Action
+     - Done when
+   * - Walk
+     - Waits for no request of the page in L1 to L5, then reads the 16 sets of the page in each bank
+       (banks in parallel), frees the page's entries and allocates a snoop per holder
+     - walk_done
+   * - Wait
+     - No tracker entry of another recall lies in the page, and every snoop of the walk has
+       answered and its dirty line is merged
+     - both pending bits low
+   * - Fill
+     - 64 mc_rd requests in line order. A row whose merged bit is set keeps the merged data
+     - fill_done
+   * - Drain
+     - 64 mc_wr writes to ``{destination frame, index}`` with mc_wr_phys high
+     - drain_done, at the 64th handshake at the pins
+   * - Commit
+     - mc_remap once a completion-queue place is free, then completion queue entry
+     - mc_remap handshake, slot freed
+
+Addresses on the filter, lk_req, lk_snp, MIG_SRC, mc_rd_req and write-backs are host (pre-remap)
+addresses. MIG_DST and page-copy writes are physical frames, so a later migration into a freed frame
+never meets the translation of an earlier one.
+
+The page buffer is single-port with 256 rows of 512 bits (row = slot*64 + line index). Each page
+costs 64 fill writes and 64 drain reads, 128 buffer cycles, so the steady rate is one page every
+128 mclk cycles, with a merge adding one write per dirty line. A slot is busy for about 156 cycles
+plus the memory read latency L (walk 21, fill 64 + L, drain 68, commit 3, an estimate), so four slots
+keep the buffer busy while 156 + L is at most 4 x 128 = 512 cycles. The interface specification
+promises the rate for L up to 256 cycles, which leaves 100 cycles of margin. A cached page adds one
+snoop round trip per TRACKER_DEPTH snoops.
+
+Register port
+-------------
+
+ID and STATUS live on the cfg_clk side, as do MIG_SRC and MIG_DST, which cfg_rst_n clears. Every
+other access crosses into mclk through a four-phase level handshake of two synchronizer flops each
+way, which survives a reset of either side: an access that mclk's reset cuts is performed again
+after release against the cleared state. The STATUS snapshot of slot, queue and sweep state is
+refreshed continually through its own handshake crossing. A page needs three accesses (MIG_SRC,
+MIG_DST, MIG_CPL). At 200 MHz a cfg-side access takes about 4 cycles (20 ns) and an mclk access
+about 7 to 9 cycles (35 to 45 ns), so about 90 to 110 ns a page against the 128 ns of the copy
+(estimate).
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a bime_reset_sync of the
+domain that uses it. Logic cleared by another domain's reset gets that reset through a
+bime_reset_sync of its own clock. In test mode the synchronizers are bypassed. Only control state
+is reset, and datapath registers carry no reset.
+
+- mclk_rst_n alone is a device reset. It clears the filter by a 256-cycle sweep after release (one
+  set a cycle in every bank, with lk_req_ready low until it ends), the tracker, the slots, the
+  command and completion queues, every crossing FIFO (their lclk halves through a reset
+  synchronizer on lclk), the outstanding bits, the response beat state, the error counters and
+  INJECT. The lclk and cfg_clk domains keep running, and their ports on mclk logic go idle.
+- lclk_rst_n alone makes the north ports idle and clears nothing else. Its assertion and release
+  are both synchronized to lclk by two flops, and the synchronized level is a synchronous clear of
+  the north port control flops. This avoids a reset edge that reaches the valids and the queue
+  pointers behind them in different cycles. Accepted transfers, queued completions and snoops, the
+  outstanding bits and a dirty response cut between its beats are kept.
+- cfg_rst_n alone clears the register port and MIG_SRC and MIG_DST. An access that had reached mclk
+  completes there and its ack is dropped.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Reaches
+   * - mclk
+     - 1.0 ns
+     - Everything except the link's lclk side and the register port, through u_occ_mclk
+   * - lclk
+     - 1.0 ns
+     - lk ports, FIFO lclk halves, dirty buffer write port, outstanding bits, through u_occ_lclk
+   * - cfg_clk
+     - 5.0 ns
+     - Register port, through u_cfg_clock_mux, which selects scan_clk in test mode
+   * - scan_clk
+     - 10.0 ns
+     - Every flop in shift, the cfg_clk logic in capture
+
+Each OCC takes its PLL clock, scan_clk, scan_en and test_mode. With test_mode low it passes the PLL
+clock. With test_mode high it passes the OR of two latch-based gates, scan_clk gated by scan_en and
+the PLL clock gated by pulse_en, and the two are never open together. After the synchronized scan_en
+falls, the OCC waits 8 more PLL cycles (8 ns, more than the 5.7 ns that shift timing leaves the
+scan_en tree), opens pulse_en for two PLL cycles, and stays closed until scan_en has risen and fallen
+again. Its own flops run on the PLL clock, are not scanned, and are cleared synchronously while
+test_mode is low or the synchronized scan_en is high, so they need no reset pin. The controller
+testbench checks two pulses at the PLL period per capture, none in shift, and no pulse narrower than
+half a period.
+
+mclk runs from u_occ_mclk at the middle of the south edge as a trunk on M6 and M7, double width
+and spacing, to the centre of a 16-tap H-tree (4 by 4) over the core, as in the multi-tap flexible
+H-tree of "An Early Clock Based Multi Tap Flexible H-Tree for High Performance CPU Design for
+Achieving Best Cross Corner Scaling". With a core of about 287 x 180 um the taps sit about 72 um
+apart in x and 45 um in y, so a leaf tree reaches at most about 36 + 22 = 58 um from its tap. Clock
+gates sit only at tap level, each driving a whole leaf tree, and gated and free leaf trees are
+balanced. Clock buffers and gates are SLVT, a few hundred cells within the 32% SLVT limit. lclk gets
+a conventional tree over the north centre, which holds nearly all of its sinks. Insertion delay and
+skew are measured on the first placed design by early clock estimation, before the tree is built,
+as the same paper and "Analysis of Clock Trees for Optimization through Multi-Point Clock Tree
+Synthesis in Advanced Nodes" describe for tap-based trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - mclk insertion at SS, capture mode
+     - Budget
+     - Basis
+   * - OCC (pulse gate 42 ps, OR and output mux)
+     - 85 ps
+     - Liberty at SS (estimate)
+   * - Trunk and H-tree, about 257 um of wire, 5 buffer stages
+     - 110 ps
+     - estimate
+   * - Leaf tree, 3 levels including a tap-level gate
+     - 110 ps
+     - estimate
+   * - Total against the 350 ps target
+     - 305 ps
+     - 45 ps margin
+
+The skew target is 80 ps. Register clock pins are held within 30 ps of each other (taps matched
+within 10 ps, leaf trees within 20 ps), and the SRAM clock pins are taken about 40 ps ahead of the
+registers, within 5 ps, by a branch from each tap with one buffer level fewer. The worst spread is
+then 30 + 40 + 5 = 75 ps (estimate). The early SRAM clock meets most of the SRAMs' hold by the clock
+instead of by hold buffers. The Liberty view's hold is 50 ps, 55 ps with the 10% derate of a
+typical-only view. A register launched 40 ps after the SRAM edge with a clock-to-output of about
+20 ps at FF leaves about 5 ps to fix, against about 45 ps (about five buffers on each of 2,008
+SRAM inputs) without it (estimate). The SRAM read paths have the slack to pay for the 40 ps.
+
+Modes and timing exceptions
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - test_mode 0, scan_en 0
+     - mclk, lclk, cfg_clk
+   * - shift
+     - test_mode 1. scan_en free, timed as a scan_clk input
+     - scan_clk on every flop. mclk and lclk reach only the OCCs' own flops
+   * - capture
+     - test_mode 1, scan_en 0
+     - mclk and lclk through the pulse gates, scan_clk on the cfg_clk logic
+
+Every exception in the constraints has its reason beside it. These are the planned ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Exception
+     - Reason
+   * - set_case_analysis on test_mode in every mode, on scan_en in func and capture
+     - Static test pins. They select the clock paths through the OCCs and the cfg_clk mux, so no
+       clock group is needed behind a mux
+   * - In shift, mclk and lclk stopped at the pulse gate outputs
+     - pulse_en is low whenever the synchronized scan_en is high, so the PLL clocks reach only the
+       OCC flops in shift
+   * - In capture, scan_clk stopped at the OCCs' scan gate outputs
+     - scan_en is 0, which holds those gates closed
+   * - set_max_delay -ignore_clock_latency with set_false_path -hold on each crossing: FIFO Gray
+       pointers and storage reads, the register handshake, the STATUS snapshot, bime_sync inputs
+     - Asynchronous clocks. The bound (one period of the faster clock, 1.0 ns between mclk and lclk)
+       keeps Gray-code bits and FIFO data within one cycle of each other, instead of a clock group,
+       which would remove it
+   * - The same bounds in capture on mclk to lclk and cfg_clk logic paths
+     - The two capture pulses of different OCCs are not aligned, so crossings are not tested at
+       speed
+   * - set_max_delay with set_false_path -hold from the reset pins and from lclk_rst_n to their
+       synchronizers
+     - Asynchronous inputs. The release is timed after the synchronizer by recovery and removal
+       checks
+
+The block is flat, so the flat-timing script for a hierarchy is not needed.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% derates early and late on cells and nets, 10% on the
+typical-only SRAM views, 30 ps setup uncertainty on mclk and lclk and 3% of the period elsewhere.
+A register-to-register stage at 1.0 ns has 1000 - 30 = 970 ps. With the late derate on the data
+path and a setup time of about 25 ps, (970 - 25) / 1.05 = 900 ps remain for clock-to-output and
+logic, and a clock-to-output of about 100 ps (RVT DFF at SS, 40 ps slew) leaves 800 ps. We keep
+40 ps for local skew and clock-path derate, so a stage has about 760 ps of logic, or about 25
+gates of 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Stage
+     - Critical path (estimate)
+     - Delay
+     - Slack
+   * - L1
+     - tracker line match (32 x 34-bit compare and OR tree, 250 ps), decision 90 ps, wire to the bank
+       channel 120 ps, register fanout 100 ps
+     - 560 ps
+     - 200 ps
+   * - L2
+     - address register to SRAM pins, SRAM clock 40 ps early, 55 ps setup: 970 - 40 - 55 = 875 ps,
+       so 833 ps after derate for clock-to-output, select and wire
+     - 190 ps
+     - 640 ps
+   * - L3
+     - SRAM clock 40 ps early, clock to rd_out 227 ps plus 10% (250 ps), wire 20 ps, forwarding mux
+       50 ps, setup 25 ps
+     - 305 ps
+     - 650 ps
+   * - L4
+     - 8 tag compares 120 ps, way select 90 ps, presence and snoop count 90 ps, decision 60 ps, row
+       select fanout and mux 130 ps, NRU and parity 60 ps, with clock-to-output, derated
+     - 690 ps
+     - 70 ps
+   * - L5
+     - completion push across the core (150 um, 120 ps) and FIFO write decode 150 ps
+     - 400 ps
+     - 360 ps
+
+L4 carries the least margin, which is why the forwarding select moved to L3 and the credit check
+stays local to the bank. The Liberty views of the three SRAMs give 218 ps from clock to rd_out
+and an output transition of up to 227 ps at the typical corner only. We budget 227 ps as the
+clock-to-output and add the 10% derate, 250 ps.
+
+Sign-off counts port budgets from the mean clock arrival at the port registers, and holds those
+registers within 30 ps of the mean. Port registers sit within 16 um of their pins, each port bit
+with one input or output buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 56
+
+   * - Ports
+     - Outside
+     - Inside
+     - Use (estimate)
+   * - mc_* (mclk)
+     - 400 ps
+     - 570 ps
+     - Output: 30 ps skew + (100 ps clock-to-output + 60 ps buffer and wire) x 1.05 = 198 ps.
+       Input: 30 + 50 x 1.05 + 25 = 108 ps
+   * - lk_* (lclk)
+     - 550 ps
+     - 420 ps
+     - As mc_*, 198 ps and 108 ps
+   * - reg_* (cfg_clk)
+     - 2.0 ns
+     - 2.85 ns
+     - 5.0 ns less 2.0 ns and 150 ps uncertainty. Registered both ways
+   * - scan_in, scan_out, scan_en (scan_clk)
+     - 4.0 ns
+     - 5.7 ns
+     - 10.0 ns less 4.0 ns and 300 ps. The scan_en buffer tree to about 13,700 flops takes about
+       0.5 ns
+
+Inside is the period less the outside delay and the setup uncertainty. Every ready input feeds only
+a two-entry skid buffer and every output comes straight from a flop, so no port path has more than
+a few gates.
+
+Floorplan
+---------
+
+The core is sized for 52% utilization (cells, taps and macros over the core area) at 1.6:1, width
+over height. The macro area comes from the LEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size
+     - Area
+   * - fakeram_256x128 (filter)
+     - 8
+     - 16.72 x 84 um
+     - 11,235.8 um2
+   * - fakeram_256x64 (page buffer)
+     - 8
+     - 16.72 x 42 um
+     - 5,617.9 um2
+   * - fakeregfile_64x64 (dirty buffer)
+     - 4
+     - 8.36 x 28 um
+     - 936.3 um2
+   * - Total
+     - 20
+     -
+     - 17,790.1 um2
+
+The core area is A = (A_cells + 17,790) / 0.52, with height sqrt(A / 1.6) and width 1.6 times the
+height. The cell area is measured at first synthesis and grown by the placed-to-synthesized ratio
+of the first placement. Until then the plan's estimate of 9,000 um2 of placed cells gives A = 26,790
+/ 0.52 = 51,519 um2, a height of 179.4 um and a width of 287.1 um. Rounded to 665 rows of 0.27 um
+and 5,317 sites of 0.054 um, the core is 287.118 x 179.55 um (estimate, to be replaced at first
+synthesis and frozen at RTL freeze).
+
+The placement follows the data flow, origin at the south-west corner of the core.
+
+- South band, 16 um tall: mc port registers and skid buffers (about 2,300 flops). The mc pins
+  (1,157 signals) spread along the south edge from the west corner to 10 um short of the keep-out,
+  alternating between M5 and M7 (about 0.43 um per pin on each layer). mclk sits at the middle of
+  the south edge, with u_occ_mclk beside it.
+- Page buffer row, y = 16 to 58 um: the eight 256x64 SRAMs as four pairs, one mirrored (MY) and
+  one not (R0) so that each pair's pins face a 10 um channel. The pairs span about 174 um centred
+  over the mc pins (x about 42 to 216 um), clear of the keep-out. 16 um from the core edge meets
+  the 14 um tap rule.
+- North: the eight 256x128 SRAMs flush with the north edge (y = 95.55 to 179.55 um), as four
+  mirrored pairs with a 20 um channel each for the bank pipeline. Pairs 0 and 1 fill x = 0 to 107 um
+  and pairs 2 and 3 x = 180 to 287 um, the outer macros flush with the west and east edges.
+- North centre gap, x = 107 to 180 um: lk port registers under the north edge, the lclk FIFO halves,
+  and the four 64x64 dirty-buffer SRAMs as two mirrored pairs at y = 135.5 to 163.5 um. The lk pins
+  (364 signals and lclk) sit in the middle of the north edge above the gap, on M5 and M7, with
+  u_occ_lclk below lclk.
+- Centre band, y = 58 to 95 um: ingest mclk side, tracker, sequencer and copy control.
+- West, y = 58 to 95 um: register port, cfg_clk mux and logic, test pins, clock and reset pins on
+  M4 and M6 (98 pins). The west edge beside the filter macros carries no pins.
+- South-east corner: a 30 x 30 um keep-out (x = 257.1 to 287.1, y = 0 to 30 um) for the die's
+  voltage and thermal monitor, with a placement blockage, a routing blockage on M1 to M7 and no pins
+  along it. The M8 and M9 straps pass over it.
+
+Macros are R0 or MY only, on the manufacturing grid, flush with the core edge or at least 14 um from
+it so that every row beside them gets taps. The SRAM pins are all on the west side on M4 (east
+after MY). Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps joining M6 to M8 (both
+horizontal), and M8 and M9 straps for the supply only, denser over the north half, with a macro grid
+on M5 over every SRAM to reach its M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Macro power, 8 x 5 + 8 x 3 + 4 x 1.5 mW
+     - 70 mW
+   * - Cell power (estimate, replaced by the workload's power figure)
+     - 30 mW
+   * - Current at 0.7 V
+     - 143 mA
+   * - Drop allowed per rail, 2% of 0.7 V, all of it to this flat block
+     - 14 mV
+   * - Feed points: VDD and VSS bumps on M9, each net on a 40 um grid, the two grids offset by 20 um
+     - about 30 of each net
+   * - Average current per VDD bump, 143 mA x 1,600 / 51,519 um2
+     - 4.4 mA
+   * - Over the filter row (about 3 W/mm2), per bump
+     - about 7 mA
+
+We split the 14 mV as 3 mV in the M8 and M9 mesh, 6 mV in the via stacks and M5 to M7 straps, and
+5 mV in the rails and the macro grid. With M2 and M1 rails in parallel (about 28 ohm per um), a
+row current of 0.75 uA per um and M5 straps every 10.8 um, the rail drop is about 0.3 mV, so the
+margin lies in the via stacks and the macro grid over the filter row (estimate). The IR check runs on
+the first floorplan with the macro powers above, and the strap widths are set from it.
+
+Scan
+----
+
+Eight chains run from scan_in[7:0] to scan_out[7:0], each within 10% of the mean length. ASAP7's
+scan flop (SDFH) has only QN, so the chains invert. Flops are swapped after the floorplan and
+stitched by location after the first global placement by the project's own database script. A chain
+passes from one clock tree to another through a lockup latch, and no chain ends on a synchronizer.
+scan_en gets its own buffer tree. Synchronizer, reset-synchronizer and OCC flops stay off the
+chains. With about 13,700 flops a chain holds about 1,700 (estimate), so 1,540 to 1,880 passes the
+10% rule, and a shift load takes about 17 us at 100 MHz.
+
+Sizes
+-----
+
+TRACKER_DEPTH moves size most. An entry costs about 43 flops (valid, host, line, kind, slot,
+phase) and two 34-bit line compares and four 28-bit page compares, about 310 cells in all, so 32
+entries take about 9,900 cells and 16 about 5,000 (estimate). We plan 32, since a fully cached page
+of 64 single-holder lines then costs two snoop round trips instead of four, and the cell limit
+leaves room. 16 remains the choice if first synthesis shows L1 or L4 missing its budget through the
+tracker compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Flops (estimate)
+     - Cells (estimate)
+   * - mc ports and skid buffers
+     - 2,300
+     - 3,600
+   * - lk ports
+     - 710
+     - 1,100
+   * - Request, downstream and response FIFOs
+     - 1,450
+     - 3,000
+   * - Ingest (head, wait queue)
+     - 450
+     - 1,300
+   * - Filter, four banks
+     - 4,650
+     - 12,400
+   * - Tracker, TRACKER_DEPTH 32
+     - 1,380
+     - 9,900
+   * - Copy
+     - 1,500
+     - 3,000
+   * - Sequencer
+     - 900
+     - 1,600
+   * - Registers, clocking and synchronizers
+     - 350
+     - 1,000
+   * - Total synthesized
+     - about 13,700
+     - about 37,000
+
+Placed instances add hold buffers at the SRAM inputs (about 2,000 with the early SRAM clock), scan
+hold buffers at FF (about 2,000), the clock tree (about 800) and repair (about 3,000), about 45,000
+to 50,000 in all (estimate). The first placement gives the real ratio.
+
+Figures still estimated
+-----------------------
+
+- Cell area (9,000 um2) and so the outline, until first synthesis.
+- Cell counts and flop counts by unit, until first synthesis.
+- Stage delays, port path use and the 40 ps SRAM clock advance, until placed timing.
+- Insertion delay, skew and the hold buffer count, until early clock estimation on the first
+  placement and the built tree.
+- Cell power and the IR split, until the workload's power run and the IR run on the first floorplan.
+- SRAM timing, which rests on a typical-only Liberty view with the 10% derate.
+- Register-port access times and the port latency of a request.
