@@ -5,10 +5,9 @@ The plan was reviewed twice by readers who had only the requirements and the pla
 concrete cases through it. Every fault below was shown by such a case, and the plan was changed
 before any design work. Rows R1 to R15 come from the first review and S1 to S6 from the second.
 
-Tests are named by their testbench plusarg (+test=NAME) where a top-level testbench run covers
-them. The names are listed under `Test names`_ until the testbench settles them. "Reference model"
-means a directed case in the reference model's self-test, and "message model" the Murphi model of
-the filter, tracker, slot and link messages.
+Tests are named by their testbench plusarg (+test=NAME). "Reference model" means a directed case in
+the reference model's self-test, and "message model" the Murphi model of the filter, tracker, slot
+and link messages.
 
 .. list-table::
    :header-rows: 1
@@ -26,56 +25,56 @@ the filter, tracker, slot and link messages.
      - high
      - One downstream FIFO for completions and snoops in issue order. A snoop is presented only after
        every earlier completion is taken, and the link keeps that order to each host.
-     - message model; +test=cpl_before_snoop
+     - message model; +test=order
    * - R2
      - A lookup of V passes L1 while an older lookup in L4 picks V as its victim. The younger one
        misses V by forwarding, installs it and completes before V's dirty write-back.
      - high
      - L4 repeats the tracker line match, which sees entries that older lookups allocated. A match
        writes nothing and the request waits.
-     - message model; +test=victim_collision
+     - message model; +test=collide
    * - R3
      - A read own of X in page P passes L1 in the cycle a slot takes P. The walk clears X's set first,
        then the request installs X, and no snoop is ever sent for it.
      - high
      - The walk starts only when no request of P is in the pipeline, and the fill waits for every
        other recall of P.
-     - +test=walk_race
+     - +test=order
    * - R4
      - With a single replay register, a parked request and a request stalled in L4 in another bank
        block each other and every walk in that bank.
      - high
      - 8-entry wait queue, oldest ready request replayed first, FIFO read only while the queue has
        room.
-     - message model deadlock check; +test=recall_two_banks
+     - message model deadlock check; +test=order
    * - R5
      - The five-cycle lookup fails in ordinary traffic. A single-port bank cannot read and write in
        one cycle, walks hold a bank for up to 32 cycles, and an L4 stall holds it too.
      - high
      - Two-row write buffer with reads first, walks in free read slots, per-bank credits with no L4
        stall, waits listed with their worst cases.
-     - +test=lookup_latency
+     - +test=latency
    * - R6
      - An lclk reset between the two beats of a dirty BIRsp clears the beat state, so the second beat
        is written as a first beat and the dirty data is lost.
      - high
      - Beat state and outstanding bits are cleared only by the mclk reset. The link holds a started
        response across its reset.
-     - +test=lclk_reset_mid_response
+     - +test=reset_lclk
    * - R7
      - A duplicate dirty BIRsp overwrites dirty rows that wait for mc_wr, and the corrupted line goes
        to memory.
      - high
      - Outstanding bit per tag on the lclk side. A response to a tag not outstanding writes nothing
        and is counted as stray.
-     - +test=duplicate_response
+     - +test=errors
    * - R8
      - lk_req_ready drops only after the mclk reset is synchronized, so requests taken meanwhile are
        lost, and FIFO lclk halves leave reset on mclk timing.
      - high
      - Each reset reaches other-domain flops through a synchronizer of that domain. Nothing that
        holds an accepted transfer is cleared by the lclk reset.
-     - +test=reset_mclk_traffic, +test=reset_lclk_traffic, +test=reset_cfg_traffic
+     - +test=reset_mclk, +test=reset_lclk, +test=reset_cfg
    * - R9
      - scan_en falls while scan_clk is high. A synchronizing mux loses the two PLL pulses, lets a
        scan_clk edge through or cuts a runt pulse.
@@ -94,7 +93,7 @@ the filter, tracker, slot and link messages.
      - While mclk is in reset, no register access gets an ack, so the management bus stalls.
      - medium
      - ID and STATUS are answered on the cfg_clk side, the rest once mclk has left reset.
-     - +test=status_in_mclk_reset
+     - +test=reset_mclk
    * - R12
      - Capture insertion is 82 + 240 + 42 = 364 ps against 350 ps, four taps leave 117 um leaf reaches,
        and 72 gated branches gave 84 ps of skew.
@@ -128,87 +127,67 @@ the filter, tracker, slot and link messages.
      - high
      - Host rule: evict data is accepted by the memory controller before the evict header and
        before any clean BIRsp of the line. The fill waits for every snoop of the walk.
-     - message model; reference model; +test=evict_crossing_walk
+     - message model; reference model; +test=review
    * - S2
      - After A is moved to B and C to the freed frame A, write-backs of A and copy writes to A
        carry the same mc_wr address with different meanings.
      - high
      - Host addresses on lk, the filter, MIG_SRC, fills and write-backs, physical frames on MIG_DST
        and copy writes, and mc_wr_phys set on copy writes.
-     - reference model; +test=remap_reuse_frame
+     - reference model; +test=review
    * - S3
      - Evict X then read own X from one host, while a victim recall of X sends the evict to the
        wait queue behind the read own. The replays reverse them and the filter loses the holder.
      - high
      - A wait-queue place is reserved at FIFO read and kept through replays, and a request waits
        behind every older request to its line.
-     - message model; reference model; +test=evict_readown_victim
+     - message model; reference model; +test=collide
    * - S4
      - With mc_wr_ready low, a dirty victim write-back in the skid buffer frees its tracker entry,
        and the fill reads the old line. The last copy writes can also trail the remap.
      - high
      - A write-back's entry is freed, and drain counts done, only at the mc_wr handshake at the pins.
-     - reference model; +test=mc_wr_backpressure_fill
+     - reference model; +test=review
    * - S5
      - lclk_rst_n clears the north port flops straight from the pin. lk_snp_valid falls inside its
        receivers' setup window, so a snoop can vanish with no outstanding bit and its slot hangs.
      - high
      - Assertion and release of lclk_rst_n are synchronized, and the level clears the north port
        control flops synchronously.
-     - +test=lclk_reset_snoop_edge over many reset phases; sign-off CDC check
+     - +test=reset_lclk over many reset phases; sign-off CDC check
    * - S6
      - Idle banks keep their four credits, so a page whose 32 snoops fall in one bank gets only 20
        at a time at depth 32, and 4 at a time at depth 16.
      - medium
      - A bank idle for 4 cycles returns unused credits, so a busy bank can use every entry the
        others do not hold.
-     - reference model; +test=credits_one_bank at TRACKER_DEPTH 32 and 16
+     - reference model; +test=cached at TRACKER_DEPTH 32 and 16
 
-Test names
-----------
-
-These testbench runs are named here ahead of the top-level testbench. Each checks its outcome
-against the interface specification.
+Testbench runs
+--------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 80
 
    * - Run
-     - What it drives and checks
-   * - cpl_before_snoop
-     - lk_cpl held low during a conflict. No snoop of the line appears before the earlier completion
-       is taken
-   * - victim_collision
-     - A request to V one cycle behind a lookup that picks V as victim. The request completes only
-       after V's recall
-   * - walk_race
-     - A request to page P in the cycle the command starts. The request completes before the walk
-       or after the remap
-   * - recall_two_banks
-     - Back-to-back recalls in two banks with the wait queue full. Everything completes
-   * - lookup_latency
-     - Random traffic. Reports the lookup latency of unblocked requests, which must be 5 cycles
-   * - lclk_reset_mid_response
-     - lclk reset between the two beats of a dirty answer. The merged or written data is both beats
-   * - duplicate_response
-     - A duplicate dirty answer while mc_wr_ready is low. Memory gets the first answer's data and
-       ERR_STRAY counts one
-   * - reset_mclk_traffic, reset_lclk_traffic, reset_cfg_traffic
-     - Each reset alone in mid-traffic and an access in the first cycle after release
-   * - status_in_mclk_reset
-     - ID and STATUS read during mclk reset. Other accesses wait for release
-   * - evict_crossing_walk
-     - A host evicts a dirty line while the walk snoops it. The destination holds the host's data
-   * - remap_reuse_frame
-     - Move A to B, then C to A, with write-backs of A. mc_wr addresses and mc_wr_phys as specified
-   * - evict_readown_victim
-     - The evict, read own and victim sequence of S3. The line ends exclusive for the host
-   * - mc_wr_backpressure_fill
-     - mc_wr_ready low across a victim write-back of a page being moved. The fill reads after the
-       write, and mc_remap follows the last copy write
-   * - lclk_reset_snoop_edge
-     - lclk_rst_n falling at many phases while lk_snp transfers. Every snoop is answered once
-   * - credits_one_bank
-     - A page with every fourth line held by two hosts. min(32, TRACKER_DEPTH) snoops appear before
-       any answer
+     - Cases it drives
+   * - order
+     - A snoop behind a completion that lk_cpl holds back, requests to a page in the cycle its
+       command is taken, back-to-back recalls in two banks behind a full wait queue
+   * - collide
+     - Hot lines and an over-full set, a request right behind a lookup that picks its line as victim,
+       evict and read own of one line behind a victim choice
+   * - latency
+     - Lookup latency of requests that meet no wait, which must be 5 mclk cycles
+   * - errors
+     - Bad opcodes, stray, duplicate and erroneous responses (a duplicate while its write-back waits
+       for mc_wr), parity injection and the error registers
+   * - review
+     - Evictions crossing a migration, a remap that reuses a freed frame, write-backs and page copies
+       under mc_wr back-pressure
+   * - cached
+     - Cached pages, one of them with every fourth line held by two hosts, all in bank 0
+   * - reset_mclk, reset_lclk, reset_cfg
+     - Each reset alone in mid-traffic (lclk between the beats of a dirty answer and at many phases
+       against lk_snp) and an access in the first cycle after release
