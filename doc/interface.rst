@@ -405,14 +405,17 @@ lowest-numbered way whose NRU bit is set, or way 0 if no NRU bit is set. That li
 get a BISnp (a victim recall), the new entry is written in the same row write, and the request
 completes without waiting for the victim's answers.
 
-Each row write that leaves the accessed way valid clears that way's NRU bit. If no valid way of
-the set then has NRU set, every other valid way gets NRU set. A lookup writes its row only if the
-row changes, and a freed way does not touch the other NRU bits.
+A request lookup that leaves its accessed way valid clears that way's NRU bit. If no valid way of
+the set then has NRU set, every other valid way gets NRU set. A freed way does not touch the other
+NRU bits. A lookup writes its row only if it changes a field other than parity, and every row write
+makes the parity of all eight entries good.
 
 Every lookup that reads a row (a request, a replay or one set of a page walk) checks the parity of
 the row's entries. It counts one error in ERR_PARITY, and sets ERR_FLAGS[0], for each entry whose
 state is not 0 and whose parity is wrong. The entry is still used as
-read, and its parity is made good when the row is next written. Software treats a parity error as
+read, and its parity is made good when the row is next written. A request that goes to the wait
+queue at L1 reads no row, and a lookup that finds too few credits may read the row more than once,
+so a testbench checks exact counts only where credits are plentiful. Software treats a parity error as
 cause for a device reset. While INJECT[0] is set, the next row write by a request lookup that leaves
 its accessed way valid writes that entry with inverted parity and clears INJECT[0].
 
@@ -737,9 +740,11 @@ Register port and each reset
 Credits and round trips
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All recalls share TRACKER_DEPTH snoop entries. Each bank holds up to four of them as credits, and
-a bank that has had no lookup and no walk set to do for 4 mclk cycles gives its unused credits
-back, so one busy bank can use every entry that the other banks are not using. With no other
+All recalls share TRACKER_DEPTH snoop entries. Each bank holds up to four of them as credits. A
+bank that has had no lookup, no walk set to do and no waiting request short of its credits for 4
+mclk cycles gives its unused credits back, so one busy bank can use every entry that the other
+banks are not using. A request short of credits keeps its bank active, so its pool fills as
+entries are freed and the request cannot starve. With no other
 snoop outstanding and no other traffic, a walk that needs N snoops presents min(N, TRACKER_DEPTH)
 of them before it needs any answer, whichever banks its lines fall in. A cached page costs one
 snoop round trip per TRACKER_DEPTH snoops.

@@ -88,9 +88,9 @@ these five cycles.
      - SRAM read into the macro's output register. The forwarding select (write buffer rows and
        rows written since this lookup's read) is computed here from registered addresses
    * - L4
-     - Tag compare, hit or victim way, new row with NRU and parity, snoop count against the bank's
-       own credit pool, and the repeated tracker line match, which sees every entry that older
-       lookups have allocated
+     - Tag compare, hit or victim way, new row with NRU and fresh parity on all eight entries, snoop
+       count against the bank's own credit pool, and the repeated tracker line match, which sees
+       every entry that older lookups have allocated
    * - L5
      - Completion push into the downstream FIFO, write of the new row into the write buffer, snoop
        allocation, or entry into the wait queue
@@ -138,9 +138,11 @@ slot s, whether an entry of s's walk is still held (slot_recall_pending) and whe
 lies in s's page (slot_other_pending).
 
 Each bank keeps a local pool of up to four credits, which the tracker tops up from its free entries
-for banks that are busy. A bank with no lookup in L1 to L4 and no walk set pending for 4 cycles
-returns its unused credits, so one busy bank can draw up to TRACKER_DEPTH less the credits held by
-the other active banks. A page whose cached lines all fall in one bank therefore costs one snoop
+for banks that are busy. A bank with no lookup in L1 to L4, no walk set pending and no queued
+request waiting for its credits for 4 cycles returns its unused credits, so one busy bank can draw
+up to TRACKER_DEPTH less the credits held by the other active banks. The queued request counts
+because its bank would otherwise return every credit while the request waits for them, and the
+request would never be replayed. A page whose cached lines all fall in one bank therefore costs one snoop
 round trip per TRACKER_DEPTH snoops, as a page spread over the banks does.
 
 Completions and snoops enter one 16-entry downstream FIFO in issue order. A completion push has no
