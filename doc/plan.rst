@@ -210,7 +210,11 @@ ID and STATUS live on the cfg_clk side, as do MIG_SRC and MIG_DST, which cfg_rst
 other access crosses into mclk through a four-phase level handshake of two synchronizer flops each
 way, which survives a reset of either side: an access that mclk's reset cuts is performed again
 after release against the cleared state. The STATUS snapshot of slot, queue and sweep state is
-refreshed continually through its own handshake crossing. A page needs three accesses (MIG_SRC,
+refreshed continually through its own handshake crossing. Error events reach the register file as
+pulses on mclk, except parity errors. For those each bank reports the number of bad entries that its
+lookup found that cycle (0 to 8, err_parity as four 4-bit counts), so that two bad entries in a row,
+or two banks in one cycle, still count exactly. Stray and protocol-error events come through the
+response FIFO with their tag, so none is lost at a high response rate. A page needs three accesses (MIG_SRC,
 MIG_DST, MIG_CPL). At 200 MHz a cfg-side access takes about 4 cycles (20 ns) and an mclk access
 about 7 to 9 cycles (35 to 45 ns), so about 90 to 110 ns a page against the 128 ns of the copy
 (estimate).
