@@ -18,3 +18,18 @@ OCC_SKEW ?= 0
 .PHONY: occ-sim
 occ-sim:
 	$(SIM) $(SIM_FLAGS) $(OCC_SOURCES) $(SIM_TOP) bime_occ_tb $(SIM_SEED) $(OCC_SEED) +seed=$(OCC_SEED) +skew=$(OCC_SKEW)
+
+# Unit testbenches of the periphery and the register unit
+PERIPHERY_SEED ?= 1
+
+.PHONY: periphery-sim
+periphery-sim:
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_periphery_tb.sv rtl/bime_sram_256x128.sv rtl/bime_sram_256x64.sv \
+	  rtl/bime_sram_2c_64x64.sv rtl/macro/fakeram_256x128.sv rtl/macro/fakeram_256x64.sv \
+	  rtl/macro/fakeregfile_64x64.sv rtl/bime_sync.sv rtl/bime_reset_sync.sv rtl/bime_clock_gate.sv \
+	  rtl/bime_clock_mux.sv rtl/bime_clock_or.sv $(wildcard tb/cells/*.sv) \
+	  $(SIM_TOP) bime_periphery_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_async_fifo_tb.sv rtl/bime_async_fifo.sv rtl/bime_sync.sv \
+	  $(SIM_TOP) bime_async_fifo_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_regs_tb.sv rtl/bime_regs.sv rtl/bime_sync.sv rtl/bime_reset_sync.sv \
+	  $(SIM_TOP) bime_regs_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
