@@ -31,7 +31,7 @@ module bime_regs (
   input  logic        sweep_done,
   output logic        inject_arm,
   input  logic        inject_taken,
-  input  logic        err_parity,
+  input  logic [3:0][3:0] err_parity,
   input  logic        err_stray,
   input  logic        err_opcode,
   input  logic        err_proto
@@ -242,7 +242,9 @@ module bime_regs (
   logic [27:0] access_wdata;
   logic [27:0] access_src;
   logic        start_access;
+  logic [5:0]  parity_amount;
   logic [3:0]  error_event;
+  logic [5:0]  error_amount [4];
   logic [3:0]  error_flags;
   logic [15:0] error_count [4];
   logic        write_flags;
@@ -328,15 +330,26 @@ module bime_regs (
   end
 
   // Error events
+  // Each filter bank reports how many bad entries its lookup read in the cycle, so the parity
+  // count can grow by up to 32 at once.
   always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
     if (!mclk_rst_sync_n) begin
-      error_event <= '0;
+      parity_amount <= '0;
+      error_event[3:1] <= '0;
     end else begin
-      error_event <= {err_proto, err_opcode, err_stray, err_parity};
+      parity_amount <= 6'(err_parity[0]) + 6'(err_parity[1]) + 6'(err_parity[2]) + 6'(err_parity[3]);
+      error_event[3:1] <= {err_proto, err_opcode, err_stray};
     end
   end
 
-  // An event in the cycle of a clear is kept, so the flag stays set and the count restarts at 1
+  assign error_event[0] = parity_amount != 6'd0;
+  assign error_amount[0] = parity_amount;
+
+  for (genvar i = 1; i < 4; i++) begin : g_amount
+    assign error_amount[i] = {5'b0, error_event[i]};
+  end
+
+  // An event in the cycle of a clear is kept, so the flag stays set and the count restarts from it
   always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
     if (!mclk_rst_sync_n) begin
       error_flags <= '0;
@@ -347,14 +360,21 @@ module bime_regs (
     end
   end
 
+  // Saturating counts
   for (genvar i = 0; i < 4; i++) begin : g_count
+    logic [16:0] sum;
+
+    assign sum = {1'b0, error_count[i]} + 17'(error_amount[i]);
+
     always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
       if (!mclk_rst_sync_n) begin
         error_count[i] <= '0;
       end else if (clear_count[i]) begin
-        error_count[i] <= {15'b0, error_event[i]};
-      end else if (error_event[i] && error_count[i] != 16'hFFFF) begin
-        error_count[i] <= error_count[i] + 1'b1;
+        error_count[i] <= 16'(error_amount[i]);
+      end else if (sum[16]) begin
+        error_count[i] <= 16'hFFFF;
+      end else begin
+        error_count[i] <= sum[15:0];
       end
     end
   end

@@ -44,6 +44,7 @@ module bime_regs_tb;
   logic        inject_arm;
   logic        inject_taken = 1'b0;
   logic [3:0]  error_pulse = '0;
+  logic [3:0][3:0] parity_counts = '0;
 
   int          errors = 0;
   int unsigned seed = 1;
@@ -95,7 +96,7 @@ module bime_regs_tb;
     .sweep_done      (sweep_done),
     .inject_arm      (inject_arm),
     .inject_taken    (inject_taken),
-    .err_parity      (error_pulse[0]),
+    .err_parity      (parity_counts),
     .err_stray       (error_pulse[1]),
     .err_opcode      (error_pulse[2]),
     .err_proto       (error_pulse[3])
@@ -187,13 +188,26 @@ module bime_regs_tb;
     end
   endtask
 
+  // A parity event is one bad entry, reported by the banks in turn
   task automatic pulse_errors(input logic [3:0] which, input int count);
     for (int i = 0; i < count; i++) begin
       @(negedge mclk);
       error_pulse = which;
+      parity_counts[i % 4] = 4'(which[0]);
       @(negedge mclk);
       error_pulse = '0;
+      parity_counts = '0;
     end
+  endtask
+
+  // Several bad entries in several banks in one cycle
+  task automatic parity_burst(input logic [3:0][3:0] counts, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge mclk);
+      parity_counts = counts;
+    end
+    @(negedge mclk);
+    parity_counts = '0;
   endtask
 
   function automatic logic [31:0] status_running();
@@ -272,6 +286,13 @@ module bime_regs_tb;
     write_register(REG_ERR_STRAY, 32'h1234);
     expect_read(REG_ERR_STRAY, 32'd0, "ERR_STRAY after its clear");
     expect_read(REG_ERR_PROTO, 32'd3, "ERR_PROTO after another clear");
+    parity_burst({4'd1, 4'd0, 4'd8, 4'd3}, 1);
+    parity_burst({4'd2, 4'd2, 4'd2, 4'd2}, 3);
+    expect_read(REG_ERR_PARITY, 32'd39, "ERR_PARITY after bursts in several banks");
+    parity_burst({4'd8, 4'd8, 4'd8, 4'd8}, 2100);
+    expect_read(REG_ERR_PARITY, 32'hffff, "ERR_PARITY saturated");
+    write_register(REG_ERR_PARITY, 32'h0);
+    expect_read(REG_ERR_PARITY, 32'd0, "ERR_PARITY after its clear");
     pulse_errors(4'b0100, 65600);
     expect_read(REG_ERR_OPCODE, 32'hffff, "ERR_OPCODE saturated");
     expect_read(REG_ERR_FLAGS, 32'hd, "ERR_FLAGS after the opcode errors");
