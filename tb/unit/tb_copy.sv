@@ -449,7 +449,7 @@ module tb_copy;
     drain_done_cycle.delete();
     sustained_traffic();
     span = drain_done_cycle[47] - drain_done_cycle[15];
-    $display("FIGURE page_cycles %0d", span / 32);
+    $display("steady page rate: %0d cycles per page", span / 32);
     if (span > 32 * 130)
       fail($sformatf("steady page rate %0d cycles per 32 pages", span));
 
