@@ -24,6 +24,7 @@ module bime_filter_bank (
   // Credits
   input  logic         active,
   input  logic         credit_add,
+  output logic         pool_full,
 
   // Recall record to the tracker
   output logic         rec_valid,
@@ -586,6 +587,7 @@ module bime_filter_bank (
     walk_result_retry <= replay;
   end
 
+  assign pool_full = credits == 3'd4;
   assign done_valid = l5_request;
   assign walk_result = l5_walk;
   assign lookup_busy = l2_valid | l3_valid | l4_valid;

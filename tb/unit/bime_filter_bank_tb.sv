@@ -17,6 +17,7 @@ module bime_filter_bank_tb;
   logic        kill = 1'b0;
   logic        active = 1'b1;
   logic        credit_add = 1'b0;
+  logic        pool_full;
   logic        rec_valid;
   logic [7:0]  rec_set;
   logic [23:0] rec_tag;
