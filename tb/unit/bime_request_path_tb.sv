@@ -299,6 +299,13 @@ module bime_request_path_tb;
     end
   end
 
+  // No request is taken before the filter sweep has ended
+  int ready_during_sweep = 0;
+
+  always @(posedge lclk) begin
+    if (lk_req_ready && !sweep_done) ready_during_sweep++;
+  end
+
   // lk_req driver
   always @(posedge lclk) begin
     if (lk_req_valid && lk_req_ready) begin
@@ -529,6 +536,21 @@ module bime_request_path_tb;
     if (err_opcode) opcode_errors++;
   end
 
+  // Lookup latency from FIFO read to completion push
+  longint read_cycle [8];
+  int     latency_min = 1000;
+  int     latency_five = 0;
+
+  always @(posedge mclk) begin
+    if (fifo_read) read_cycle[u_ingest.free_place] = cycle;
+    if (cpl_valid) begin
+      int latency;
+      latency = int'(cycle - read_cycle[result_place]);
+      if (latency < latency_min) latency_min = latency;
+      if (latency == 5) latency_five++;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // Filter contents at the end
   // ---------------------------------------------------------------------------------------------
@@ -586,8 +608,10 @@ module bime_request_path_tb;
     if (u_tracker.held != 0) fail("tracker entries left held");
     if (opcode_errors != bad_ops) fail($sformatf("%0d bad opcodes completed, %0d counted", bad_ops, opcode_errors));
     check_filter();
-    $display("sent %0d completed %0d snoops %0d dirty %0d writebacks %0d merges %0d walks %0d bad %0d",
-             sent, completed, snoops, dirty_answers, writebacks, merges, walks_done, bad_ops);
+    if (ready_during_sweep != 0) fail("lk_req_ready high during the filter sweep");
+    if (latency_min != 5) fail($sformatf("shortest lookup took %0d cycles", latency_min));
+    $display("sent %0d completed %0d snoops %0d dirty %0d writebacks %0d merges %0d walks %0d bad %0d five-cycle %0d",
+             sent, completed, snoops, dirty_answers, writebacks, merges, walks_done, bad_ops, latency_five);
     if (errors == 0 && completed > 1000 && snoops > 100 && writebacks > 10 && merges > 0 && walks_done > 5) begin
       $display("PASS bime_request_path_tb");
     end else begin
