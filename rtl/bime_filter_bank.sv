@@ -185,6 +185,7 @@ module bime_filter_bank (
   logic [7:0] hit_change;
   logic [7:0] hit_stays;
   logic [7:0] hit_short;
+  logic [2:0] hit_credits_left [8];
 
   for (genvar w = 0; w < 8; w++) begin : g_effect
     logic [3:0] others;
@@ -236,6 +237,7 @@ module bime_filter_bank (
     assign hit_change[w] = {state, presence} != {way_state[w], way_presence[w]};
     assign hit_stays[w] = state != 2'd0;
     assign hit_short[w] = ($countones(recall) > credits) | ((recall != 4'b0000) & rec_valid & ~rec_grant);
+    assign hit_credits_left[w] = credits - 3'($countones(recall));
   end
 
   // Way for a new entry: lowest free way, else lowest NRU way, else way 0
@@ -246,6 +248,7 @@ module bime_filter_bank (
   logic [3:0] victim_hosts;
   logic [23:0] victim_tag;
   logic       victim_short;
+  logic [2:0] victim_credits_left;
   logic       allocate;
 
   always_comb begin
@@ -280,6 +283,7 @@ module bime_filter_bank (
   end
 
   assign victim_short = ($countones(victim_hosts) > credits) | ((victim_hosts != 4'b0000) & rec_valid & ~rec_grant);
+  assign victim_credits_left = credits - 3'($countones(victim_hosts));
   assign allocate = l4_request & l4_read & ~hit;
 
   // NRU after a write that leaves way a valid, for each a
@@ -315,6 +319,7 @@ module bime_filter_bank (
   logic       record;
   logic       own_recall;
   logic       inject_here;
+  logic       inject_row;
   logic       none_left;
   logic       check_parity;
 
@@ -338,8 +343,27 @@ module bime_filter_bank (
   assign record = l4_valid & ~replay & (recall_hosts != 4'b0000) & (l4_walk | l4_op != OpBad);
   assign own_recall = l4_request & hit & (recall_hosts != 4'b0000);
   assign inject_here = inject_arm & writes & l4_request & stays;
+
+  // The new row is only used when it is written, so its injected parity need not wait for writes
+  assign inject_row = inject_arm & l4_request & stays;
   assign none_left = |(accessed & nru_none_left);
   assign check_parity = l4_valid & (l4_walk | (~l4_kill & l4_op != OpBad));
+
+  // Credits left after this lookup's snoops, chosen late from counts worked out for every way
+  logic [2:0] credits_left;
+
+  always_comb begin
+    credits_left = victim_credits_left;
+    if (hit) begin
+      credits_left = 3'd0;
+      for (int w = 0; w < 8; w++) begin
+        credits_left = credits_left | (hit_credits_left[w] & {3{way_match[w]}});
+      end
+    end
+    if (!record) begin
+      credits_left = credits;
+    end
+  end
 
   // New row
   logic [255:0] new_row;
@@ -367,7 +391,7 @@ module bime_filter_bank (
       end
     end
 
-    assign parity = tag_parity ^ (^fields[30:24]) ^ (inject_here & accessed[w]);
+    assign parity = tag_parity ^ (^fields[30:24]) ^ (inject_row & accessed[w]);
     assign new_row[32*w +: 32] = {parity, fields};
   end
 
@@ -533,7 +557,7 @@ module bime_filter_bank (
       if (!active) begin
         credits <= 3'd0;
       end else begin
-        credits <= credits + {2'b0, credit_add} - (record ? 3'($countones(recall_hosts)) : 3'd0);
+        credits <= credits_left + {2'b0, credit_add};
       end
       rec_valid <= record | (rec_valid & ~rec_grant);
       history_valid <= {history_valid[1:0], record};

@@ -173,12 +173,12 @@ module bime_ingest (
     assign oldest[p] = eligible[p] & ((place_older[p] & eligible) == 8'd0);
   end
 
+  assign replay_any = |eligible;
+
   always_comb begin
-    replay_any = 1'b0;
     replay_place = 3'd0;
     for (int p = 7; p >= 0; p--) begin
       if (oldest[p]) begin
-        replay_any = 1'b1;
         replay_place = 3'(p);
       end
     end

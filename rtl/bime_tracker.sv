@@ -146,7 +146,8 @@ module bime_tracker #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Credit top-up: one free entry a cycle to an active bank whose list is short
+  // Credit top-up: one free entry a cycle to an active bank whose list is short. A bank with a record
+  // waiting is topped up after its grant, so the list position never depends on this cycle's grant.
   // ---------------------------------------------------------------------------------------------
 
   logic [Depth-1:0] entry_free;
@@ -172,7 +173,7 @@ module bime_tracker #(
 
   for (genvar b = 0; b < 4; b++) begin : g_credit_need
     assign length_after_grant[b] = pool_length[b] - (rec_grant[b] ? grant_count : 3'd0);
-    assign wants_credit[b] = bank_active[b] & (length_after_grant[b] < 3'd4);
+    assign wants_credit[b] = bank_active[b] & ~rec_valid[b] & (pool_length[b] < 3'd4);
   end
 
   always_comb begin
@@ -304,11 +305,10 @@ module bime_tracker #(
       slot_busy_last <= slot_busy;
       entry_freed <= |freeing;
       for (int e = 0; e < Depth; e++) begin
+        // dirty and handed are already clear on a free entry
         if (grant_write[e]) begin
           held[e] <= 1'b1;
           pooled[e] <= 1'b0;
-          dirty[e] <= 1'b0;
-          handed[e] <= 1'b0;
         end else if (freeing[e]) begin
           held[e] <= 1'b0;
           dirty[e] <= 1'b0;
@@ -381,7 +381,7 @@ module bime_tracker #(
         shifted[i] = (i + int'(used) < 4) ? pool_list[b][i + int'(used)] : 5'd0;
       end
       if (topup_any && topup_bank == 2'(b)) begin
-        shifted[length_after_grant[b][1:0]] = free_index;
+        shifted[pool_length[b][1:0]] = free_index;
       end
       pool_list[b] <= shifted;
     end
