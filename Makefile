@@ -33,3 +33,16 @@ periphery-sim:
 	  $(SIM_TOP) bime_async_fifo_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
 	$(SIM) $(SIM_FLAGS) tb/unit/bime_regs_tb.sv rtl/bime_regs.sv rtl/bime_sync.sv rtl/bime_reset_sync.sv \
 	  $(SIM_TOP) bime_regs_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
+
+# Unit testbenches of the request path (filter bank, then ingest, filter and tracker together)
+REQUEST_SEED ?= 1
+REQUEST_SOURCES = rtl/bime_ingest.sv rtl/bime_filter.sv rtl/bime_filter_bank.sv rtl/bime_tracker.sv \
+                  rtl/bime_async_fifo.sv rtl/bime_sync.sv rtl/bime_skid_buffer.sv rtl/bime_clock_gate.sv \
+                  rtl/bime_sram_256x128.sv rtl/macro/fakeram_256x128.sv $(wildcard tb/cells/*.sv)
+
+.PHONY: request-sim
+request-sim:
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_filter_bank_tb.sv rtl/bime_filter_bank.sv rtl/bime_sram_256x128.sv \
+	  rtl/macro/fakeram_256x128.sv $(SIM_TOP) bime_filter_bank_tb $(SIM_SEED) $(REQUEST_SEED) +seed=$(REQUEST_SEED)
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_request_path_tb.sv $(REQUEST_SOURCES) \
+	  $(SIM_TOP) bime_request_path_tb $(SIM_SEED) $(REQUEST_SEED) +seed=$(REQUEST_SEED)

@@ -435,7 +435,7 @@ module bime_filter_bank_tb;
     if (errors == 0 && completes > 100 && victims > 10 && injects > 0 && walks > 20 && forwards > 100 && buffer_full > 10) begin
       $display("PASS bime_filter_bank_tb");
     end else begin
-      $display("FAIL bime_filter_bank_tb errors %0d", errors);
+      $fatal(1, "FAIL bime_filter_bank_tb errors %0d", errors);
     end
     $finish;
   end

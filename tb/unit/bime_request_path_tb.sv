@@ -615,7 +615,7 @@ module bime_request_path_tb;
     if (errors == 0 && completed > 1000 && snoops > 100 && writebacks > 10 && merges > 0 && walks_done > 5) begin
       $display("PASS bime_request_path_tb");
     end else begin
-      $display("FAIL bime_request_path_tb errors %0d", errors);
+      $fatal(1, "FAIL bime_request_path_tb errors %0d", errors);
     end
     $finish;
   end
