@@ -46,3 +46,20 @@ request-sim:
 	  rtl/macro/fakeram_256x128.sv $(SIM_TOP) bime_filter_bank_tb $(SIM_SEED) $(REQUEST_SEED) +seed=$(REQUEST_SEED)
 	$(SIM) $(SIM_FLAGS) tb/unit/bime_request_path_tb.sv $(REQUEST_SOURCES) \
 	  $(SIM_TOP) bime_request_path_tb $(SIM_SEED) $(REQUEST_SEED) +seed=$(REQUEST_SEED)
+
+# Unit testbenches of the copy engine, the sequencer and the link (the link at both tracker depths)
+DATAPATH_SEED ?= 1
+DATAPATH_CELLS = rtl/bime_skid_buffer.sv rtl/bime_clock_gate.sv $(wildcard tb/cells/*.sv)
+
+.PHONY: datapath-sim
+datapath-sim:
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_copy_tb.sv rtl/bime_copy.sv rtl/bime_sram_256x64.sv rtl/bime_sram_2c_64x64.sv \
+	  rtl/macro/fakeram_256x64.sv rtl/macro/fakeregfile_64x64.sv $(DATAPATH_CELLS) \
+	  $(SIM_TOP) bime_copy_tb $(SIM_SEED) $(DATAPATH_SEED)
+	$(SIM) $(SIM_FLAGS) tb/unit/bime_seq_tb.sv rtl/bime_seq.sv $(DATAPATH_CELLS) \
+	  $(SIM_TOP) bime_seq_tb $(SIM_SEED) $(DATAPATH_SEED)
+	for depth in 32 16; do \
+	  $(SIM) $(SIM_FLAGS) tb/unit/bime_link_tb.sv rtl/bime_link.sv rtl/bime_async_fifo.sv rtl/bime_sync.sv \
+	    rtl/bime_sram_2c_64x64.sv rtl/macro/fakeregfile_64x64.sv $(DATAPATH_CELLS) \
+	    -G TRACKER_DEPTH=$$depth $(SIM_TOP) bime_link_tb $(SIM_SEED) $(DATAPATH_SEED) || exit 1; \
+	done

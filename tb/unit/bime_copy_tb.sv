@@ -1,7 +1,7 @@
 // Unit bench for bime_copy: random fill, merge, drain and write-back traffic
 // against a memory model, then a sustained four-slot run for the page rate.
 `timescale 1ps/1ps
-module tb_copy;
+module bime_copy_tb;
 
   logic clk = 1'b0;
   always #500 clk = ~clk;
@@ -454,15 +454,15 @@ module tb_copy;
       fail($sformatf("steady page rate %0d cycles per 32 pages", span));
 
     if (errors == 0)
-      $display("PASS tb_copy");
+      $display("PASS bime_copy_tb");
     else
-      $fatal(1, "FAIL tb_copy: %0d errors", errors);
+      $fatal(1, "FAIL bime_copy_tb: %0d errors", errors);
     $finish;
   end
 
   initial begin
     #1ms;
-    $fatal(1, "FAIL tb_copy: time-out");
+    $fatal(1, "FAIL bime_copy_tb: time-out");
   end
 
 endmodule

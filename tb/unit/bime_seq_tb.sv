@@ -1,7 +1,7 @@
 // Unit bench for bime_seq: random commands with colliding pages and frames against
 // models of the walk, the tracker's pending bits, the copy engine and mc_remap.
 `timescale 1ps/1ps
-module tb_seq;
+module bime_seq_tb;
 
   logic clk = 1'b0;
   always #500 clk = ~clk;
@@ -307,9 +307,9 @@ module tb_seq;
       fail("slots or queues not empty at the end");
     $display("%0d commands, %0d remaps, %0d completions read", pushed, remapped, popped);
     if (errors == 0)
-      $display("PASS tb_seq");
+      $display("PASS bime_seq_tb");
     else
-      $fatal(1, "FAIL tb_seq: %0d errors", errors);
+      $fatal(1, "FAIL bime_seq_tb: %0d errors", errors);
     $finish;
   end
 

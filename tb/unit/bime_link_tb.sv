@@ -3,7 +3,7 @@
 // lk_cpl, with the lclk port clear raised in mid-traffic and between the beats of a
 // dirty answer.
 `timescale 1ps/1ps
-module tb_link #(
+module bime_link_tb #(
   parameter int TRACKER_DEPTH = 32
 );
 
@@ -449,9 +449,9 @@ module tb_link #(
     if (proto_seen != proto_sent)
       fail($sformatf("%0d protocol errors counted, %0d sent", proto_seen, proto_sent));
     if (errors == 0)
-      $display("PASS tb_link");
+      $display("PASS bime_link_tb");
     else
-      $fatal(1, "FAIL tb_link: %0d errors", errors);
+      $fatal(1, "FAIL bime_link_tb: %0d errors", errors);
     $finish;
   end
 
