@@ -1,8 +1,9 @@
 // Copy engine: moves pages through the single-port page buffer and dirty lines out of
-// the dirty buffer. Each cycle the page buffer takes one merge write, fill write or
-// drain read; merges go first, fills and drains alternate when both wait, so with
-// four slots in flight the buffer does 64 fill writes and 64 drain reads per page.
-// Dirty lines of other recalls leave on mc_wr with mc_wr_phys low.
+// the dirty buffer. Each cycle the page buffer takes one merge write, drain read or fill
+// write, in that order of priority, so the oldest page leaves first and with four slots
+// in flight the buffer does 64 fill writes and 64 drain reads per page. Drain reads run
+// at one a cycle and are read again when mc_wr stalls. Dirty lines of other recalls
+// leave on mc_wr with mc_wr_phys low.
 module bime_copy (
   input  logic          clk,
   input  logic          rst_n,
@@ -163,11 +164,17 @@ module bime_copy (
   );
 
   // Drain engine
+  // A drain stays active until its last line has landed in pb_q, since a read that finds
+  // pb_q held is dropped and the engine goes back to that line.
   logic        dn_active;
+  logic        dn_issued;
   logic [1:0]  dn_slot;
   logic [27:0] dn_frame;
   logic [5:0]  dn_idx;
   logic        drain_take;
+  logic        squash;
+  logic        land;
+  logic [36:0] s2_meta;
 
   assign drain_ready = ~dn_active;
   assign drain_take = drain_valid & ~dn_active;
@@ -175,13 +182,22 @@ module bime_copy (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dn_active <= 1'b0;
+      dn_issued <= 1'b0;
       dn_idx <= 6'd0;
     end else if (drain_take) begin
       dn_active <= 1'b1;
+      dn_issued <= 1'b0;
       dn_idx <= 6'd0;
-    end else if (take_drain) begin
-      dn_active <= dn_idx != 6'd63;
-      dn_idx <= dn_idx + 6'd1;
+    end else if (squash) begin
+      dn_issued <= 1'b0;
+      dn_idx <= s2_meta[8:3];
+    end else begin
+      if (take_drain) begin
+        dn_issued <= dn_idx == 6'd63;
+        dn_idx <= dn_idx + 6'd1;
+      end
+      if (land && s2_meta[0])
+        dn_active <= 1'b0;
     end
   end
 
@@ -210,6 +226,7 @@ module bime_copy (
   logic [255:0] dirty_q;
   logic [255:0] line_low;
   logic         line_valid;
+  logic [7:0]   merge_select;
   logic         line_take;
   logic         dirty_q_clk;
   logic         line_low_clk;
@@ -233,6 +250,7 @@ module bime_copy (
       dq_valid <= 1'b0;
       dq_beat <= 1'b0;
       line_valid <= 1'b0;
+      merge_select <= 8'd0;
     end else begin
       if (dirty_take)
         dr_busy <= 1'b1;
@@ -248,10 +266,13 @@ module bime_copy (
       read_beat <= dirty_raddr[0];
       dq_valid <= read_valid;
       dq_beat <= read_beat;
-      if (read_valid && read_beat)
+      if (read_valid && read_beat) begin
         line_valid <= 1'b1;
-      else if (line_take)
+        merge_select <= {8{~dr_writeback}};
+      end else if (line_take) begin
         line_valid <= 1'b0;
+        merge_select <= 8'd0;
+      end
     end
   end
 
@@ -287,9 +308,9 @@ module bime_copy (
   end
 
   // Page buffer arbitration
-  // credit_ok counts the drain reads in the buffer pipeline, the read register and
-  // the mc_wr entries against the three places a drain read can land, so pb_q never
-  // has to hold while new read data arrives.
+  // A drain read is issued while fewer than five lines are in the read pipeline, pb_q and
+  // the mc_wr skid buffer, which lets drains run at one line a cycle while mc_wr takes one
+  // a cycle. Only a stall of mc_wr can then leave a read with no place in pb_q.
   logic       s1_drain;
   logic       s2_drain;
   logic       pbq_valid;
@@ -298,25 +319,15 @@ module bime_copy (
   logic       credit_ok;
   logic       want_fill;
   logic       want_drain;
-  logic       turn_fill;
   logic       resp_merged;
 
   assign drain_load = {2'b00, s1_drain} + {2'b00, s2_drain} + {2'b00, pbq_valid} + {1'b0, wr_count};
-  assign credit_ok = drain_load < 3'd3;
+  assign credit_ok = drain_load < 3'd5;
   assign want_fill = rd_head_valid;
-  assign want_drain = dn_active & credit_ok & ~wb_hold;
+  assign want_drain = dn_active & ~dn_issued & credit_ok & ~wb_hold;
   assign take_merge = want_merge;
-  assign take_fill = want_fill & ~want_merge & (~want_drain | turn_fill);
-  assign take_drain = want_drain & ~want_merge & (~want_fill | ~turn_fill);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      turn_fill <= 1'b0;
-    else if (take_drain)
-      turn_fill <= 1'b1;
-    else if (take_fill)
-      turn_fill <= 1'b0;
-  end
+  assign take_drain = want_drain & ~want_merge;
+  assign take_fill = want_fill & ~want_merge & ~want_drain;
 
   // Merged rows
   // A merged row keeps its dirty data: the fill still spends the buffer cycle but
@@ -341,12 +352,12 @@ module bime_copy (
 
   // Page buffer input registers
   // Each macro gets its own enable, write and address flops so that they can sit in
-  // its channel.
+  // its channel, and its own copy of the merge select for its 64 data bits.
   logic         pb_enable_next;
   logic         pb_write_next;
   logic [7:0]   pb_addr_next;
-  logic [511:0] pb_wdata_next;
   logic         pb_wdata_load;
+  logic [511:0] line;
   logic [7:0]   pb_enable;
   logic [7:0]   pb_write;
   logic [7:0]   pb_addr [8];
@@ -357,7 +368,7 @@ module bime_copy (
   assign pb_enable_next = take_merge | take_drain | (take_fill & ~resp_merged);
   assign pb_write_next = ~take_drain;
   assign pb_wdata_load = take_merge | take_fill;
-  assign pb_wdata_next = want_merge ? {dirty_q, line_low} : rd_head_data;
+  assign line = {dirty_q, line_low};
 
   always_comb begin
     if (take_merge)
@@ -391,7 +402,10 @@ module bime_copy (
     );
 
     always_ff @(posedge pb_wdata_clk[k]) begin
-      pb_wdata[64*k +: 64] <= pb_wdata_next[64*k +: 64];
+      if (merge_select[k])
+        pb_wdata[64*k +: 64] <= line[64*k +: 64];
+      else
+        pb_wdata[64*k +: 64] <= rd_head_data[64*k +: 64];
     end
   end
 
@@ -469,23 +483,31 @@ module bime_copy (
   );
 
   // Drain read pipeline
-  // meta is {frame, line index, slot, last}
+  // meta is {frame, line index, slot, last}. A read that arrives while pb_q is held is
+  // dropped with the younger one behind it, and the engine reads both again.
   logic [36:0]  s1_meta;
-  logic [36:0]  s2_meta;
   logic [36:0]  pbq_meta;
   logic [511:0] pb_q;
   logic         pb_q_clk;
   logic         wr_in_ready;
+
+  assign squash = s2_drain & pbq_valid & ~wr_in_ready;
+  assign land = s2_drain & ~squash;
+
+  // pbq_select copies pbq_valid for the wide write-port mux, a quarter of the line each
+  logic [3:0]   pbq_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_drain <= 1'b0;
       s2_drain <= 1'b0;
       pbq_valid <= 1'b0;
+      pbq_select <= 4'd0;
     end else begin
-      s1_drain <= take_drain;
-      s2_drain <= s1_drain;
-      pbq_valid <= s2_drain | (pbq_valid & ~wr_in_ready);
+      s1_drain <= take_drain & ~squash;
+      s2_drain <= s1_drain & ~squash;
+      pbq_valid <= land | (pbq_valid & ~wr_in_ready);
+      pbq_select <= {4{land | (pbq_valid & ~wr_in_ready)}};
     end
   end
 
@@ -494,13 +516,13 @@ module bime_copy (
       s1_meta <= {dn_frame, dn_idx, dn_slot, dn_idx == 6'd63};
     if (s1_drain)
       s2_meta <= s1_meta;
-    if (s2_drain)
+    if (land)
       pbq_meta <= s2_meta;
   end
 
   bime_clock_gate u_pb_q_gate (
     .clk         (clk),
-    .enable      (s2_drain),
+    .enable      (land),
     .test_enable (test_enable),
     .gated_clk   (pb_q_clk)
   );
@@ -526,10 +548,16 @@ module bime_copy (
   assign wb_side = {1'b0, dr_tag};
 
   always_comb begin
-    if (pbq_valid)
-      wr_in_data = {drain_side, 1'b1, pbq_meta[36:3], pb_q};
+    if (pbq_select[0])
+      wr_in_data[WrWidth-1:512] = {drain_side, 1'b1, pbq_meta[36:3]};
     else
-      wr_in_data = {wb_side, 1'b0, dr_addr, dirty_q, line_low};
+      wr_in_data[WrWidth-1:512] = {wb_side, 1'b0, dr_addr};
+    for (int q = 0; q < 4; q++) begin
+      if (pbq_select[q])
+        wr_in_data[128*q +: 128] = pb_q[128*q +: 128];
+      else
+        wr_in_data[128*q +: 128] = line[128*q +: 128];
+    end
   end
 
   bime_skid_buffer #(

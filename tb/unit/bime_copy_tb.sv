@@ -1,5 +1,6 @@
 // Unit bench for bime_copy: random fill, merge, drain and write-back traffic
-// against a memory model, then a sustained four-slot run for the page rate.
+// against a memory model, then a sustained four-slot run for the page rate with the
+// longest read latency that the page rate must stand.
 `timescale 1ps/1ps
 module bime_copy_tb;
 
@@ -93,6 +94,7 @@ module bime_copy_tb;
   int rd_data_valid_pct = 70;
   int wr_ready_pct = 70;
   int rd_latency = 12;
+  int slot_overhead = 0;
 
   // Memory read side
   logic [33:0] rd_addr_q [$];
@@ -346,6 +348,8 @@ module bime_copy_tb;
       merged[i] = $urandom_range(99) < merge_pct;
       line[i] = merged[i] ? random_line() : mem_line({src, i[5:0]});
     end
+    // walk and wait of the sequencer
+    repeat (slot_overhead) @(posedge clk);
     if (merge_during_fill)
       fill_req_q.push_back(slot);
     for (int i = 0; i < 64; i++)
@@ -368,6 +372,8 @@ module bime_copy_tb;
     drain_req_q.push_back(slot);
     while (!slot_drained[slot])
       @(posedge clk);
+    // commit of the sequencer
+    repeat (slot_overhead / 4) @(posedge clk);
     for (int i = 0; i < 64; i++)
       if (expect_copy.exists({dst, i[5:0]}))
         fail($sformatf("slot %0d line %0d never written", slot, i));
@@ -445,7 +451,8 @@ module bime_copy_tb;
     rd_data_valid_pct = 100;
     wr_ready_pct = 100;
     wr_stall_pct = 0;
-    rd_latency = 40;
+    rd_latency = 256;
+    slot_overhead = 32;
     drain_done_cycle.delete();
     sustained_traffic();
     span = drain_done_cycle[47] - drain_done_cycle[15];
