@@ -1,0 +1,83 @@
+# Flow settings of the bime block, read by the ORFS make flow
+
+BIME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BIME_FLOW := $(BIME_ROOT)/flow
+
+# Design
+export DESIGN_NAME = bime
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(BIME_ROOT)/rtl/*.sv))
+export SDC_FILE = $(BIME_ROOT)/constraints/bime.sdc
+
+# Cells
+# Flops and clock buffers come from the first flavour (LVT). RVT gives the port drivers of the
+# constraints, and SLVT is kept for late paths, within 32% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop must map to a DFFHQN that the scan swap
+# can replace. The platform assigns this list after us, so it needs override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Macros
+BIME_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(BIME_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BIME_MACROS),$(LIB_DIR)/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Setup at SS, hold at SS and FF. The macros have one typical view, used at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# The core holds the synthesized cells and macros at 52% and is 1.6 times as wide as it is
+# tall. Its width is whole sites (0.054 um), and its height and margin are whole multiples of
+# 2.16 um (8 rows, 45 M4 tracks), so that macros flush with an edge have their M4 pins on track.
+# BIME_SYNTH_AREA is the area of the first synthesis of the full design (60,347 cells and the
+# 20 macros, um2).
+BIME_SYNTH_AREA ?= 26398
+BIME_UTILIZATION = 52
+BIME_ASPECT = 1.6
+BIME_MARGIN = 2.16
+BIME_CORE_SIZE := $(shell python3 -c "import math; \
+  area = $(BIME_SYNTH_AREA) * 100 / $(BIME_UTILIZATION); \
+  width = math.sqrt(area * $(BIME_ASPECT)); \
+  print('%.3f %.3f' % (round(width / 0.054) * 0.054, round(width / $(BIME_ASPECT) / 2.16) * 2.16))")
+BIME_CORE_WIDTH = $(word 1,$(BIME_CORE_SIZE))
+BIME_CORE_HEIGHT = $(word 2,$(BIME_CORE_SIZE))
+export CORE_AREA := $(BIME_MARGIN) $(BIME_MARGIN) \
+  $(shell python3 -c "print('%.3f %.3f' % ($(BIME_MARGIN) + $(BIME_CORE_WIDTH), $(BIME_MARGIN) + $(BIME_CORE_HEIGHT)))")
+export DIE_AREA := 0 0 \
+  $(shell python3 -c "print('%.3f %.3f' % (2 * $(BIME_MARGIN) + $(BIME_CORE_WIDTH), 2 * $(BIME_MARGIN) + $(BIME_CORE_HEIGHT)))")
+
+# Floorplan
+# Macros, the monitor keep-out and the pins are placed by our own script, so the flow's pin
+# placer is skipped (it runs only where FOOTPRINT_TCL is empty).
+export FOOTPRINT_TCL = $(BIME_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(BIME_FLOW)/taps.tcl
+export PDN_TCL = $(BIME_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BIME_FLOW)/scan_swap.tcl
+export BIME_KEEPOUT = 30
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Routing layers
+# Signals on M2 to M7 and the clock from M4. M8 and M9 carry the supply only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The chains are stitched after a first placement without timing, ahead of the flow's own
+# timing-driven global placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BIME_FLOW)/scan_stitch.tcl
+export BIME_SCAN_CHAINS = 8
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Power analysis
+# The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(BIME_FLOW)/layer_rc.tcl
