@@ -1,0 +1,106 @@
+# Synthesis with gatesyn, and the ORFS make flow with laypnr in place of openroad
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_TOP = bime
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC = constraints/bime.sdc
+FLOW_CONFIG = flow/config.mk
+FLOW_LAYPNR = $(shell command -v laypnr)
+FLOW_GATESYN = $(shell command -v gatesyn)
+
+FLOW_SYNTH_DIR = $(FLOW_DIR)/synth
+FLOW_NETLIST = $(FLOW_SYNTH_DIR)/bime.v
+FLOW_WORK = $(abspath $(FLOW_DIR)/orfs)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/bime/base
+FLOW_PLACED_DEF = $(FLOW_DIR)/bime_placed.def
+FLOW_REPORTS = $(FLOW_DIR)/reports
+
+# ORFS, run from its work folder. 1_2_yosys.v and .sdc are ours: -o keeps make from building
+# them again with Yosys, so the netlist comes in only through flow-synth-odb.
+FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
+FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ORFS variables as the flow sees them, for synthesis and the reports, in one shell file. It is
+# rewritten only when a value changes, so that an edit of the outline does not synthesize again.
+FLOW_VARIABLES = $(FLOW_DIR)/variables.sh
+FLOW_VARIABLE_NAMES = WC_NLDM_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+  SLOW_LIB_FILES PLATFORM_DIR
+
+$(FLOW_VARIABLES): $(FLOW_CONFIG)
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ORFS_MAKE) $(addprefix print-,$(FLOW_VARIABLE_NAMES)) \
+	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: flow-synth flow-synth-odb flow-floorplan flow-place flow-placed-def flow-report-modes
+
+# Synthesis
+flow-synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl $(FLOW_VARIABLES)
+	mkdir -p $(FLOW_SYNTH_DIR)/reports
+	. $(FLOW_VARIABLES) && \
+	SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_TOP=$(FLOW_TOP) \
+	SYNTH_RTL="$(FLOW_RTL)" \
+	SYNTH_CELL_LIBS="$$WC_NLDM_LIB_FILES" \
+	SYNTH_MACRO_LIBS="$$ADDITIONAL_LIBS" \
+	SYNTH_TECH_LEF="$$TECH_LEF" \
+	SYNTH_CELL_LEFS="$$SC_LEF $$ADDITIONAL_LEFS" \
+	SYNTH_DONT_USE="$$DONT_USE_CELLS" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(FLOW_SYNTH_DIR)/stages \
+	SYNTH_REPORTS=$(FLOW_SYNTH_DIR)/reports \
+	SYNTH_NETLIST=$@.new \
+	$(FLOW_GATESYN) tools/synth.tcl > $(FLOW_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(FLOW_SYNTH_DIR)/synth.log; exit 1)
+	grep -E '^(Note|Warning): \[FLOW-04[016]\]' $(FLOW_SYNTH_DIR)/synth.log || true
+	mv $@.new $@
+
+# Netlist into the flow
+flow-synth-odb: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+
+# Stages
+# The hooks are no prerequisites of the flow's own rules, so a stage whose scripts changed is
+# removed here and the flow starts again from it.
+flow_restart = for script in $(2); do \
+  if [ -f $(FLOW_RESULTS)/$(1) ] && [ $$script -nt $(FLOW_RESULTS)/$(1) ]; then \
+    echo "$$script changed: $(1) again"; rm -f $(FLOW_RESULTS)/$(1); fi; done
+
+flow-floorplan: $(FLOW_RESULTS)/1_synth.odb
+	@$(call flow_restart,2_1_floorplan.odb,flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_CONFIG))
+	$(FLOW_ORFS) floorplan
+
+flow-place: flow-floorplan
+	@$(call flow_restart,3_1_place_gp_skip_io.odb,flow/scan_stitch.tcl)
+	$(FLOW_ORFS) place
+
+# DEF of the placed design, for OpenROAD, the checks and sign-off
+flow-placed-def: flow-place
+	$(MAKE) --no-print-directory $(FLOW_PLACED_DEF)
+
+$(FLOW_PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	FLOW_ODB=$< FLOW_DEF=$(abspath $@) $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/write_def.tcl \
+	  > $(FLOW_DIR)/write_def.log 2>&1 || (tail -20 $(FLOW_DIR)/write_def.log; exit 1)
+
+# Timing of the placed design in each mode at the slow corner
+flow-report-modes: $(FLOW_RESULTS)/3_place.odb $(FLOW_VARIABLES)
+	mkdir -p $(FLOW_REPORTS)
+	. $(FLOW_VARIABLES) && for mode in func shift capture; do \
+	  SIGNOFF_MODE=$$mode FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$$SLOW_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
+	  $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_modes.tcl \
+	    > $(FLOW_REPORTS)/place_$$mode.txt 2>&1 || exit 1; \
+	  grep -E '^(mode|wns|tns|hold)' $(FLOW_REPORTS)/place_$$mode.txt; \
+	done
