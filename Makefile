@@ -63,3 +63,36 @@ datapath-sim:
 	    rtl/bime_sram_2c_64x64.sv rtl/macro/fakeregfile_64x64.sv $(DATAPATH_CELLS) \
 	    -G TRACKER_DEPTH=$$depth $(SIM_TOP) bime_link_tb $(SIM_SEED) $(DATAPATH_SEED) || exit 1; \
 	done
+
+# Layout through placement
+# Synthesis, the flow's stages and the placed DEF are made by tools/flow.mk. Each stage keeps
+# its database, and a stage whose inputs or scripts changed runs again from there.
+PLACED_DEF = $(FLOW_PLACED_DEF)
+PLACED_PICTURE = doc/figures/bime_placed.png
+
+.PHONY: synth floorplan place place-timing early check-floorplan check-floorplan-fails placed-picture
+
+synth: flow-synth
+
+floorplan: flow-floorplan
+
+place: flow-placed-def
+
+place-timing: flow-report-modes
+
+early: flow-placed-def
+	signoff run signoff/bime.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/bime.early
+
+check-floorplan: flow-placed-def
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+
+# The check must fail on its small bad case: pins on the wrong edges, a turned macro and a cell
+# in the keep-out
+check-floorplan-fails:
+	openroad -python -no_splash -exit scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk; \
+	  test $$? -eq 1
+
+placed-picture: flow-placed-def
+	mkdir -p $(dir $(PLACED_PICTURE))
+	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(PLACED_DEF) \
+	  PICTURE_FILE=$(PLACED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
