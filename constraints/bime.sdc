@@ -71,19 +71,9 @@ set reg_outputs [get_ports -filter "direction == output" reg_*]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-# Drivers and loads of the ports with a budget in this mode
-if {$mode eq "shift"} {
-  set budget_inputs [concat $scan_inputs [get_ports scan_en]]
-  set budget_outputs $scan_outputs
-} elseif {$mode eq "func"} {
-  set budget_inputs [concat $mc_inputs $lk_inputs $reg_inputs]
-  set budget_outputs [concat $mc_outputs $lk_outputs $reg_outputs]
-} else {
-  set budget_inputs [concat $mc_inputs $lk_inputs]
-  set budget_outputs [concat $mc_outputs $lk_outputs]
-}
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $budget_inputs
-set_load 4 $budget_outputs
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -92,8 +82,8 @@ if {$mode eq "shift"} {
   set scan_outside [at_mean_arrival scan_clk]
 
   # Test pins, west edge
-  set_input_delay {*}$scan_outside -max 4000 $budget_inputs
-  set_input_delay {*}$scan_outside -min 0 $budget_inputs
+  set_input_delay {*}$scan_outside -max 4000 [concat $scan_inputs [get_ports scan_en]]
+  set_input_delay {*}$scan_outside -min 0 [concat $scan_inputs [get_ports scan_en]]
   set_output_delay {*}$scan_outside -max 4000 $scan_outputs
   set_output_delay {*}$scan_outside -min 0 $scan_outputs
 

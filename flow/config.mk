@@ -35,9 +35,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The core holds the synthesized cells and macros at 52% and is 1.6 times as wide as it is
 # tall. Its width is whole sites (0.054 um), and its height and margin are whole multiples of
 # 2.16 um (8 rows, 45 M4 tracks), so that macros flush with an edge have their M4 pins on track.
-# BIME_SYNTH_AREA is the area of the first synthesis of the full design (60,347 cells and the
+# BIME_SYNTH_AREA is the area of the first synthesis of the full design (60,133 cells and the
 # 20 macros, um2).
-BIME_SYNTH_AREA ?= 26398
+BIME_SYNTH_AREA ?= 26396
 BIME_UTILIZATION = 52
 BIME_ASPECT = 1.6
 BIME_MARGIN = 2.16

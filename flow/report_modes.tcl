@@ -14,7 +14,8 @@ puts "tns [format %.1f [sta::total_negative_slack -max]]"
 puts "hold [format %.1f [sta::worst_slack -min]]"
 
 # Worst paths
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -group_path_count 20 -format end
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 10 -format end
 check_setup -verbose

@@ -203,7 +203,7 @@ foreach iterm [$scan_en getITerms] {
     lappend scan_loads $iterm
   }
 }
-buffer_tree $block $scan_en $scan_loads $buffer_master scan_en_tree 24
+buffer_tree $block $scan_en $scan_loads $buffer_master scan_en_tree 32
 set scan_en_n [$block findNet scan_en_n]
 if {$scan_en_n ne "NULL"} {
   set mux_loads {}
@@ -212,7 +212,7 @@ if {$scan_en_n ne "NULL"} {
       lappend mux_loads $iterm
     }
   }
-  buffer_tree $block $scan_en_n $mux_loads $buffer_master scan_en_n_tree 24
+  buffer_tree $block $scan_en_n $mux_loads $buffer_master scan_en_n_tree 32
 }
 
 # Port buffers on the mode pins
@@ -231,8 +231,9 @@ foreach port {scan_en test_mode} {
   [$buffer findITerm Y] connect $buffered
 }
 
-# Hand-built cells stay as built
+# Hand-built cells stay as built, on the supply nets of the grid's rules
 set_dont_touch [get_cells -quiet {scan_en_tree_* scan_en_n_tree_* scan_en_port_buffer test_mode_port_buffer}]
+global_connect
 
 puts "scan_stitch: $total elements in $chains chains of [expr {$total / $chains}] to\
   [expr {($total + $chains - 1) / $chains}], $latches lockup latches"

@@ -198,6 +198,28 @@ def check_macros(block, tech, dbu):
     for kind, count in MACRO_KINDS.items():
         if counts.get(kind, 0) != count:
             miss(f"macros: {counts.get(kind, 0)} of {kind}, not {count}")
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if touches(rect(first.getBBox()), rect(second.getBBox())):
+                miss(f"macros: {first.getName()} overlaps {second.getName()}")
+
+
+def check_supplies(block):
+    """Every supply pin of every instance is on a net of its kind."""
+    open_pins = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                open_pins += 1
+                if open_pins <= 5:
+                    miss(f"supplies: {inst.getName()}/{iterm.getMTerm().getName()} is not on a {kind.lower()} net")
+    if open_pins > 5:
+        miss(f"supplies: {open_pins} supply pins in all are not connected")
 
 
 def clock_root(iterm):
@@ -383,6 +405,7 @@ def main():
     check_keepout(block, tech.getDB().getTech(), settings, dbu)
     check_pins(block, dbu)
     check_macros(block, tech.getDB().getTech(), dbu)
+    check_supplies(block)
     check_chains(block, settings)
     check_layers(block, settings)
     print(f"check_floorplan: {len(misses)} misses")
