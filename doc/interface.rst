@@ -474,11 +474,12 @@ Page migration
 --------------
 
 Software writes the source host page to MIG_SRC and then the destination frame to MIG_DST. The
-MIG_DST write pushes the command ``{MIG_SRC, MIG_DST}`` into an 8-entry command queue, and its
-reg_ack waits until the queue takes it. The block has four page slots. The lowest-numbered free slot
-takes the head of the queue unless the head's source page equals the source page of a busy slot,
-or its destination frame equals the destination frame of a busy slot. The head then waits, and the
-commands behind it wait too.
+MIG_DST write posts the command ``{MIG_SRC, MIG_DST}`` to an 8-entry command queue. Its reg_ack
+does not wait for the queue, only for the command before it to have entered the queue, so at most
+one acknowledged command waits outside a full queue. The block has four page slots. The
+lowest-numbered free slot takes the head of the queue unless the head's source page equals the
+source page of a busy slot, or its destination frame equals the destination frame of a busy slot.
+The head then waits, and the commands behind it wait too.
 
 From the moment a slot takes its command, requests to the source page wait (see `Request and page
 walk`_). The slot then goes through these steps:
@@ -531,8 +532,8 @@ acknowledged. Bits that a field does not cover read 0 and ignore writes.
    * - 0x0C
      - MIG_DST
      - RW
-     - [27:0] destination frame. A write pushes ``{MIG_SRC, MIG_DST}``, and the ack waits until the
-       command queue takes it
+     - [27:0] destination frame. A write posts ``{MIG_SRC, MIG_DST}`` to the command queue, and its
+       ack waits while the command before it has not yet entered the queue
    * - 0x10
      - MIG_CPL
      - RO, a read pops
@@ -563,15 +564,26 @@ acknowledged. Bits that a field does not cover read 0 and ignore writes.
      - [0] arm. The next filter entry written by a request gets inverted parity, and the bit clears
        when it is used
 
-ID and STATUS are answered on the cfg_clk side. Every other address, unmapped ones included, is
-answered from the mclk side and gets no ack while mclk is in reset or sweeping. MIG_SRC and MIG_DST
-hold what was last written and are cleared by cfg_rst_n. The error registers, INJECT and the queues
-are cleared by mclk_rst_n.
+ID and STATUS are answered on the cfg_clk side at any time. MIG_SRC, MIG_DST and MIG_CPL are
+answered on the cfg_clk side as well, and every other address, unmapped ones included, from the
+mclk side. None of these gets an ack while mclk is in reset or sweeping. MIG_SRC and MIG_DST hold
+what was last written and are cleared by cfg_rst_n. The error registers, INJECT and the queues are
+cleared by mclk_rst_n.
 
-STATUS bits [5:2], [9:6], [13:10] and [14] are a snapshot of the mclk side that is refreshed
-continually. A read sees state at most 6 cfg_clk cycles old when reg_ack rises. While mclk is in
-reset or sweeping, STATUS reads 0 in these fields with [0] set. Bits [0] and [1] follow the reset
-pins through two cfg_clk synchronizer flops.
+The register port keeps a copy of the completion queue head on the cfg_clk side. A MIG_CPL read
+answers from the copy, and its pop reaches the queue afterwards, followed by a fetch of the next
+head. While the queue is empty the copy is fetched again continually. A read whose reg_req rises 10
+cfg_clk cycles or more after a completion entered the empty queue (its mc_remap transfer) returns
+that completion.
+
+STATUS bits [5:2], [9:6] and [13:10] are a snapshot of the mclk side that is refreshed continually.
+A read sees state at most 6 cfg_clk cycles old when reg_ack rises. A posted command counts in [9:6]
+from when it enters the command queue, and a completion read from MIG_CPL leaves [13:10] when its
+pop reaches the queue. Bit [0] is the mclk domain's own level of being in reset or sweeping, and
+bit [1] is lclk_rst_n, each through two cfg_clk synchronizer flops. Bit [0] is set as soon as
+mclk_rst_n falls and is cleared when the sweep ends, so a read whose reg_req rises one cfg_clk
+period or more after mclk_rst_n falls has [0] set. While [0] is set, [5:2], [9:6], [13:10] and [14]
+read 0.
 
 An error event and a clear of its register in the same mclk cycle leave the count at 0 or 1, and
 the flag set or clear. An error is counted before its visible result, so a register read that starts
@@ -729,13 +741,20 @@ Register port and each reset
    * - mclk_rst_n
      - ID and STATUS answer as usual (STATUS [0] set, mclk fields 0). Any other access waits without
        ack until mclk has left reset and the 256-cycle sweep has ended, and is then performed. An access
-       in flight when mclk reset falls is performed after release, against the cleared state.
+       in flight when mclk reset falls is performed after release, against the cleared state. A
+       posted command that has not yet entered the queue is discarded with the queue, and so is the
+       copy of the completion queue head. The cfg_clk side sees the reset through two synchronizer
+       flops, so a MIG_SRC, MIG_DST or MIG_CPL access acknowledged up to two cfg_clk cycles after
+       the fall is answered from the state before it.
    * - lclk_rst_n
      - No effect on the register port. STATUS [1] is set while it is low.
    * - cfg_rst_n
-     - reg_ack falls and the access is dropped. If it had reached mclk it completes there (a MIG_DST
-       write may push its command, a MIG_CPL read may pop) and its ack is lost. MIG_SRC and MIG_DST
-       read 0 afterwards. The first access after release is served normally.
+     - reg_ack falls and the access is dropped. A MIG_DST write or MIG_CPL read whose reg_ack was
+       high at a cfg_clk edge before the fall still pushes its command or pops its completion, and
+       one cut before that may or may not. Any other access that had reached mclk completes there
+       and its ack is lost. MIG_SRC and MIG_DST read 0 afterwards. The first access after release is
+       served normally, except that a MIG_DST write waits until a command still on its way has
+       entered the queue.
 
 Credits and round trips
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,9 +881,19 @@ Figures for verification
    * - lclk cycles with lclk_rst_n low
      - at least 4
      -
-   * - Register access with mclk running
-     - ack within 10 cfg_clk cycles
-     - Estimate. A MIG_DST write waits longer while the command queue is full
+   * - ID, STATUS, MIG_SRC, MIG_DST or MIG_CPL access with mclk running
+     - reg_ack at the 2nd cfg_clk edge after reg_req rises
+     - Measured. A MIG_DST write waits while the command before it has not entered the queue. A
+       MIG_DST write close behind another, or a MIG_CPL read close behind one that returned valid,
+       can wait for that one's push or pop to be taken (1 cycle, measured with a requester that
+       answers within the cycle)
+   * - Any other register access with mclk running
+     - reg_ack at the 5th or 6th cfg_clk edge after reg_req rises
+     - The 5th measured, the 6th possible by the synchronizer phase
+   * - Migration command (MIG_SRC and MIG_DST writes, MIG_CPL read)
+     - 90 ns (18 cfg_clk cycles)
+     - Measured with a requester that answers each handshake edge at its next cfg_clk edge, and the
+       command queue not full
 
 The five-cycle lookup takes longer only for the following reasons. The first three put the request
 into the wait queue. It is replayed through the pipeline ahead of the FIFO once the cause has
@@ -891,8 +920,8 @@ cleared, which adds at least 5 cycles.
    * - A page walk that has waited 4 cycles takes its bank's read slot
      - 1 cycle
 
-A migration needs three register accesses (MIG_SRC, MIG_DST and a MIG_CPL read), which take about
-90 to 110 ns at 200 MHz (an estimate), so the register port does not limit the 128 ns page rate.
+A migration needs three register accesses (MIG_SRC, MIG_DST and a MIG_CPL read), which take 90 ns
+at 200 MHz, so the register port does not limit the 128 ns page rate.
 
 What the block relies on
 ------------------------

@@ -54,7 +54,8 @@ Units
        completion queue
    * - bime_regs (u_regs)
      - cfg_clk, mclk
-     - Register port, four-phase crossing into mclk, register file, STATUS snapshot
+     - Register port, posted command and completion queue head on the cfg_clk side, four-phase
+       crossings into mclk, register file, STATUS snapshot
    * - bime_occ (u_occ_mclk, u_occ_lclk)
      - PLL clock, scan_clk
      - On-chip clock controller at the root of each fast tree
@@ -206,18 +207,42 @@ snoop round trip per TRACKER_DEPTH snoops.
 Register port
 -------------
 
-ID and STATUS live on the cfg_clk side, as do MIG_SRC and MIG_DST, which cfg_rst_n clears. Every
-other access crosses into mclk through a four-phase level handshake of two synchronizer flops each
-way, which survives a reset of either side: an access that mclk's reset cuts is performed again
-after release against the cleared state. The STATUS snapshot of slot, queue and sweep state is
-refreshed continually through its own handshake crossing. Error events reach the register file as
-pulses on mclk, except parity errors. For those each bank reports the number of bad entries that its
-lookup found that cycle (0 to 8, err_parity as four 4-bit counts), so that two bad entries in a row,
-or two banks in one cycle, still count exactly. Stray and protocol-error events come through the
-response FIFO with their tag, so none is lost at a high response rate. A page needs three accesses (MIG_SRC,
-MIG_DST, MIG_CPL). At 200 MHz a cfg-side access takes about 4 cycles (20 ns) and an mclk access
-about 7 to 9 cycles (35 to 45 ns), so about 90 to 110 ns a page against the 128 ns of the copy
-(estimate).
+ID, STATUS, MIG_SRC and MIG_DST live on the cfg_clk side, and cfg_rst_n clears the last two. The
+cfg_clk side also answers MIG_DST writes and MIG_CPL reads, and a page's three accesses (MIG_SRC,
+MIG_DST, MIG_CPL) therefore never wait for a crossing. The cfg_clk side takes the mclk domain's
+readiness from one level, mclk_ready, through two synchronizer flops. The level falls at once with
+the mclk reset and rises only after the sweep, which makes even a reset pulse shorter than a cfg_clk
+cycle visible. A MIG_SRC, MIG_DST or MIG_CPL access waits while it is low.
+
+A MIG_DST write leaves its command in a holding register, which enters the command queue through
+its own four-phase handshake with two synchronizer flops each way. mclk copies the command when it
+sees the request and acknowledges once the queue has taken it. The write is answered only when the
+holding register is free and its request can rise with reg_ack. mclk has then seen the request
+before the requester can see the ack, and a cfg_clk reset after that cannot lose the command.
+
+A copy of the completion queue head sits on the cfg_clk side. A MIG_CPL read answers from it, and a
+third handshake carries the pop to mclk, which pops, waits a cycle for the new head and sends it
+back. As for MIG_DST, a read that pops is answered only when the pop request can rise with reg_ack.
+While the queue is empty the copy is fetched again every 6 cycles, and a new completion is seen
+about 8 cycles after it enters the queue. An mclk reset clears both queues, and the cfg_clk side
+then drops a posted command, a pop on its way and the head copy.
+
+Every other access crosses into mclk through a four-phase level handshake of two synchronizer flops
+each way, which survives a reset of either side: an access that mclk's reset cuts is performed again
+after release against the cleared state. This handshake and the command handshake also report when
+their mclk side is idle, and after a cfg_clk reset a new request waits for an old one still running
+in mclk. The fetch handshake needs no such report, because the answer to an old fetch still shows
+the current head, or an empty queue that the next fetch corrects. The STATUS snapshot of slot and
+queue state is refreshed continually through its own toggle handshake. Error events reach the
+register file as pulses on mclk, except parity errors. For those each bank reports the number of
+bad entries that its lookup found that cycle (0 to 8, err_parity as four 4-bit counts), so that two
+bad entries in a row, or two banks in one cycle, still count exactly. Stray and protocol-error
+events come through the response FIFO with their tag, so none is lost at a high response rate.
+
+A requester that answers each edge of the handshake at its next cfg_clk edge spends 6 cycles (30 ns
+at 200 MHz) on an access answered on the cfg_clk side: the input register and reg_ack, once for each
+half. A page's three accesses take 90 ns against the 128 ns of the copy. An access that crosses
+into mclk takes 9 cycles.
 
 Resets
 ------
@@ -231,7 +256,8 @@ is reset, and datapath registers carry no reset.
   set a cycle in every bank, with lk_req_ready low until it ends), the tracker, the slots, the
   command and completion queues, every crossing FIFO (their lclk halves through a reset
   synchronizer on lclk), the outstanding bits, the response beat state, the error counters and
-  INJECT. The lclk and cfg_clk domains keep running, and their ports on mclk logic go idle.
+  INJECT. The lclk and cfg_clk domains keep running, and their ports on mclk logic go idle. The
+  register port drops a posted command and its copy of the completion queue head.
 - lclk_rst_n alone makes the north ports idle and clears nothing else. Its assertion and release
   are both synchronized to lclk by two flops, and the synchronized level is a synchronous clear of
   the north port control flops. This avoids a reset edge that reaches the valids and the queue
@@ -622,4 +648,4 @@ Figures still estimated
   placement and the built tree.
 - Cell power and the IR split, until the workload's power run and the IR run on the first floorplan.
 - SRAM timing, which rests on a typical-only Liberty view with the 10% derate.
-- Register-port access times and the port latency of a request.
+- The port latency of a request.

@@ -536,7 +536,6 @@ module bime #(
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .mclk_rst_n      (mclk_rst_n),
     .lclk_rst_n      (lclk_rst_n),
     .mclk            (mclk_core),
     .mclk_rst_sync_n (mclk_rst_sync_n),

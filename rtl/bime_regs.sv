@@ -1,9 +1,10 @@
 // Register port and register file.
-// The cfg_clk side registers the port, answers ID and STATUS itself and holds MIG_SRC and MIG_DST.
-// Every other access is handed to mclk as a payload held stable under a four-phase request and
-// acknowledge. The mclk side also reports when it is idle, so that after a cfg_clk reset a new access
-// waits for an old one still running in mclk. A second handshake keeps a STATUS snapshot of the mclk
-// side fresh on the cfg_clk side.
+// The cfg_clk side registers the port and answers ID, STATUS, MIG_SRC, MIG_DST and MIG_CPL itself,
+// the last three once it sees the mclk domain out of reset and its sweep. A MIG_DST write leaves its
+// command in a holding register that enters the command queue by a handshake of its own, and a copy
+// of the completion queue head lets a MIG_CPL read answer at once and pop afterwards. The error
+// registers and INJECT are reached through a third handshake, and a toggle handshake keeps a
+// STATUS snapshot fresh.
 module bime_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
@@ -13,7 +14,6 @@ module bime_regs (
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
-  input  logic        mclk_rst_n,
   input  logic        lclk_rst_n,
 
   input  logic        mclk,
@@ -49,27 +49,33 @@ module bime_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4249_4D45;
 
-  // Crossing signals
-  logic        cross_request;
-  logic        cross_request_mclk;
-  logic        mclk_ack;
-  logic        mclk_idle;
-  logic        mclk_ack_cfg;
-  logic        mclk_idle_cfg;
-  logic        status_toggle;
-  logic        status_toggle_cfg;
+  // Crossing signals, cfg_clk to mclk
+  logic        access_request;
+  logic        push_request;
+  logic        fetch_request;
+  logic        fetch_pop;
   logic        status_seen;
-  logic        status_seen_mclk;
-  logic [12:0] status_mclk;
 
-  // Request payload, held from the request until mclk is idle again
+  // Crossing signals, mclk to cfg_clk
+  logic        mclk_ready;
+  logic        access_idle;
+  logic        access_ack;
+  logic        push_idle;
+  logic        push_ack;
+  logic        fetch_ack;
+  logic        status_toggle;
+  logic [11:0] status_mclk;
+
+  // Payloads, held from their request until the other side has acknowledged it
   logic        payload_write;
   logic [5:0]  payload_addr;
-  logic [27:0] payload_wdata;
-  logic [27:0] payload_src;
+  logic [3:0]  payload_wdata;
+  logic [27:0] push_src;
+  logic [27:0] push_dst;
 
-  // Read data of the mclk side, held while mclk_ack is high (bit 28 stands for bit 31)
-  logic [28:0] mclk_rdata;
+  // Read data of the mclk side, held while its acknowledge is high
+  logic [15:0] access_rdata;
+  logic [28:0] fetch_head;
 
   // cfg_clk side
 
@@ -77,19 +83,36 @@ module bime_regs (
   logic        port_write;
   logic [5:0]  port_addr;
   logic [27:0] port_wdata;
-  logic [1:0]  reset_pins_cfg;
-  logic        mclk_in_reset_cfg;
-  logic        lclk_in_reset_cfg;
-  logic [12:0] status_cfg;
-  logic        mclk_not_ready;
+  logic        lclk_up_cfg;
+  logic        mclk_ready_cfg;
+  logic        access_idle_cfg;
+  logic        access_ack_cfg;
+  logic        push_idle_cfg;
+  logic        push_ack_cfg;
+  logic        fetch_ack_cfg;
+  logic        status_toggle_cfg;
+  logic [11:0] status_cfg;
   logic [31:0] status_value;
   logic [29:0] read_data;
   logic [27:0] mig_src;
   logic [27:0] mig_dst;
+  logic        head_fresh;
+  logic        head_valid;
+  logic [27:0] head_src;
   logic        port_idle;
   logic        local_access;
+  logic        command_access;
+  logic        push_free;
+  logic        fetch_free;
+  logic        head_ready;
+  logic        command_ready;
+  logic        answer_here;
+  logic        take_push;
+  logic        take_head;
   logic        start_cross;
   logic        finish_cross;
+  logic        fetch_finish;
+  logic        fetch_start;
 
   // Port registers
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
@@ -106,49 +129,41 @@ module bime_regs (
     port_wdata <= reg_wdata[27:0];
   end
 
-  // Reset pin levels for STATUS
-  bime_sync #(.WIDTH(2)) u_reset_pin_sync (
+  // lclk reset pin for STATUS
+  bime_sync u_lclk_reset_sync (
     .clk   (cfg_clk),
     .rst_n (cfg_rst_sync_n),
-    .d     ({lclk_rst_n, mclk_rst_n}),
-    .q     (reset_pins_cfg)
+    .d     (lclk_rst_n),
+    .q     (lclk_up_cfg)
   );
 
-  assign mclk_in_reset_cfg = ~reset_pins_cfg[0];
-  assign lclk_in_reset_cfg = ~reset_pins_cfg[1];
+  // Levels from mclk
+  // mclk_ready falls as soon as the mclk reset is asserted and rises only after the sweep, so this
+  // one level tells the cfg_clk side both, even for a reset pulse shorter than a cfg_clk cycle.
+  bime_sync #(.WIDTH(7)) u_mclk_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_sync_n),
+    .d     ({mclk_ready, status_toggle, fetch_ack, push_idle, push_ack, access_idle, access_ack}),
+    .q     ({mclk_ready_cfg, status_toggle_cfg, fetch_ack_cfg, push_idle_cfg, push_ack_cfg,
+             access_idle_cfg, access_ack_cfg})
+  );
 
   // STATUS snapshot
-  bime_sync u_status_toggle_sync (
-    .clk   (cfg_clk),
-    .rst_n (cfg_rst_sync_n),
-    .d     (status_toggle),
-    .q     (status_toggle_cfg)
-  );
-
-  // A snapshot taken before an mclk reset must not report the sweep as done after it, so the
-  // sweep bit is cleared while the mclk reset pin is seen low.
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
       status_seen <= 1'b0;
       status_cfg <= '0;
-    end else begin
-      if (status_toggle_cfg != status_seen) begin
-        status_seen <= status_toggle_cfg;
-        status_cfg <= status_mclk;
-      end
-      if (mclk_in_reset_cfg) begin
-        status_cfg[12] <= 1'b0;
-      end
+    end else if (status_toggle_cfg != status_seen) begin
+      status_seen <= status_toggle_cfg;
+      status_cfg <= status_mclk;
     end
   end
 
-  assign mclk_not_ready = mclk_in_reset_cfg | ~status_cfg[12];
-
   always_comb begin
     status_value = '0;
-    status_value[0] = mclk_not_ready;
-    status_value[1] = lclk_in_reset_cfg;
-    if (!mclk_not_ready) begin
+    status_value[0] = ~mclk_ready_cfg;
+    status_value[1] = ~lclk_up_cfg;
+    if (mclk_ready_cfg) begin
       status_value[5:2] = status_cfg[3:0];
       status_value[9:6] = status_cfg[7:4];
       status_value[13:10] = status_cfg[11:8];
@@ -157,32 +172,46 @@ module bime_regs (
   end
 
   // Access control
-  bime_sync #(.WIDTH(2)) u_ack_sync (
-    .clk   (cfg_clk),
-    .rst_n (cfg_rst_sync_n),
-    .d     ({mclk_idle, mclk_ack}),
-    .q     ({mclk_idle_cfg, mclk_ack_cfg})
-  );
-
-  assign port_idle = ~cross_request & ~reg_ack;
+  // A MIG_DST write is answered only when its command can go to mclk at once, and a MIG_CPL read
+  // that pops only when its pop can. The request then rises with reg_ack, and mclk has seen it
+  // before the requester can see reg_ack, so a cfg_clk reset after that cannot lose the push or
+  // the pop.
+  assign port_idle = ~access_request & ~reg_ack;
   assign local_access = (port_addr == ADDR_ID) | (port_addr == ADDR_STATUS);
-  assign start_cross = port_idle & port_req & ~local_access & mclk_idle_cfg & ~mclk_ack_cfg;
-  assign finish_cross = cross_request & mclk_ack_cfg;
+  assign command_access = (port_addr == ADDR_MIG_SRC) | (port_addr == ADDR_MIG_DST)
+                        | (port_addr == ADDR_MIG_CPL);
+  assign push_free = ~push_request & push_idle_cfg & ~push_ack_cfg;
+  assign fetch_free = ~fetch_request & ~fetch_ack_cfg;
+  assign head_ready = head_fresh & (~head_valid | fetch_free);
+
+  always_comb begin
+    case (port_addr)
+      ADDR_MIG_DST: command_ready = ~port_write | push_free;
+      ADDR_MIG_CPL: command_ready = port_write | head_ready;
+      default:      command_ready = 1'b1;
+    endcase
+  end
+
+  assign answer_here = port_idle & port_req
+                     & (local_access | (command_access & mclk_ready_cfg & command_ready));
+  assign take_push = answer_here & port_write & (port_addr == ADDR_MIG_DST);
+  assign take_head = answer_here & ~port_write & (port_addr == ADDR_MIG_CPL) & head_valid;
+  assign start_cross = port_idle & port_req & ~local_access & ~command_access
+                     & access_idle_cfg & ~access_ack_cfg;
+  assign finish_cross = access_request & access_ack_cfg;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
-      cross_request <= 1'b0;
+      access_request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start_cross) begin
-        cross_request <= 1'b1;
+        access_request <= 1'b1;
       end else if (finish_cross) begin
-        cross_request <= 1'b0;
+        access_request <= 1'b0;
       end
 
-      if (port_idle & port_req & local_access) begin
-        reg_ack <= 1'b1;
-      end else if (finish_cross) begin
+      if (answer_here | finish_cross) begin
         reg_ack <= 1'b1;
       end else if (!port_req) begin
         reg_ack <= 1'b0;
@@ -194,24 +223,23 @@ module bime_regs (
     if (start_cross) begin
       payload_write <= port_write;
       payload_addr <= port_addr;
-      payload_wdata <= port_wdata;
-      payload_src <= mig_src;
+      payload_wdata <= port_wdata[3:0];
     end
   end
 
   // Read data
   // Bits 29:28 are 0 in every register, so they get no flop.
   always_ff @(posedge cfg_clk) begin
-    if (port_idle & port_req & local_access) begin
-      read_data <= (port_addr == ADDR_ID) ? {ID_VALUE[31:30], ID_VALUE[27:0]} : {2'b0, status_value[27:0]};
+    if (answer_here) begin
+      case (port_addr)
+        ADDR_ID:      read_data <= {ID_VALUE[31:30], ID_VALUE[27:0]};
+        ADDR_STATUS:  read_data <= {2'b0, status_value[27:0]};
+        ADDR_MIG_SRC: read_data <= {2'b0, mig_src};
+        ADDR_MIG_DST: read_data <= {2'b0, mig_dst};
+        default:      read_data <= {head_valid, 1'b0, head_src};
+      endcase
     end else if (finish_cross) begin
-      if (payload_addr == ADDR_MIG_SRC) begin
-        read_data <= {2'b0, mig_src};
-      end else if (payload_addr == ADDR_MIG_DST) begin
-        read_data <= {2'b0, mig_dst};
-      end else begin
-        read_data <= {mclk_rdata[28], 1'b0, mclk_rdata[27:0]};
-      end
+      read_data <= {14'b0, access_rdata};
     end
   end
 
@@ -222,26 +250,88 @@ module bime_regs (
     if (!cfg_rst_sync_n) begin
       mig_src <= '0;
       mig_dst <= '0;
-    end else if (finish_cross && payload_write) begin
-      if (payload_addr == ADDR_MIG_SRC) begin
-        mig_src <= payload_wdata;
+    end else if (answer_here && port_write) begin
+      if (port_addr == ADDR_MIG_SRC) begin
+        mig_src <= port_wdata;
       end
-      if (payload_addr == ADDR_MIG_DST) begin
-        mig_dst <= payload_wdata;
+      if (port_addr == ADDR_MIG_DST) begin
+        mig_dst <= port_wdata;
       end
+    end
+  end
+
+  // Posted command
+  // An mclk reset empties the command queue, so it drops a command still held here too.
+  always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
+    if (!cfg_rst_sync_n) begin
+      push_request <= 1'b0;
+    end else if (take_push) begin
+      push_request <= 1'b1;
+    end else if (push_ack_cfg || !mclk_ready_cfg) begin
+      push_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (take_push) begin
+      push_src <= mig_src;
+      push_dst <= port_wdata;
+    end
+  end
+
+  // Completion queue head
+  // The copy is fresh while it holds the head as mclk last sent it with no pop since. A valid head
+  // stays until a read pops it, and an empty one is fetched again and again, so a new completion
+  // shows within a few cycles.
+  assign fetch_finish = fetch_request & fetch_ack_cfg;
+  assign fetch_start = ~fetch_request & ~fetch_ack_cfg & mclk_ready_cfg & ~(head_fresh & head_valid);
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
+    if (!cfg_rst_sync_n) begin
+      fetch_request <= 1'b0;
+      head_fresh <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (!mclk_ready_cfg) begin
+      fetch_request <= 1'b0;
+      head_fresh <= 1'b0;
+    end else if (fetch_finish) begin
+      fetch_request <= 1'b0;
+      head_fresh <= 1'b1;
+      head_valid <= fetch_head[28];
+    end else if (take_head) begin
+      fetch_request <= 1'b1;
+      head_fresh <= 1'b0;
+    end else if (fetch_start) begin
+      fetch_request <= 1'b1;
+    end
+  end
+
+  // fetch_pop has no reset, so a cfg_clk reset cannot change it under an mclk edge that reads it
+  always_ff @(posedge cfg_clk) begin
+    if (take_head || fetch_start) begin
+      fetch_pop <= take_head;
+    end
+    if (fetch_finish) begin
+      head_src <= fetch_head[27:0];
     end
   end
 
   // mclk side
 
-  logic        mclk_ready;
-  logic        mclk_busy;
-  logic        mclk_push;
+  logic        access_request_mclk;
+  logic        push_request_mclk;
+  logic        fetch_request_mclk;
+  logic        status_seen_mclk;
+  logic        access_busy;
   logic        access_write;
   logic [5:0]  access_addr;
-  logic [27:0] access_wdata;
-  logic [27:0] access_src;
+  logic [3:0]  access_wdata;
   logic        start_access;
+  logic        start_push;
+  logic        start_fetch;
+  logic        fetch_wait;
+  logic        fetch_idle;
+  logic        capture_head;
   logic [5:0]  parity_amount;
   logic [3:0]  error_event;
   logic [5:0]  error_amount [4];
@@ -250,13 +340,13 @@ module bime_regs (
   logic        write_flags;
   logic        write_inject;
   logic [3:0]  clear_count;
-  logic [28:0] read_value;
+  logic [15:0] read_value;
 
-  bime_sync u_request_sync (
+  bime_sync #(.WIDTH(4)) u_request_sync (
     .clk   (mclk),
     .rst_n (mclk_rst_sync_n),
-    .d     (cross_request),
-    .q     (cross_request_mclk)
+    .d     ({status_seen, fetch_request, push_request, access_request}),
+    .q     ({status_seen_mclk, fetch_request_mclk, push_request_mclk, access_request_mclk})
   );
 
   // Accesses wait for the end of the filter sweep
@@ -268,65 +358,112 @@ module bime_regs (
     end
   end
 
-  assign start_access = mclk_idle & cross_request_mclk & mclk_ready;
+  // Command push
+  // The command is copied in once the synchronized request is seen, so no path from the cfg_clk
+  // flops goes further than these registers. The push is then carried out even if a cfg_clk reset
+  // drops the request meanwhile.
+  assign start_push = push_idle & push_request_mclk & mclk_ready;
 
-  // Access sequence
-  // The payload is copied in once the synchronized request is seen, so no path from the cfg_clk
-  // flops goes further than these registers.
   always_ff @(posedge mclk) begin
-    if (start_access) begin
-      access_write <= payload_write;
-      access_addr <= payload_addr;
-      access_wdata <= payload_wdata;
-      access_src <= payload_src;
+    if (start_push) begin
+      cmd_src <= push_src;
+      cmd_dst <= push_dst;
     end
   end
 
   always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
     if (!mclk_rst_sync_n) begin
-      mclk_idle <= 1'b1;
-      mclk_busy <= 1'b0;
-      mclk_push <= 1'b0;
-      mclk_ack <= 1'b0;
+      push_idle <= 1'b1;
+      push_ack <= 1'b0;
       cmd_valid <= 1'b0;
-      cq_pop <= 1'b0;
     end else begin
-      cq_pop <= 1'b0;
-      if (start_access) begin
-        mclk_idle <= 1'b0;
-        mclk_busy <= 1'b1;
+      if (start_push) begin
+        push_idle <= 1'b0;
+        cmd_valid <= 1'b1;
       end
-      if (mclk_busy) begin
-        mclk_busy <= 1'b0;
-        if (access_write && access_addr == ADDR_MIG_DST) begin
-          mclk_push <= 1'b1;
-          cmd_valid <= 1'b1;
-        end else begin
-          mclk_ack <= 1'b1;
-          cq_pop <= !access_write && access_addr == ADDR_MIG_CPL && cq_valid;
-        end
-      end
-      if (mclk_push && cmd_ready) begin
-        mclk_push <= 1'b0;
+      if (cmd_valid && cmd_ready) begin
         cmd_valid <= 1'b0;
-        mclk_ack <= 1'b1;
+        push_ack <= 1'b1;
       end
-      if (mclk_ack && !cross_request_mclk) begin
-        mclk_ack <= 1'b0;
-        mclk_idle <= 1'b1;
+      if (push_ack && !push_request_mclk) begin
+        push_ack <= 1'b0;
+        push_idle <= 1'b1;
       end
     end
   end
 
-  assign cmd_src = access_src;
-  assign cmd_dst = access_wdata;
+  // Head fetch
+  // A pop reaches the completion queue one cycle after cq_pop rises and shows at its head in the
+  // cycle after that, so the new head is taken two cycles after the pop starts.
+  assign start_fetch = fetch_idle & fetch_request_mclk & mclk_ready;
+  assign capture_head = (start_fetch & ~fetch_pop) | fetch_wait;
+
+  always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
+    if (!mclk_rst_sync_n) begin
+      fetch_idle <= 1'b1;
+      fetch_wait <= 1'b0;
+      fetch_ack <= 1'b0;
+      cq_pop <= 1'b0;
+    end else begin
+      cq_pop <= start_fetch & fetch_pop;
+      fetch_wait <= cq_pop;
+      if (start_fetch) begin
+        fetch_idle <= 1'b0;
+      end
+      if (capture_head) begin
+        fetch_ack <= 1'b1;
+      end
+      if (fetch_ack && !fetch_request_mclk) begin
+        fetch_ack <= 1'b0;
+        fetch_idle <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (capture_head) begin
+      fetch_head <= {cq_valid, cq_valid ? cq_src : 28'b0};
+    end
+  end
+
+  // Register access sequence
+  assign start_access = access_idle & access_request_mclk & mclk_ready;
+
+  always_ff @(posedge mclk) begin
+    if (start_access) begin
+      access_write <= payload_write;
+      access_addr <= payload_addr;
+      access_wdata <= payload_wdata;
+    end
+  end
+
+  always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
+    if (!mclk_rst_sync_n) begin
+      access_idle <= 1'b1;
+      access_busy <= 1'b0;
+      access_ack <= 1'b0;
+    end else begin
+      if (start_access) begin
+        access_idle <= 1'b0;
+        access_busy <= 1'b1;
+      end
+      if (access_busy) begin
+        access_busy <= 1'b0;
+        access_ack <= 1'b1;
+      end
+      if (access_ack && !access_request_mclk) begin
+        access_ack <= 1'b0;
+        access_idle <= 1'b1;
+      end
+    end
+  end
 
   // Register writes
-  assign write_flags = mclk_busy & access_write & (access_addr == ADDR_ERR_FLAGS);
-  assign write_inject = mclk_busy & access_write & (access_addr == ADDR_INJECT);
+  assign write_flags = access_busy & access_write & (access_addr == ADDR_ERR_FLAGS);
+  assign write_inject = access_busy & access_write & (access_addr == ADDR_INJECT);
 
   for (genvar i = 0; i < 4; i++) begin : g_clear
-    assign clear_count[i] = mclk_busy & access_write & (access_addr == ADDR_ERR_PARITY + 6'(i));
+    assign clear_count[i] = access_busy & access_write & (access_addr == ADDR_ERR_PARITY + 6'(i));
   end
 
   // Error events
@@ -354,7 +491,7 @@ module bime_regs (
     if (!mclk_rst_sync_n) begin
       error_flags <= '0;
     end else if (write_flags) begin
-      error_flags <= (error_flags & ~access_wdata[3:0]) | error_event;
+      error_flags <= (error_flags & ~access_wdata) | error_event;
     end else begin
       error_flags <= error_flags | error_event;
     end
@@ -394,17 +531,14 @@ module bime_regs (
   always_comb begin
     read_value = '0;
     case (access_addr)
-      ADDR_MIG_CPL: begin
-        read_value = {cq_valid, cq_valid ? cq_src : 28'b0};
-      end
       ADDR_ERR_FLAGS: begin
-        read_value = {25'b0, error_flags};
+        read_value = {12'b0, error_flags};
       end
       ADDR_ERR_PARITY, ADDR_ERR_PARITY + 6'd1, ADDR_ERR_PARITY + 6'd2, ADDR_ERR_PARITY + 6'd3: begin
-        read_value = {13'b0, error_count[access_addr[1:0] - 2'd2]};
+        read_value = error_count[access_addr[1:0] - 2'd2];
       end
       ADDR_INJECT: begin
-        read_value = {28'b0, inject_arm};
+        read_value = {15'b0, inject_arm};
       end
       default: begin
         read_value = '0;
@@ -413,26 +547,23 @@ module bime_regs (
   end
 
   always_ff @(posedge mclk) begin
-    if (mclk_busy && !access_write) begin
-      mclk_rdata <= read_value;
+    if (access_busy && !access_write) begin
+      access_rdata <= read_value;
     end
   end
 
   // STATUS snapshot
-  bime_sync u_status_seen_sync (
-    .clk   (mclk),
-    .rst_n (mclk_rst_sync_n),
-    .d     (status_seen),
-    .q     (status_seen_mclk)
-  );
-
   always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
     if (!mclk_rst_sync_n) begin
       status_toggle <= 1'b0;
-      status_mclk <= '0;
     end else if (status_seen_mclk == status_toggle) begin
       status_toggle <= ~status_toggle;
-      status_mclk <= {sweep_done, cq_count, cmdq_count, slot_busy};
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (status_seen_mclk == status_toggle) begin
+      status_mclk <= {cq_count, cmdq_count, slot_busy};
     end
   end
 

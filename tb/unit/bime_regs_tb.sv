@@ -79,7 +79,6 @@ module bime_regs_tb;
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .mclk_rst_n      (mclk_rst_n),
     .lclk_rst_n      (lclk_rst_n),
     .mclk            (mclk),
     .mclk_rst_sync_n (mclk_rst_sync_n),
@@ -124,6 +123,10 @@ module bime_regs_tb;
   logic [55:0] pushed [$];
   logic [27:0] completions [$];
 
+  int          pops = 0;
+
+  // The queue head is registered like the sequencer's, so it shows a pop from the next cycle on.
+  // Completions are added at negedge mclk only.
   always @(posedge mclk) begin
     if (cmd_valid && cmd_ready) begin
       pushed.push_back({cmd_src, cmd_dst});
@@ -132,16 +135,18 @@ module bime_regs_tb;
       check(completions.size() > 0, "cq_pop with the completion queue empty");
       if (completions.size() > 0) begin
         void'(completions.pop_front());
+        pops++;
       end
     end
-  end
-
-  // Queue head as registered outputs, like the sequencer's
-  always @(posedge mclk) begin
     cq_valid <= completions.size() > 0;
     cq_src <= completions.size() > 0 ? completions[0] : 28'h0;
     cq_count <= 4'(completions.size());
   end
+
+  task automatic add_completion(input logic [27:0] page);
+    @(negedge mclk);
+    completions.push_back(page);
+  endtask
 
   // Four-phase requester
   task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
@@ -176,6 +181,32 @@ module bime_regs_tb;
     logic [31:0] value;
     access(1'b0, addr, 32'h0, value);
     check(value === expected, $sformatf("%s read %h, expected %h", name, value, expected));
+  endtask
+
+  // Requester of a synchronous host
+  // It looks at reg_ack as it stands before each cfg_clk edge and answers at that edge, so each
+  // of the four phases costs at least one cycle of the requester.
+  task automatic clocked_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    do begin
+      @(negedge cfg_clk);
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    @(posedge cfg_clk);
+    #100;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'($urandom);
+    reg_wdata = $urandom;
+    do begin
+      @(negedge cfg_clk);
+    end while (reg_ack);
+    @(posedge cfg_clk);
+    #100;
   endtask
 
   // Waits until reg_ack rises or the time runs out
@@ -251,23 +282,29 @@ module bime_regs_tb;
       check(pushed[0] === {28'habc_1234, 28'h765_4321}, "command carries the wrong pages");
     end
 
-    // The ack of a push waits for the command queue
+    // A push is posted, and the next one waits until the command queue has taken it
     cmd_ready = 1'b0;
+    write_register(REG_MIG_DST, 32'h0000_0042);
+    write_register(REG_MIG_SRC, 32'h0def_5678);
     fork
-      write_register(REG_MIG_DST, 32'h0000_0042);
+      write_register(REG_MIG_DST, 32'h0000_0043);
       begin
         repeat (40) @(posedge cfg_clk);
-        check(!reg_ack && pushed.size() == 1, "MIG_DST acked before the queue took it");
+        check(!reg_ack && pushed.size() == 1, "MIG_DST acked before the queue took the one before");
         @(negedge mclk);
         cmd_ready = 1'b1;
       end
     join
-    check(pushed.size() == 2 && pushed[1] === {28'habc_1234, 28'h42}, "held command not pushed once");
+    repeat (10) @(posedge cfg_clk);
+    check(pushed.size() == 3 && pushed[1] === {28'habc_1234, 28'h42}
+          && pushed[2] === {28'hdef_5678, 28'h43}, "held commands not pushed once each, in order");
+    write_register(REG_MIG_SRC, 32'h0abc_1234);
 
     // Completion queue
     expect_read(REG_MIG_CPL, 32'h0, "MIG_CPL when empty");
-    completions.push_back(28'h123_4567);
-    completions.push_back(28'h0ff_ffff);
+    add_completion(28'h123_4567);
+    add_completion(28'h0ff_ffff);
+    repeat (5) @(posedge cfg_clk);
     expect_read(REG_STATUS, status_running(), "STATUS with completions");
     expect_read(REG_MIG_CPL, 32'h8123_4567, "first MIG_CPL");
     expect_read(REG_MIG_CPL, 32'h80ff_ffff, "second MIG_CPL");
@@ -318,6 +355,88 @@ module bime_regs_tb;
     expect_read(REG_MIG_SRC, 32'h0abc_1234, "MIG_SRC after an unmapped write");
   endtask
 
+  // Sustained migration commands
+  // Each command is a MIG_SRC write, a MIG_DST write and a MIG_CPL read, back to back, and the
+  // engine needs one every 128 ns. First the completion queue holds two or more entries, then it
+  // drains and the reads find it empty.
+  task automatic test_command_rate();
+    localparam int COMMANDS = 24;
+    localparam int FILLED = 14;
+    localparam time COMMAND_LIMIT = 100_000;
+
+    logic [31:0] value;
+    logic [27:0] source;
+    logic [27:0] frame;
+    logic [27:0] expected [$];
+    time         start;
+    time         elapsed;
+    time         longest;
+    time         total;
+    int          valid_reads;
+    int          first_pop;
+
+    pushed.delete();
+    cmd_ready = 1'b1;
+    first_pop = pops;
+    for (int i = 0; i < 2; i++) begin
+      add_completion(28'h100_0000 + 28'(i));
+      expected.push_back(28'h100_0000 + 28'(i));
+    end
+    repeat (20) @(posedge cfg_clk);
+
+    longest = 0;
+    total = 0;
+    valid_reads = 0;
+    @(posedge cfg_clk);
+    #100;
+    for (int i = 0; i < COMMANDS; i++) begin
+      source = 28'h020_0000 + 28'(i);
+      frame = 28'h0f0_0000 + 28'(i * 3);
+      if (i < FILLED - 2) begin
+        fork
+          add_completion(28'h100_0002 + 28'(i));
+        join_none
+        expected.push_back(28'h100_0002 + 28'(i));
+      end
+
+      start = $time;
+      clocked_access(1'b1, REG_MIG_SRC, {4'hf, source}, value);
+      clocked_access(1'b1, REG_MIG_DST, {4'ha, frame}, value);
+      clocked_access(1'b0, REG_MIG_CPL, 32'h0, value);
+      elapsed = $time - start;
+      total += elapsed;
+      if (elapsed > longest) begin
+        longest = elapsed;
+      end
+      check(elapsed <= COMMAND_LIMIT,
+            $sformatf("command %0d took %0d ps, more than %0d ps", i, elapsed, COMMAND_LIMIT));
+
+      if (expected.size() > 0) begin
+        check(value === {4'h8, expected[0]}, $sformatf("MIG_CPL of command %0d read %h, expected %h",
+                                                       i, value, {4'h8, expected[0]}));
+        void'(expected.pop_front());
+        valid_reads++;
+      end else begin
+        check(value === 32'h0, $sformatf("MIG_CPL of command %0d read %h on an empty queue", i, value));
+      end
+    end
+    $display("regs: three-access command took %0d ps at most, %0d ps on average, over %0d commands",
+             longest, total / time'(COMMANDS), COMMANDS);
+
+    // Every command entered the queue once, in order, and every valid read popped once
+    repeat (20) @(posedge cfg_clk);
+    check(pushed.size() == COMMANDS,
+          $sformatf("%0d commands pushed, expected %0d", pushed.size(), COMMANDS));
+    for (int i = 0; i < COMMANDS && i < pushed.size(); i++) begin
+      check(pushed[i] === {28'h020_0000 + 28'(i), 28'h0f0_0000 + 28'(i * 3)},
+            $sformatf("command %0d carries %h", i, pushed[i]));
+    end
+    check(valid_reads == FILLED && pops - first_pop == FILLED && completions.size() == 0,
+          $sformatf("%0d valid reads and %0d pops for %0d completions",
+                    valid_reads, pops - first_pop, FILLED));
+    pushed.delete();
+  endtask
+
   // mclk reset with an access in flight
   task automatic test_mclk_reset();
     bit seen;
@@ -358,9 +477,10 @@ module bime_regs_tb;
     expect_read(REG_INJECT, 32'h0, "INJECT after mclk reset");
     expect_read(REG_MIG_SRC, 32'h0abc_1234, "MIG_SRC kept across mclk reset");
 
-    // A push cut by the reset is performed again after it
+    // A posted command goes with the queue, and a push cut by the reset is performed after it
     cmd_ready = 1'b0;
     pushed.delete();
+    write_register(REG_MIG_DST, 32'h0000_0076);
     @(posedge cfg_clk);
     #100;
     reg_req = 1'b1;
@@ -376,28 +496,164 @@ module bime_regs_tb;
     mclk_rst_n = 1'b1;
     cmd_ready = 1'b1;
     ack_within(SWEEP_CYCLES / 5 + 20, seen);
-    check(seen && pushed.size() == 1, "cut push not performed once after the sweep");
+    check(seen && sweep_done, "cut push not acked after the sweep");
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    wait (!reg_ack);
+    repeat (10) @(posedge cfg_clk);
+    check(pushed.size() == 1 && pushed[0] === {28'habc_1234, 28'h77},
+          "cut push not performed once after the sweep");
+  endtask
+
+  // One access raised during an mclk reset: no ack until the sweep has ended
+  task automatic access_across_mclk_reset(input bit write, input logic [7:0] addr,
+                                          input logic [31:0] wdata, input logic [31:0] expected,
+                                          input string name);
+    bit seen;
+
+    @(negedge mclk);
+    mclk_rst_n = 1'b0;
+    completions.delete();
+    repeat (4) @(posedge cfg_clk);
+    #100;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    ack_within(10, seen);
+    check(!seen, $sformatf("%s acked during mclk reset", name));
+    @(negedge mclk);
+    mclk_rst_n = 1'b1;
+    ack_within(SWEEP_CYCLES / 5 + 20, seen);
+    check(seen && sweep_done, $sformatf("%s acked during the sweep or never", name));
+    check(write || reg_rdata === expected,
+          $sformatf("%s read %h after mclk reset, expected %h", name, reg_rdata, expected));
     reg_req = 1'b0;
     reg_write = 1'b0;
     wait (!reg_ack);
   endtask
 
-  // cfg_clk reset with an access waiting in mclk
+  // Command registers across mclk resets
+  task automatic test_mclk_reset_commands();
+    int first_pop;
+
+    // The head copied to the cfg_clk side before the reset goes with the queue
+    first_pop = pops;
+    add_completion(28'h777_7777);
+    repeat (20) @(posedge cfg_clk);
+    access_across_mclk_reset(1'b0, REG_MIG_CPL, 32'h0, 32'h0, "MIG_CPL");
+    access_across_mclk_reset(1'b0, REG_MIG_SRC, 32'h0, 32'h0abc_1234, "MIG_SRC read");
+    access_across_mclk_reset(1'b1, REG_MIG_SRC, 32'h0bcd_2345, 32'h0, "MIG_SRC write");
+    expect_read(REG_MIG_SRC, 32'h0bcd_2345, "MIG_SRC written across mclk reset");
+
+    pushed.delete();
+    access_across_mclk_reset(1'b1, REG_MIG_DST, 32'h0000_0055, 32'h0, "MIG_DST write");
+    repeat (10) @(posedge cfg_clk);
+    check(pushed.size() == 1 && pushed[0] === {28'hbcd_2345, 28'h55},
+          "MIG_DST write across mclk reset not pushed once");
+    check(pops == first_pop, "a completion popped across mclk reset");
+
+    // A pop still on its way when the reset falls is dropped with the queue, so it cannot take
+    // a completion added at once after the sweep
+    add_completion(28'h777_7778);
+    repeat (20) @(posedge cfg_clk);
+    #100;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_MIG_CPL;
+    wait (reg_ack);
+    mclk_rst_n = 1'b0;
+    completions.delete();
+    check(reg_rdata === 32'h8777_7778, "MIG_CPL before the reset");
+    reg_req = 1'b0;
+    wait (!reg_ack);
+    repeat (4) @(posedge cfg_clk);
+    @(negedge mclk);
+    mclk_rst_n = 1'b1;
+    wait (sweep_done);
+    add_completion(28'h777_7779);
+    expect_read(REG_MIG_CPL, 32'h8777_7779, "MIG_CPL added after the sweep, a pop cut by the reset");
+    expect_read(REG_MIG_CPL, 32'h0, "MIG_CPL after that");
+    write_register(REG_MIG_SRC, 32'h0abc_1234);
+    pushed.delete();
+  endtask
+
+  // STATUS bit 0 after the mclk reset pin falls
+  // A read whose reg_req rises one cfg_clk period or more after the fall must see it. The request
+  // here rises at any phase of cfg_clk, as from an asynchronous requester.
+  task automatic test_status_in_mclk_reset();
+    bit seen;
+
+    for (int i = 0; i < 20; i++) begin
+      #($urandom % 5000);
+      mclk_rst_n = 1'b0;
+      completions.delete();
+      #5001;
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = REG_STATUS;
+      ack_within(3, seen);
+      check(seen && reg_rdata === 32'h1,
+            $sformatf("STATUS read %h one cycle into mclk reset, try %0d", reg_rdata, i));
+      reg_req = 1'b0;
+      wait (!reg_ack);
+      @(negedge mclk);
+      mclk_rst_n = 1'b1;
+      wait_for_sweep();
+    end
+  endtask
+
+  // An empty MIG_CPL copy is fetched again continually
+  // A read whose reg_req rises 10 cfg_clk cycles or more after a completion entered the empty
+  // queue returns it, and its reg_ack comes within 6 cycles.
+  task automatic test_completion_delay();
+    logic [31:0] value;
+    bit          seen;
+
+    for (int i = 0; i < 40; i++) begin
+      repeat (2 + $urandom % 8) @(posedge cfg_clk);
+      #($urandom % 5000);
+      add_completion(28'h0a0_0000 + 28'(i));
+      repeat (10) @(posedge cfg_clk);
+      #100;
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = REG_MIG_CPL;
+      ack_within(6, seen);
+      value = reg_rdata;
+      check(seen, $sformatf("MIG_CPL read not acked within 6 cycles, try %0d", i));
+      check(value === {4'h8, 28'h0a0_0000 + 28'(i)},
+            $sformatf("MIG_CPL read %h 10 cycles after the completion, try %0d", value, i));
+      reg_req = 1'b0;
+      wait (!reg_ack);
+      if (completions.size() > 0) begin
+        expect_read(REG_MIG_CPL, {4'h8, 28'h0a0_0000 + 28'(i)}, "MIG_CPL read late");
+      end
+    end
+  endtask
+
+  // cfg_clk reset with a push waiting in mclk
   task automatic test_cfg_reset();
     bit seen;
+    int first_pop;
+    logic [31:0] value;
 
     // The last mclk read leaves 0 in the mclk read register, and INJECT holds 1
     write_register(REG_INJECT, 32'h1);
     expect_read(REG_ERR_FLAGS, 32'h0, "ERR_FLAGS before cfg reset");
+
+    // The posted command waits in mclk, a second MIG_DST write waits for it
     cmd_ready = 1'b0;
     pushed.delete();
+    write_register(REG_MIG_DST, 32'h0000_0099);
     @(posedge cfg_clk);
     #100;
     reg_req = 1'b1;
     reg_write = 1'b1;
     reg_addr = REG_MIG_DST;
-    reg_wdata = 32'h0000_0099;
+    reg_wdata = 32'h0000_009a;
     wait (cmd_valid);
+    repeat (4) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     reg_req = 1'b0;
@@ -408,7 +664,7 @@ module bime_regs_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
 
-    // Access in the first cycle after release: ID at once, then MIG_SRC after the old push
+    // Access in the first cycle after release: ID at once
     @(posedge cfg_clk);
     #100;
     reg_req = 1'b1;
@@ -418,23 +674,87 @@ module bime_regs_tb;
     reg_req = 1'b0;
     wait (!reg_ack);
 
-    // An mclk read must wait for the old push and return its own data
+    expect_read(REG_MIG_SRC, 32'h0, "MIG_SRC after cfg reset");
+    expect_read(REG_MIG_DST, 32'h0, "MIG_DST after cfg reset");
+
+    // A new push must wait for the old one, which completes once
     @(posedge cfg_clk);
     #100;
     reg_req = 1'b1;
-    reg_addr = REG_INJECT;
+    reg_write = 1'b1;
+    reg_addr = REG_MIG_DST;
+    reg_wdata = 32'h0000_0088;
     ack_within(30, seen);
-    check(!seen, "new access served while the old push waits in mclk");
+    check(!seen, "new push served while the old push waits in mclk");
     @(negedge mclk);
     cmd_ready = 1'b1;
     ack_within(20, seen);
-    check(seen && reg_rdata === 32'h1, "read after cfg reset took the old access's answer");
-    check(pushed.size() == 1 && pushed[0] === {28'habc_1234, 28'h99}, "old push not completed once");
+    check(seen, "new push not served after the old one");
     reg_req = 1'b0;
+    reg_write = 1'b0;
     wait (!reg_ack);
-    expect_read(REG_MIG_SRC, 32'h0, "MIG_SRC after cfg reset");
-    expect_read(REG_MIG_DST, 32'h0, "MIG_DST after cfg reset");
+    repeat (10) @(posedge cfg_clk);
+    check(pushed.size() == 2 && pushed[0] === {28'habc_1234, 28'h99}
+          && pushed[1] === {28'h0, 28'h88}, "old push not completed once, or the new one not after it");
+    expect_read(REG_INJECT, 32'h1, "INJECT after cfg reset");
+    expect_read(REG_MIG_DST, 32'h88, "MIG_DST after cfg reset and a write");
     expect_read(REG_STATUS, status_running(), "STATUS after cfg reset");
+
+    // A MIG_CPL read whose ack the requester has seen pops once, whatever the cfg reset does next.
+    // The reset falls soon after the edge at which the requester sees reg_ack, within one mclk
+    // cycle of it in every other try.
+    for (int i = 0; i < 12; i++) begin
+      first_pop = pops;
+      add_completion(28'h0c0_0000 + 28'(2 * i));
+      add_completion(28'h0c0_0001 + 28'(2 * i));
+      repeat (20) @(posedge cfg_clk);
+      #100;
+      reg_req = 1'b1;
+      reg_addr = REG_MIG_CPL;
+      ack_within(10, seen);
+      value = reg_rdata;
+      check(seen && value === {4'h8, 28'h0c0_0000 + 28'(2 * i)},
+            $sformatf("MIG_CPL read %h before cfg reset", value));
+      @(posedge cfg_clk);
+      #(1 + $urandom % ((i % 2 == 0) ? 1000 : 4999));
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (2) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      expect_read(REG_MIG_CPL, {4'h8, 28'h0c0_0001 + 28'(2 * i)},
+                  "MIG_CPL after a read cut by cfg reset");
+      expect_read(REG_MIG_CPL, 32'h0, "MIG_CPL empty after a read cut by cfg reset");
+      check(pops - first_pop == 2,
+            $sformatf("%0d pops for two valid reads around a cfg reset", pops - first_pop));
+    end
+
+    // Likewise a MIG_DST write whose ack the requester has seen pushes its command once
+    for (int i = 0; i < 12; i++) begin
+      pushed.delete();
+      write_register(REG_MIG_SRC, 32'h0e0_0000 + i);
+      @(posedge cfg_clk);
+      #100;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = REG_MIG_DST;
+      reg_wdata = 32'h0f0_0000 + i;
+      ack_within(10, seen);
+      check(seen, "MIG_DST write not acked before cfg reset");
+      @(posedge cfg_clk);
+      #(1 + $urandom % ((i % 2 == 0) ? 1000 : 4999));
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      repeat (2) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      repeat (10) @(posedge cfg_clk);
+      check(pushed.size() == 1 && pushed[0] === {28'h0e0_0000 + 28'(i), 28'h0f0_0000 + 28'(i)},
+            $sformatf("%0d pushes for a MIG_DST write acked before cfg reset, try %0d",
+                      pushed.size(), i));
+    end
+    write_register(REG_MIG_SRC, 32'h0abc_1234);
   endtask
 
   initial begin
@@ -448,8 +768,12 @@ module bime_regs_tb;
     mclk_rst_n = 1'b1;
     wait_for_sweep();
 
+    test_command_rate();
     test_map();
+    test_completion_delay();
     test_mclk_reset();
+    test_mclk_reset_commands();
+    test_status_in_mclk_reset();
     test_cfg_reset();
 
     $display("regs: %0d errors", errors);
