@@ -44,8 +44,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # The SRAMs have their supply on M4 stripes. M5 straps over each macro reach them and the core
-# grid's M6 above.
-define_pdn_grid -name sram -macro -voltage_domains CORE -halo {2 2 2 2} \
+# grid's M6 above. The grid's halo stays under the 2 um that the rows keep from a macro, so the
+# rails next to a macro still meet the core straps.
+define_pdn_grid -name sram -macro -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} \
   -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
