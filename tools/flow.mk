@@ -96,10 +96,11 @@ $(FLOW_PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	  > $(FLOW_DIR)/write_def.log 2>&1 || (tail -20 $(FLOW_DIR)/write_def.log; exit 1)
 
 # Timing of the placed design in each mode at the slow corner
-flow-report-modes: $(FLOW_RESULTS)/3_place.odb $(FLOW_VARIABLES)
+flow-report-modes: flow-place $(FLOW_VARIABLES)
 	mkdir -p $(FLOW_REPORTS)
 	. $(FLOW_VARIABLES) && for mode in func shift capture; do \
-	  SIGNOFF_MODE=$$mode FLOW_ODB=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$$SLOW_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
+	  SIGNOFF_MODE=$$mode FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_LIBS="$$SLOW_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
 	  $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_modes.tcl \
 	    > $(FLOW_REPORTS)/place_$$mode.txt 2>&1 || exit 1; \
 	  grep -E '^(mode|wns|tns|hold)' $(FLOW_REPORTS)/place_$$mode.txt; \
