@@ -1,0 +1,1229 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of bime, one run for each +test=NAME
+module bime_tb;
+  import bime_tb_pkg::*;
+
+  // clocks and resets
+  logic mclk = 0;
+  logic lclk = 0;
+  logic cfg_clk = 0;
+  logic scan_clk = 0;
+  logic mclk_rst_n = 0;
+  logic lclk_rst_n = 0;
+  logic cfg_rst_n = 0;
+
+  // south ports
+  logic mc_rd_req_valid;
+  logic mc_rd_req_ready;
+  logic [33:0] mc_rd_req_addr;
+  logic mc_rd_data_valid;
+  logic mc_rd_data_ready;
+  logic [511:0] mc_rd_data;
+  logic mc_wr_valid;
+  logic mc_wr_ready;
+  logic [33:0] mc_wr_addr;
+  logic mc_wr_phys;
+  logic [511:0] mc_wr_data;
+  logic mc_remap_valid;
+  logic mc_remap_ready;
+  logic [27:0] mc_remap_src;
+  logic [27:0] mc_remap_dst;
+
+  // north ports
+  logic lk_req_valid;
+  logic lk_req_ready;
+  logic [1:0] lk_req_host;
+  logic [1:0] lk_req_op;
+  logic [5:0] lk_req_id;
+  logic [33:0] lk_req_addr;
+  logic lk_cpl_valid;
+  logic lk_cpl_ready;
+  logic [1:0] lk_cpl_host;
+  logic [5:0] lk_cpl_id;
+  logic lk_snp_valid;
+  logic lk_snp_ready;
+  logic [1:0] lk_snp_host;
+  logic [4:0] lk_snp_tag;
+  logic [33:0] lk_snp_addr;
+  logic lk_rsp_valid;
+  logic lk_rsp_ready;
+  logic [4:0] lk_rsp_tag;
+  logic lk_rsp_dirty;
+  logic lk_rsp_last;
+  logic [255:0] lk_rsp_data;
+
+  // west ports
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  bime dut (
+    .mclk(mclk),
+    .lclk(lclk),
+    .cfg_clk(cfg_clk),
+    .scan_clk(scan_clk),
+    .mclk_rst_n(mclk_rst_n),
+    .lclk_rst_n(lclk_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .mc_rd_req_valid(mc_rd_req_valid),
+    .mc_rd_req_ready(mc_rd_req_ready),
+    .mc_rd_req_addr(mc_rd_req_addr),
+    .mc_rd_data_valid(mc_rd_data_valid),
+    .mc_rd_data_ready(mc_rd_data_ready),
+    .mc_rd_data(mc_rd_data),
+    .mc_wr_valid(mc_wr_valid),
+    .mc_wr_ready(mc_wr_ready),
+    .mc_wr_addr(mc_wr_addr),
+    .mc_wr_phys(mc_wr_phys),
+    .mc_wr_data(mc_wr_data),
+    .mc_remap_valid(mc_remap_valid),
+    .mc_remap_ready(mc_remap_ready),
+    .mc_remap_src(mc_remap_src),
+    .mc_remap_dst(mc_remap_dst),
+    .lk_req_valid(lk_req_valid),
+    .lk_req_ready(lk_req_ready),
+    .lk_req_host(lk_req_host),
+    .lk_req_op(lk_req_op),
+    .lk_req_id(lk_req_id),
+    .lk_req_addr(lk_req_addr),
+    .lk_cpl_valid(lk_cpl_valid),
+    .lk_cpl_ready(lk_cpl_ready),
+    .lk_cpl_host(lk_cpl_host),
+    .lk_cpl_id(lk_cpl_id),
+    .lk_snp_valid(lk_snp_valid),
+    .lk_snp_ready(lk_snp_ready),
+    .lk_snp_host(lk_snp_host),
+    .lk_snp_tag(lk_snp_tag),
+    .lk_snp_addr(lk_snp_addr),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_ready(lk_rsp_ready),
+    .lk_rsp_tag(lk_rsp_tag),
+    .lk_rsp_dirty(lk_rsp_dirty),
+    .lk_rsp_last(lk_rsp_last),
+    .lk_rsp_data(lk_rsp_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bime_tb_hosts u_hosts (
+    .lclk(lclk),
+    .lclk_rst_n(lclk_rst_n),
+    .mclk_rst_n(mclk_rst_n),
+    .lk_req_valid(lk_req_valid),
+    .lk_req_ready(lk_req_ready),
+    .lk_req_host(lk_req_host),
+    .lk_req_op(lk_req_op),
+    .lk_req_id(lk_req_id),
+    .lk_req_addr(lk_req_addr),
+    .lk_cpl_valid(lk_cpl_valid),
+    .lk_cpl_ready(lk_cpl_ready),
+    .lk_cpl_host(lk_cpl_host),
+    .lk_cpl_id(lk_cpl_id),
+    .lk_snp_valid(lk_snp_valid),
+    .lk_snp_ready(lk_snp_ready),
+    .lk_snp_host(lk_snp_host),
+    .lk_snp_tag(lk_snp_tag),
+    .lk_snp_addr(lk_snp_addr),
+    .lk_rsp_valid(lk_rsp_valid),
+    .lk_rsp_ready(lk_rsp_ready),
+    .lk_rsp_tag(lk_rsp_tag),
+    .lk_rsp_dirty(lk_rsp_dirty),
+    .lk_rsp_last(lk_rsp_last),
+    .lk_rsp_data(lk_rsp_data)
+  );
+
+  bime_tb_memory u_memory (
+    .mclk(mclk),
+    .mclk_rst_n(mclk_rst_n),
+    .mc_rd_req_valid(mc_rd_req_valid),
+    .mc_rd_req_ready(mc_rd_req_ready),
+    .mc_rd_req_addr(mc_rd_req_addr),
+    .mc_rd_data_valid(mc_rd_data_valid),
+    .mc_rd_data_ready(mc_rd_data_ready),
+    .mc_rd_data(mc_rd_data),
+    .mc_wr_valid(mc_wr_valid),
+    .mc_wr_ready(mc_wr_ready),
+    .mc_wr_addr(mc_wr_addr),
+    .mc_wr_phys(mc_wr_phys),
+    .mc_wr_data(mc_wr_data),
+    .mc_remap_valid(mc_remap_valid),
+    .mc_remap_ready(mc_remap_ready),
+    .mc_remap_src(mc_remap_src),
+    .mc_remap_dst(mc_remap_dst)
+  );
+
+  bime_tb_regs u_regs (
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  real period_ns = 1.0;
+  real lclk_period_ns = 1.006;
+  int unsigned lclk_ppm = 6000;
+  int unsigned seed = 1;
+  int unsigned lookup_bound = 24;
+  real watchdog_us = 0.0;
+  string test = "workload";
+
+  // pages used by the runs; destination frames come from a range no host page uses
+  localparam page_t WORKLOAD_PAGE = 28'h0100000;
+  localparam page_t TRAFFIC_PAGE = 28'h0200000;
+  localparam page_t DIRECTED_PAGE = 28'h0300000;
+  localparam page_t LATENCY_PAGE = 28'h0400000;
+  localparam page_t RESET_PAGE = 28'h0500000;
+  localparam page_t FRAME_BASE = 28'h8000000;
+
+  int unsigned frames_used;
+
+  function automatic page_t new_frame();
+    if (free_frames.size() > 0 && random_percent(50))
+      return free_frames.pop_front();
+    frames_used++;
+    return FRAME_BASE + frames_used;
+  endfunction
+
+  // waits
+  task automatic wait_lclk(int cycles);
+    repeat (cycles) @(negedge lclk);
+  endtask
+
+  task automatic wait_mclk(int cycles);
+    repeat (cycles) @(negedge mclk);
+  endtask
+
+  task automatic wait_request(int unsigned serial, string what);
+    longint start;
+    start = lclk_cycle;
+    while (serial != 0 && !request_done.exists(serial)) begin
+      @(negedge lclk);
+      if (lclk_cycle - start > request_bound) begin
+        fail($sformatf("%s: request has not completed after %0d lclk cycles", what, lclk_cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests(ref int unsigned serials [$], input string what);
+    foreach (serials[index])
+      wait_request(serials[index], what);
+    serials.delete();
+  endtask
+
+  task automatic wait_migration(int unsigned serial, string what);
+    longint start;
+    start = mclk_cycle;
+    while (serial != 0 && migration_pending(serial)) begin
+      @(negedge mclk);
+      if (mclk_cycle - start > migration_bound) begin
+        fail($sformatf("%s: migration has not completed after %0d mclk cycles", what, mclk_cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // host helpers
+  task automatic take_line(int host, line_t line, bit own);
+    wait_request(host_read(host, line, own), "take line");
+  endtask
+
+  task automatic dirty_line(int host, line_t line);
+    wait_request(host_read(host, line, 1), "take line own");
+    if (state_of(host, line) >= EXCLUSIVE)
+      host_write(host, line);
+  endtask
+
+  task automatic release_all();
+    bit [35:0] keys [$];
+    int unsigned serials [$];
+    foreach (cache_state[key])
+      keys.push_back(key);
+    foreach (keys[index]) begin
+      while (!host_can_issue(keys[index][35:34], 32))
+        @(negedge lclk);
+      if (state_of(keys[index][35:34], keys[index][33:0]) != INVALID &&
+          reads_pending(keys[index][35:34], keys[index][33:0]) == 0)
+        serials.push_back(host_evict(keys[index][35:34], keys[index][33:0]));
+    end
+    wait_requests(serials, "evict");
+  endtask
+
+  function automatic void set_snoop_delay(int unsigned low, int unsigned high);
+    for (int host = 0; host < HOSTS; host++) begin
+      snoop_delay_min[host] = low;
+      snoop_delay_max[host] = high;
+    end
+  endfunction
+
+  function automatic void set_ready_percent(int unsigned percent);
+    cpl_ready_percent = percent;
+    snp_ready_percent = percent;
+    rd_req_ready_percent = percent;
+    wr_ready_percent = percent;
+    remap_ready_percent = percent;
+    data_valid_percent = percent;
+  endfunction
+
+  function automatic void use_traffic_pages(page_t first, int pages, int stride);
+    traffic_lines.delete();
+    for (int page = 0; page < pages; page++)
+      for (int index = 0; index < 64; index++)
+        traffic_lines.push_back(make_line(first + page * stride, index));
+  endfunction
+
+  // resets
+  task automatic assert_mclk_reset();
+    mclk_rst_n = 0;
+    mclk_release_cycle = -1;
+    device_reset();
+  endtask
+
+  task automatic release_mclk_reset();
+    mclk_rst_n = 1;
+    mclk_release_cycle = mclk_cycle;
+  endtask
+
+  task automatic random_delay();
+    #(real'(random_below(1000)) * period_ns / 1000.0);
+  endtask
+
+  task automatic wait_sweep();
+    bit [31:0] status;
+    longint start;
+    start = cfg_cycle;
+    forever begin
+      u_regs.read(REG_STATUS, status);
+      if (status[0] == 0 && status[14] == 1)
+        break;
+      if (cfg_cycle - start > 2000) begin
+        fail($sformatf("STATUS still reads %h long after mclk reset release", status));
+        return;
+      end
+    end
+    if (mclk_release_cycle >= 0 && mclk_cycle - mclk_release_cycle < 256)
+      fail($sformatf("STATUS shows the filter sweep done %0d mclk cycles after release",
+                     mclk_cycle - mclk_release_cycle));
+  endtask
+
+  task automatic startup();
+    mclk_rst_n = 0;
+    lclk_rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (10) @(posedge cfg_clk);
+    outputs_checked = 1;
+    random_delay();
+    cfg_rst_n = 1;
+    random_delay();
+    lclk_rst_n = 1;
+    random_delay();
+    release_mclk_reset();
+    u_regs.expect_read(REG_ID, ID_VALUE, "ID");
+    wait_sweep();
+  endtask
+
+  // wait until everything in flight has finished
+  task automatic quiesce(string where);
+    longint start;
+    bit got;
+    bit [31:0] status;
+    int live;
+    traffic_on = 0;
+    start = lclk_cycle;
+    forever begin
+      @(negedge lclk);
+      live = 0;
+      foreach (migrations[index])
+        if (!migrations[index].maybe)
+          live++;
+      if (send_queue.size() == 0 && outstanding.size() == 0 && responses.size() == 0 &&
+          !response_in_progress && snoops_outstanding == 0 && u_regs.backlog.size() == 0 && live == 0)
+        break;
+      if (lclk_cycle - start > request_bound) begin
+        fail($sformatf("%s: not idle after %0d lclk cycles (%0d queued, %0d outstanding, %0d snoops, %0d migrations)",
+                       where, lclk_cycle - start, send_queue.size(), outstanding.size(), snoops_outstanding,
+                       live));
+        return;
+      end
+    end
+    start = cfg_cycle;
+    while (completed_sources.size() > 0 && cfg_cycle - start < 2000)
+      u_regs.pop_completion(got);
+    if (completed_sources.size() > 0)
+      fail($sformatf("%s: MIG_CPL never reported page %h", where, completed_sources[0]));
+
+    // A command cut by a reset may still run; let it finish before forgetting it.
+    start = cfg_cycle;
+    while (migrations.size() > 0 && cfg_cycle - start < 4000) begin
+      u_regs.read(REG_STATUS, status);
+      while (completed_sources.size() > 0)
+        u_regs.pop_completion(got);
+      if (status[9:2] == 0 && migrations.size() > 0) begin
+        wait_mclk(200);
+        u_regs.read(REG_STATUS, status);
+        if (status[9:2] == 0) begin
+          foreach (migrations[index])
+            note($sformatf("command for page %h cut by a reset did not run", migrations[index].source));
+          migrations.delete();
+        end
+      end
+    end
+    if (migrations.size() > 0)
+      fail($sformatf("%s: migration of page %h never finished", where, migrations[0].source));
+  endtask
+
+  task automatic check_counter(bit [7:0] address, int unsigned expected, string name);
+    u_regs.expect_read(address, saturate16(expected), name);
+  endtask
+
+  task automatic final_checks();
+    bit [31:0] status;
+    u_regs.read(REG_STATUS, status);
+    if (status[13:0] != 0 || status[14] != 1 || status[31:15] != 0)
+      fail($sformatf("STATUS reads %h at the end, expected an idle block (only bit 14 set)", status));
+    check_counter(REG_ERR_PARITY, expect_parity, "ERR_PARITY");
+    check_counter(REG_ERR_STRAY, expect_stray, "ERR_STRAY");
+    check_counter(REG_ERR_OPCODE, expect_opcode, "ERR_OPCODE");
+    check_counter(REG_ERR_PROTO, expect_proto, "ERR_PROTO");
+    u_regs.expect_read(REG_ERR_FLAGS, {28'h0, expect_flags}, "ERR_FLAGS");
+    u_regs.expect_read(REG_MIG_CPL, 0, "MIG_CPL when no migration is left");
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out is %b, expected 0 outside test mode", scan_out));
+  endtask
+
+  task automatic finish_run();
+    $display("%0d requests completed, %0d snoops (%0d dirty), %0d write-backs, %0d migrations, %0d fill reads, %0d copy writes",
+             requests_completed, snoops_total, responses_dirty, writebacks_seen, migrations_done, fills_seen, drains_seen);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+      $error("bime_tb %s failed", test);
+    end
+    $finish;
+  endtask
+
+  // errors end the run soon after the first one, keeping the log short
+  initial begin
+    wait (error_count != 0);
+    #(200.0 * period_ns);
+    $display("run stopped after an error");
+    finish_run();
+  end
+
+  // runs
+
+  function automatic real default_watchdog_us(string name);
+    if (name == "workload")
+      return 60.0;
+    if (name == "cached")
+      return 120.0;
+    return 150.0;
+  endfunction
+
+  // sustained uncached migrations
+  task automatic run_workload();
+    int unsigned pages;
+    int unsigned first;
+    int unsigned last;
+    longint span;
+    longint start;
+    pages = 48;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    set_snoop_delay(10, 30);
+    use_traffic_pages(TRAFFIC_PAGE, 4, 1);
+    traffic_percent = 8;
+    traffic_depth = 4;
+    traffic_on = 1;
+    for (int page = 0; page < pages; page++)
+      u_regs.queue_migration(WORKLOAD_PAGE + page, new_frame());
+    u_regs.engine_on = 1;
+    start = mclk_cycle;
+    while (migrations_done < pages && mclk_cycle - start < migration_bound)
+      wait_mclk(16);
+    if (migrations_done < pages) begin
+      fail($sformatf("workload: %0d of %0d migrations done", migrations_done, pages));
+      return;
+    end
+
+    // steady state: leave out the first pages, while the slots fill, and the last two
+    first = 8;
+    last = pages - 3;
+    span = remap_cycles[last] - remap_cycles[first];
+    $display("workload: %0d pages, remaps %0d to %0d took %0d mclk cycles", pages, first, last, span);
+    $display("FIGURE page_cycles %0d", (span + (last - first) - 1) / (last - first));
+  endtask
+
+  // one migration on its own, mclk cycles from the MIG_SRC write to the remap
+  task automatic timed_migration(page_t page, output longint cycles);
+    int unsigned serial;
+    longint start;
+    bit got;
+    start = mclk_cycle;
+    u_regs.migrate(page, new_frame(), serial);
+    wait_migration(serial, "timed migration");
+    cycles = remap_cycles[remap_cycles.size() - 1] - start;
+    u_regs.pop_completion(got);
+  endtask
+
+  task automatic cached_page(page_t page, string name, int holders, int line_step, bit dirty,
+                             longint base, int unsigned delay);
+    int unsigned serials [$];
+    int unsigned snoops_before;
+    int unsigned snoops;
+    int unsigned allowed;
+    longint cycles;
+    longint span;
+    longint rounds;
+    for (int index = 0; index < 64; index += line_step)
+      for (int holder = 0; holder < holders; holder++)
+        serials.push_back(host_read((index + holder) % HOSTS, make_line(page, index), dirty));
+    wait_requests(serials, name);
+    if (dirty)
+      for (int index = 0; index < 64; index += line_step)
+        host_write(index % HOSTS, make_line(page, index));
+    wait_lclk(50);
+
+    set_snoop_delay(delay, delay);
+    snoop_first_cycle = -1;
+    response_last_cycle = 0;
+    snoops_outstanding_max = 0;
+    snoops_before = snoops_total;
+    timed_migration(page, cycles);
+    snoops = snoops_total - snoops_before;
+    span = response_last_cycle - snoop_first_cycle;
+    rounds = span / delay;
+    allowed = (snoops + tracker_depth - 1) / tracker_depth;
+    $display("%s: %0d snoops, at most %0d outstanding, first snoop to last response %0d lclk cycles",
+             name, snoops, snoops_outstanding_max, span);
+    $display("FIGURE cached_page_cycles_%s %0d", name, cycles);
+    $display("FIGURE snoop_round_trips_%s %0d", name, rounds);
+    $display("FIGURE snoops_outstanding_max_%s %0d", name, snoops_outstanding_max);
+    $display("%s: %0d mclk cycles over the uncached page, %0d round trips of %0d lclk cycles allowed",
+             name, cycles - base, allowed, delay);
+    if (snoops != holders * ((64 + line_step - 1) / line_step))
+      fail($sformatf("%s: %0d snoops for %0d cached copies", name, snoops,
+                     holders * ((64 + line_step - 1) / line_step)));
+    if (rounds > allowed)
+      fail($sformatf("%s: %0d snoops took %0d round trips, the tracker depth %0d allows %0d",
+                     name, snoops, rounds, tracker_depth, allowed));
+    if (snoops_outstanding_max != (snoops < tracker_depth ? snoops : tracker_depth))
+      fail($sformatf("%s: %0d snoops outstanding at most, expected min(%0d, %0d) before the first answer",
+                     name, snoops_outstanding_max, snoops, tracker_depth));
+    set_snoop_delay(10, 30);
+  endtask
+
+  // cached pages: one snoop round trip per TRACKER_DEPTH snoops
+  task automatic run_cached();
+    longint base;
+    int unsigned delay;
+    delay = 500;
+    set_snoop_delay(10, 30);
+    timed_migration(DIRECTED_PAGE + 28'h10, base);
+    $display("FIGURE uncached_page_cycles %0d", base);
+    cached_page(DIRECTED_PAGE + 28'h11, "s32", 1, 2, 0, base, delay);
+    cached_page(DIRECTED_PAGE + 28'h12, "s64", 1, 1, 0, base, delay);
+    cached_page(DIRECTED_PAGE + 28'h13, "s128", 2, 1, 0, base, delay);
+    // every fourth line, all in bank 0, two hosts each (second review case 6)
+    cached_page(DIRECTED_PAGE + 28'h14, "bank0_s32", 2, 4, 0, base, delay);
+    cached_page(DIRECTED_PAGE + 28'h15, "dirty_s64", 1, 1, 1, base, delay);
+  endtask
+
+  // NRU victim recall with requests for every line of the set right behind it (review R2)
+  task automatic victim_collision(int round);
+    int unsigned serials [$];
+    int bank;
+    int set;
+    int order [8];
+    line_t lines [8];
+    bank = round % 4;
+    set = 8'h40 + round;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, set, 24'h100 + way);
+      serials.push_back(host_read(way % HOSTS, lines[way], 1));
+      order[way] = way;
+    end
+    wait_requests(serials, "victim set fill");
+    for (int way = 0; way < 8; way++)
+      host_write(way % HOSTS, lines[way]);
+    for (int way = 7; way > 0; way--) begin
+      int other;
+      int swap;
+      other = int'(random_below(way + 1));
+      swap = order[way];
+      order[way] = order[other];
+      order[other] = swap;
+    end
+    serials.push_back(host_read(round % HOSTS, set_line(bank, set, 24'h200 + round), 0));
+    for (int way = 0; way < 8; way++)
+      serials.push_back(host_read((order[way] + 1) % HOSTS, lines[order[way]], 0));
+    wait_requests(serials, "victim collision");
+    release_all();
+  endtask
+
+  // evict then read own of one line behind a victim choice (second review case 3)
+  task automatic evict_reorder(int round);
+    int unsigned serials [$];
+    int bank;
+    int set;
+    int owner;
+    line_t lines [8];
+    bank = round % 4;
+    set = 8'h80 + round;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, set, 24'h300 + way);
+      serials.push_back(host_read(way % HOSTS, lines[way], 1));
+    end
+    wait_requests(serials, "reorder set fill");
+    owner = round % HOSTS;
+    serials.push_back(host_read((owner + 1) % HOSTS, set_line(bank, set, 24'h400 + round), 0));
+    serials.push_back(host_evict(owner, lines[round]));
+    serials.push_back(host_read(owner, lines[round], 1));
+    wait_requests(serials, "evict and read own");
+    if (state_of(owner, lines[round]) != EXCLUSIVE)
+      fail($sformatf("evict then read own of line %h leaves host %0d in %s", lines[round], owner,
+                     state_name(state_of(owner, lines[round]))));
+    // a later owner must recall the first one
+    take_line((owner + 2) % HOSTS, lines[round], 1);
+    release_all();
+  endtask
+
+  task automatic run_collide();
+    set_snoop_delay(2, 30);
+    set_ready_percent(75);
+
+    // two hot lines of one set
+    traffic_lines.delete();
+    traffic_lines.push_back(set_line(1, 8'h23, 24'h11));
+    traffic_lines.push_back(set_line(1, 8'h23, 24'h12));
+    traffic_percent = 100;
+    traffic_depth = 8;
+    traffic_own_percent = 50;
+    traffic_write_percent = 60;
+    traffic_evict_percent = 30;
+    traffic_on = 1;
+    wait_lclk(3000);
+    quiesce("hot lines");
+
+    // twelve lines in one eight-way set
+    traffic_lines.delete();
+    for (int tag = 0; tag < 12; tag++)
+      traffic_lines.push_back(set_line(2, 8'h35, 24'h20 + tag));
+    traffic_on = 1;
+    wait_lclk(4000);
+    quiesce("one set");
+    release_all();
+
+    set_ready_percent(100);
+    for (int round = 0; round < 8; round++)
+      victim_collision(round);
+    for (int round = 0; round < 8; round++)
+      evict_reorder(round);
+  endtask
+
+  // a snoop behind a completion that lk_cpl holds back (review R1)
+  task automatic completion_before_snoop(int round);
+    int unsigned first;
+    int unsigned second;
+    int unsigned racing;
+    line_t line;
+    int owner;
+    int reader;
+    line = make_line(DIRECTED_PAGE + 28'h20 + round, (round * 7) % 64);
+    owner = round % HOSTS;
+    reader = (round + 1) % HOSTS;
+    racing = snoops_racing_reads;
+    cpl_hold = 1;
+    first = host_read(owner, line, 1);
+    second = host_read(reader, line, 0);
+    wait_lclk(300);
+    cpl_hold = 0;
+    wait_request(first, "read own behind a held completion");
+    wait_request(second, "read shared after it");
+    if (snoops_racing_reads != racing)
+      fail($sformatf("host %0d got a snoop for line %h before the completion of its own earlier read", owner, line));
+    if (state_of(owner, line) != INVALID || state_of(reader, line) != SHARED)
+      fail($sformatf("line %h ends with host %0d %s and host %0d %s, expected I and S", line, owner,
+                     state_name(state_of(owner, line)), reader, state_name(state_of(reader, line))));
+    release_all();
+  endtask
+
+  // requests to a page while its command is taken (review R3)
+  task automatic request_at_command(int round);
+    page_t page;
+    int unsigned serial;
+    int unsigned serials [$];
+    page = DIRECTED_PAGE + 28'h40 + round * 28'h11;
+    for (int index = 0; index < 16; index++)
+      serials.push_back(host_read(0, make_line(page, index), 1));
+    for (int index = 16; index < 32; index++)
+      serials.push_back(host_read(1 + index % 3, make_line(page, index), 0));
+    wait_requests(serials, "page setup");
+    for (int index = 0; index < 16; index++)
+      host_write(0, make_line(page, index));
+    fork
+      u_regs.migrate(page, new_frame(), serial);
+      begin
+        while (find_migration_source(page) < 0)
+          @(negedge lclk);
+        wait_lclk(round * 3);
+        for (int step = 0; step < 80; step++) begin
+          int host;
+          line_t line;
+          host = 1 + step % 3;
+          line = make_line(page, (step * 5 + round) % 64);
+          if (state_of(host, line) == INVALID && reads_pending(host, line) == 0 && host_can_issue(host, 16))
+            serials.push_back(host_read(host, line, step % 2));
+          line = make_line(page, step % 16);
+          if (state_of(0, line) >= EXCLUSIVE)
+            host_write(0, line);
+          @(negedge lclk);
+        end
+      end
+    join
+    wait_migration(serial, "migration with requests at its start");
+    wait_requests(serials, "requests to a migrating page");
+    quiesce("request at command");
+    release_all();
+  endtask
+
+  // back-to-back recalls in two banks behind a full wait queue (review R4)
+  task automatic two_bank_recalls(int round);
+    int unsigned serials [$];
+    page_t page;
+    page = DIRECTED_PAGE + 28'h60 + round;
+    for (int index = 0; index < 16; index++)
+      dirty_line(0, make_line(page, index));
+    snoop_delay_min[0] = 150;
+    snoop_delay_max[0] = 150;
+    serials.push_back(host_read(1, make_line(page, 0), 1));
+    serials.push_back(host_read(2, make_line(page, 1), 1));
+    for (int index = 2; index < 16; index++)
+      serials.push_back(host_read(1 + index % 3, make_line(page, index), index % 2));
+    for (int index = 0; index < 4; index++)
+      serials.push_back(host_read(3, make_line(page, index), 0));
+    for (int index = 16; index < 48; index++)
+      serials.push_back(host_read(index % HOSTS, make_line(page, index), 0));
+    wait_requests(serials, "recalls in two banks");
+    set_snoop_delay(10, 30);
+    release_all();
+  endtask
+
+  task automatic run_order();
+    set_snoop_delay(10, 30);
+    for (int round = 0; round < 8; round++)
+      completion_before_snoop(round);
+    u_regs.engine_on = 1;
+    for (int round = 0; round < 8; round++)
+      request_at_command(round);
+    request_bound = 4000;
+    for (int round = 0; round < 4; round++)
+      two_bank_recalls(round);
+  endtask
+
+  // lookup latency of requests that meet no recall, migration or older request (review R5)
+  task automatic run_latency();
+    longint mean_tenths;
+    use_traffic_pages(LATENCY_PAGE, 8, 1);
+    traffic_no_conflict = 1;
+    traffic_measure = 1;
+    traffic_percent = 50;
+    traffic_depth = 16;
+    traffic_on = 1;
+    wait_lclk(6000);
+    quiesce("latency");
+    if (latency_count == 0) begin
+      fail("latency: no request measured");
+      return;
+    end
+    mean_tenths = (latency_sum * 10) / latency_count;
+    $display("latency: %0d requests, mean %0d.%0d lclk cycles from lk_req to lk_cpl", latency_count,
+             mean_tenths / 10, mean_tenths % 10);
+    $display("FIGURE lookup_cycles_max %0d", latency_max);
+    $display("FIGURE lookup_cycles_mean %0d", (latency_sum + latency_count - 1) / latency_count);
+    if (latency_max > lookup_bound)
+      fail($sformatf("latency: an unblocked request took %0d lclk cycles, the bound is %0d",
+                     latency_max, lookup_bound));
+  endtask
+
+  // error cases and the error registers
+  task automatic run_errors();
+    int unsigned serials [$];
+    int unsigned serial;
+    int unsigned earlier;
+    bit [31:0] value;
+    line_t line;
+    set_snoop_delay(10, 30);
+
+    // bad opcode: completed, counted, and the holder is left alone
+    line = make_line(DIRECTED_PAGE + 28'h80, 3);
+    take_line(0, line, 1);
+    earlier = snoops_total;
+    for (int count = 0; count < 4; count++)
+      serials.push_back(new_request(1 + count % 3, OP_BAD, line));
+    wait_requests(serials, "bad opcode");
+    wait_lclk(100);
+    if (snoops_total != earlier || state_of(0, line) != EXCLUSIVE)
+      fail("a bad opcode request changed the filter");
+    check_counter(REG_ERR_OPCODE, expect_opcode, "ERR_OPCODE");
+
+    // stray responses, one clean and one dirty
+    wait_lclk(20);
+    snp_hold = 1;
+    wait_lclk(20);
+    for (int tag = 0; tag < 32; tag++)
+      if (!snoops[tag].active && tag % 8 == 5) begin
+        inject_stray(tag, tag % 16 == 13, line_data(line, 32'h3FFF_0000 + tag));
+      end
+    while (responses.size() > 0 || response_in_progress)
+      @(negedge lclk);
+    snp_hold = 0;
+    wait_mclk(25);
+    check_counter(REG_ERR_STRAY, expect_stray, "ERR_STRAY after stray responses");
+
+    // duplicate clean response with no new snoop of its tag possible
+    line = make_line(DIRECTED_PAGE + 28'h81, 9);
+    take_line(2, line, 0);
+    serial = host_read(3, line, 1);
+    while (snoops_outstanding == 0)
+      @(negedge lclk);
+    snp_hold = 1;
+    for (int tag = 0; tag < 32; tag++)
+      if (snoops[tag].active) begin
+        while (snoops[tag].active)
+          @(negedge lclk);
+        inject_stray(tag, 0, '0);
+      end
+    while (responses.size() > 0 || response_in_progress)
+      @(negedge lclk);
+    snp_hold = 0;
+    wait_request(serial, "read own after a duplicate clean response");
+
+    // duplicate dirty response while the write-back waits for mc_wr (review R7)
+    line = make_line(DIRECTED_PAGE + 28'h82, 17);
+    dirty_line(0, line);
+    wr_hold = 1;
+    duplicate_next_dirty = 1;
+    earlier = expect_stray;
+    serial = host_read(1, line, 1);
+    while (expect_stray == earlier)
+      @(negedge lclk);
+    wait_lclk(100);
+    wr_hold = 0;
+    wait_request(serial, "read own after a duplicate dirty response");
+
+    // protocol error: a first beat with dirty and last, on a clean line
+    line = make_line(DIRECTED_PAGE + 28'h83, 33);
+    take_line(2, line, 1);
+    next_response_protocol_error = 1;
+    take_line(3, line, 1);
+    wait_mclk(25);
+    check_counter(REG_ERR_PROTO, expect_proto, "ERR_PROTO");
+
+    // parity error through INJECT
+    line = make_line(DIRECTED_PAGE + 28'h84, 40);
+    u_regs.write(REG_INJECT, 1);
+    u_regs.expect_read(REG_INJECT, 1, "INJECT armed");
+    take_line(0, line, 0);
+    u_regs.expect_read(REG_INJECT, 0, "INJECT after the filter write");
+    take_line(1, line, 0);
+    expect_parity++;
+    expect_flags[0] = 1;
+    take_line(2, line, 0);
+    check_counter(REG_ERR_PARITY, expect_parity, "ERR_PARITY");
+
+    // flags are sticky and clear by writing ones
+    u_regs.expect_read(REG_ERR_FLAGS, {28'h0, expect_flags}, "ERR_FLAGS");
+    u_regs.write(REG_ERR_FLAGS, 32'h2);
+    expect_flags[1] = 0;
+    u_regs.expect_read(REG_ERR_FLAGS, {28'h0, expect_flags}, "ERR_FLAGS after clearing bit 1");
+    u_regs.write(REG_ERR_FLAGS, 32'hD);
+    expect_flags = 0;
+    u_regs.expect_read(REG_ERR_FLAGS, 0, "ERR_FLAGS after clearing all");
+
+    // counters clear on any write
+    check_counter(REG_ERR_STRAY, expect_stray, "ERR_STRAY");
+    u_regs.write(REG_ERR_STRAY, 32'h1234);
+    expect_stray = 0;
+    u_regs.write(REG_ERR_OPCODE, 0);
+    expect_opcode = 0;
+    u_regs.write(REG_ERR_PROTO, 0);
+    expect_proto = 0;
+    u_regs.write(REG_ERR_PARITY, 0);
+    expect_parity = 0;
+
+    // read-only and unmapped addresses
+    u_regs.write(REG_ID, 32'h0);
+    u_regs.expect_read(REG_ID, ID_VALUE, "ID after a write");
+    u_regs.write(8'h2C, 32'hFFFF_FFFF);
+    u_regs.expect_read(8'h2C, 0, "unmapped address 0x2C");
+    u_regs.expect_read(8'hFC, 0, "unmapped address 0xFC");
+    u_regs.write(REG_MIG_SRC, 32'hFABC_DEF1);
+    u_regs.expect_read(REG_MIG_SRC, 32'h0ABC_DEF1, "MIG_SRC");
+    u_regs.expect_read(REG_ID | 8'h3, ID_VALUE, "ID at byte address 3");
+
+  endtask
+
+  // eviction data crossing a migration (second review case 1)
+  task automatic evict_across_migration(int round);
+    page_t page;
+    int unsigned serial;
+    int unsigned serials [$];
+    page = DIRECTED_PAGE + 28'hA0 + round;
+    for (int index = 0; index < 8; index++)
+      dirty_line(index % HOSTS, make_line(page, index * 8 + round));
+    fork
+      u_regs.migrate(page, new_frame(), serial);
+      begin
+        while (find_migration_source(page) < 0)
+          @(negedge lclk);
+        wait_lclk(round * 4);
+        for (int index = 0; index < 8; index++) begin
+          serials.push_back(host_evict(index % HOSTS, make_line(page, index * 8 + round)));
+          wait_lclk(3);
+        end
+      end
+    join
+    wait_migration(serial, "migration across evictions");
+    wait_requests(serials, "evictions across a migration");
+  endtask
+
+  // remap turns one write-back address into another frame (second review case 2)
+  task automatic remap_addresses();
+    page_t page_a;
+    page_t page_c;
+    page_t frame_a;
+    page_t frame_b;
+    int unsigned serial;
+    line_t line;
+    longint cycles;
+    page_a = DIRECTED_PAGE + 28'hC0;
+    page_c = DIRECTED_PAGE + 28'hC1;
+    frame_a = translate(make_line(page_a, 0)) >> 6;
+    frame_b = new_frame();
+    dirty_line(0, make_line(page_a, 5));
+    dirty_line(1, make_line(page_c, 6));
+    u_regs.migrate(page_a, frame_b, serial);
+    wait_migration(serial, "migrate A to B");
+
+    // dirty line of A after the remap, written back through a recall
+    line = make_line(page_a, 9);
+    dirty_line(2, line);
+    take_line(3, line, 1);
+    dirty_line(3, line);
+    take_line(0, line, 0);
+
+    // C into the frame A left free
+    u_regs.migrate(page_c, frame_a, serial);
+    wait_migration(serial, "migrate C to A's old frame");
+    take_line(1, make_line(page_a, 9), 0);
+    take_line(1, make_line(page_a, 5), 0);
+    take_line(2, make_line(page_c, 6), 0);
+    release_all();
+    timed_migration(page_a, cycles);
+  endtask
+
+  // write-back and page copy under mc_wr back-pressure (second review case 4)
+  task automatic held_writes(int round);
+    page_t page;
+    line_t line;
+    int unsigned serial;
+    int unsigned reader;
+    page = DIRECTED_PAGE + 28'hD0 + round;
+    line = make_line(page, 12 + round);
+    dirty_line(0, line);
+    wr_hold = 1;
+    reader = host_read(1, line, 1);
+    wait_lclk(40);
+    u_regs.migrate(page, new_frame(), serial);
+    wait_mclk(300);
+    wr_hold = 0;
+    wr_ready_percent = 30;
+    wait_migration(serial, "migration behind a held write-back");
+    wait_request(reader, "read own behind a held write-back");
+    wr_ready_percent = 100;
+  endtask
+
+  task automatic run_review();
+    bit got;
+    set_snoop_delay(10, 30);
+    u_regs.engine_on = 1;
+    for (int round = 0; round < 8; round++)
+      evict_across_migration(round);
+    quiesce("evictions across migrations");
+    u_regs.engine_on = 0;
+    remap_addresses();
+    for (int round = 0; round < 4; round++)
+      held_writes(round);
+    while (completed_sources.size() > 0)
+      u_regs.pop_completion(got);
+  endtask
+
+  // mixed random traffic with migrations of the pages in use
+  function automatic void queue_random_migrations(int count);
+    for (int index = 0; index < count; index++)
+      u_regs.queue_migration(TRAFFIC_PAGE + random_below(8), new_frame());
+  endfunction
+
+  task automatic start_mixed_traffic();
+    use_traffic_pages(TRAFFIC_PAGE, 8, 1);
+    for (int tag = 0; tag < 12; tag++)
+      traffic_lines.push_back(set_line(0, 8'h77, 24'h50 + tag));
+    traffic_percent = 100;
+    traffic_depth = 12;
+    traffic_own_percent = 40;
+    traffic_write_percent = 40;
+    traffic_evict_percent = 25;
+    traffic_on = 1;
+    u_regs.engine_on = 1;
+  endtask
+
+  task automatic run_random();
+    set_snoop_delay(1, 60);
+    set_ready_percent(70);
+    data_valid_percent = 80;
+    read_latency_min = 5;
+    read_latency_max = 40;
+    start_mixed_traffic();
+    for (int phase = 0; phase < 4; phase++) begin
+      queue_random_migrations(6);
+      beat_gap = phase;
+      wait_lclk(2500);
+    end
+  endtask
+
+  // mclk reset alone, in mid-traffic (review R8, R11)
+  task automatic run_reset_mclk();
+    bit [31:0] status;
+    longint cycles;
+    set_snoop_delay(2, 40);
+    set_ready_percent(85);
+    start_mixed_traffic();
+    queue_random_migrations(8);
+    for (int round = 0; round < 2; round++) begin
+      wait_lclk(1500 + random_below(1000));
+      u_regs.engine_on = 0;
+      while (u_regs.busy)
+        @(negedge cfg_clk);
+      random_delay();
+      assert_mclk_reset();
+
+      // ID and STATUS answer during the reset, once the STATUS snapshot has caught up
+      repeat (8) @(posedge cfg_clk);
+      u_regs.expect_read(REG_STATUS, 32'h1, "STATUS during mclk reset");
+      u_regs.expect_read(REG_ID, ID_VALUE, "ID during mclk reset");
+      if (round == 1) begin
+        // an access raised during the reset waits for the reset and the sweep
+        fork
+          begin
+            u_regs.read(REG_MIG_CPL, status);
+            if (mclk_release_cycle < 0 || mclk_cycle - mclk_release_cycle < 256)
+              fail("MIG_CPL read acknowledged before mclk left reset and its sweep");
+            if (status != 0)
+              fail($sformatf("MIG_CPL reads %h after mclk reset, expected 0", status));
+          end
+          begin
+            wait_mclk(100);
+            random_delay();
+            release_mclk_reset();
+          end
+        join
+      end else begin
+        wait_mclk(100);
+        random_delay();
+        release_mclk_reset();
+
+        // an access in the first cfg_clk cycle after the reset ends
+        u_regs.read(REG_ERR_FLAGS, status);
+        cycles = mclk_cycle - mclk_release_cycle;
+        if (cycles < 256)
+          fail($sformatf("ERR_FLAGS read acknowledged %0d mclk cycles after release, inside the sweep", cycles));
+        if (status != 0)
+          fail($sformatf("ERR_FLAGS reads %h after mclk reset, expected 0", status));
+      end
+      wait_sweep();
+      queue_random_migrations(6);
+      u_regs.engine_on = 1;
+    end
+    wait_lclk(1500);
+  endtask
+
+  // lclk reset alone, in mid-traffic (review R6, R8 and second review case 5)
+  task automatic run_reset_lclk();
+    bit [31:0] status;
+    set_snoop_delay(2, 40);
+    set_ready_percent(90);
+    start_mixed_traffic();
+    queue_random_migrations(8);
+    for (int round = 0; round < 5; round++) begin
+      wait_lclk(800 + random_below(600));
+      case (round)
+        0: begin
+          // between the two beats of a dirty response
+          beat_gap = 12;
+          while (!response_between_beats)
+            @(negedge lclk);
+          #(lclk_period_ns * 0.3);
+        end
+        1: begin
+          // just before an edge that takes a snoop
+          while (!(lk_snp_valid === 1'b1 && lk_snp_ready))
+            #(lclk_period_ns * 0.5);
+          @(negedge lclk);
+          #(lclk_period_ns * 0.5 - 0.01);
+        end
+        2: begin
+          // just before an edge that takes a completion
+          while (!(lk_cpl_valid === 1'b1 && lk_cpl_ready))
+            #(lclk_period_ns * 0.5);
+          @(negedge lclk);
+          #(lclk_period_ns * 0.5 - 0.01);
+        end
+        default:
+          random_delay();
+      endcase
+      lclk_rst_n = 0;
+      if (round == 4) begin
+        // long enough for a STATUS read inside it
+        wait_lclk(60);
+        u_regs.read(REG_STATUS, status);
+        if (status[1] != 1 || status[0] != 0)
+          fail($sformatf("STATUS reads %h during lclk reset, expected bit 1 set and bit 0 clear", status));
+        wait_lclk(20);
+      end else begin
+        wait_lclk(4 + random_below(12));
+      end
+      random_delay();
+      lclk_rst_n = 1;
+      beat_gap = 0;
+      queue_random_migrations(3);
+    end
+    wait_lclk(1500);
+  endtask
+
+  // cfg_clk reset alone, during register accesses
+  task automatic run_reset_cfg();
+    int unsigned serial;
+    bit [31:0] status;
+    page_t page;
+    set_snoop_delay(2, 40);
+    set_ready_percent(90);
+    start_mixed_traffic();
+    for (int round = 0; round < 4; round++) begin
+      wait_lclk(600 + random_below(400));
+      u_regs.engine_on = 0;
+      page = TRAFFIC_PAGE + 8 + round;
+      fork
+        if (round % 2 == 0)
+          u_regs.migrate(page, new_frame(), serial);
+        else
+          u_regs.read(REG_ERR_FLAGS, status);
+        begin
+          while (!(reg_req && (round % 2 == 1 || reg_addr == REG_MIG_DST)))
+            @(posedge cfg_clk);
+          repeat (random_below(4)) @(posedge cfg_clk);
+          random_delay();
+          cfg_rst_n = 0;
+        end
+      join
+      repeat (4 + random_below(6)) @(posedge cfg_clk);
+      random_delay();
+      cfg_rst_n = 1;
+
+      // an access in the first cfg_clk cycle after the reset ends
+      u_regs.expect_read(REG_ID, ID_VALUE, "ID after cfg reset");
+      u_regs.expect_read(REG_MIG_SRC, 0, "MIG_SRC after cfg reset");
+      u_regs.expect_read(REG_MIG_DST, 0, "MIG_DST after cfg reset");
+      u_regs.read(REG_STATUS, status);
+      if (status[1:0] != 0 || status[14] != 1)
+        fail($sformatf("STATUS reads %h after cfg reset", status));
+      u_regs.engine_on = 1;
+      queue_random_migrations(2);
+    end
+    wait_lclk(1000);
+  endtask
+
+  task automatic run_test(string name);
+    startup();
+    case (name)
+      "workload": run_workload();
+      "cached": run_cached();
+      "collide": run_collide();
+      "order": run_order();
+      "latency": run_latency();
+      "errors": run_errors();
+      "review": run_review();
+      "random": run_random();
+      "reset_mclk": run_reset_mclk();
+      "reset_lclk": run_reset_lclk();
+      "reset_cfg": run_reset_cfg();
+      default: fail($sformatf("no run named %s", name));
+    endcase
+    quiesce(name);
+    release_all();
+    quiesce(name);
+    final_checks();
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 1.0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lclk_ppm=%d", lclk_ppm));
+    void'($value$plusargs("tracker_depth=%d", tracker_depth));
+    void'($value$plusargs("lookup_bound=%d", lookup_bound));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    seed_random(seed);
+    lclk_period_ns = period_ns * real'(1000000 + lclk_ppm) / 1000000.0;
+
+    fork
+      forever #(period_ns / 2.0) mclk = ~mclk;
+      begin
+        #(real'(random_below(1000)) * period_ns / 1000.0);
+        forever #(lclk_period_ns / 2.0) lclk = ~lclk;
+      end
+      forever #(2.5) cfg_clk = ~cfg_clk;
+      forever #(5.0) scan_clk = ~scan_clk;
+    join_none
+
+    if (watchdog_us == 0.0)
+      watchdog_us = default_watchdog_us(test);
+    watchdog_ns = watchdog_us * 1000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going after %0.1f us", test, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    $display("bime_tb run %s, seed %0d, mclk %0.3f ns, lclk %0.4f ns", test, seed, period_ns, lclk_period_ns);
+    run_test(test);
+    finish_run();
+  end
+
+endmodule
