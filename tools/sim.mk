@@ -8,3 +8,9 @@ SIM_SEED = --seed
 VERILATE = verilator --binary --timing --no-sched-zero-delay -j 4
 VERILATE_TOP = --top-module
 VERILATE_DIR = --Mdir
+
+# Top-level testbench: Verilator builds it as sign-off does, Poppy runs it in four states
+BENCH_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module bime_tb -o bime_tb --Mdir
+BENCH_SIM = poppy sim --threads 1
+BENCH_SIM_TOP = --top
+BENCH_SIM_SEED = --seed
