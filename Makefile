@@ -96,3 +96,39 @@ placed-picture: flow-placed-def
 	mkdir -p $(dir $(PLACED_PICTURE))
 	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(PLACED_DEF) \
 	  PICTURE_FILE=$(PLACED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Top-level testbench
+# bench builds it once with Verilator and runs every run of design.json, bench-four-state runs them
+# in the simulator with unknown values, and bench-depth16 runs the cached pages at TRACKER_DEPTH 16.
+BENCH_DIR = $(BUILD)/bench
+BENCH_RUNS = workload cached collide order latency errors review random reset_mclk reset_lclk reset_cfg
+BENCH_SOURCES = tb/bime_tb_pkg.sv tb/bime_tb_hosts.sv tb/bime_tb_memory.sv tb/bime_tb_regs.sv tb/bime_tb.sv \
+                $(wildcard rtl/*.sv) $(wildcard rtl/macro/*.sv) $(wildcard tb/cells/*.sv)
+BENCH_SEED ?= 1
+BENCH_CHECK = grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log
+
+.PHONY: bench bench-four-state bench-depth16
+bench:
+	mkdir -p $(BENCH_DIR)
+	$(BENCH_VERILATE) $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log
+	failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  $(BENCH_DIR)/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	  if $(BENCH_CHECK); then echo "PASS $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+bench-four-state:
+	mkdir -p $(BENCH_DIR)
+	failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.four-state.log; \
+	  $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_SIM_TOP) bime_tb $(BENCH_SIM_SEED) $(BENCH_SEED) \
+	    +test=$$run +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	  if $(BENCH_CHECK); then echo "PASS $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+bench-depth16:
+	mkdir -p $(BENCH_DIR)
+	log=$(BENCH_DIR)/cached.depth16.log; \
+	$(BENCH_SIM) $(BENCH_SOURCES) tb/bime_tb_depth16.sv $(BENCH_SIM_TOP) bime_tb $(BENCH_SIM_TOP) bime_tb_depth16 \
+	  $(BENCH_SIM_SEED) $(BENCH_SEED) +test=cached +tracker_depth=16 +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	if $(BENCH_CHECK); then echo "PASS cached at depth 16"; else echo "FAIL cached at depth 16, see $$log"; exit 1; fi

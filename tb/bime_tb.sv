@@ -305,7 +305,7 @@ module bime_tb;
   endtask
 
   task automatic random_delay();
-    #(real'(random_below(1000)) * period_ns / 1000.0);
+    #(real'(1 + random_below(999)) * period_ns / 1000.0);
   endtask
 
   task automatic wait_sweep();
@@ -510,14 +510,18 @@ module bime_tb;
     snoop_first_cycle = -1;
     response_last_cycle = 0;
     snoops_outstanding_max = 0;
+    wave_answered = 0;
+    wave_max = 0;
     snoops_before = snoops_total;
     timed_migration(page, cycles);
     snoops = snoops_total - snoops_before;
     span = response_last_cycle - snoop_first_cycle;
-    rounds = span / delay;
+
+    // A snoop sent after the answer to a snoop of round r belongs to round r + 1.
+    rounds = wave_max;
     allowed = (snoops + tracker_depth - 1) / tracker_depth;
-    $display("%s: %0d snoops, at most %0d outstanding, first snoop to last response %0d lclk cycles",
-             name, snoops, snoops_outstanding_max, span);
+    $display("%s: %0d snoops, at most %0d outstanding, first snoop to last answer %0d lclk cycles (%0d host delays)",
+             name, snoops, snoops_outstanding_max, span, span / delay);
     $display("FIGURE cached_page_cycles_%s %0d", name, cycles);
     $display("FIGURE snoop_round_trips_%s %0d", name, rounds);
     $display("FIGURE snoops_outstanding_max_%s %0d", name, snoops_outstanding_max);
@@ -1007,10 +1011,12 @@ module bime_tb;
     read_latency_min = 5;
     read_latency_max = 40;
     start_mixed_traffic();
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       queue_random_migrations(6);
-      beat_gap = phase;
-      wait_lclk(2500);
+      beat_gap = random_below(4);
+      set_ready_percent(50 + random_below(51));
+      set_snoop_delay(1, 10 + random_below(80));
+      wait_lclk(3000);
     end
   endtask
 
@@ -1046,12 +1052,16 @@ module bime_tb;
           end
           begin
             wait_mclk(100);
+            if (send_queue.size() == 0)
+              void'(host_read(1, make_line(RESET_PAGE + 1, round), 0));
             random_delay();
             release_mclk_reset();
           end
         join
       end else begin
         wait_mclk(100);
+        if (send_queue.size() == 0)
+          void'(host_read(1, make_line(RESET_PAGE + 1, round), 0));
         random_delay();
         release_mclk_reset();
 
@@ -1070,6 +1080,24 @@ module bime_tb;
     wait_lclk(1500);
   endtask
 
+  // wait for a transfer about to happen on lk_snp (which 1) or lk_cpl (which 0), then return the
+  // given time ahead of the edge that takes it
+  task automatic before_transfer(bit which, real ahead_ns);
+    longint start;
+    start = lclk_cycle;
+    forever begin
+      @(negedge lclk);
+      #(lclk_period_ns * 0.05);
+      if (which ? (lk_snp_valid === 1'b1 && lk_snp_ready) : (lk_cpl_valid === 1'b1 && lk_cpl_ready))
+        break;
+      if (lclk_cycle - start > 5000) begin
+        fail($sformatf("no %s transfer to cut with the lclk reset", which ? "lk_snp" : "lk_cpl"));
+        return;
+      end
+    end
+    #(lclk_period_ns * 0.45 - ahead_ns);
+  endtask
+
   // lclk reset alone, in mid-traffic (review R6, R8 and second review case 5)
   task automatic run_reset_lclk();
     bit [31:0] status;
@@ -1077,9 +1105,9 @@ module bime_tb;
     set_ready_percent(90);
     start_mixed_traffic();
     queue_random_migrations(8);
-    for (int round = 0; round < 5; round++) begin
-      wait_lclk(800 + random_below(600));
-      case (round)
+    for (int round = 0; round < 12; round++) begin
+      wait_lclk(400 + random_below(400));
+      case (round % 4)
         0: begin
           // between the two beats of a dirty response
           beat_gap = 12;
@@ -1087,25 +1115,15 @@ module bime_tb;
             @(negedge lclk);
           #(lclk_period_ns * 0.3);
         end
-        1: begin
-          // just before an edge that takes a snoop
-          while (!(lk_snp_valid === 1'b1 && lk_snp_ready))
-            #(lclk_period_ns * 0.5);
-          @(negedge lclk);
-          #(lclk_period_ns * 0.5 - 0.01);
-        end
-        2: begin
-          // just before an edge that takes a completion
-          while (!(lk_cpl_valid === 1'b1 && lk_cpl_ready))
-            #(lclk_period_ns * 0.5);
-          @(negedge lclk);
-          #(lclk_period_ns * 0.5 - 0.01);
-        end
+        1:
+          before_transfer(1, 0.01 + 0.15 * (round / 4));
+        2:
+          before_transfer(0, 0.01 + 0.15 * (round / 4));
         default:
           random_delay();
       endcase
       lclk_rst_n = 0;
-      if (round == 4) begin
+      if (round == 11) begin
         // long enough for a STATUS read inside it
         wait_lclk(60);
         u_regs.read(REG_STATUS, status);
@@ -1115,10 +1133,14 @@ module bime_tb;
       end else begin
         wait_lclk(4 + random_below(12));
       end
+
+      // a request waits at lk_req when the reset ends
+      if (send_queue.size() == 0)
+        void'(host_read(0, make_line(RESET_PAGE, round), 0));
       random_delay();
       lclk_rst_n = 1;
       beat_gap = 0;
-      queue_random_migrations(3);
+      queue_random_migrations(2);
     end
     wait_lclk(1500);
   endtask
@@ -1203,7 +1225,7 @@ module bime_tb;
     fork
       forever #(period_ns / 2.0) mclk = ~mclk;
       begin
-        #(real'(random_below(1000)) * period_ns / 1000.0);
+        #(real'(1 + random_below(999)) * period_ns / 1000.0);
         forever #(lclk_period_ns / 2.0) lclk = ~lclk;
       end
       forever #(2.5) cfg_clk = ~cfg_clk;

@@ -52,6 +52,7 @@ package bime_tb_pkg;
     bit [1:0] host;
     line_t line;
     longint accepted_cycle;
+    int unsigned wave;
   } snoop_t;
 
   typedef struct {
@@ -128,6 +129,8 @@ package bime_tb_pkg;
   longint response_last_cycle;
   int unsigned responses_dirty;
   int unsigned snoops_racing_reads;
+  int unsigned wave_answered;
+  int unsigned wave_max;
 
   // one-shot response faults armed by directed tests
   bit next_response_protocol_error;
@@ -539,6 +542,9 @@ package bime_tb_pkg;
       snoops[tag].host = host[1:0];
       snoops[tag].line = line;
       snoops[tag].accepted_cycle = cycle;
+      snoops[tag].wave = wave_answered + 1;
+      if (snoops[tag].wave > wave_max)
+        wave_max = snoops[tag].wave;
       if (snoops_outstanding == 0 && snoop_first_cycle < 0)
         snoop_first_cycle = cycle;
       snoops_total++;
@@ -579,6 +585,8 @@ package bime_tb_pkg;
         fail($sformatf("bench error: response for tag %0d with no snoop outstanding", response.tag));
       snoops[response.tag].active = 0;
       snoops_outstanding--;
+      if (snoops[response.tag].wave > wave_answered)
+        wave_answered = snoops[response.tag].wave;
       response_last_cycle = cycle;
       if (response.protocol_error) begin
         expect_proto++;

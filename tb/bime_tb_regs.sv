@@ -19,6 +19,19 @@ module bime_tb_regs
     page_t frame;
   } command_t;
 
+  typedef struct {
+    bit write;
+    bit [7:0] address;
+    bit [31:0] data;
+    int unsigned ticket;
+  } job_t;
+
+  job_t jobs [$];
+  bit [31:0] job_data [int unsigned];
+  bit job_ok [int unsigned];
+  bit job_aborted [int unsigned];
+  int unsigned next_ticket;
+
   bit busy;
   bit cut_by_reset;
   bit ack_seen;
@@ -73,19 +86,6 @@ module bime_tb_regs
   end
 
   // One process performs every access, so the handshake code exists once; callers queue a job and wait.
-  typedef struct {
-    bit write;
-    bit [7:0] address;
-    bit [31:0] data;
-    int unsigned ticket;
-  } job_t;
-
-  job_t jobs [$];
-  bit [31:0] job_data [int unsigned];
-  bit job_ok [int unsigned];
-  bit job_aborted [int unsigned];
-  int unsigned next_ticket;
-
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] data,
                         output bit [31:0] rdata, output bit ok, output bit cut);
     job_t job;
