@@ -3,9 +3,8 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/bime/base/1_synth.v"
-def = "build/flow/results/asap7/bime/base/6_final.def"
-gds = "build/flow/results/asap7/bime/base/6_final.gds"
+synth = "build/flow/synth/bime.v"
+def = "build/flow/bime_placed.def"
 
 # Modes
 [[mode]]
@@ -19,6 +18,20 @@ sdc = ["constraints/bime.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/bime.sdc"]
+
+# Ports outside the locked budgets
+# Clocks, resets and the test and register ports in the modes that the budgets leave out still get the
+# driver and load of the specification.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to the next holds its bit in a lockup latch"
 
 # Macros and our own models of them
 [[macro]]
