@@ -444,12 +444,15 @@ module bime_tb;
 
   // sustained uncached migrations
   task automatic run_workload();
+    bit [31:0] status;
+    bit slots_seen_full;
     int unsigned pages;
     int unsigned first;
     int unsigned last;
     longint span;
     longint start;
     pages = 48;
+    slots_seen_full = 0;
     read_latency_min = 20;
     read_latency_max = 20;
     set_snoop_delay(10, 30);
@@ -461,8 +464,20 @@ module bime_tb;
       u_regs.queue_migration(WORKLOAD_PAGE + page, new_frame());
     u_regs.engine_on = 1;
     start = mclk_cycle;
-    while (migrations_done < pages && mclk_cycle - start < migration_bound)
+    while (migrations_done < pages && mclk_cycle - start < migration_bound) begin
       wait_mclk(16);
+
+      // in the steady state all four slots are busy
+      if (migrations_done >= 8 && migrations_done < pages - 8 && !slots_seen_full) begin
+        u_regs.read(REG_STATUS, status);
+        if (status[9:6] > 8 || status[13:10] > 8 || status[31:15] != 0 || status[1:0] != 0)
+          fail($sformatf("STATUS reads %h in the workload", status));
+        if (status[5:2] == 4'hF)
+          slots_seen_full = 1;
+      end
+    end
+    if (!slots_seen_full)
+      fail("STATUS never showed four busy slots in the steady state of the workload");
     if (migrations_done < pages) begin
       fail($sformatf("workload: %0d of %0d migrations done", migrations_done, pages));
       return;
@@ -887,6 +902,10 @@ module bime_tb;
     u_regs.write(REG_MIG_SRC, 32'hFABC_DEF1);
     u_regs.expect_read(REG_MIG_SRC, 32'h0ABC_DEF1, "MIG_SRC");
     u_regs.expect_read(REG_ID | 8'h3, ID_VALUE, "ID at byte address 3");
+
+    // cfg_clk cycles from reg_req to reg_ack of the accesses answered on the mclk side
+    $display("errors: %0d register accesses answered on the mclk side", u_regs.ack_cycles_count);
+    $display("FIGURE reg_ack_cycles_max %0d", u_regs.ack_cycles_max);
 
   endtask
 

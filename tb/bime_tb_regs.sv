@@ -41,6 +41,8 @@ module bime_tb_regs
   int unsigned engine_limit;
   int unsigned popped;
   bit pop_uncertain;
+  longint ack_cycles_max;
+  longint ack_cycles_count;
 
   initial begin
     reg_req = 0;
@@ -56,6 +58,8 @@ module bime_tb_regs
     engine_limit = 8;
     popped = 0;
     pop_uncertain = 0;
+    ack_cycles_max = 0;
+    ack_cycles_count = 0;
   end
 
   // four-phase handshake checks
@@ -139,6 +143,11 @@ module bime_tb_regs
           if (reg_ack === 1'b1) begin
             rdata = reg_rdata;
             ok = 1;
+            if (job.address != REG_MIG_DST && job.address[7:2] > 1) begin
+              ack_cycles_count++;
+              if (cfg_cycle - start > ack_cycles_max)
+                ack_cycles_max = cfg_cycle - start;
+            end
             break;
           end
           if (cfg_cycle - start > ack_bound) begin
