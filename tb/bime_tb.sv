@@ -360,6 +360,7 @@ module bime_tb;
           !response_in_progress && snoops_outstanding == 0 && u_regs.backlog.size() == 0 && live == 0)
         break;
       if (lclk_cycle - start > request_bound) begin
+        dump_state();
         fail($sformatf("%s: not idle after %0d lclk cycles (%0d queued, %0d outstanding, %0d snoops, %0d migrations)",
                        where, lclk_cycle - start, send_queue.size(), outstanding.size(), snoops_outstanding,
                        live));
@@ -568,6 +569,59 @@ module bime_tb;
     // every fourth line, all in bank 0, two hosts each (second review case 6)
     cached_page(DIRECTED_PAGE + 28'h14, "bank0_s32", 2, 4, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h15, "dirty_s64", 1, 1, 1, base, delay);
+    concurrent_walks();
+  endtask
+
+  // four cached pages walked at once; every dirty answer of a walk is merged, none written back
+  task automatic concurrent_walks();
+    int unsigned serials [$];
+    int unsigned writebacks;
+    page_t page;
+    for (int slot = 0; slot < 4; slot++) begin
+      page = DIRECTED_PAGE + 28'h18 + slot;
+      for (int index = 0; index < 64; index++)
+        if (index % 2 == 0) begin
+          serials.push_back(host_read((index + slot) % HOSTS, make_line(page, index), 1));
+        end else begin
+          serials.push_back(host_read((index + slot) % HOSTS, make_line(page, index), 0));
+          serials.push_back(host_read((index + slot + 1) % HOSTS, make_line(page, index), 0));
+        end
+      wait_requests(serials, "concurrent walk setup");
+      for (int index = 0; index < 64; index += 2)
+        host_write((index + slot) % HOSTS, make_line(page, index));
+    end
+    set_snoop_delay(5, 60);
+    writebacks = writebacks_seen;
+    for (int slot = 0; slot < 4; slot++)
+      u_regs.queue_migration(DIRECTED_PAGE + 28'h18 + slot, new_frame());
+    u_regs.engine_on = 1;
+    quiesce("concurrent walks");
+    u_regs.engine_on = 0;
+    if (writebacks_seen != writebacks)
+      fail($sformatf("%0d dirty answers to page walks were written back instead of merged",
+                     writebacks_seen - writebacks));
+    set_snoop_delay(10, 30);
+  endtask
+
+  // every request effect on every way of one set: a second sharer, a recall of both, a dirty
+  // recall, an upgrade that changes only the state, and a recall of the upgraded owner
+  task automatic way_sweep(int bank);
+    line_t lines [8];
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, 8'hC0 + bank, 24'h500 + way);
+      take_line(0, lines[way], 0);
+    end
+    for (int way = 0; way < 8; way++) begin
+      take_line(1, lines[way], 0);
+      take_line(2, lines[way], 1);
+      host_write(2, lines[way]);
+      take_line(3, lines[way], 0);
+      take_line(3, lines[way], 1);
+      take_line(0, lines[way], 0);
+      wait_request(host_evict(0, lines[way]), "evict in the way sweep");
+      take_line(1, lines[way], 1);
+    end
+    release_all();
   endtask
 
   // NRU victim recall with requests for every line of the set right behind it (review R2)
@@ -656,6 +710,8 @@ module bime_tb;
     release_all();
 
     set_ready_percent(100);
+    for (int bank = 0; bank < 4; bank++)
+      way_sweep(bank);
     for (int round = 0; round < 8; round++)
       victim_collision(round);
     for (int round = 0; round < 8; round++)
@@ -861,17 +917,19 @@ module bime_tb;
     wait_mclk(25);
     check_counter(REG_ERR_PROTO, expect_proto, "ERR_PROTO");
 
-    // parity error through INJECT
-    line = make_line(DIRECTED_PAGE + 28'h84, 40);
-    u_regs.write(REG_INJECT, 1);
-    u_regs.expect_read(REG_INJECT, 1, "INJECT armed");
-    take_line(0, line, 0);
-    u_regs.expect_read(REG_INJECT, 0, "INJECT after the filter write");
-    take_line(1, line, 0);
-    expect_parity++;
-    expect_flags[0] = 1;
-    take_line(2, line, 0);
-    check_counter(REG_ERR_PARITY, expect_parity, "ERR_PARITY");
+    // parity errors through INJECT, armed twice
+    for (int round = 0; round < 2; round++) begin
+      line = make_line(DIRECTED_PAGE + 28'h84 + round, 40 + round);
+      u_regs.write(REG_INJECT, 1);
+      u_regs.expect_read(REG_INJECT, 1, "INJECT armed");
+      take_line(0, line, 0);
+      u_regs.expect_read(REG_INJECT, 0, "INJECT after the filter write");
+      take_line(1, line, 0);
+      expect_parity++;
+      expect_flags[0] = 1;
+      take_line(2, line, 0);
+      check_counter(REG_ERR_PARITY, expect_parity, "ERR_PARITY");
+    end
 
     // flags are sticky and clear by writing ones
     u_regs.expect_read(REG_ERR_FLAGS, {28'h0, expect_flags}, "ERR_FLAGS");
@@ -968,12 +1026,23 @@ module bime_tb;
     timed_migration(page_a, cycles);
   endtask
 
-  // write-back and page copy under mc_wr back-pressure (second review case 4)
+  // write-back and page copy under mc_wr back-pressure (second review case 4), in slot round:
+  // the slots below it stay busy with pages whose host answers late
   task automatic held_writes(int round);
     page_t page;
     line_t line;
     int unsigned serial;
     int unsigned reader;
+    int unsigned blockers [$];
+    snoop_delay_min[3] = 3000;
+    snoop_delay_max[3] = 3000;
+    for (int slot = 0; slot < round; slot++) begin
+      take_line(3, make_line(DIRECTED_PAGE + 28'hE0 + 4 * round + slot, slot), 0);
+      u_regs.migrate(DIRECTED_PAGE + 28'hE0 + 4 * round + slot, new_frame(), serial);
+      blockers.push_back(serial);
+    end
+    while (snoops_outstanding < round)
+      @(negedge lclk);
     page = DIRECTED_PAGE + 28'hD0 + round;
     line = make_line(page, 12 + round);
     dirty_line(0, line);
@@ -987,21 +1056,21 @@ module bime_tb;
     wait_migration(serial, "migration behind a held write-back");
     wait_request(reader, "read own behind a held write-back");
     wr_ready_percent = 100;
+    foreach (blockers[index])
+      wait_migration(blockers[index], "migration waiting for a late answer");
+    snoop_delay_min[3] = 10;
+    snoop_delay_max[3] = 30;
   endtask
 
   task automatic run_review();
-    bit got;
     set_snoop_delay(10, 30);
     u_regs.engine_on = 1;
     for (int round = 0; round < 8; round++)
       evict_across_migration(round);
     quiesce("evictions across migrations");
-    u_regs.engine_on = 0;
     remap_addresses();
     for (int round = 0; round < 4; round++)
       held_writes(round);
-    while (completed_sources.size() > 0)
-      u_regs.pop_completion(got);
   endtask
 
   // mixed random traffic with migrations of the pages in use

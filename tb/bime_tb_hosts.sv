@@ -31,6 +31,8 @@ module bime_tb_hosts
 );
 
   int unsigned low_edges;
+  int unsigned high_edges;
+  int unsigned last_low_run;
   int unsigned quiet_edges;
   bit cpl_waiting;
   bit [7:0] cpl_waiting_key;
@@ -57,6 +59,8 @@ module bime_tb_hosts
     lk_rsp_last = 0;
     lk_rsp_data = 0;
     low_edges = 0;
+    high_edges = 0;
+    last_low_run = 0;
     quiet_edges = 0;
     cpl_waiting = 0;
     cpl_waiting_key = 0;
@@ -118,10 +122,15 @@ module bime_tb_hosts
     request_t request;
 
     lclk_cycle++;
-    if (lclk_rst_n !== 1'b1)
+    if (lclk_rst_n !== 1'b1) begin
       low_edges++;
-    else
+      high_edges = 0;
+    end else begin
+      if (low_edges != 0)
+        last_low_run = low_edges;
       low_edges = 0;
+      high_edges++;
+    end
     if (lclk_rst_n !== 1'b1 || mclk_rst_n !== 1'b1)
       quiet_edges = 0;
     else
@@ -143,6 +152,10 @@ module bime_tb_hosts
                      mclk_rst_n, low_edges));
     if (idle && (lk_cpl_valid === 1'b1 || lk_snp_valid === 1'b1 || lk_req_ready === 1'b1 || lk_rsp_ready === 1'b1))
       fail("north port shows a valid or ready while a reset holds it");
+
+    // the release passes two synchronizer flops before the port control flops open
+    if (last_low_run >= 5 && high_edges >= 1 && high_edges <= 3 && (snp_fire || cpl_fire || req_fire || rsp_fire))
+      fail($sformatf("north port transfer at lclk edge %0d after lclk_rst_n rose", high_edges));
     if (req_fire && mclk_release_cycle >= 0 && mclk_cycle - mclk_release_cycle < 256)
       fail($sformatf("lk_req accepted %0d mclk cycles after mclk reset release, inside the filter sweep",
                      mclk_cycle - mclk_release_cycle));
@@ -211,10 +224,12 @@ module bime_tb_hosts
     if (lclk_cycle - last_liveness_scan >= 256) begin
       last_liveness_scan = lclk_cycle;
       foreach (outstanding[key])
-        if (lclk_cycle - outstanding[key].accepted_cycle > request_bound)
+        if (lclk_cycle - outstanding[key].accepted_cycle > request_bound) begin
+          dump_state();
           fail($sformatf("host %0d request id %0d (op %0d, line %h) has waited %0d lclk cycles for its completion",
                          outstanding[key].host, outstanding[key].id, outstanding[key].op,
                          outstanding[key].line, lclk_cycle - outstanding[key].accepted_cycle));
+        end
       foreach (snoops[tag])
         if (snoops[tag].active && lclk_cycle - snoops[tag].accepted_cycle > request_bound)
           fail($sformatf("snoop tag %0d has had no response for %0d lclk cycles", tag,

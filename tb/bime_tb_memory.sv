@@ -128,10 +128,12 @@ module bime_tb_memory
       last_liveness_scan = mclk_cycle;
       foreach (migrations[index])
         if (migrations[index].acked && !migrations[index].maybe &&
-            mclk_cycle - migrations[index].start_cycle > migration_bound)
+            mclk_cycle - migrations[index].start_cycle > migration_bound) begin
+          dump_state();
           fail($sformatf("migration of page %h to frame %h has not completed after %0d mclk cycles",
                          migrations[index].source, migrations[index].frame,
                          mclk_cycle - migrations[index].start_cycle));
+        end
     end
   end
 

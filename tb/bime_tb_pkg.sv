@@ -80,6 +80,7 @@ package bime_tb_pkg;
 
   // run status
   int unsigned error_count;
+  bit state_dumped;
   int unsigned tracker_depth = 32;
 
   // An own generator keeps runs equal in every simulator and independent of $urandom seeding.
@@ -741,6 +742,29 @@ package bime_tb_pkg;
       migrations_done++;
     endfunction
 
+    // what is still in flight, printed once when a liveness bound runs out
+    static function automatic void dump_state();
+      if (state_dumped)
+        return;
+      state_dumped = 1;
+      $display("in flight at %0.3f ns: %0d queued and %0d outstanding requests, %0d snoops, %0d migrations",
+               $realtime, send_queue.size(), outstanding.size(), snoops_outstanding, migrations.size());
+      foreach (outstanding[key])
+        $display("  request host %0d id %0d op %0d line %h, taken at lclk cycle %0d", outstanding[key].host,
+                 outstanding[key].id, outstanding[key].op, outstanding[key].line, outstanding[key].accepted_cycle);
+      foreach (snoops[tag])
+        if (snoops[tag].active)
+          $display("  snoop tag %0d to host %0d line %h, taken at lclk cycle %0d", tag, snoops[tag].host,
+                   snoops[tag].line, snoops[tag].accepted_cycle);
+      foreach (responses[index])
+        $display("  answer to tag %0d from host %0d due at lclk cycle %0d", responses[index].tag,
+                 responses[index].host, responses[index].ready_cycle);
+      foreach (migrations[index])
+        $display("  migration of page %h to frame %h: %0d lines read, %0d written, %0s", migrations[index].source,
+                 migrations[index].frame, migrations[index].fill_next, migrations[index].drain_next,
+                 migrations[index].acked ? "command taken" : "command not acknowledged");
+    endfunction
+
     // device reset as the system sees it: hosts drop their lines, everything queued in the block is lost
     static function automatic void device_reset();
       bit [35:0] key;
@@ -969,6 +993,10 @@ package bime_tb_pkg;
 
   function automatic void remap(page_t source, page_t frame, longint cycle);
     scoreboard::remap(source, frame, cycle);
+  endfunction
+
+  function automatic void dump_state();
+    scoreboard::dump_state();
   endfunction
 
   function automatic void device_reset();
