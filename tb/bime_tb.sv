@@ -243,6 +243,19 @@ module bime_tb;
     end
   endtask
 
+  task automatic wait_snoops(int unsigned count, string what);
+    longint start;
+    start = lclk_cycle;
+    while (snoops_outstanding < count) begin
+      @(negedge lclk);
+      if (lclk_cycle - start > request_bound) begin
+        fail($sformatf("%s: %0d of %0d snoops outstanding after %0d lclk cycles", what, snoops_outstanding,
+                       count, lclk_cycle - start));
+        return;
+      end
+    end
+  endtask
+
   // host helpers
   task automatic take_line(int host, line_t line, bit own);
     wait_request(host_read(host, line, own), "take line");
@@ -570,6 +583,71 @@ module bime_tb;
     cached_page(DIRECTED_PAGE + 28'h14, "bank0_s32", 2, 4, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h15, "dirty_s64", 1, 1, 1, base, delay);
     concurrent_walks();
+    recall_after_walk(0);
+    recall_after_walk(2);
+    recalls_across_walk();
+  endtask
+
+  // a dirty recall of a request, written back with the requester waiting
+  task automatic request_recall(line_t line);
+    dirty_line(1, line);
+    take_line(2, line, 1);
+  endtask
+
+  // A walk in two banks follows request recalls in the other two, and request recalls in those
+  // two banks follow it: walk answers are merged, request answers written back.
+  task automatic recall_after_walk(int banks);
+    int unsigned serial;
+    int unsigned writebacks;
+    page_t page;
+    page = DIRECTED_PAGE + 28'h1C + banks;
+    for (int index = banks; index < 64; index += 4) begin
+      dirty_line(0, make_line(page, index));
+      dirty_line(3, make_line(page, index + 1));
+    end
+    request_recall(make_line(DIRECTED_PAGE + 28'h1E, 2 - banks));
+    request_recall(make_line(DIRECTED_PAGE + 28'h1E, 3 - banks));
+    writebacks = writebacks_seen;
+    u_regs.migrate(page, new_frame(), serial);
+    wait_migration(serial, "walk in two banks");
+    if (writebacks_seen != writebacks)
+      fail($sformatf("%0d dirty answers to a walk in two banks were written back", writebacks_seen - writebacks));
+    for (int index = 0; index < 4; index++) begin
+      writebacks = writebacks_seen;
+      request_recall(make_line(DIRECTED_PAGE + 28'h1F, 4 * index + 2 - banks));
+      request_recall(make_line(DIRECTED_PAGE + 28'h1F, 4 * index + 3 - banks));
+      if (writebacks_seen != writebacks + 2)
+        fail($sformatf("%0d of 2 dirty answers to request recalls after a walk were written back",
+                       writebacks_seen - writebacks));
+    end
+    release_all();
+  endtask
+
+  // eight slow request recalls, as many as the block holds, take the low tags while a cached page
+  // is walked
+  task automatic recalls_across_walk();
+    int unsigned serials [$];
+    int unsigned serial;
+    page_t page;
+    page = DIRECTED_PAGE + 28'h1D;
+    for (int index = 0; index < 64; index += 2)
+      serials.push_back(host_read(3, make_line(page, index), 0));
+    for (int index = 0; index < 8; index++)
+      serials.push_back(host_read(0, make_line(DIRECTED_PAGE + 28'h1E, 8 + index), 1));
+    wait_requests(serials, "recall setup");
+    for (int index = 0; index < 8; index++)
+      host_write(0, make_line(DIRECTED_PAGE + 28'h1E, 8 + index));
+    snoop_delay_min[0] = 400;
+    snoop_delay_max[0] = 400;
+    for (int index = 0; index < 8; index++)
+      serials.push_back(host_read(1 + index % 3, make_line(DIRECTED_PAGE + 28'h1E, 8 + index), 1));
+    wait_snoops(8, "request recalls");
+    u_regs.migrate(page, new_frame(), serial);
+    wait_requests(serials, "request recalls across a walk");
+    wait_migration(serial, "walk across request recalls");
+    snoop_delay_min[0] = 10;
+    snoop_delay_max[0] = 30;
+    release_all();
   endtask
 
   // four cached pages walked at once; every dirty answer of a walk is merged, none written back
@@ -603,24 +681,56 @@ module bime_tb;
     set_snoop_delay(10, 30);
   endtask
 
-  // every request effect on every way of one set: a second sharer, a recall of both, a dirty
-  // recall, an upgrade that changes only the state, and a recall of the upgraded owner
+  // every request effect on every way of one set, each host taking every role: a second sharer,
+  // a recall of both, a dirty recall, a recall of a sharer, an upgrade that changes only the state,
+  // and a recall of the upgraded owner
   task automatic way_sweep(int bank);
     line_t lines [8];
+    int first;
+    int second;
+    int third;
+    int fourth;
     for (int way = 0; way < 8; way++) begin
       lines[way] = set_line(bank, 8'hC0 + bank, 24'h500 + way);
-      take_line(0, lines[way], 0);
+      take_line(way % HOSTS, lines[way], 0);
     end
     for (int way = 0; way < 8; way++) begin
-      take_line(1, lines[way], 0);
-      take_line(2, lines[way], 1);
-      host_write(2, lines[way]);
-      take_line(3, lines[way], 0);
-      take_line(3, lines[way], 1);
-      take_line(0, lines[way], 0);
-      wait_request(host_evict(0, lines[way]), "evict in the way sweep");
-      take_line(1, lines[way], 1);
+      first = way % HOSTS;
+      second = (way + 1) % HOSTS;
+      third = (way + 2) % HOSTS;
+      fourth = (way + 3) % HOSTS;
+      take_line(second, lines[way], 0);
+      take_line(third, lines[way], 1);
+      host_write(third, lines[way]);
+      take_line(fourth, lines[way], 0);
+      take_line(first, lines[way], 1);
+      wait_request(host_evict(first, lines[way]), "evict in the way sweep");
+      take_line(second, lines[way], 0);
+      take_line(second, lines[way], 1);
+      take_line(third, lines[way], 0);
     end
+    release_all();
+  endtask
+
+  // one line with a slow recall and six requests waiting behind it, bad opcodes among them
+  task automatic same_line_queue(int round);
+    int unsigned serials [$];
+    line_t line;
+    int owner;
+    line = set_line(round % 4, 8'hD0 + round, 24'h600 + round);
+    owner = round % HOSTS;
+    dirty_line(owner, line);
+    snoop_delay_min[owner] = 200;
+    snoop_delay_max[owner] = 200;
+    serials.push_back(host_read((owner + 1) % HOSTS, line, 1));
+    serials.push_back(new_request((owner + 2) % HOSTS, OP_BAD, line));
+    serials.push_back(host_read((owner + 2) % HOSTS, line, 0));
+    serials.push_back(host_read((owner + 3) % HOSTS, line, 1));
+    serials.push_back(new_request((owner + 1) % HOSTS, OP_BAD, line));
+    serials.push_back(host_read(owner, line, 0));
+    wait_requests(serials, "requests queued on one line");
+    snoop_delay_min[owner] = 10;
+    snoop_delay_max[owner] = 30;
     release_all();
   endtask
 
@@ -712,6 +822,8 @@ module bime_tb;
     set_ready_percent(100);
     for (int bank = 0; bank < 4; bank++)
       way_sweep(bank);
+    for (int round = 0; round < 4; round++)
+      same_line_queue(round);
     for (int round = 0; round < 8; round++)
       victim_collision(round);
     for (int round = 0; round < 8; round++)
@@ -1041,8 +1153,7 @@ module bime_tb;
       u_regs.migrate(DIRECTED_PAGE + 28'hE0 + 4 * round + slot, new_frame(), serial);
       blockers.push_back(serial);
     end
-    while (snoops_outstanding < round)
-      @(negedge lclk);
+    wait_snoops(round, "snoops of the busy slots");
     page = DIRECTED_PAGE + 28'hD0 + round;
     line = make_line(page, 12 + round);
     dirty_line(0, line);
@@ -1071,6 +1182,53 @@ module bime_tb;
     remap_addresses();
     for (int round = 0; round < 4; round++)
       held_writes(round);
+    quiesce("held writes");
+    completion_queue_full();
+  endtask
+
+  // With seven completions unread, a slot still commits into the last free place (slot 3 here,
+  // the other slots waiting for late answers).
+  task automatic completion_queue_full();
+    int unsigned serials [$];
+    int unsigned serial;
+    bit [31:0] status;
+    bit got;
+    u_regs.engine_on = 0;
+    for (int index = 0; index < 7; index++) begin
+      u_regs.migrate(DIRECTED_PAGE + 28'hF0 + index, new_frame(), serial);
+      serials.push_back(serial);
+    end
+    foreach (serials[index])
+      wait_migration(serials[index], "migration into the completion queue");
+    serials.delete();
+    wait_mclk(50);
+    u_regs.read(REG_STATUS, status);
+    if (status[13:10] != 7)
+      fail($sformatf("STATUS shows %0d completions queued, expected 7", status[13:10]));
+    snoop_delay_min[3] = 3000;
+    snoop_delay_max[3] = 3000;
+    for (int slot = 0; slot < 3; slot++) begin
+      take_line(3, make_line(DIRECTED_PAGE + 28'hF8 + slot, slot), 0);
+      u_regs.migrate(DIRECTED_PAGE + 28'hF8 + slot, new_frame(), serial);
+      serials.push_back(serial);
+    end
+    wait_snoops(3, "snoops of the busy slots");
+    u_regs.migrate(DIRECTED_PAGE + 28'hFB, new_frame(), serial);
+    wait_migration(serial, "migration into the last completion place");
+    wait_mclk(50);
+    u_regs.read(REG_STATUS, status);
+    if (status[13:10] != 8 || status[5:2] != 4'b0111)
+      fail($sformatf("STATUS reads %h with the completion queue full, expected 8 completions and slots 0 to 2 busy",
+                     status));
+    while (completed_sources.size() > 0)
+      u_regs.pop_completion(got);
+    foreach (serials[index])
+      wait_migration(serials[index], "migration waiting for a late answer");
+    while (completed_sources.size() > 0)
+      u_regs.pop_completion(got);
+    snoop_delay_min[3] = 10;
+    snoop_delay_max[3] = 30;
+    u_regs.engine_on = 1;
   endtask
 
   // mixed random traffic with migrations of the pages in use
