@@ -139,10 +139,12 @@ module bime_ingest (
   logic             slot_freed;
 
   // Completion frees the place at once
+  logic       completing;
   logic [7:0] freeing;
   logic [7:0] returning;
 
-  assign freeing = (result_valid & result_complete) ? (8'd1 << result_place) : 8'd0;
+  assign completing = result_valid & result_complete;
+  assign freeing = completing ? (8'd1 << result_place) : 8'd0;
   assign returning = (result_valid & ~result_complete) ? (8'd1 << result_place) : 8'd0;
   assign result_id = place_id[result_place];
 
@@ -161,28 +163,74 @@ module bime_ingest (
     end
   end
 
-  // Oldest waiting request that may replay
-  logic [7:0] eligible;
-  logic [7:0] oldest;
-  logic       replay_any;
-  logic [2:0] replay_place;
+  // Oldest waiting request that may replay. We choose among the requests with nothing older on
+  // their line first. A completion in this cycle can add only the one request whose sole older
+  // request to its line is the completed one, and it goes first if it is older than that choice. It
+  // has the completed request's line, so the late completion steers only the last mux of the head line.
+  logic [7:0]  cause_clear;
+  logic [7:0]  settled;
+  logic [7:0]  ahead_of_settled;
+  logic [7:0]  settled_oldest;
+  logic        settled_any;
+  logic [2:0]  settled_place;
+  logic [33:0] settled_line;
+  logic [1:0]  settled_op;
+  logic [1:0]  settled_host;
+  logic [7:0]  alone_behind;
+  logic [7:0]  woken;
+  logic [2:0]  woken_place;
+  logic [1:0]  woken_op;
+  logic [1:0]  woken_host;
+  logic        woken_first;
+  logic        replay_any;
+  logic [2:0]  replay_place;
+  logic [33:0] replay_line;
+  logic [1:0]  replay_op;
+  logic [1:0]  replay_host;
 
   for (genvar p = 0; p < 8; p++) begin : g_eligible
-    assign eligible[p] = place_waiting[p] & ((place_before[p] & ~freeing) == 8'd0) & ~wait_track[p] &
-                         ~wait_slot[p] & (~wait_credit[p] | pool_full[place_line[p][1:0]]);
-    assign oldest[p] = eligible[p] & ((place_older[p] & eligible) == 8'd0);
+    assign cause_clear[p] = place_waiting[p] & ~wait_track[p] & ~wait_slot[p] &
+                            (~wait_credit[p] | pool_full[place_line[p][1:0]]);
+    assign settled[p] = cause_clear[p] & (place_before[p] == 8'd0);
+    assign ahead_of_settled[p] = (place_older[p] & settled) == 8'd0;
+    assign settled_oldest[p] = settled[p] & ahead_of_settled[p];
+
+    // At most one older request to its line
+    assign alone_behind[p] = (place_before[p] & (place_before[p] - 8'd1)) == 8'd0;
+    assign woken[p] = completing & cause_clear[p] & alone_behind[p] & place_before[p][result_place];
   end
 
-  assign replay_any = |eligible;
-
+  // Requests are reserved one at a time, so at most one is the oldest
   always_comb begin
-    replay_place = 3'd0;
+    settled_place = 3'd0;
+    settled_line = 34'd0;
+    settled_op = 2'd0;
+    settled_host = 2'd0;
+    woken_place = 3'd0;
+    woken_op = 2'd0;
+    woken_host = 2'd0;
     for (int p = 7; p >= 0; p--) begin
-      if (oldest[p]) begin
-        replay_place = 3'(p);
+      if (settled_oldest[p]) begin
+        settled_place = 3'(p);
       end
+      if (woken[p]) begin
+        woken_place = 3'(p);
+      end
+      settled_line = settled_line | (place_line[p] & {34{settled_oldest[p]}});
+      settled_op = settled_op | (place_op[p] & {2{settled_oldest[p]}});
+      settled_host = settled_host | (place_host[p] & {2{settled_oldest[p]}});
+      woken_op = woken_op | (place_op[p] & {2{woken[p]}});
+      woken_host = woken_host | (place_host[p] & {2{woken[p]}});
     end
   end
+
+  assign settled_any = |settled;
+  assign woken_first = |(woken & ahead_of_settled);
+  assign replay_any = settled_any | (|woken);
+  assign replay_place = woken_first ? woken_place : settled_place;
+  assign replay_line = woken_first ? place_line[result_place] : settled_line;
+  assign replay_op = woken_first ? woken_op : settled_op;
+  assign replay_host = woken_first ? woken_host : settled_host;
 
   // Head loading: a replay goes ahead of the FIFO
   logic head_free;
@@ -297,9 +345,9 @@ module bime_ingest (
       place_line[free_place] <= new_line;
     end
     if (load_replay) begin
-      head_line <= place_line[replay_place];
-      head_op <= place_op[replay_place];
-      head_host <= place_host[replay_place];
+      head_line <= replay_line;
+      head_op <= replay_op;
+      head_host <= replay_host;
       head_place <= replay_place;
     end else if (load_new) begin
       head_line <= new_line;
