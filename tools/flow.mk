@@ -21,7 +21,16 @@ FLOW_REPORTS = $(FLOW_DIR)/reports
 FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(FLOW_LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+  GLOBAL_PLACEMENT_ARGS='$(FLOW_PLACE_ARGS)' CTS_ARGS='$(FLOW_CTS_ARGS)'
+
+# laypnr options of the flow's steps
+# -virtual_cts times placement against the latency of the tree still to be built (early clock
+# estimation). The tree is built from SLVT buffers, its skew bounded by -max_skew (ps) and its
+# trunk rule given by clock_finish.tcl, so the tree builder applies none.
+FLOW_PLACE_ARGS = -virtual_cts
+FLOW_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none
 FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -29,7 +38,7 @@ FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
 # rewritten only when a value changes, so that an edit of the outline does not synthesize again.
 FLOW_VARIABLES = $(FLOW_DIR)/variables.sh
 FLOW_VARIABLE_NAMES = WC_NLDM_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
-  SLOW_LIB_FILES PLATFORM_DIR
+  SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR
 
 $(FLOW_VARIABLES): $(FLOW_CONFIG)
 	mkdir -p $(FLOW_DIR)
@@ -105,3 +114,25 @@ flow-report-modes: flow-place $(FLOW_VARIABLES)
 	    > $(FLOW_REPORTS)/place_$$mode.txt 2>&1 || exit 1; \
 	  grep -E '^(mode|wns|tns|hold)' $(FLOW_REPORTS)/place_$$mode.txt; \
 	done
+
+# Clock tree, routing, fill, the final DEF and the GDS
+# The final DEF is written before extraction, which drops the router's patches. The GDS is
+# merged by KLayout from that DEF.
+FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: flow-cts flow-grt flow-route flow-final
+
+flow-cts: flow-place
+	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl)
+	$(FLOW_ORFS) cts
+
+flow-grt: flow-cts
+	$(FLOW_ORFS) grt
+
+flow-route: flow-grt
+	@$(call flow_restart,5_2_route.odb,flow/route_threads.tcl)
+	$(FLOW_ORFS) route
+
+flow-final: flow-route
+	$(FLOW_ORFS) finish
