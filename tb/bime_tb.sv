@@ -315,6 +315,8 @@ module bime_tb;
   task automatic release_mclk_reset();
     mclk_rst_n = 1;
     mclk_release_cycle = mclk_cycle;
+    mclk_release_ns = $realtime;
+    request_open_ns = -1.0;
   endtask
 
   task automatic random_delay();
@@ -337,6 +339,9 @@ module bime_tb;
     if (mclk_release_cycle >= 0 && mclk_cycle - mclk_release_cycle < 256)
       fail($sformatf("STATUS shows the filter sweep done %0d mclk cycles after release",
                      mclk_cycle - mclk_release_cycle));
+    while (request_open_ns < 0.0)
+      @(negedge lclk);
+    $display("lk_req_ready rose %0.3f ns after mclk_rst_n", request_open_ns - mclk_release_ns);
   endtask
 
   task automatic startup();
@@ -586,6 +591,49 @@ module bime_tb;
     recall_after_walk(0);
     recall_after_walk(2);
     recalls_across_walk();
+    walk_with_recalls();
+  endtask
+
+  // request recalls in every bank, one after another, for as long as a cached page is walked
+  task automatic walk_with_recalls();
+    int unsigned serials [$];
+    int unsigned serial;
+    int owner [8];
+    page_t page;
+    line_t lines [8];
+    page = DIRECTED_PAGE + 28'h2A;
+    for (int index = 0; index < 64; index++) begin
+      serials.push_back(host_read(2, make_line(page, index), 0));
+      serials.push_back(host_read(3, make_line(page, index), 0));
+    end
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = make_line(DIRECTED_PAGE + 28'h2B, 5 * index);
+      owner[index] = 0;
+      serials.push_back(host_read(0, lines[index], 1));
+    end
+    wait_requests(serials, "walk with recalls setup");
+    for (int index = 0; index < 8; index++)
+      host_write(0, lines[index]);
+    snoop_delay_min[0] = 3;
+    snoop_delay_max[0] = 8;
+    snoop_delay_min[1] = 3;
+    snoop_delay_max[1] = 8;
+    snoop_delay_min[2] = 150;
+    snoop_delay_max[2] = 150;
+    snoop_delay_min[3] = 150;
+    snoop_delay_max[3] = 150;
+    u_regs.migrate(page, new_frame(), serial);
+    while (find_migration_source(page) >= 0) begin
+      for (int index = 0; index < 8; index++) begin
+        owner[index] = 1 - owner[index];
+        serials.push_back(host_read(owner[index], lines[index], 1));
+      end
+      wait_requests(serials, "request recalls beside a walk");
+      for (int index = 0; index < 8; index++)
+        host_write(owner[index], lines[index]);
+    end
+    set_snoop_delay(10, 30);
+    release_all();
   endtask
 
   // a dirty recall of a request, written back with the requester waiting
@@ -707,6 +755,7 @@ module bime_tb;
       wait_request(host_evict(first, lines[way]), "evict in the way sweep");
       take_line(second, lines[way], 0);
       take_line(second, lines[way], 1);
+      wait_request(new_request(second, OP_BAD, lines[way]), "bad opcode from the owner");
       take_line(third, lines[way], 0);
     end
     release_all();
@@ -1187,43 +1236,61 @@ module bime_tb;
   endtask
 
   // With seven completions unread, a slot still commits into the last free place (slot 3 here,
-  // the other slots waiting for late answers).
+  // the other slots waiting for late answers). While its remap is held at the pins, the other
+  // slots must not commit.
   task automatic completion_queue_full();
     int unsigned serials [$];
     int unsigned serial;
+    int index;
     bit [31:0] status;
     bit got;
     u_regs.engine_on = 0;
-    for (int index = 0; index < 7; index++) begin
-      u_regs.migrate(DIRECTED_PAGE + 28'hF0 + index, new_frame(), serial);
+    for (int count = 0; count < 7; count++) begin
+      u_regs.migrate(DIRECTED_PAGE + 28'hF0 + count, new_frame(), serial);
       serials.push_back(serial);
     end
-    foreach (serials[index])
-      wait_migration(serials[index], "migration into the completion queue");
+    foreach (serials[position])
+      wait_migration(serials[position], "migration into the completion queue");
     serials.delete();
     wait_mclk(50);
     u_regs.read(REG_STATUS, status);
     if (status[13:10] != 7)
       fail($sformatf("STATUS shows %0d completions queued, expected 7", status[13:10]));
-    snoop_delay_min[3] = 3000;
-    snoop_delay_max[3] = 3000;
+    snoop_delay_min[3] = 2000;
+    snoop_delay_max[3] = 2000;
     for (int slot = 0; slot < 3; slot++) begin
       take_line(3, make_line(DIRECTED_PAGE + 28'hF8 + slot, slot), 0);
       u_regs.migrate(DIRECTED_PAGE + 28'hF8 + slot, new_frame(), serial);
       serials.push_back(serial);
     end
     wait_snoops(3, "snoops of the busy slots");
+    remap_hold = 1;
     u_regs.migrate(DIRECTED_PAGE + 28'hFB, new_frame(), serial);
+    serials.push_back(serial);
+
+    // every slot drained, one remap waiting at the pins
+    foreach (serials[position]) begin
+      index = -1;
+      while (index < 0 || migrations[index].drain_next < 64) begin
+        wait_mclk(16);
+        index = -1;
+        foreach (migrations[candidate])
+          if (migrations[candidate].serial == serials[position])
+            index = candidate;
+      end
+    end
+    wait_mclk(300);
+    remap_hold = 0;
     wait_migration(serial, "migration into the last completion place");
-    wait_mclk(50);
+    wait_mclk(300);
     u_regs.read(REG_STATUS, status);
     if (status[13:10] != 8 || status[5:2] != 4'b0111)
       fail($sformatf("STATUS reads %h with the completion queue full, expected 8 completions and slots 0 to 2 busy",
                      status));
     while (completed_sources.size() > 0)
       u_regs.pop_completion(got);
-    foreach (serials[index])
-      wait_migration(serials[index], "migration waiting for a late answer");
+    foreach (serials[position])
+      wait_migration(serials[position], "migration behind a full completion queue");
     while (completed_sources.size() > 0)
       u_regs.pop_completion(got);
     snoop_delay_min[3] = 10;
@@ -1324,6 +1391,7 @@ module bime_tb;
       u_regs.engine_on = 1;
     end
     wait_lclk(1500);
+    test_mode_reset();
   endtask
 
   // wait for a transfer about to happen on lk_snp (which 1) or lk_cpl (which 0), then return the
@@ -1342,6 +1410,29 @@ module bime_tb;
       end
     end
     #(lclk_period_ns * 0.45 - ahead_ns);
+  endtask
+
+  // In test mode the reset pins act directly: mclk_rst_n closes the north ports at once, with the
+  // mclk and lclk trees stopped. Leaving test mode, every domain is reset as at power-up.
+  task automatic test_mode_reset();
+    quiesce("before test mode");
+    while (lk_req_ready !== 1'b1)
+      @(negedge lclk);
+    test_mode = 1;
+    wait_lclk(8);
+    if (lk_req_ready !== 1'b1)
+      fail("lk_req_ready fell on entering test mode with no reset");
+    random_delay();
+    assert_mclk_reset();
+    #(0.1 * period_ns);
+    if (lk_req_ready !== 1'b0 || lk_rsp_ready !== 1'b0)
+      fail($sformatf("in test mode mclk_rst_n leaves lk_req_ready %b and lk_rsp_ready %b", lk_req_ready, lk_rsp_ready));
+    wait_lclk(8);
+    lclk_rst_n = 0;
+    cfg_rst_n = 0;
+    test_mode = 0;
+    wait_lclk(20);
+    startup();
   endtask
 
   // lclk reset alone, in mid-traffic (review R6, R8 and second review case 5)

@@ -156,6 +156,8 @@ module bime_tb_hosts
     // the release passes two synchronizer flops before the port control flops open
     if (last_low_run >= 5 && high_edges >= 1 && high_edges <= 3 && (snp_fire || cpl_fire || req_fire || rsp_fire))
       fail($sformatf("north port transfer at lclk edge %0d after lclk_rst_n rose", high_edges));
+    if (lk_req_ready === 1'b1 && request_open_ns < 0.0)
+      request_open_ns = $realtime;
     if (req_fire && mclk_release_cycle >= 0 && mclk_cycle - mclk_release_cycle < 256)
       fail($sformatf("lk_req accepted %0d mclk cycles after mclk reset release, inside the filter sweep",
                      mclk_cycle - mclk_release_cycle));

@@ -155,6 +155,7 @@ package bime_tb_pkg;
   longint completed_cycles [$];
   longint remap_cycles [$];
   int unsigned migrations_done;
+  bit pop_in_flight;
   int unsigned fills_seen;
   int unsigned drains_seen;
   int unsigned writebacks_seen;
@@ -166,6 +167,8 @@ package bime_tb_pkg;
   longint cfg_cycle;
   bit mclk_reset_active;
   longint mclk_release_cycle = -1;
+  real mclk_release_ns;
+  real request_open_ns = -1.0;
 
   int unsigned cpl_ready_percent = 100;
   int unsigned snp_ready_percent = 100;
@@ -736,6 +739,9 @@ package bime_tb_pkg;
       free_frames.push_back(frame_of.exists(source) ? frame_of[source] : source);
       frame_of[source] = frame;
       completed_sources.push_back(source);
+      if (completed_sources.size() > 8 && !pop_in_flight)
+        fail($sformatf("remap of page %h leaves %0d completions waiting, the queue holds 8",
+                       source, completed_sources.size()));
       completed_cycles.push_back(cycle);
       remap_cycles.push_back(cycle);
       migrations.delete(index);

@@ -225,7 +225,9 @@ module bime_tb_regs
     bit ok;
     bit cut;
     got = 0;
+    pop_in_flight = 1;
     access(0, REG_MIG_CPL, 0, data, ok, cut);
+    pop_in_flight = 0;
     if (!ok) begin
       if (cut)
         pop_uncertain = 1;
