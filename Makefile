@@ -132,3 +132,42 @@ bench-depth16:
 	$(BENCH_SIM) $(BENCH_SOURCES) tb/bime_tb_depth16.sv $(BENCH_SIM_TOP) bime_tb $(BENCH_SIM_TOP) bime_tb_depth16 \
 	  $(BENCH_SIM_SEED) $(BENCH_SEED) +test=cached +tracker_depth=16 +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
 	if $(BENCH_CHECK); then echo "PASS cached at depth 16"; else echo "FAIL cached at depth 16, see $$log"; exit 1; fi
+
+# Scan shift and four-state reset runs
+# scan-sim shifts a pattern through the eight chains of the placed netlist, or of SCAN_NETLIST with
+# its chain record SCAN_CHAINS, and x-sim checks the one-bit outputs of the RTL after the three
+# resets. Each -fails target runs its check on the bad cases of tests/cases and passes only when the
+# check fails there. The equivalence check and the command lines are in tools/verify.mk.
+VERIFY_BAD_DIR = $(VERIFY_DIR)/bad
+SCAN_BAD_CASES = scan_chain_cut scan_chain_swap
+VERIFY_MISSED = grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'
+
+.PHONY: scan-sim scan-sim-fails x-sim x-sim-fails
+
+scan-sim: $(if $(filter $(VERIFY_PLACED_NETLIST),$(SCAN_NETLIST)),verify-placed-netlist)
+	$(MAKE) --no-print-directory verify-scan-sim
+
+scan-sim-fails: verify-placed-netlist
+	mkdir -p $(VERIFY_BAD_DIR)
+	for case in $(SCAN_BAD_CASES); do \
+	  sed -f tests/cases/$$case.sed $(VERIFY_PLACED_NETLIST) > $(VERIFY_BAD_DIR)/$$case.v || exit 1; \
+	  ! cmp -s $(VERIFY_PLACED_NETLIST) $(VERIFY_BAD_DIR)/$$case.v || exit 1; \
+	  ! $(MAKE) --no-print-directory verify-scan-sim SCAN_NETLIST=$(VERIFY_BAD_DIR)/$$case.v \
+	    SCAN_LOG=$(VERIFY_BAD_DIR)/$$case.log || exit 1; \
+	  $(VERIFY_MISSED) $(VERIFY_BAD_DIR)/$$case.log || exit 1; \
+	  echo "$$case: the scan run fails, as it must"; \
+	done
+
+x-sim:
+	$(MAKE) --no-print-directory verify-x-sim
+
+x-sim-fails:
+	rm -rf $(VERIFY_BAD_DIR)/rtl
+	mkdir -p $(VERIFY_BAD_DIR)/rtl
+	cp $(X_SIM_RTL) $(VERIFY_BAD_DIR)/rtl/
+	sed -i -f tests/cases/skid_buffer_unreset.sed $(VERIFY_BAD_DIR)/rtl/bime_skid_buffer.sv
+	! cmp -s rtl/bime_skid_buffer.sv $(VERIFY_BAD_DIR)/rtl/bime_skid_buffer.sv
+	! $(MAKE) --no-print-directory verify-x-sim X_SIM_RTL="$(addprefix $(VERIFY_BAD_DIR)/rtl/,$(notdir $(X_SIM_RTL)))" \
+	  X_SIM_LOG=$(VERIFY_BAD_DIR)/x_sim.log
+	$(VERIFY_MISSED) $(VERIFY_BAD_DIR)/x_sim.log
+	@echo "skid_buffer_unreset: the reset run fails, as it must"
