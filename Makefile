@@ -101,7 +101,7 @@ placed-picture: flow-placed-def
 # bench builds it once with Verilator and runs every run of design.json, bench-four-state runs them
 # in the simulator with unknown values, and bench-depth16 runs the cached pages at TRACKER_DEPTH 16.
 BENCH_DIR = $(BUILD)/bench
-BENCH_RUNS = workload cached collide order latency errors review random reset_mclk reset_lclk reset_cfg
+BENCH_RUNS = workload cached collide order latency errors review random reset_mclk reset_lclk reset_cfg murphi
 BENCH_SOURCES = tb/bime_tb_pkg.sv tb/bime_tb_hosts.sv tb/bime_tb_memory.sv tb/bime_tb_regs.sv tb/bime_tb.sv \
                 $(wildcard rtl/*.sv) $(wildcard rtl/macro/*.sv) $(wildcard tb/cells/*.sv)
 BENCH_SEED ?= 1

@@ -86,7 +86,8 @@
       "+test=random",
       "+test=reset_mclk",
       "+test=reset_lclk",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=murphi"
     ]
   },
   "spec": "doc/plan.rst",

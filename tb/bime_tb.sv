@@ -1524,6 +1524,212 @@ module bime_tb;
     wait_lclk(1000);
   endtask
 
+  // Counterexamples of the protocol models, each driven at the ports. Lines A and B lie in page P,
+  // line C in another page and in A's set.
+
+  // snoop of a walk behind a held completion of the same host
+  task automatic murphi_snoop_early();
+    page_t page;
+    int unsigned first;
+    int unsigned serial;
+    int unsigned racing;
+    page = DIRECTED_PAGE + 28'h100;
+    racing = snoops_racing_reads;
+    cpl_hold = 1;
+    first = host_read(1, make_line(page, 0), 0);
+    wait_lclk(60);
+    fork
+      u_regs.migrate(page, new_frame(), serial);
+      begin
+        wait_lclk(300);
+        cpl_hold = 0;
+      end
+    join
+    wait_request(first, "read shared behind a held completion");
+    wait_migration(serial, "walk behind a held completion");
+    if (snoops_racing_reads != racing)
+      fail("a walk snoop reached host 1 before the completion of its earlier read");
+  endtask
+
+  // evicted dirty data reaches memory before the evict and before a later reader
+  task automatic murphi_evict_early();
+    line_t line;
+    line = make_line(DIRECTED_PAGE + 28'h101, 0);
+    dirty_line(1, line);
+    wr_ready_percent = 20;
+    wait_request(host_evict(1, line), "evict after the write-back");
+    take_line(0, line, 0);
+    wr_ready_percent = 100;
+  endtask
+
+  // a clean answer after an eviction during a walk, then a recall of another line of the set
+  task automatic murphi_clean_early();
+    page_t page;
+    line_t line_b;
+    line_t line_c;
+    int unsigned serial;
+    int unsigned serials [$];
+    page = DIRECTED_PAGE + 28'h110;
+    line_b = make_line(page, 4);
+    line_c = {DIRECTED_PAGE + 28'h120, 6'd0};
+    take_line(1, line_b, 0);
+    take_line(0, line_c, 0);
+    u_regs.migrate(page, new_frame(), serial);
+    take_line(0, line_c, 1);
+    serials.push_back(host_read(1, line_c, 0));
+    host_write(0, line_c);
+    serials.push_back(host_evict(0, line_c));
+    wait_requests(serials, "clean answer after an eviction");
+    wait_migration(serial, "walk beside the eviction");
+  endtask
+
+  // a write-back's tracker entry lives until mc_wr takes the line
+  task automatic murphi_free_early();
+    line_t line;
+    int unsigned serial;
+    line = make_line(DIRECTED_PAGE + 28'h102, 0);
+    take_line(1, line, 1);
+    wr_hold = 1;
+    serial = host_read(0, line, 0);
+    host_write(1, line);
+    wait_lclk(400);
+    wr_hold = 0;
+    wait_request(serial, "read behind a held write-back");
+  endtask
+
+  // a later read shared of the recalled host stays behind the read own that recalled it
+  task automatic murphi_queue_order();
+    line_t line;
+    int unsigned serials [$];
+    line = {DIRECTED_PAGE + 28'h121, 6'd0};
+    take_line(1, line, 0);
+    snoop_delay_min[1] = 100;
+    snoop_delay_max[1] = 100;
+    serials.push_back(host_read(0, line, 1));
+    wait_snoops(1, "recall of host 1");
+    serials.push_back(host_read(1, line, 0));
+    wait_requests(serials, "read shared behind a recall");
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+  endtask
+
+  // a victim recall of a page line still running when the walk ends holds back the fill
+  task automatic murphi_fill_early();
+    page_t page;
+    line_t victim;
+    int unsigned serial;
+    int unsigned serials [$];
+    page = DIRECTED_PAGE + 28'h130;
+    victim = make_line(page, 0);
+    dirty_line(1, victim);
+    for (int way = 1; way < 8; way++)
+      serials.push_back(host_read(way % HOSTS, {DIRECTED_PAGE + 28'h130 + 28'h10 * way, 6'd0}, 0));
+    wait_requests(serials, "set fill");
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    wr_ready_percent = 30;
+    for (int way = 8; way < 16; way++)
+      serials.push_back(host_read(0, {DIRECTED_PAGE + 28'h130 + 28'h10 * way, 6'd0}, 0));
+    u_regs.migrate(page, new_frame(), serial);
+    wait_requests(serials, "victims of the set");
+    wait_migration(serial, "fill behind a victim recall");
+    wr_ready_percent = 100;
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+  endtask
+
+  // a request of the page waiting in the queue never holds the walk
+  task automatic murphi_walk_waits_queue();
+    page_t page;
+    line_t line;
+    int unsigned serial;
+    int unsigned serials [$];
+    page = DIRECTED_PAGE + 28'h140;
+    line = make_line(page, 2);
+    dirty_line(1, line);
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    serials.push_back(host_read(0, line, 0));
+    wait_snoops(1, "recall of host 1");
+    serials.push_back(host_read(2, line, 0));
+    serials.push_back(host_read(3, make_line(page, 3), 0));
+    u_regs.migrate(page, new_frame(), serial);
+    wait_requests(serials, "requests of a page waiting for its walk");
+    wait_migration(serial, "walk beside waiting requests");
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+  endtask
+
+  // eight places taken by waiting requests while more requests arrive and park
+  task automatic murphi_place_at_park();
+    int unsigned serials [$];
+    line_t line;
+    line = {DIRECTED_PAGE + 28'h150, 6'd1};
+    dirty_line(0, line);
+    snoop_delay_min[0] = 200;
+    snoop_delay_max[0] = 200;
+    serials.push_back(host_read(1, line, 1));
+    for (int count = 0; count < 12; count++)
+      serials.push_back(new_request(2 + count % 2, count % 3 == 0 ? OP_BAD : OP_EVICT, line));
+    for (int count = 0; count < 12; count++)
+      serials.push_back(host_read(count % HOSTS, {DIRECTED_PAGE + 28'h150, 6'(count + 8)}, 0));
+    wait_requests(serials, "requests parked behind a full queue");
+    snoop_delay_min[0] = 10;
+    snoop_delay_max[0] = 30;
+  endtask
+
+  // back-to-back lookups of one set each see the row that the one before wrote
+  task automatic murphi_no_l4_forward();
+    int unsigned serials [$];
+    line_t lines [8];
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(1, 8'hE0, 24'h700 + way);
+      serials.push_back(host_read(way % HOSTS, lines[way], way % 2));
+    end
+    for (int way = 0; way < 8; way++)
+      serials.push_back(host_read((way + 1) % HOSTS, lines[way], 0));
+    wait_requests(serials, "back-to-back lookups of one set");
+    for (int way = 0; way < 8; way++)
+      serials.push_back(host_read((way + 2) % HOSTS, lines[way], 1));
+    wait_requests(serials, "recalls after back-to-back lookups");
+  endtask
+
+  // a walk gets its read slots while requests to its bank come every cycle
+  task automatic murphi_walk_no_turn();
+    page_t page;
+    int unsigned serial;
+    page = DIRECTED_PAGE + 28'h160;
+    for (int index = 0; index < 64; index += 4)
+      take_line(index / 4 % HOSTS, make_line(page, index), 0);
+    traffic_lines.delete();
+    for (int index = 0; index < 64; index += 4)
+      traffic_lines.push_back(make_line(DIRECTED_PAGE + 28'h161, index));
+    traffic_percent = 100;
+    traffic_on = 1;
+    wait_lclk(50);
+    u_regs.migrate(page, new_frame(), serial);
+    wait_migration(serial, "walk beside requests to its bank every cycle");
+    quiesce("walk beside requests");
+  endtask
+
+  task automatic run_murphi();
+    set_snoop_delay(10, 30);
+    u_regs.engine_on = 1;
+    murphi_snoop_early();
+    murphi_evict_early();
+    murphi_clean_early();
+    murphi_free_early();
+    murphi_queue_order();
+    murphi_fill_early();
+    murphi_walk_waits_queue();
+    victim_collision(0);
+    request_at_command(0);
+    murphi_place_at_park();
+    evict_reorder(0);
+    murphi_no_l4_forward();
+    murphi_walk_no_turn();
+  endtask
+
   task automatic run_test(string name);
     startup();
     case (name)
@@ -1538,6 +1744,7 @@ module bime_tb;
       "reset_mclk": run_reset_mclk();
       "reset_lclk": run_reset_lclk();
       "reset_cfg": run_reset_cfg();
+      "murphi": run_murphi();
       default: fail($sformatf("no run named %s", name));
     endcase
     quiesce(name);
