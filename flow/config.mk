@@ -64,9 +64,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # Routing layers
-# Signals on M2 to M7 and the clock from M4. M8 and M9 carry the supply only.
+# Signals on M2 to M7, M8 and M9 carry the supply only. The router takes the clock range for
+# the trunk nets alone, those that reach no register or macro clock pin, so the trunks run on
+# M6 and M7 and the leaf nets on the signal layers.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement
@@ -77,6 +79,28 @@ export BIME_SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock trees
+# The SRAM clock pins come off the nets ahead of the tree and go back on the register tree
+# after it, 40 ps ahead of the mean register arrival. Timing is repaired after the tree in
+# clock_finish.tcl, once the constraints are read again for the port budgets.
+export PRE_CTS_TCL = $(BIME_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL = $(BIME_FLOW)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BIME_SDC = $(BIME_ROOT)/constraints/bime.sdc
+export BIME_SRAM_CLOCK_ADVANCE = 40
+
+# Repair
+# Setup is judged at SS and hold at SS and FF, in one session with both corners. The hold
+# margin (ps) covers the gap between the flow's estimate and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# Detailed routing
+# Detailed routing runs on eight threads and every other step on the flow's four, so that a
+# run repeats.
+export PRE_DETAIL_ROUTE_TCL = $(BIME_FLOW)/route_threads.tcl
+export BIME_ROUTE_THREADS = 8
 
 # Power analysis
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.

@@ -20,7 +20,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 7.2
+
+# M9 straps
+# Half the 40 um pitch of the bump array, and placed so that the array, centred on the die,
+# has each VDD bump on a VDD strap and each VSS bump 3.2 um from the middle of its pad on a
+# VSS strap.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 9.3
 
 # M8 straps
 # The filter row draws about 3 W/mm2, over twice the mean, so the north half gets a second set
