@@ -340,6 +340,24 @@ typical-only view. A register launched 40 ps after the SRAM edge with a clock-to
 20 ps at FF leaves about 5 ps to fix, against about 45 ps (about five buffers on each of 2,008
 SRAM inputs) without it (estimate). The SRAM read paths have the slack to pay for the 40 ps.
 
+We build both fast trees with the stock tree builder instead of the 16-tap H-tree, and time the
+placement against the latency of the tree still to come (early clock estimation). The H-tree
+needs the functional clock gates at tap level, but the RTL has 45 clock gates inside the units
+(port skid buffers, queue entries, page buffer write data), each next to its registers. Below
+taps of our own the tree builder would build the trees behind those gates without balancing
+them against the free branches, while a tree that it builds whole is balanced, gated and free
+branches together, within a skew bound of 30 ps. The early estimate gives placement and its
+repairs the port paths and the clock gate enables at the latency to come, which is what both
+"An Early Clock Based Multi Tap Flexible H-Tree for High Performance CPU Design for Achieving
+Best Cross Corner Scaling" and "Analysis of Clock Trees for Optimization through Multi-Point
+Clock Tree Synthesis in Advanced Nodes" take from their early clock flows. The trunks, the
+clock nets that reach no register or macro, still run on M6 and M7 with double width and
+spacing. The SRAM clock pins are taken off the clock nets before the tree is built. Each then
+gets a buffer of its own beside the pin, fed from the net of its tree whose arrival brings the
+pin closest to 40 ps ahead of the mean register arrival. The controllers' own cells hang
+directly on their clock pins, with no buffer ahead of the output mux. cfg_clk and scan_clk get
+trees of their own. The measured skew and insertion delay of each run are kept in runs/.
+
 Modes and timing exceptions
 ---------------------------
 
