@@ -171,3 +171,63 @@ x-sim-fails:
 	  X_SIM_LOG=$(VERIFY_BAD_DIR)/x_sim.log
 	$(VERIFY_MISSED) $(VERIFY_BAD_DIR)/x_sim.log
 	@echo "skid_buffer_unreset: the reset run fails, as it must"
+
+# Layout to GDS and the whole sign-off
+# Clock tree, routing, fill, the final DEF and the GDS are made by tools/flow.mk. make signoff
+# builds all of it from a clean checkout, runs the whole sign-off and then the project's own
+# checks, and fails when any of them fails.
+FINAL_DEF = $(FLOW_FINAL_DEF)
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+ROUTED_PICTURE = doc/figures/bime_routed.png
+CLOCK_TABLE = runs/clock_tree.csv
+SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_SCRIPTS = occ-sim check-clocks check-floorplan check-slvt
+
+.PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
+
+route: flow-route
+
+gds: flow-final
+
+# Skew and insertion delay of mclk and lclk in func and capture at SS and FF, one session each
+clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
+  echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,verdict" > $(3) && \
+  failed=0; for mode in func capture; do for corner in SS FF; do \
+    if [ $$corner = SS ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
+    log=$(BUILD)/clocks/$(4)_$${mode}_$$corner.log; \
+    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+    CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=constraints/bime.sdc CLOCK_PLATFORM=$$PLATFORM_DIR CLOCK_TABLE=$(3) \
+      openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
+    grep -E '^(PASS|MISS)' $$log || { echo "FAIL $$mode $$corner, see $$log"; failed=1; }; \
+  done; done; test $$failed -eq 0
+
+check-clocks: flow-final $(FLOW_VARIABLES)
+	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final)
+
+# The check must fail on the placed design, whose clock nets have no tree yet
+check-clocks-fails: flow-placed-def $(FLOW_VARIABLES)
+	! ( $(call clock_check,$(PLACED_DEF),,$(BUILD)/clocks/placed.csv,placed) )
+
+# SLVT share of the routed cells, and its small bad case
+check-slvt: flow-final
+	python3 scripts/check_slvt.py $(FINAL_DEF)
+
+check-slvt-fails:
+	python3 scripts/check_slvt.py tests/cases/slvt_bad.def; test $$? -eq 1
+
+routed-picture: flow-final
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_FILE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl
+
+# scan-sim and x-sim run where the Makefile has them (make -q exits 2 on a target it lacks)
+signoff:
+	$(MAKE) flow-final
+	status=0; \
+	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	for target in scan-sim x-sim; do \
+	  $(MAKE) -q $$target > /dev/null 2>&1; \
+	  if [ $$? -ne 2 ]; then $(MAKE) $$target || status=1; else echo "no target $$target"; fi; \
+	done; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
+	exit $$status
