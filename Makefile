@@ -189,10 +189,10 @@ route: flow-route
 
 gds: flow-final
 
-# Skew and insertion delay of mclk and lclk in func and capture at SS and FF, one session each
+# Skew and insertion delay of mclk and lclk in the given modes and corners, one session each
 clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
   echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,verdict" > $(3) && \
-  failed=0; for mode in func capture; do for corner in SS FF; do \
+  failed=0; for mode in $(5); do for corner in $(6); do \
     if [ $$corner = SS ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
     log=$(BUILD)/clocks/$(4)_$${mode}_$$corner.log; \
     CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
@@ -202,11 +202,11 @@ clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
   done; done; test $$failed -eq 0
 
 check-clocks: flow-final $(FLOW_VARIABLES)
-	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final)
+	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final,func capture,SS FF)
 
 # The check must fail on the placed design, whose clock nets have no tree yet
 check-clocks-fails: flow-placed-def $(FLOW_VARIABLES)
-	! ( $(call clock_check,$(PLACED_DEF),,$(BUILD)/clocks/placed.csv,placed) )
+	! ( $(call clock_check,$(PLACED_DEF),,$(BUILD)/clocks/placed.csv,placed,func,SS) )
 
 # SLVT share of the routed cells, and its small bad case
 check-slvt: flow-final
