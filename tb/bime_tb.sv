@@ -588,8 +588,8 @@ module bime_tb;
     cached_page(DIRECTED_PAGE + 28'h14, "bank0_s32", 2, 4, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h15, "dirty_s64", 1, 1, 1, base, delay);
     concurrent_walks();
-    recall_after_walk(0);
-    recall_after_walk(2);
+    for (int bank = 0; bank < 4; bank++)
+      recall_after_walk(bank);
     recalls_across_walk();
     walk_with_recalls();
   endtask
@@ -642,32 +642,31 @@ module bime_tb;
     take_line(2, line, 1);
   endtask
 
-  // A walk in two banks follows request recalls in the other two, and request recalls in those
-  // two banks follow it: walk answers are merged, request answers written back.
-  task automatic recall_after_walk(int banks);
+  // A walk in one bank follows request recalls in the other three, and request recalls in each
+  // of those follow it: walk answers are merged, request answers written back.
+  task automatic recall_after_walk(int bank);
     int unsigned serial;
     int unsigned writebacks;
     page_t page;
-    page = DIRECTED_PAGE + 28'h1C + banks;
-    for (int index = banks; index < 64; index += 4) begin
-      dirty_line(0, make_line(page, index));
-      dirty_line(3, make_line(page, index + 1));
-    end
-    request_recall(make_line(DIRECTED_PAGE + 28'h1E, 2 - banks));
-    request_recall(make_line(DIRECTED_PAGE + 28'h1E, 3 - banks));
+    page = DIRECTED_PAGE + 28'h1C + bank;
+    for (int index = bank; index < 64; index += 4)
+      dirty_line(index / 4 % HOSTS, make_line(page, index));
+    for (int other = 0; other < 4; other++)
+      if (other != bank)
+        request_recall(make_line(DIRECTED_PAGE + 28'h1B, 8 * bank + other));
     writebacks = writebacks_seen;
     u_regs.migrate(page, new_frame(), serial);
-    wait_migration(serial, "walk in two banks");
+    wait_migration(serial, "walk in one bank");
     if (writebacks_seen != writebacks)
-      fail($sformatf("%0d dirty answers to a walk in two banks were written back", writebacks_seen - writebacks));
-    for (int index = 0; index < 4; index++) begin
-      writebacks = writebacks_seen;
-      request_recall(make_line(DIRECTED_PAGE + 28'h1F, 4 * index + 2 - banks));
-      request_recall(make_line(DIRECTED_PAGE + 28'h1F, 4 * index + 3 - banks));
-      if (writebacks_seen != writebacks + 2)
-        fail($sformatf("%0d of 2 dirty answers to request recalls after a walk were written back",
-                       writebacks_seen - writebacks));
-    end
+      fail($sformatf("%0d dirty answers to a walk in bank %0d were written back", writebacks_seen - writebacks, bank));
+    for (int other = 0; other < 4; other++)
+      if (other != bank) begin
+        writebacks = writebacks_seen;
+        request_recall(make_line(DIRECTED_PAGE + 28'h1F, 8 * bank + 4 + other));
+        if (writebacks_seen != writebacks + 1)
+          fail($sformatf("the dirty answer to a request recall in bank %0d after a walk in bank %0d was not written back",
+                         other, bank));
+      end
     release_all();
   endtask
 
@@ -1232,21 +1231,27 @@ module bime_tb;
     for (int round = 0; round < 4; round++)
       held_writes(round);
     quiesce("held writes");
-    completion_queue_full();
+    for (int held = 0; held < 4; held++)
+      completion_queue_full(held);
   endtask
 
-  // With seven completions unread, a slot still commits into the last free place (slot 3 here,
-  // the other slots waiting for late answers). While its remap is held at the pins, the other
-  // slots must not commit.
-  task automatic completion_queue_full();
+  // With seven completions unread, a slot still commits into the last free place, and while its
+  // remap is held at the pins no other slot commits. The held slot takes every position in turn,
+  // the other slots waiting for late answers.
+  task automatic completion_queue_full(int held);
     int unsigned serials [$];
     int unsigned serial;
+    int unsigned held_serial;
     int index;
+    page_t base;
     bit [31:0] status;
     bit got;
+    base = DIRECTED_PAGE + 28'h200 + 28'h10 * held;
     u_regs.engine_on = 0;
+    while (completed_sources.size() > 0)
+      u_regs.pop_completion(got);
     for (int count = 0; count < 7; count++) begin
-      u_regs.migrate(DIRECTED_PAGE + 28'hF0 + count, new_frame(), serial);
+      u_regs.migrate(base + count, new_frame(), serial);
       serials.push_back(serial);
     end
     foreach (serials[position])
@@ -1258,17 +1263,21 @@ module bime_tb;
       fail($sformatf("STATUS shows %0d completions queued, expected 7", status[13:10]));
     snoop_delay_min[3] = 2000;
     snoop_delay_max[3] = 2000;
-    for (int slot = 0; slot < 3; slot++) begin
-      take_line(3, make_line(DIRECTED_PAGE + 28'hF8 + slot, slot), 0);
-      u_regs.migrate(DIRECTED_PAGE + 28'hF8 + slot, new_frame(), serial);
-      serials.push_back(serial);
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot == held) begin
+        remap_hold = 1;
+        u_regs.migrate(base + 8 + slot, new_frame(), held_serial);
+      end else begin
+        take_line(3, make_line(base + 8 + slot, slot), 0);
+        u_regs.migrate(base + 8 + slot, new_frame(), serial);
+        serials.push_back(serial);
+        wait_snoops(serials.size(), "snoops of the busy slots");
+      end
+      wait_mclk(20);
     end
-    wait_snoops(3, "snoops of the busy slots");
-    remap_hold = 1;
-    u_regs.migrate(DIRECTED_PAGE + 28'hFB, new_frame(), serial);
-    serials.push_back(serial);
 
     // every slot drained, one remap waiting at the pins
+    serials.push_back(held_serial);
     foreach (serials[position]) begin
       index = -1;
       while (index < 0 || migrations[index].drain_next < 64) begin
@@ -1279,14 +1288,15 @@ module bime_tb;
             index = candidate;
       end
     end
+    void'(serials.pop_back());
     wait_mclk(300);
     remap_hold = 0;
-    wait_migration(serial, "migration into the last completion place");
+    wait_migration(held_serial, "migration into the last completion place");
     wait_mclk(300);
     u_regs.read(REG_STATUS, status);
-    if (status[13:10] != 8 || status[5:2] != 4'b0111)
-      fail($sformatf("STATUS reads %h with the completion queue full, expected 8 completions and slots 0 to 2 busy",
-                     status));
+    if (status[13:10] != 8 || status[5:2] != (4'b1111 & ~(4'b0001 << held)))
+      fail($sformatf("STATUS reads %h with the completion queue full, expected 8 completions and the slots other than %0d busy",
+                     status, held));
     while (completed_sources.size() > 0)
       u_regs.pop_completion(got);
     foreach (serials[position])
