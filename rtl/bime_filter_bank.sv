@@ -107,7 +107,7 @@ module bime_filter_bank (
   logic [1:0]   l4_slot;
   logic         l4_tag_parity;
   logic [255:0] l4_row;
-  logic [7:0]   l4_way_tag_parity;
+  logic [7:0]   l4_odd;
 
   // Write buffer, entry 0 is the head and drives the SRAM write data
   logic         buffer0_valid;
@@ -116,8 +116,8 @@ module bime_filter_bank (
   logic [7:0]   buffer1_set;
   logic [255:0] buffer0_row;
   logic [255:0] buffer1_row;
-  logic [7:0]   buffer0_tag_parity;
-  logic [7:0]   buffer1_tag_parity;
+  logic [7:0]   buffer0_odd;
+  logic [7:0]   buffer1_odd;
   logic         buffer_pop;
   logic [1:0]   buffer_left;
   logic [2:0]   buffer_demand;
@@ -174,8 +174,8 @@ module bime_filter_bank (
     assign way_state[w] = l4_row[32*w+28 +: 2];
     assign way_nru[w] = l4_row[32*w+30];
     assign way_valid[w] = way_state[w] != 2'd0;
-    assign way_tag_parity[w] = l4_way_tag_parity[w];
-    assign way_bad_parity[w] = way_valid[w] & (way_tag_parity[w] ^ (^l4_row[32*w+24 +: 8]));
+    assign way_tag_parity[w] = l4_odd[w] ^ (^l4_row[32*w+24 +: 8]);
+    assign way_bad_parity[w] = way_valid[w] & l4_odd[w];
     assign way_match[w] = way_valid[w] & (way_tag[w] == l4_tag);
   end
 
@@ -364,10 +364,10 @@ module bime_filter_bank (
     end
   end
 
-  // Parity of every candidate entry, from fields that are known before the way is chosen, so no
-  // XOR follows the way select. An entry that stays as it is gets its parity afresh, which makes a
-  // bad one good when the row is written. The new row is only used when it is written, so its
-  // injected parity need not wait for writes.
+  // Parity of every candidate entry, from fields that are known before the way is chosen, so that
+  // only the NRU bit's XOR follows the way select. An entry that stays gets its parity afresh, which
+  // makes a bad one good when the row is written. The new row is only used when it is written, so
+  // its injected parity need not wait for writes.
   logic       inject_now;
   logic [1:0] new_state;
   logic       new_parity;
@@ -380,32 +380,28 @@ module bime_filter_bank (
 
   for (genvar w = 0; w < 8; w++) begin : g_parity
     assign hit_parity[w] = way_tag_parity[w] ^ (^hit_state[w]) ^ (^hit_presence[w]) ^ inject_now;
-    assign kept_parity[w] = way_tag_parity[w] ^ (^way_state[w]) ^ (^way_presence[w]);
+    assign kept_parity[w] = l4_odd[w] ^ way_nru[w] ^ l4_row[32*w+31];
   end
 
-  // New row
+  // New row. Every entry of it has good parity but the injected one.
   logic [255:0] new_row;
-  logic [7:0]   new_tag_parity;
+  logic [7:0]   new_odd;
 
   for (genvar w = 0; w < 8; w++) begin : g_row
     logic [30:0] fields;
-    logic        tag_parity;
     logic        parity;
 
     always_comb begin
       fields = l4_row[32*w +: 31];
-      tag_parity = way_tag_parity[w];
       if (accessed[w]) begin
         if (!stays) begin
           fields = 31'd0;
-          tag_parity = 1'b0;
           parity = 1'b0;
         end else if (hit) begin
           fields = {1'b0, hit_state[w], hit_presence[w], way_tag[w]};
           parity = hit_parity[w];
         end else begin
           fields = {1'b0, new_state, host_mask, l4_tag};
-          tag_parity = l4_tag_parity;
           parity = new_parity;
         end
       end else begin
@@ -415,7 +411,7 @@ module bime_filter_bank (
     end
 
     assign new_row[32*w +: 32] = {parity, fields};
-    assign new_tag_parity[w] = tag_parity;
+    assign new_odd[w] = accessed[w] & stays & inject_now;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -468,12 +464,12 @@ module bime_filter_bank (
   end
 
   // L3 row with forwarding: the row written by the lookup ahead in L4 is newest, then the younger
-  // buffer row. A lookup ahead that writes nothing leaves the SRAM and buffer copies current. The
-  // parity of each way's tag comes along with the row, so that L4 has no tag XOR.
-  logic [7:0] sram_tag_parity;
+  // buffer row. A lookup ahead that writes nothing leaves the SRAM and buffer copies current. Each
+  // entry's parity check (an odd count of ones) comes along with the row, so that L4 has no wide XOR.
+  logic [7:0] sram_odd;
 
   for (genvar w = 0; w < 8; w++) begin : g_sram_parity
-    assign sram_tag_parity[w] = ^sram_rdata[32*w +: 24];
+    assign sram_odd[w] = ^sram_rdata[32*w +: 32];
   end
 
   assign forward_l4 = writes & (l4_set == l3_set);
@@ -483,16 +479,16 @@ module bime_filter_bank (
   always_ff @(posedge clk) begin
     if (forward_l4) begin
       l4_row <= new_row;
-      l4_way_tag_parity <= new_tag_parity;
+      l4_odd <= new_odd;
     end else if (forward_buffer1) begin
       l4_row <= buffer1_row;
-      l4_way_tag_parity <= buffer1_tag_parity;
+      l4_odd <= buffer1_odd;
     end else if (forward_buffer0) begin
       l4_row <= buffer0_row;
-      l4_way_tag_parity <= buffer0_tag_parity;
+      l4_odd <= buffer0_odd;
     end else begin
       l4_row <= sram_rdata;
-      l4_way_tag_parity <= sram_tag_parity;
+      l4_odd <= sram_odd;
     end
   end
 
@@ -563,17 +559,17 @@ module bime_filter_bank (
 
       if (buffer_left == 2'd0) begin
         buffer0_row <= new_row;
-        buffer0_tag_parity <= new_tag_parity;
+        buffer0_odd <= new_odd;
         buffer0_set <= l4_set;
       end else if (buffer_pop) begin
         buffer0_row <= buffer1_row;
-        buffer0_tag_parity <= buffer1_tag_parity;
+        buffer0_odd <= buffer1_odd;
         buffer0_set <= buffer1_set;
       end
 
       if (buffer_left == 2'd1 && push) begin
         buffer1_row <= new_row;
-        buffer1_tag_parity <= new_tag_parity;
+        buffer1_odd <= new_odd;
         buffer1_set <= l4_set;
       end
     end
