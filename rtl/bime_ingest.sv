@@ -167,26 +167,25 @@ module bime_ingest (
   // their line first. A completion in this cycle can add only the one request whose sole older
   // request to its line is the completed one, and it goes first if it is older than that choice. It
   // has the completed request's line, so the late completion steers only the last mux of the head line.
-  logic [7:0]  cause_clear;
-  logic [7:0]  settled;
-  logic [7:0]  ahead_of_settled;
-  logic [7:0]  settled_oldest;
-  logic        settled_any;
-  logic [2:0]  settled_place;
-  logic [33:0] settled_line;
-  logic [1:0]  settled_op;
-  logic [1:0]  settled_host;
-  logic [7:0]  alone_behind;
-  logic [7:0]  woken;
-  logic [2:0]  woken_place;
-  logic [1:0]  woken_op;
-  logic [1:0]  woken_host;
-  logic        woken_first;
-  logic        replay_any;
-  logic [2:0]  replay_place;
-  logic [33:0] replay_line;
-  logic [1:0]  replay_op;
-  logic [1:0]  replay_host;
+  logic [7:0]      cause_clear;
+  logic [7:0]      settled;
+  logic [7:0]      ahead_of_settled;
+  logic [7:0]      settled_oldest;
+  logic            settled_any;
+  logic [2:0]      settled_place;
+  logic [7:0]      alone_behind;
+  logic [7:0][7:0] behind;
+  logic [7:0]      wakes;
+  logic [7:0]      woken;
+  logic [2:0]      woken_place;
+  logic [1:0]      woken_op;
+  logic [1:0]      woken_host;
+  logic            woken_first;
+  logic            replay_any;
+  logic [2:0]      replay_place;
+  logic [33:0]     replay_line;
+  logic [1:0]      replay_op;
+  logic [1:0]      replay_host;
 
   for (genvar p = 0; p < 8; p++) begin : g_eligible
     assign cause_clear[p] = place_waiting[p] & ~wait_track[p] & ~wait_slot[p] &
@@ -197,18 +196,23 @@ module bime_ingest (
 
     // At most one older request to its line
     assign alone_behind[p] = (place_before[p] & (place_before[p] - 8'd1)) == 8'd0;
-    assign woken[p] = completing & cause_clear[p] & alone_behind[p] & place_before[p][result_place];
   end
 
-  // Requests are reserved one at a time, so at most one is the oldest
+  // Request that waits for each place alone. Whether there is one is known before the completion,
+  // so the FIFO read, which waits on it, sees the completion through a single select.
+  for (genvar q = 0; q < 8; q++) begin : g_behind
+    for (genvar p = 0; p < 8; p++) begin : g_place
+      assign behind[q][p] = cause_clear[p] & alone_behind[p] & place_before[p][q];
+    end
+
+    assign wakes[q] = |behind[q];
+  end
+
+  assign woken = completing ? behind[result_place] : 8'd0;
+
   always_comb begin
     settled_place = 3'd0;
-    settled_line = 34'd0;
-    settled_op = 2'd0;
-    settled_host = 2'd0;
     woken_place = 3'd0;
-    woken_op = 2'd0;
-    woken_host = 2'd0;
     for (int p = 7; p >= 0; p--) begin
       if (settled_oldest[p]) begin
         settled_place = 3'(p);
@@ -216,9 +220,14 @@ module bime_ingest (
       if (woken[p]) begin
         woken_place = 3'(p);
       end
-      settled_line = settled_line | (place_line[p] & {34{settled_oldest[p]}});
-      settled_op = settled_op | (place_op[p] & {2{settled_oldest[p]}});
-      settled_host = settled_host | (place_host[p] & {2{settled_oldest[p]}});
+    end
+  end
+
+  // At most one request is woken, so its fields are ORed
+  always_comb begin
+    woken_op = 2'd0;
+    woken_host = 2'd0;
+    for (int p = 0; p < 8; p++) begin
       woken_op = woken_op | (place_op[p] & {2{woken[p]}});
       woken_host = woken_host | (place_host[p] & {2{woken[p]}});
     end
@@ -226,11 +235,11 @@ module bime_ingest (
 
   assign settled_any = |settled;
   assign woken_first = |(woken & ahead_of_settled);
-  assign replay_any = settled_any | (|woken);
+  assign replay_any = settled_any | (completing & wakes[result_place]);
   assign replay_place = woken_first ? woken_place : settled_place;
-  assign replay_line = woken_first ? place_line[result_place] : settled_line;
-  assign replay_op = woken_first ? woken_op : settled_op;
-  assign replay_host = woken_first ? woken_host : settled_host;
+  assign replay_line = woken_first ? place_line[result_place] : place_line[settled_place];
+  assign replay_op = woken_first ? woken_op : place_op[settled_place];
+  assign replay_host = woken_first ? woken_host : place_host[settled_place];
 
   // Head loading: a replay goes ahead of the FIFO
   logic head_free;
