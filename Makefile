@@ -32,6 +32,7 @@ periphery-sim:
 	$(SIM) $(SIM_FLAGS) tb/unit/bime_async_fifo_tb.sv rtl/bime_async_fifo.sv rtl/bime_sync.sv \
 	  $(SIM_TOP) bime_async_fifo_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
 	$(SIM) $(SIM_FLAGS) tb/unit/bime_regs_tb.sv rtl/bime_regs.sv rtl/bime_sync.sv rtl/bime_reset_sync.sv \
+	  $(wildcard tb/cells/*.sv) \
 	  $(SIM_TOP) bime_regs_tb $(SIM_SEED) $(PERIPHERY_SEED) +seed=$(PERIPHERY_SEED)
 
 # Unit testbenches of the request path (filter bank, then ingest, filter and tracker together)

@@ -96,7 +96,9 @@ module bime #(
   logic lclk_mrst_n;
   logic cfg_rst_sync_n;
   logic lclk_rst_seen_n;
+  logic lclk_rst_level_n;
   logic lclk_port_clear;
+  logic test_mode_n;
 
   bime_reset_sync u_mclk_reset_sync (
     .clk       (mclk_core),
@@ -128,7 +130,23 @@ module bime #(
     .q     (lclk_rst_seen_n)
   );
 
-  assign lclk_port_clear = test_mode ? ~lclk_rst_n : ~lclk_rst_seen_n;
+  // lclk reset bypass
+  // One AND-OR cell with its own select inverter, as in bime_reset_sync, so that with test_mode low
+  // timing sees no path from the pin past the synchronizer.
+  INVx2_ASAP7_75t_R u_lclk_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_lclk_bypass (
+    .A1 (lclk_rst_n),
+    .A2 (test_mode),
+    .B1 (lclk_rst_seen_n),
+    .B2 (test_mode_n),
+    .Y  (lclk_rst_level_n)
+  );
+
+  assign lclk_port_clear = ~lclk_rst_level_n;
 
   // Scan chains are stitched in layout
   assign scan_out = 8'd0;

@@ -8,6 +8,7 @@ module bime_reset_sync (
 
   logic first_stage;
   logic release_stage;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,7 +20,21 @@ module bime_reset_sync (
     end
   end
 
-  // The tester drives the reset pins directly in test mode
-  assign rst_out_n = test_mode ? rst_in_n : release_stage;
+  // Test-mode bypass
+  // The tester drives the reset pins directly in test mode. The bypass is one AND-OR cell with its
+  // own select inverter, as in bime_clock_mux, because a mux left to synthesis came out with a
+  // consensus term through which timing saw the raw reset pass with test_mode low.
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (release_stage),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
