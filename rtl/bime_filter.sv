@@ -60,7 +60,6 @@ module bime_filter (
 );
 
   // Bank interface
-  logic [3:0]       bank_sweep_done;
   logic [3:0]       bank_ready;
   logic [3:0]       bank_start;
   logic [3:0]       bank_lookup_busy;
@@ -101,8 +100,6 @@ module bime_filter (
   logic [3:0][2:0]  bank_idle;
   logic [3:0]       bank_busy_now;
 
-  assign sweep_done = &bank_sweep_done;
-
   // Request admission
   assign head_bank = head_line[1:0];
   assign requests_in_flight = 3'($countones(request_stages));
@@ -137,10 +134,12 @@ module bime_filter (
   end
 
   // Banks
+  // The banks sweep in step from the same reset, so bank 0's sweep flop stands for all four. The
+  // lclk side of ingest synchronizes it, and a synchronizer takes a single flop, not an AND of four.
   bime_filter_bank u_bank0 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .sweep_done        (bank_sweep_done[0]),
+    .sweep_done        (sweep_done),
     .ready             (bank_ready[0]),
     .start             (bank_start[0]),
     .start_walk        (walk_take[0]),
@@ -180,7 +179,7 @@ module bime_filter (
   bime_filter_bank u_bank1 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .sweep_done        (bank_sweep_done[1]),
+    .sweep_done        (),
     .ready             (bank_ready[1]),
     .start             (bank_start[1]),
     .start_walk        (walk_take[1]),
@@ -220,7 +219,7 @@ module bime_filter (
   bime_filter_bank u_bank2 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .sweep_done        (bank_sweep_done[2]),
+    .sweep_done        (),
     .ready             (bank_ready[2]),
     .start             (bank_start[2]),
     .start_walk        (walk_take[2]),
@@ -260,7 +259,7 @@ module bime_filter (
   bime_filter_bank u_bank3 (
     .clk               (clk),
     .rst_n             (rst_n),
-    .sweep_done        (bank_sweep_done[3]),
+    .sweep_done        (),
     .ready             (bank_ready[3]),
     .start             (bank_start[3]),
     .start_walk        (walk_take[3]),
