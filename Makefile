@@ -232,3 +232,25 @@ signoff:
 	done; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
+
+# Murphi models of the protocol and the filter bank pipeline (rumur and a C compiler must be installed)
+MODEL_BUILD = $(BUILD)/model
+MURPHI = python3 model/murphi/check.py --build $(MODEL_BUILD)
+MURPHI_FAULTS = python3 model/murphi/check.py --build $(MODEL_BUILD)/faults
+PIPELINE_PROGRESS = --name bime_pipeline_progress --set SHARED_READS=false --set OTHER_SETS=false --set CHECK_PROGRESS=true
+PIPELINE_LOAD = --name bime_pipeline_load --set PLACES=3 --set SHARED_READS=false --set BACK_PRESSURE=false
+
+.PHONY: model model-faults
+model:
+	$(MURPHI) model/murphi/bime_messages.m
+	$(MURPHI) model/murphi/bime_pipeline.m
+	$(MURPHI) $(PIPELINE_PROGRESS) model/murphi/bime_pipeline.m
+	$(MURPHI) $(PIPELINE_LOAD) model/murphi/bime_pipeline.m
+
+# Every seeded fault must give a counterexample
+model-faults:
+	$(MURPHI_FAULTS) --all-faults model/murphi/bime_messages.m
+	$(MURPHI_FAULTS) --fault NO_L4_MATCH --fault WALK_OVERTAKES --fault QUEUE_ORDER --fault NO_L4_FORWARD \
+	  model/murphi/bime_pipeline.m
+	$(MURPHI_FAULTS) $(PIPELINE_PROGRESS) --fault PLACE_AT_PARK model/murphi/bime_pipeline.m
+	$(MURPHI_FAULTS) $(PIPELINE_LOAD) --fault WALK_NO_TURN model/murphi/bime_pipeline.m
