@@ -38,9 +38,9 @@ FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
 # rewritten only when a value changes, so that an edit of the outline does not synthesize again.
 FLOW_VARIABLES = $(FLOW_DIR)/variables.sh
 FLOW_VARIABLE_NAMES = WC_NLDM_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
-  SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR
+  SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR HOLD_SLACK_MARGIN
 
-$(FLOW_VARIABLES): $(FLOW_CONFIG)
+$(FLOW_VARIABLES): $(FLOW_CONFIG) tools/flow.mk
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ORFS_MAKE) $(addprefix print-,$(FLOW_VARIABLE_NAMES)) \
 	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1="\2"/p' > $@.new
@@ -124,8 +124,24 @@ FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 .PHONY: flow-cts flow-grt flow-route flow-final
 
 flow-cts: flow-place
-	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl)
+	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl flow/mode_hold.tcl)
 	$(FLOW_ORFS) cts
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_1_cts.modes
+
+# Hold repair in shift and capture, one laypnr session each, on the tree's database. laypnr
+# ends with 0 after an error in its script, so the log must show the repair's last line.
+FLOW_HOLD_MODES = shift capture
+
+$(FLOW_RESULTS)/4_1_cts.modes: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_VARIABLES)
+	. $(FLOW_VARIABLES) && for mode in $(FLOW_HOLD_MODES); do \
+	  SIGNOFF_MODE=$$mode FLOW_ODB=$(FLOW_RESULTS)/4_1_cts.odb FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_SLOW_LIBS="$$SLOW_LIB_FILES" FLOW_FAST_LIBS="$$FAST_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
+	  DONT_USE_CELLS="$$DONT_USE_CELLS" HOLD_SLACK_MARGIN=$$HOLD_SLACK_MARGIN \
+	  $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/mode_hold.tcl > $(FLOW_DIR)/mode_hold_$$mode.log 2>&1; \
+	  grep -E '^mode ' $(FLOW_DIR)/mode_hold_$$mode.log; \
+	  grep -q '^mode .* after:' $(FLOW_DIR)/mode_hold_$$mode.log || { tail -20 $(FLOW_DIR)/mode_hold_$$mode.log; exit 1; }; \
+	done
+	touch $@
 
 flow-grt: flow-cts
 	$(FLOW_ORFS) grt
