@@ -95,10 +95,13 @@ if {$dirty_x - $gap_lx < 14} {
     less than 14 um beside the dirty buffer"
 }
 set dirty_y [expr {$core_uy - $lk_band - $dirty_height}]
+# The two pairs stand 0.5 um apart: abutted, the M4 shapes at their facing edges broke the
+# M4 spacing rule, which the router cannot mend.
+set dirty_gap 0.5
 foreach {west east} $dirty {
   set dirty_y [place_at $west $dirty_x $dirty_y MY]
   place_at $east [expr {$dirty_x + $dirty_width + $dirty_channel}] $dirty_y R0
-  set dirty_y [expr {$dirty_y - $dirty_height}]
+  set dirty_y [expr {$dirty_y - $dirty_height - $dirty_gap}]
 }
 
 # Page buffer row

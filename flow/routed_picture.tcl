@@ -9,4 +9,4 @@ set options {}
 foreach layer {M8 M9 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE_FILE)
+save_image -width 900 {*}$options $::env(PICTURE_FILE)

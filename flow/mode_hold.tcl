@@ -1,0 +1,30 @@
+# Hold repair in one test mode, on the database after the clock tree
+
+# The flow times the functional mode. In shift every register runs on scan_clk, so the
+# crossings between cfg_clk, mclk and lclk become paths of one clock with a hold check, and in
+# capture the cfg_clk registers run on scan_clk beside the fast clocks. Each test mode gets
+# a hold repair of its own here, with its own constraints, ahead of global routing.
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "mode $::env(SIGNOFF_MODE) before: hold [format %.1f [sta::worst_slack -min]] ps"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+global_connect
+puts "mode $::env(SIGNOFF_MODE) after: hold [format %.1f [sta::worst_slack -min]] ps"
+
+write_db $::env(FLOW_ODB)
