@@ -254,3 +254,20 @@ model-faults:
 	  model/murphi/bime_pipeline.m
 	$(MURPHI_FAULTS) $(PIPELINE_PROGRESS) --fault PLACE_AT_PARK model/murphi/bime_pipeline.m
 	$(MURPHI_FAULTS) $(PIPELINE_LOAD) --fault WALK_NO_TURN model/murphi/bime_pipeline.m
+
+# Continuous integration
+# The reference model's self-test, sign-off's source checks with mutants, the flow through global
+# placement with the floorplan check, the equivalence of the placed netlist with the RTL, and
+# sign-off's early run on the placed DEF. Any failure stops the run.
+CI_OUT = $(BUILD)/signoff/ci
+
+.PHONY: ci model-test
+model-test:
+	python3 model/test_bime_model.py
+
+ci: model-test
+	signoff run signoff/bime.toml --only lock,design,bench,mutants --out $(CI_OUT) -j 8
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-fails
+	$(MAKE) eqcheck
+	$(MAKE) early
