@@ -239,6 +239,7 @@ MURPHI = python3 model/murphi/check.py --build $(MODEL_BUILD)
 MURPHI_FAULTS = python3 model/murphi/check.py --build $(MODEL_BUILD)/faults
 PIPELINE_PROGRESS = --name bime_pipeline_progress --set SHARED_READS=false --set OTHER_SETS=false --set CHECK_PROGRESS=true
 PIPELINE_LOAD = --name bime_pipeline_load --set PLACES=3 --set SHARED_READS=false --set BACK_PRESSURE=false
+PIPELINE_LOAD_SHORT = $(PIPELINE_LOAD) --name bime_pipeline_load_short --set ROOM_COUNTS_L2=false --set L1_HOLD_LIMIT=3
 
 .PHONY: model model-faults
 model:
@@ -246,6 +247,7 @@ model:
 	$(MURPHI) model/murphi/bime_pipeline.m
 	$(MURPHI) $(PIPELINE_PROGRESS) model/murphi/bime_pipeline.m
 	$(MURPHI) $(PIPELINE_LOAD) model/murphi/bime_pipeline.m
+	$(MURPHI) $(PIPELINE_LOAD_SHORT) model/murphi/bime_pipeline.m
 
 # Every seeded fault must give a counterexample
 model-faults:

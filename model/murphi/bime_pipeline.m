@@ -11,6 +11,7 @@ const
   WALK_PATIENCE: 4;
 
   -- Run settings, changed by the progress and load runs
+  ROOM_COUNTS_L2: true;
   SHARED_READS: true;
   OTHER_SETS: true;
   MODELLED_REQUESTS: true;
@@ -527,8 +528,13 @@ begin
   reads := l2.valid;
   pops := !reads & buffer_count > 0;
 
-  -- Write-buffer room for a lookup entering L2, and completion room for a request
-  room := buffer_count - (pops ? 1 : 0) + Readers() + 1 <= BUFFER_ROWS;
+  -- Write-buffer room for a lookup entering L2, and completion room for a request. The short
+  -- count leaves out the lookups in L2 and entering L2, whose reads keep the buffer from writing.
+  if ROOM_COUNTS_L2 then
+    room := buffer_count - (pops ? 1 : 0) + Readers() + 1 <= BUFFER_ROWS;
+  else
+    room := buffer_count - (pops ? 1 : 0) + (l3.valid ? 1 : 0) + (l4.valid ? 1 : 0) <= BUFFER_ROWS;
+  end;
   down_room := !BACK_PRESSURE | down_free >= RequestsAfterL1() + 1;
 
   -- L1 checks
