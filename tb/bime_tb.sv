@@ -433,6 +433,7 @@ module bime_tb;
   task automatic finish_run();
     $display("%0d requests completed, %0d snoops (%0d dirty), %0d write-backs, %0d migrations, %0d fill reads, %0d copy writes",
              requests_completed, snoops_total, responses_dirty, writebacks_seen, migrations_done, fills_seen, drains_seen);
+    $display("snoops by tag: %p", tag_uses);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -584,12 +585,15 @@ module bime_tb;
     cached_page(DIRECTED_PAGE + 28'h11, "s32", 1, 2, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h12, "s64", 1, 1, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h13, "s128", 2, 1, 0, base, delay);
-    // every fourth line, all in bank 0, two hosts each (second review case 6)
+    // every fourth line, all in bank 0, two hosts each (review S6)
     cached_page(DIRECTED_PAGE + 28'h14, "bank0_s32", 2, 4, 0, base, delay);
     cached_page(DIRECTED_PAGE + 28'h15, "dirty_s64", 1, 1, 1, base, delay);
     concurrent_walks();
+    u_regs.engine_on = 1;
     for (int bank = 0; bank < 4; bank++)
       recall_after_walk(bank);
+    tracker_high_tags_requests();
+    tracker_high_tags_walk();
     recalls_across_walk();
     walk_with_recalls();
   endtask
@@ -642,31 +646,142 @@ module bime_tb;
     take_line(2, line, 1);
   endtask
 
-  // A walk in one bank follows request recalls in the other three, and request recalls in each
-  // of those follow it: walk answers are merged, request answers written back.
+  // A walk of two pages in one bank follows request recalls in the other three, and forty request
+  // recalls in each of those follow it, so that every snoop tag serves both kinds: walk answers are
+  // merged, request answers written back.
   task automatic recall_after_walk(int bank);
-    int unsigned serial;
+    int unsigned serials [$];
     int unsigned writebacks;
-    page_t page;
-    page = DIRECTED_PAGE + 28'h1C + bank;
-    for (int index = bank; index < 64; index += 4)
-      dirty_line(index / 4 % HOSTS, make_line(page, index));
+    int owner [8];
+    page_t pages [2];
+    line_t lines [8];
+    pages[0] = DIRECTED_PAGE + 28'h300 + 2 * bank;
+    pages[1] = DIRECTED_PAGE + 28'h301 + 2 * bank;
+    for (int page = 0; page < 2; page++)
+      for (int index = bank; index < 64; index += 4)
+        dirty_line((index / 4 + page) % HOSTS, make_line(pages[page], index));
     for (int other = 0; other < 4; other++)
       if (other != bank)
         request_recall(make_line(DIRECTED_PAGE + 28'h1B, 8 * bank + other));
     writebacks = writebacks_seen;
-    u_regs.migrate(page, new_frame(), serial);
-    wait_migration(serial, "walk in one bank");
+    u_regs.queue_migration(pages[0], new_frame());
+    u_regs.queue_migration(pages[1], new_frame());
+    while (u_regs.backlog.size() > 0 || find_migration_source(pages[0]) >= 0 ||
+           find_migration_source(pages[1]) >= 0)
+      wait_mclk(16);
     if (writebacks_seen != writebacks)
-      fail($sformatf("%0d dirty answers to a walk in bank %0d were written back", writebacks_seen - writebacks, bank));
-    for (int other = 0; other < 4; other++)
-      if (other != bank) begin
-        writebacks = writebacks_seen;
-        request_recall(make_line(DIRECTED_PAGE + 28'h1F, 8 * bank + 4 + other));
-        if (writebacks_seen != writebacks + 1)
-          fail($sformatf("the dirty answer to a request recall in bank %0d after a walk in bank %0d was not written back",
-                         other, bank));
+      fail($sformatf("%0d dirty answers to walks in bank %0d were written back", writebacks_seen - writebacks, bank));
+
+    for (int other = 0; other < 4; other++) begin
+      if (other == bank)
+        continue;
+      for (int index = 0; index < 8; index++) begin
+        lines[index] = make_line(DIRECTED_PAGE + 28'h310 + 4 * bank + other, 4 * index + other);
+        owner[index] = 1;
+        serials.push_back(host_read(1, lines[index], 1));
       end
+      wait_requests(serials, "request recall setup");
+      for (int index = 0; index < 8; index++)
+        host_write(1, lines[index]);
+      writebacks = writebacks_seen;
+      for (int round = 0; round < 5; round++) begin
+        for (int index = 0; index < 8; index++) begin
+          owner[index] = 3 - owner[index];
+          serials.push_back(host_read(owner[index], lines[index], 1));
+        end
+        wait_requests(serials, "request recalls after a walk");
+        for (int index = 0; index < 8; index++)
+          host_write(owner[index], lines[index]);
+      end
+      if (writebacks_seen != writebacks + 40)
+        fail($sformatf("%0d of 40 dirty answers to request recalls in bank %0d after walks in bank %0d were written back",
+                       writebacks_seen - writebacks, other, bank));
+    end
+    release_all();
+  endtask
+
+  // A slow walk in banks 0 and 1 holds the low 25 snoop entries while dirty request recalls in
+  // banks 2 and 3 take the high ones: those answers are written back.
+  task automatic tracker_high_tags_requests();
+    int unsigned serials [$];
+    int unsigned writebacks;
+    int owner [8];
+    page_t page;
+    line_t lines [8];
+    page = DIRECTED_PAGE + 28'h320;
+    for (int index = 0; index < 49; index++)
+      if (index % 4 < 2)
+        serials.push_back(host_read(3, make_line(page, index), 0));
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = make_line(DIRECTED_PAGE + 28'h321, 4 * index + 2 + index % 2);
+      owner[index] = 1;
+      serials.push_back(host_read(1, lines[index], 1));
+    end
+    wait_requests(serials, "high tag setup");
+    for (int index = 0; index < 8; index++)
+      host_write(1, lines[index]);
+    snoop_delay_min[3] = 1500;
+    snoop_delay_max[3] = 1500;
+    u_regs.queue_migration(page, new_frame());
+    wait_snoops(25, "walk holding the low entries");
+    writebacks = writebacks_seen;
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        owner[index] = 3 - owner[index];
+        serials.push_back(host_read(owner[index], lines[index], 1));
+      end
+      wait_requests(serials, "request recalls in the high entries");
+      for (int index = 0; index < 8; index++)
+        host_write(owner[index], lines[index]);
+    end
+    if (writebacks_seen != writebacks + 32)
+      fail($sformatf("%0d of 32 dirty answers to request recalls beside a slow walk were written back",
+                     writebacks_seen - writebacks));
+    while (find_migration_source(page) >= 0)
+      wait_mclk(16);
+    snoop_delay_min[3] = 10;
+    snoop_delay_max[3] = 30;
+    release_all();
+  endtask
+
+  // Slow request recalls in banks 0 and 1 hold the low 24 snoop entries while a walk in banks 2
+  // and 3 takes the high ones: those answers are merged.
+  task automatic tracker_high_tags_walk();
+    int unsigned serials [$];
+    int unsigned writebacks;
+    page_t page;
+    line_t lines [8];
+    page = DIRECTED_PAGE + 28'h322;
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = make_line(DIRECTED_PAGE + 28'h323, 4 * index + index % 2);
+      for (int host = 1; host < HOSTS; host++)
+        serials.push_back(host_read(host, lines[index], 0));
+    end
+    for (int index = 2; index < 64; index += 4) begin
+      serials.push_back(host_read(0, make_line(page, index), 1));
+      serials.push_back(host_read(0, make_line(page, index + 1), 1));
+    end
+    wait_requests(serials, "high tag walk setup");
+    for (int index = 2; index < 64; index += 4) begin
+      host_write(0, make_line(page, index));
+      host_write(0, make_line(page, index + 1));
+    end
+    for (int host = 1; host < HOSTS; host++) begin
+      snoop_delay_min[host] = 1500;
+      snoop_delay_max[host] = 1500;
+    end
+    for (int index = 0; index < 8; index++)
+      serials.push_back(host_read(0, lines[index], 1));
+    wait_snoops(24, "request recalls holding the low entries");
+    writebacks = writebacks_seen;
+    u_regs.queue_migration(page, new_frame());
+    wait_requests(serials, "slow request recalls");
+    while (u_regs.backlog.size() > 0 || find_migration_source(page) >= 0)
+      wait_mclk(16);
+    if (writebacks_seen != writebacks)
+      fail($sformatf("%0d dirty answers to a walk beside slow request recalls were written back",
+                     writebacks_seen - writebacks));
+    set_snoop_delay(10, 30);
     release_all();
   endtask
 
@@ -814,7 +929,7 @@ module bime_tb;
     release_all();
   endtask
 
-  // evict then read own of one line behind a victim choice (second review case 3)
+  // evict then read own of one line behind a victim choice (review S3)
   task automatic evict_reorder(int round);
     int unsigned serials [$];
     int bank;
@@ -1127,7 +1242,7 @@ module bime_tb;
 
   endtask
 
-  // eviction data crossing a migration (second review case 1)
+  // eviction data crossing a migration (review S1)
   task automatic evict_across_migration(int round);
     page_t page;
     int unsigned serial;
@@ -1151,7 +1266,7 @@ module bime_tb;
     wait_requests(serials, "evictions across a migration");
   endtask
 
-  // remap turns one write-back address into another frame (second review case 2)
+  // remap turns one write-back address into another frame (review S2)
   task automatic remap_addresses();
     page_t page_a;
     page_t page_c;
@@ -1186,7 +1301,7 @@ module bime_tb;
     timed_migration(page_a, cycles);
   endtask
 
-  // write-back and page copy under mc_wr back-pressure (second review case 4), in slot round:
+  // write-back and page copy under mc_wr back-pressure (review S4), in slot round:
   // the slots below it stay busy with pages whose host answers late
   task automatic held_writes(int round);
     page_t page;
@@ -1445,7 +1560,7 @@ module bime_tb;
     startup();
   endtask
 
-  // lclk reset alone, in mid-traffic (review R6, R8 and second review case 5)
+  // lclk reset alone, in mid-traffic (review R6, R8 and S5)
   task automatic run_reset_lclk();
     bit [31:0] status;
     set_snoop_delay(2, 40);

@@ -130,6 +130,7 @@ package bime_tb_pkg;
   longint response_last_cycle;
   int unsigned responses_dirty;
   int unsigned snoops_racing_reads;
+  int unsigned tag_uses [32];
   int unsigned wave_answered;
   int unsigned wave_max;
 
@@ -543,6 +544,7 @@ package bime_tb_pkg;
             (outstanding[key].op == OP_READ_SHARED || outstanding[key].op == OP_READ_OWN))
           snoops_racing_reads++;
       snoops[tag].active = 1;
+      tag_uses[tag]++;
       snoops[tag].host = host[1:0];
       snoops[tag].line = line;
       snoops[tag].accepted_cycle = cycle;
