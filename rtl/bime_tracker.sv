@@ -146,8 +146,10 @@ module bime_tracker #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Credit top-up: one free entry a cycle to an active bank whose list is short. A bank with a record
-  // waiting is topped up after its grant, so the list position never depends on this cycle's grant.
+  // Credit top-up: one free entry a cycle to an active bank whose list is short, placed behind what
+  // this cycle's grant leaves. The top-up stays with one bank until its list is full, also while that
+  // bank's record waits for its grant. Entries dealt to the banks in turn could leave every bank one
+  // short of a two-host record with none free, and those entries then sat unused until the next answer.
   // ---------------------------------------------------------------------------------------------
 
   logic [Depth-1:0] entry_free;
@@ -173,7 +175,7 @@ module bime_tracker #(
 
   for (genvar b = 0; b < 4; b++) begin : g_credit_need
     assign length_after_grant[b] = pool_length[b] - (rec_grant[b] ? grant_count : 3'd0);
-    assign wants_credit[b] = bank_active[b] & ~rec_valid[b] & (pool_length[b] < 3'd4);
+    assign wants_credit[b] = bank_active[b] & (pool_length[b] < 3'd4);
   end
 
   always_comb begin
@@ -356,7 +358,7 @@ module bime_tracker #(
     end else begin
       credit_add <= topup_any ? (4'b0001 << topup_bank) : 4'b0000;
       if (topup_any) begin
-        topup_turn <= topup_bank + 2'd1;
+        topup_turn <= (length_after_grant[topup_bank] == 3'd3) ? topup_bank + 2'd1 : topup_bank;
       end
       if (grant_any) begin
         grant_turn <= grant_bank + 2'd1;
@@ -381,7 +383,7 @@ module bime_tracker #(
         shifted[i] = (i + int'(used) < 4) ? pool_list[b][i + int'(used)] : 5'd0;
       end
       if (topup_any && topup_bank == 2'(b)) begin
-        shifted[pool_length[b][1:0]] = free_index;
+        shifted[length_after_grant[b][1:0]] = free_index;
       end
       pool_list[b] <= shifted;
     end
