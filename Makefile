@@ -100,7 +100,8 @@ placed-picture: flow-placed-def
 
 # Top-level testbench
 # bench builds it once with Verilator and runs every run of design.json, bench-four-state runs them
-# in the simulator with unknown values, and bench-depth16 runs the cached pages at TRACKER_DEPTH 16.
+# in the simulator with unknown values, and bench-depth32 runs them in the simulator at TRACKER_DEPTH
+# 32, which a second top sets over the design's default of 16.
 BENCH_DIR = $(BUILD)/bench
 BENCH_RUNS = workload cached collide order latency errors review random reset_mclk reset_lclk reset_cfg murphi
 BENCH_SOURCES = tb/bime_tb_pkg.sv tb/bime_tb_hosts.sv tb/bime_tb_memory.sv tb/bime_tb_regs.sv tb/bime_tb.sv \
@@ -108,7 +109,7 @@ BENCH_SOURCES = tb/bime_tb_pkg.sv tb/bime_tb_hosts.sv tb/bime_tb_memory.sv tb/bi
 BENCH_SEED ?= 1
 BENCH_CHECK = grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log
 
-.PHONY: bench bench-four-state bench-depth16
+.PHONY: bench bench-four-state bench-depth32
 bench:
 	mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATE) $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log
@@ -127,12 +128,14 @@ bench-four-state:
 	  if $(BENCH_CHECK); then echo "PASS $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0
 
-bench-depth16:
+bench-depth32:
 	mkdir -p $(BENCH_DIR)
-	log=$(BENCH_DIR)/cached.depth16.log; \
-	$(BENCH_SIM) $(BENCH_SOURCES) tb/bime_tb_depth16.sv $(BENCH_SIM_TOP) bime_tb $(BENCH_SIM_TOP) bime_tb_depth16 \
-	  $(BENCH_SIM_SEED) $(BENCH_SEED) +test=cached +tracker_depth=16 +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
-	if $(BENCH_CHECK); then echo "PASS cached at depth 16"; else echo "FAIL cached at depth 16, see $$log"; exit 1; fi
+	failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.depth32.log; \
+	  $(BENCH_SIM) $(BENCH_SOURCES) tb/bime_tb_depth32.sv $(BENCH_SIM_TOP) bime_tb $(BENCH_SIM_TOP) bime_tb_depth32 \
+	    $(BENCH_SIM_SEED) $(BENCH_SEED) +test=$$run +tracker_depth=32 +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	  if $(BENCH_CHECK); then echo "PASS $$run at depth 32"; else echo "FAIL $$run at depth 32, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # Scan shift and four-state reset runs
 # scan-sim shifts a pattern through the eight chains of the placed netlist, or of SCAN_NETLIST with

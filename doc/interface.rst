@@ -32,7 +32,7 @@ Every address on lk_req, lk_snp and mc_rd_req, the MIG_SRC register and mc_wr wi
 is a host address, which the memory controller translates. MIG_DST and mc_wr with mc_wr_phys high
 carry a physical frame, which the controller does not translate.
 
-The parameter TRACKER_DEPTH (32 by default, 16 to 32 legal) sets the number of snoops that can be
+The parameter TRACKER_DEPTH (16 by default, 16 to 32 legal) sets the number of snoops that can be
 outstanding. Snoop tags are 0 to TRACKER_DEPTH-1 and stay 5 bits wide at the ports.
 
 Ports
@@ -854,7 +854,7 @@ Figures for verification
      -
    * - Snoop entries
      - TRACKER_DEPTH
-     - 32 by default
+     - 16 by default
    * - Credits per bank, idle time before return
      - 4, 4 mclk cycles
      -

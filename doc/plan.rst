@@ -608,11 +608,28 @@ Sizes
 -----
 
 TRACKER_DEPTH moves size most. An entry costs about 43 flops (valid, host, line, kind, slot,
-phase) and two 34-bit line compares and four 28-bit page compares, about 310 cells in all, so 32
-entries take about 9,900 cells and 16 about 5,000 (estimate). We plan 32, since a fully cached page
-of 64 single-holder lines then costs two snoop round trips instead of four, and the cell limit
-leaves room. 16 remains the choice if first synthesis shows L1 or L4 missing its budget through the
-tracker compare.
+phase) and two 34-bit line compares and four 28-bit page compares, about 310 cells in all. We
+planned 32 entries and synthesized the block at both ends of the legal range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TRACKER_DEPTH
+     - Cells after the first synthesis
+   * - 32
+     - 60,413
+   * - 16
+     - 55,608
+
+The 16 entries between the two cost 4,805 cells, about 300 each, as estimated. The first placement
+had about 1.13 placed cells per synthesized cell before hold repair, so the block lies far above the
+target of about 50,000 placed instances at either depth. We therefore build TRACKER_DEPTH 16, the
+legal depth nearest that size, and it is the parameter's default. Function does not change with
+the depth. A fully cached page of 64 single-holder lines now costs four snoop round trips instead of
+two. The placed count at depth 16 is taken from the flow's runs.
+
+The estimate by unit that the plan started from is kept below.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +671,7 @@ tracker compare.
 
 Placed instances add hold buffers at the SRAM inputs (about 2,000 with the early SRAM clock), scan
 hold buffers at FF (about 2,000), the clock tree (about 800) and repair (about 3,000), about 45,000
-to 50,000 in all (estimate). The first placement gives the real ratio.
+to 50,000 in all (estimate, before first synthesis).
 
 Figures still estimated
 -----------------------

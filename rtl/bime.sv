@@ -1,6 +1,6 @@
 // Sheathbill-BIME top level: clock controllers, reset synchronizers, the units and the dirty buffer
 module bime #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic          mclk,
   input  logic          lclk,

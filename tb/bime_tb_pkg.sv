@@ -81,7 +81,7 @@ package bime_tb_pkg;
   // run status
   int unsigned error_count;
   bit state_dumped;
-  int unsigned tracker_depth = 32;
+  int unsigned tracker_depth = 16;
 
   // An own generator keeps runs equal in every simulator and independent of $urandom seeding.
   bit [63:0] random_state = 64'h2545F4914F6CDD1D;

@@ -1,4 +1,0 @@
-// Smallest legal tracker depth for the bench, set from a second top
-module bime_tb_depth16;
-  defparam bime_tb.dut.TRACKER_DEPTH = 16;
-endmodule
