@@ -236,7 +236,7 @@ signoff:
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
-# Murphi models of the protocol and the filter bank pipeline (rumur and a C compiler must be installed)
+# Murphi models of the protocol and the filter bank pipeline (rumur and gcc must be installed)
 MODEL_BUILD = $(BUILD)/model
 MURPHI = python3 model/murphi/check.py --build $(MODEL_BUILD)
 MURPHI_FAULTS = python3 model/murphi/check.py --build $(MODEL_BUILD)/faults

@@ -120,6 +120,8 @@ var
   walk_checked: boolean;
 
   l1_hold: 0..L1_HOLD_LIMIT;
+
+  -- Check result that a held request keeps, used only by FAULT_WALK_OVERTAKES
   l1_passed: boolean;
 
 -- Queries

@@ -36,7 +36,7 @@ def configure(text, settings):
 
 
 def run(model, label, settings, fault, build, threads, trace):
-    for tool in ("rumur", "cc"):
+    for tool in ("rumur", "gcc"):
         if shutil.which(tool) is None:
             print(f"{model.stem}: {tool} not found")
             return False
@@ -54,7 +54,7 @@ def run(model, label, settings, fault, build, threads, trace):
     steps = [
         ["rumur", "--threads", str(threads), "--deadlock-detection", "stuttering",
          "--counterexample-trace", trace, "--output", str(generated), str(source)],
-        ["cc", "-std=c11", "-O2", "-mcx16", "-o", str(verifier), str(generated), "-lpthread"],
+        ["gcc", "-std=c11", "-O2", "-mcx16", "-o", str(verifier), str(generated), "-lpthread"],
     ]
     for step in steps:
         if subprocess.run(step).returncode != 0:
