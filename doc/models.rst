@@ -11,8 +11,8 @@ lookup the effect that the message model assumes.
 ``make model`` builds each run with rumur, compiles the verifier with ``gcc -std=c11 -O2 -mcx16``
 and runs it on 4 threads. It fails on any error, on a missing tool and on a run longer than five
 minutes. ``make model-faults`` seeds each fault listed below in turn and fails unless every one
-gives a counterexample. Neither target installs anything (``apt-get install rumur``). The figures
-below come from rumur 2025.02.02 on the project's machine.
+gives a counterexample. Neither target installs anything, and rumur comes from the Debian package
+of that name. The figures below come from rumur 2025.02.02 on the project's machine.
 
 Message model
 -------------
