@@ -265,7 +265,7 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     lappend port_buffers [[lindex $loads 0] getInst]
     continue
   }
