@@ -183,7 +183,7 @@ module bime_tb;
   real lclk_period_ns = 1.006;
   int unsigned lclk_ppm = 6000;
   int unsigned seed = 1;
-  int unsigned lookup_bound = 24;
+  int unsigned lookup_bound = 16;
   real watchdog_us = 0.0;
   string test = "workload";
 
@@ -700,16 +700,18 @@ module bime_tb;
     release_all();
   endtask
 
-  // A slow walk in banks 0 and 1 holds the low 25 snoop entries while dirty request recalls in
-  // banks 2 and 3 take the high ones: those answers are written back.
+  // A slow walk in banks 0 and 1 holds all but the top seven snoop entries while dirty request
+  // recalls in banks 2 and 3 take those: their answers are written back.
   task automatic tracker_high_tags_requests();
     int unsigned serials [$];
     int unsigned writebacks;
+    int unsigned low;
     int owner [8];
     page_t page;
     line_t lines [8];
     page = DIRECTED_PAGE + 28'h320;
-    for (int index = 0; index < 49; index++)
+    low = tracker_depth - 7;
+    for (int index = 0; index < 64 && serials.size() < low; index++)
       if (index % 4 < 2)
         serials.push_back(host_read(3, make_line(page, index), 0));
     for (int index = 0; index < 8; index++) begin
@@ -723,7 +725,7 @@ module bime_tb;
     snoop_delay_min[3] = 1500;
     snoop_delay_max[3] = 1500;
     u_regs.queue_migration(page, new_frame());
-    wait_snoops(25, "walk holding the low entries");
+    wait_snoops(low, "walk holding the low entries");
     writebacks = writebacks_seen;
     for (int round = 0; round < 4; round++) begin
       for (int index = 0; index < 8; index++) begin
@@ -744,15 +746,17 @@ module bime_tb;
     release_all();
   endtask
 
-  // Slow request recalls in banks 0 and 1 hold the low 24 snoop entries while a walk in banks 2
-  // and 3 takes the high ones: those answers are merged.
+  // Slow request recalls in banks 0 and 1, three snoops each, hold the low snoop entries while a
+  // walk in banks 2 and 3 takes the high ones: its answers are merged.
   task automatic tracker_high_tags_walk();
     int unsigned serials [$];
     int unsigned writebacks;
+    int unsigned recalls;
     page_t page;
     line_t lines [8];
     page = DIRECTED_PAGE + 28'h322;
-    for (int index = 0; index < 8; index++) begin
+    recalls = (tracker_depth - 4) / 3 < 8 ? (tracker_depth - 4) / 3 : 8;
+    for (int index = 0; index < recalls; index++) begin
       lines[index] = make_line(DIRECTED_PAGE + 28'h323, 4 * index + index % 2);
       for (int host = 1; host < HOSTS; host++)
         serials.push_back(host_read(host, lines[index], 0));
@@ -770,9 +774,9 @@ module bime_tb;
       snoop_delay_min[host] = 1500;
       snoop_delay_max[host] = 1500;
     end
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < recalls; index++)
       serials.push_back(host_read(0, lines[index], 1));
-    wait_snoops(24, "request recalls holding the low entries");
+    wait_snoops(3 * recalls, "request recalls holding the low entries");
     writebacks = writebacks_seen;
     u_regs.queue_migration(page, new_frame());
     wait_requests(serials, "slow request recalls");
@@ -1649,210 +1653,347 @@ module bime_tb;
     wait_lclk(1000);
   endtask
 
-  // Counterexamples of the protocol models, each driven at the ports. Lines A and B lie in page P,
-  // line C in another page and in A's set.
+  // Counterexamples of the protocol models, each driven at the ports (tests/cases/murphi_cases.rst).
+  // Hosts 0 and 1 play the models' hosts; lines A and B lie in page P, line C in another page and
+  // in the set of A.
 
-  // snoop of a walk behind a held completion of the same host
-  task automatic murphi_snoop_early();
+  function automatic void expect_before(real earlier_ns, real later_ns, string what);
+    if (earlier_ns < 0.0 || later_ns < 0.0 || earlier_ns >= later_ns)
+      fail($sformatf("%s: %0.3f ns is not before %0.3f ns", what, earlier_ns, later_ns));
+  endfunction
+
+  // M1: a snoop behind a held completion, from a request and from a walk
+  task automatic murphi_m1(int variant);
     page_t page;
+    line_t line_a;
     int unsigned first;
+    int unsigned second;
     int unsigned serial;
     int unsigned racing;
-    page = DIRECTED_PAGE + 28'h100;
+    page = DIRECTED_PAGE + 28'h100 + variant;
+    line_a = make_line(page, 0);
     racing = snoops_racing_reads;
     cpl_hold = 1;
-    first = host_read(1, make_line(page, 0), 0);
+    first = host_read(1, line_a, 0);
     wait_lclk(60);
+    if (variant == 0) begin
+      second = host_read(0, line_a, 1);
+      wait_lclk(300);
+      cpl_hold = 0;
+      wait_request(second, "M1 read own behind a held completion");
+      if (state_of(0, line_a) != EXCLUSIVE || state_of(1, line_a) != INVALID)
+        fail($sformatf("M1: line A ends with host 0 %s and host 1 %s, expected E and I",
+                       state_name(state_of(0, line_a)), state_name(state_of(1, line_a))));
+    end else begin
+      fork
+        u_regs.migrate(page, new_frame(), serial);
+        begin
+          wait_lclk(300);
+          cpl_hold = 0;
+        end
+      join
+      wait_migration(serial, "M1 walk behind a held completion");
+    end
+    wait_request(first, "M1 read shared with its completion held");
+    if (snoops_racing_reads != racing)
+      fail("M1: BISnp(A) reached host 1 before the completion of its read shared");
+  endtask
+
+  // M2: the evict header waits for the host's write-back
+  task automatic murphi_m2();
+    line_t line_a;
+    line_a = make_line(DIRECTED_PAGE + 28'h102, 0);
+    dirty_line(1, line_a);
+    host_writeback_delay = 200;
+    wait_request(host_evict(1, line_a), "M2 evict behind its write-back");
+    host_writeback_delay = 0;
+    take_line(0, line_a, 0);
+  endtask
+
+  // M3: the clean answer waits for the host's write-back, with a walk and with a read
+  task automatic murphi_m3(int variant);
+    page_t page;
+    line_t line_a;
+    int unsigned serial;
+    int unsigned evict;
+    page = DIRECTED_PAGE + 28'h104 + variant;
+    line_a = make_line(page, 0);
+    dirty_line(1, line_a);
+    host_writeback_delay = 300;
+    evict = host_evict(1, line_a);
+    if (variant == 0) begin
+      u_regs.migrate(page, new_frame(), serial);
+      wait_migration(serial, "M3 walk during a write-back");
+    end else begin
+      take_line(0, line_a, 0);
+    end
+    wait_request(evict, "M3 evict");
+    host_writeback_delay = 0;
+  endtask
+
+  // M4: a write-back frees its entry only at the mc_wr handshake, before a replay or a fill
+  task automatic murphi_m4(int variant);
+    page_t page;
+    line_t line_a;
+    int unsigned serial;
+    int unsigned reader;
+    int index;
+    page = DIRECTED_PAGE + 28'h106 + variant;
+    line_a = make_line(page, 0);
+    dirty_line(1, line_a);
+    wr_hold = 1;
+    reader = host_read(0, line_a, 0);
+    wait_snoops(1, "M4 recall of host 1");
+    if (variant == 1)
+      u_regs.migrate(page, new_frame(), serial);
+    wait_lclk(300);
+    writeback_ns = -1.0;
+    wr_hold = 0;
+    wait_request(reader, "M4 read shared behind the write-back");
+    if (variant == 1) begin
+      index = find_migration_source(page);
+      while (index >= 0 && migrations[index].first_fill_ns < 0.0) begin
+        wait_mclk(4);
+        index = find_migration_source(page);
+      end
+      if (index >= 0)
+        expect_before(writeback_ns, migrations[index].first_fill_ns, "M4 write-back of A before the fill");
+      wait_migration(serial, "M4 walk behind the write-back");
+    end
+  endtask
+
+  // M5: evict and read shared of one line from host 1 around a victim recall of it
+  task automatic murphi_m5();
+    int unsigned serials [$];
+    line_t lines [8];
+    line_t line_c;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(2, 8'h90, 24'h800 + way);
+      take_line(1, lines[way], 0);
+    end
+    line_c = set_line(2, 8'h90, 24'h8FF);
+    snoop_delay_min[1] = 100;
+    snoop_delay_max[1] = 100;
+    evict_on_snoop[1] = 1;
+    take_line(0, line_c, 0);
+    while (evict_on_snoop[1] || read_after_answer.size() != 0 || outstanding.size() != 0 || send_queue.size() != 0)
+      @(negedge lclk);
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+
+    // host 1 must hold the recalled line again, and the filter must know it
+    foreach (lines[way])
+      serials.push_back(host_read(3, lines[way], 1));
+    wait_requests(serials, "M5 recall of every line of the set");
+  endtask
+
+  // M6: the fill waits for a victim recall of a line of its page
+  task automatic murphi_m6();
+    int unsigned serials [$];
+    int unsigned serial;
+    int index;
+    page_t page;
+    line_t line_a;
+    line_t line_c;
+    page = DIRECTED_PAGE + 28'h110;
+    line_a = make_line(page, 0);
+    dirty_line(1, line_a);
+    for (int way = 1; way < 8; way++)
+      serials.push_back(host_read(2, {page + 28'h10 * way, 6'd0}, 0));
+    wait_requests(serials, "M6 set fill");
+    line_c = {page + 28'h80, 6'd0};
+    snoop_delay_min[1] = 300;
+    snoop_delay_max[1] = 300;
+    writeback_ns = -1.0;
+    take_line(0, line_c, 0);
+    u_regs.migrate(page, new_frame(), serial);
+    index = find_migration_source(page);
+    while (index >= 0 && migrations[index].first_fill_ns < 0.0) begin
+      wait_mclk(4);
+      index = find_migration_source(page);
+    end
+    if (index >= 0 && writeback_line == line_a)
+      expect_before(writeback_ns, migrations[index].first_fill_ns, "M6 write-back of A before the fill");
+    wait_migration(serial, "M6 fill behind a victim recall");
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+  endtask
+
+  // M7: a request of the page waits for the slot and never holds the walk
+  task automatic murphi_m7();
+    page_t page;
+    line_t line_a;
+    int unsigned serial;
+    int unsigned evict;
+    page = DIRECTED_PAGE + 28'h118;
+    line_a = make_line(page, 0);
+    take_line(1, line_a, 0);
+    take_line(1, make_line(page, 1), 1);
+    u_regs.migrate(page, new_frame(), serial);
+    evict = host_evict(1, line_a);
+    wait_migration(serial, "M7 walk with a request of its page waiting");
+    wait_request(evict, "M7 evict of a migrating page");
+    if (completed_ns[evict] <= remap_time[page])
+      fail("M7: the evict of a migrating page completed before its mc_remap");
+  endtask
+
+  // P1: a request right behind a lookup that picks its line as victim
+  task automatic murphi_p1();
+    int unsigned serials [$];
+    int unsigned reader;
+    line_t line_x;
+    line_t line_v;
+    line_x = set_line(3, 8'h91, 24'h900);
+    dirty_line(1, line_x);
+    for (int way = 1; way < 8; way++)
+      serials.push_back(host_read(2, set_line(3, 8'h91, 24'h900 + way), 0));
+    wait_requests(serials, "P1 set fill");
+    line_v = set_line(3, 8'h91, 24'h9FF);
+    writeback_ns = -1.0;
+    serials.push_back(host_read(2, line_v, 0));
+    reader = host_read(0, line_x, 0);
+    serials.push_back(reader);
+    wait_requests(serials, "P1 read behind the victim choice");
+    if (writeback_line == line_x && completed_ns[reader] < writeback_ns)
+      fail("P1: the read of the victim completed before its write-back");
+  endtask
+
+  // P2: back-to-back lookups of one set, with a free way and in a full set
+  task automatic murphi_p2(int full);
+    int unsigned serials [$];
+    line_t line_x;
+    line_t line_v;
+    if (full)
+      for (int way = 0; way < 7; way++)
+        take_line(2, set_line(0, 8'h92 + full, 24'hA00 + way), 0);
+    line_x = set_line(0, 8'h92 + full, 24'hA10);
+    line_v = set_line(0, 8'h92 + full, 24'hA11);
+    serials.push_back(host_read(1, line_x, 0));
+    serials.push_back(host_read(1, line_v, 0));
+    wait_requests(serials, "P2 back-to-back lookups");
+    take_line(0, line_x, 1);
+    take_line(0, line_v, 1);
+    if (state_of(1, line_x) != INVALID || state_of(1, line_v) != INVALID)
+      fail("P2: a read own left host 1 holding its line");
+  endtask
+
+  // P3: a request held in L1 by a full downstream FIFO while its page's command is taken
+  task automatic murphi_p3(int round);
+    int unsigned serials [$];
+    int unsigned serial;
+    page_t page;
+    page = DIRECTED_PAGE + 28'h120 + round;
+    for (int index = 0; index < 16; index++)
+      take_line(2, make_line(page, index), 0);
+    cpl_hold = 1;
+    for (int index = 0; index < 20; index++)
+      serials.push_back(host_read(3, make_line(DIRECTED_PAGE + 28'h128, 20 * round + index), 0));
+    serials.push_back(host_read(1, make_line(page, 4 * round + 1), 0));
+    wait_lclk(10 * round);
     fork
       u_regs.migrate(page, new_frame(), serial);
       begin
-        wait_lclk(300);
+        wait_lclk(200);
         cpl_hold = 0;
       end
     join
-    wait_request(first, "read shared behind a held completion");
-    wait_migration(serial, "walk behind a held completion");
-    if (snoops_racing_reads != racing)
-      fail("a walk snoop reached host 1 before the completion of its earlier read");
+    wait_requests(serials, "P3 requests behind a full downstream FIFO");
+    wait_migration(serial, "P3 walk beside a request held in L1");
   endtask
 
-  // evicted dirty data reaches memory before the evict and before a later reader
-  task automatic murphi_evict_early();
-    line_t line;
-    line = make_line(DIRECTED_PAGE + 28'h101, 0);
-    dirty_line(1, line);
-    wr_ready_percent = 20;
-    wait_request(host_evict(1, line), "evict after the write-back");
-    take_line(0, line, 0);
-    wr_ready_percent = 100;
-  endtask
-
-  // a clean answer after an eviction during a walk, then a recall of another line of the set
-  task automatic murphi_clean_early();
-    page_t page;
-    line_t line_b;
-    line_t line_c;
-    int unsigned serial;
+  // P4: a recall in L5 behind requests that fill the wait queue
+  task automatic murphi_p4();
     int unsigned serials [$];
-    page = DIRECTED_PAGE + 28'h110;
-    line_b = make_line(page, 4);
-    line_c = {DIRECTED_PAGE + 28'h120, 6'd0};
-    take_line(1, line_b, 0);
-    take_line(0, line_c, 0);
-    u_regs.migrate(page, new_frame(), serial);
-    take_line(0, line_c, 1);
-    serials.push_back(host_read(1, line_c, 0));
-    host_write(0, line_c);
-    serials.push_back(host_evict(0, line_c));
-    wait_requests(serials, "clean answer after an eviction");
-    wait_migration(serial, "walk beside the eviction");
-  endtask
-
-  // a write-back's tracker entry lives until mc_wr takes the line
-  task automatic murphi_free_early();
-    line_t line;
-    int unsigned serial;
-    line = make_line(DIRECTED_PAGE + 28'h102, 0);
-    take_line(1, line, 1);
-    wr_hold = 1;
-    serial = host_read(0, line, 0);
-    host_write(1, line);
-    wait_lclk(400);
-    wr_hold = 0;
-    wait_request(serial, "read behind a held write-back");
-  endtask
-
-  // a later read shared of the recalled host stays behind the read own that recalled it
-  task automatic murphi_queue_order();
-    line_t line;
-    int unsigned serials [$];
-    line = {DIRECTED_PAGE + 28'h121, 6'd0};
-    take_line(1, line, 0);
-    snoop_delay_min[1] = 100;
-    snoop_delay_max[1] = 100;
-    serials.push_back(host_read(0, line, 1));
-    wait_snoops(1, "recall of host 1");
-    serials.push_back(host_read(1, line, 0));
-    wait_requests(serials, "read shared behind a recall");
-    snoop_delay_min[1] = 10;
-    snoop_delay_max[1] = 30;
-  endtask
-
-  // a victim recall of a page line still running when the walk ends holds back the fill
-  task automatic murphi_fill_early();
-    page_t page;
-    line_t victim;
-    int unsigned serial;
-    int unsigned serials [$];
-    page = DIRECTED_PAGE + 28'h130;
-    victim = make_line(page, 0);
-    dirty_line(1, victim);
-    for (int way = 1; way < 8; way++)
-      serials.push_back(host_read(way % HOSTS, {DIRECTED_PAGE + 28'h130 + 28'h10 * way, 6'd0}, 0));
-    wait_requests(serials, "set fill");
+    line_t line_x;
+    line_x = set_line(1, 8'h93, 24'hB00);
+    take_line(1, line_x, 1);
     snoop_delay_min[1] = 300;
     snoop_delay_max[1] = 300;
-    wr_ready_percent = 30;
-    for (int way = 8; way < 16; way++)
-      serials.push_back(host_read(0, {DIRECTED_PAGE + 28'h130 + 28'h10 * way, 6'd0}, 0));
-    u_regs.migrate(page, new_frame(), serial);
-    wait_requests(serials, "victims of the set");
-    wait_migration(serial, "fill behind a victim recall");
-    wr_ready_percent = 100;
+    serials.push_back(host_read(0, line_x, 1));
+    for (int count = 0; count < 14; count++)
+      serials.push_back(new_request(2 + count % 2, count % 2 ? OP_BAD : OP_EVICT, line_x));
+    wait_requests(serials, "P4 requests behind a recall");
     snoop_delay_min[1] = 10;
     snoop_delay_max[1] = 30;
   endtask
 
-  // a request of the page waiting in the queue never holds the walk
-  task automatic murphi_walk_waits_queue();
+  // P5: a walk in bank 0 beside a request to another bank-0 set in every cycle, four lines a set
+  // at most so that no lookup needs a snoop, first read owns and evicts, which write their rows,
+  // then evicts of lines nobody holds, which write nothing. The walk must finish while the stream
+  // goes on. The stream queues in the request FIFO, so its time at the pins is only printed.
+  task automatic murphi_p5(bit writing);
     page_t page;
+    line_t stream [$];
     line_t line;
     int unsigned serial;
-    int unsigned serials [$];
-    page = DIRECTED_PAGE + 28'h140;
-    line = make_line(page, 2);
-    dirty_line(1, line);
-    snoop_delay_min[1] = 300;
-    snoop_delay_max[1] = 300;
-    serials.push_back(host_read(0, line, 0));
-    wait_snoops(1, "recall of host 1");
-    serials.push_back(host_read(2, line, 0));
-    serials.push_back(host_read(3, make_line(page, 3), 0));
-    u_regs.migrate(page, new_frame(), serial);
-    wait_requests(serials, "requests of a page waiting for its walk");
-    wait_migration(serial, "walk beside waiting requests");
-    snoop_delay_min[1] = 10;
-    snoop_delay_max[1] = 30;
-  endtask
-
-  // eight places taken by waiting requests while more requests arrive and park
-  task automatic murphi_place_at_park();
-    int unsigned serials [$];
-    line_t line;
-    line = {DIRECTED_PAGE + 28'h150, 6'd1};
-    dirty_line(0, line);
-    snoop_delay_min[0] = 200;
-    snoop_delay_max[0] = 200;
-    serials.push_back(host_read(1, line, 1));
-    for (int count = 0; count < 12; count++)
-      serials.push_back(new_request(2 + count % 2, count % 3 == 0 ? OP_BAD : OP_EVICT, line));
-    for (int count = 0; count < 12; count++)
-      serials.push_back(host_read(count % HOSTS, {DIRECTED_PAGE + 28'h150, 6'(count + 8)}, 0));
-    wait_requests(serials, "requests parked behind a full queue");
-    snoop_delay_min[0] = 10;
-    snoop_delay_max[0] = 30;
-  endtask
-
-  // back-to-back lookups of one set each see the row that the one before wrote
-  task automatic murphi_no_l4_forward();
-    int unsigned serials [$];
-    line_t lines [8];
-    for (int way = 0; way < 8; way++) begin
-      lines[way] = set_line(1, 8'hE0, 24'h700 + way);
-      serials.push_back(host_read(way % HOSTS, lines[way], way % 2));
-    end
-    for (int way = 0; way < 8; way++)
-      serials.push_back(host_read((way + 1) % HOSTS, lines[way], 0));
-    wait_requests(serials, "back-to-back lookups of one set");
-    for (int way = 0; way < 8; way++)
-      serials.push_back(host_read((way + 2) % HOSTS, lines[way], 1));
-    wait_requests(serials, "recalls after back-to-back lookups");
-  endtask
-
-  // a walk gets its read slots while requests to its bank come every cycle
-  task automatic murphi_walk_no_turn();
-    page_t page;
-    int unsigned serial;
-    page = DIRECTED_PAGE + 28'h160;
+    int host;
+    int next;
+    longint start;
+    page = DIRECTED_PAGE + 28'h130 + writing;
     for (int index = 0; index < 64; index += 4)
       take_line(index / 4 % HOSTS, make_line(page, index), 0);
-    traffic_lines.delete();
-    for (int index = 0; index < 64; index += 4)
-      traffic_lines.push_back(make_line(DIRECTED_PAGE + 28'h161, index));
-    traffic_percent = 100;
-    traffic_on = 1;
-    wait_lclk(50);
-    u_regs.migrate(page, new_frame(), serial);
-    wait_migration(serial, "walk beside requests to its bank every cycle");
-    quiesce("walk beside requests");
+    for (int offset = 1; offset < 64; offset++)
+      if (((DIRECTED_PAGE + 28'h140 + offset) & 28'hF) != (page & 28'hF))
+        for (int index = 0; index < 64; index += 4)
+          stream.push_back(make_line(DIRECTED_PAGE + 28'h140 + offset, index));
+    latency_max = 0;
+    latency_sum = 0;
+    latency_count = 0;
+    next = 0;
+    fork
+      u_regs.migrate(page, new_frame(), serial);
+    join_none
+    start = lclk_cycle;
+    while (serial == 0 || migration_pending(serial)) begin
+      @(negedge lclk);
+      if (send_queue.size() < 2) begin
+        line = stream[next];
+        host = next % HOSTS;
+        next = (next + 1) % stream.size();
+        if (requests_on_line(line) == 0 && host_can_issue(host, 32)) begin
+          if (!writing)
+            void'(new_request(host, OP_EVICT, line, 1));
+          else if (state_of(host, line) == INVALID)
+            void'(host_read(host, line, 1));
+          else
+            void'(host_evict(host, line));
+        end
+      end
+      if (lclk_cycle - start > 5000) begin
+        fail("P5: the walk did not finish beside the request stream");
+        break;
+      end
+    end
+    quiesce("P5 stream");
+    release_all();
+    $display("P5: walk done after %0d lclk cycles beside %0s", lclk_cycle - start,
+             writing ? "read owns and evicts" : "evicts of lines nobody holds");
+    if (!writing)
+      $display("P5: %0d evicts beside the walk, at most %0d lclk cycles each at the pins", latency_count,
+               latency_max);
   endtask
 
   task automatic run_murphi();
     set_snoop_delay(10, 30);
     u_regs.engine_on = 1;
-    murphi_snoop_early();
-    murphi_evict_early();
-    murphi_clean_early();
-    murphi_free_early();
-    murphi_queue_order();
-    murphi_fill_early();
-    murphi_walk_waits_queue();
-    victim_collision(0);
-    request_at_command(0);
-    murphi_place_at_park();
-    evict_reorder(0);
-    murphi_no_l4_forward();
-    murphi_walk_no_turn();
+    murphi_m1(0);
+    murphi_m1(1);
+    murphi_m2();
+    murphi_m3(0);
+    murphi_m3(1);
+    murphi_m4(0);
+    murphi_m4(1);
+    murphi_m5();
+    murphi_m6();
+    murphi_m7();
+    murphi_p1();
+    murphi_p2(0);
+    murphi_p2(1);
+    for (int round = 0; round < 4; round++)
+      murphi_p3(round);
+    murphi_p4();
+    murphi_p5(1);
+    murphi_p5(0);
   endtask
 
   task automatic run_test(string name);

@@ -44,6 +44,7 @@ module bime_tb_hosts
   response_t response_current;
   longint head_since;
   longint last_liveness_scan;
+  int unsigned presented_serial;
 
   initial begin
     lk_req_valid = 0;
@@ -71,6 +72,7 @@ module bime_tb_hosts
     response_gap = 0;
     head_since = 0;
     last_liveness_scan = 0;
+    presented_serial = 0;
   end
 
   // random host traffic
@@ -119,6 +121,7 @@ module bime_tb_hosts
     bit req_fire;
     bit rsp_fire;
     bit idle;
+    int presented;
     request_t request;
 
     lclk_cycle++;
@@ -181,10 +184,19 @@ module bime_tb_hosts
       complete_request(lk_cpl_host, lk_cpl_id, lclk_cycle);
 
     if (req_fire) begin
-      if (send_queue.size() == 0) begin
+      presented = -1;
+      foreach (send_queue[index])
+        if (presented < 0 && send_queue[index].serial == presented_serial)
+          presented = index;
+      if (presented < 0) begin
         fail("bench error: lk_req accepted with nothing queued");
       end else begin
-        request = send_queue.pop_front();
+        request = send_queue[presented];
+        send_queue.delete(presented);
+        presented_serial = 0;
+        if (request.op == OP_EVICT && writeback_waiting(request.host, request.line))
+          fail($sformatf("host %0d sent evict of line %h before the controller took its write-back",
+                         request.host, request.line));
         request.accepted_cycle = lclk_cycle;
         request.accepted_ns = $realtime;
         request.order = next_order;
@@ -211,6 +223,10 @@ module bime_tb_hosts
         response_gap = beat_gap;
         response_between_beats = 1;
       end else begin
+        if (!response_current.stray && !response_current.dirty &&
+            writeback_waiting(response_current.host, response_current.line))
+          fail($sformatf("host %0d answered the snoop of line %h clean before the controller took its write-back",
+                         response_current.host, response_current.line));
         response_done(response_current, lclk_cycle);
         if (duplicate_next_dirty && response_current.dirty && !response_current.stray) begin
           duplicate_next_dirty = 0;
@@ -242,17 +258,39 @@ module bime_tb_hosts
   end
 
   // inputs change at the falling edge
+  // A request goes out once no older queued request is to its line and its host's write-back of
+  // the line, if any, has been taken; once presented it stays until accepted.
+  function automatic int pick_request();
+    bit blocked;
+    foreach (send_queue[index])
+      if (send_queue[index].serial == presented_serial)
+        return index;
+    foreach (send_queue[index]) begin
+      blocked = send_queue[index].held;
+      for (int older = 0; older < index && !blocked; older++)
+        if (send_queue[older].line == send_queue[index].line)
+          blocked = 1;
+      if (!blocked)
+        return index;
+    end
+    return -1;
+  endfunction
+
   always @(negedge lclk) begin
     int index;
+    host_writebacks_accept();
     generate_traffic();
 
-    if (send_queue.size() > 0) begin
+    index = pick_request();
+    if (index >= 0) begin
+      presented_serial = send_queue[index].serial;
       lk_req_valid <= 1;
-      lk_req_host <= send_queue[0].host;
-      lk_req_op <= send_queue[0].op;
-      lk_req_id <= send_queue[0].id;
-      lk_req_addr <= send_queue[0].line;
+      lk_req_host <= send_queue[index].host;
+      lk_req_op <= send_queue[index].op;
+      lk_req_id <= send_queue[index].id;
+      lk_req_addr <= send_queue[index].line;
     end else begin
+      presented_serial = 0;
       lk_req_valid <= 0;
       lk_req_addr <= 34'(random_word());
     end
@@ -269,7 +307,8 @@ module bime_tb_hosts
     if (!response_active) begin
       index = -1;
       foreach (responses[position])
-        if (index < 0 && responses[position].ready_cycle <= lclk_cycle)
+        if (index < 0 && responses[position].ready_cycle <= lclk_cycle &&
+            (responses[position].stray || !writeback_waiting(responses[position].host, responses[position].line)))
           index = position;
       if (index >= 0) begin
         response_current = responses[index];

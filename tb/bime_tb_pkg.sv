@@ -45,6 +45,7 @@ package bime_tb_pkg;
     real accepted_ns;
     longint order;
     bit measure;
+    bit held;
   } request_t;
 
   typedef struct {
@@ -58,6 +59,7 @@ package bime_tb_pkg;
   typedef struct {
     bit [4:0] tag;
     bit [1:0] host;
+    line_t line;
     bit dirty;
     bit protocol_error;
     bit stray;
@@ -97,6 +99,23 @@ package bime_tb_pkg;
   byte cache_state [bit [35:0]];
   int unsigned cache_version [bit [35:0]];
   bit ever_requested [bit [35:0]];
+
+  // host write-backs on the host's own write path, accepted by the controller after a delay
+  typedef struct {
+    int host;
+    line_t line;
+    data_t data;
+    longint ready_cycle;
+  } host_writeback_t;
+
+  host_writeback_t host_writebacks [$];
+  int unsigned host_writeback_delay;
+  int unsigned writeback_pending [bit [35:0]];
+
+  // one-shot host behaviour armed by directed tests: at its next snoop the host sends evict of the
+  // line, and after its answer a read shared of it
+  bit evict_on_snoop [HOSTS];
+  bit read_after_answer [int unsigned];
 
   // requests
   request_t send_queue [$];
@@ -157,6 +176,10 @@ package bime_tb_pkg;
   longint remap_cycles [$];
   int unsigned migrations_done;
   bit pop_in_flight;
+  real remap_time [page_t];
+  real writeback_ns = -1.0;
+  line_t writeback_line;
+  real completed_ns [int unsigned];
   int unsigned fills_seen;
   int unsigned drains_seen;
   int unsigned writebacks_seen;
@@ -362,6 +385,7 @@ package bime_tb_pkg;
       request.accepted_ns = 0.0;
       request.order = 0;
       request.measure = measure;
+      request.held = 0;
       id_reserved[{host[1:0], id[5:0]}] = 1;
       host_reserved[host]++;
       if (line_pending.exists(line))
@@ -425,13 +449,52 @@ package bime_tb_pkg;
     endfunction
 
     // Evicted dirty data reaches memory through the host's own write path before the evict header.
+    // The evict header waits until the controller has accepted the write-back.
     static function automatic int unsigned host_evict(int host, line_t line, bit measure = 0);
       byte state;
+      int unsigned serial;
+      host_writeback_t writeback;
       state = state_of(host, line);
-      if (state == MODIFIED)
+      if (state == MODIFIED && host_writeback_delay == 0)
         memory_write(translate(line), line_data(line, cache_version[host_key(host, line)]));
+      if (state == MODIFIED && host_writeback_delay != 0) begin
+        writeback.host = host;
+        writeback.line = line;
+        writeback.data = line_data(line, cache_version[host_key(host, line)]);
+        writeback.ready_cycle = lclk_cycle + host_writeback_delay;
+        host_writebacks.push_back(writeback);
+        if (writeback_pending.exists(host_key(host, line)))
+          writeback_pending[host_key(host, line)]++;
+        else
+          writeback_pending[host_key(host, line)] = 1;
+      end
       set_state(host, line, INVALID, 0);
-      return new_request(host, OP_EVICT, line, measure);
+      serial = new_request(host, OP_EVICT, line, measure);
+      if (state == MODIFIED && host_writeback_delay != 0)
+        send_queue[send_queue.size() - 1].held = 1;
+      return serial;
+    endfunction
+
+    // host write-backs whose time has come reach memory, and their evict headers may leave
+    static function automatic void host_writebacks_accept();
+      host_writeback_t writeback;
+      while (host_writebacks.size() > 0 && host_writebacks[0].ready_cycle <= lclk_cycle) begin
+        writeback = host_writebacks.pop_front();
+        memory_write(translate(writeback.line), writeback.data);
+        writeback_pending[host_key(writeback.host, writeback.line)]--;
+        if (writeback_pending[host_key(writeback.host, writeback.line)] == 0)
+          writeback_pending.delete(host_key(writeback.host, writeback.line));
+        foreach (send_queue[index])
+          if (send_queue[index].held && send_queue[index].host == writeback.host &&
+              send_queue[index].line == writeback.line) begin
+            send_queue[index].held = 0;
+            break;
+          end
+      end
+    endfunction
+
+    static function automatic bit writeback_waiting(int host, line_t line);
+      return writeback_pending.exists(host_key(host, line));
     endfunction
 
     static function automatic void host_write(int host, line_t line);
@@ -485,6 +548,7 @@ package bime_tb_pkg;
 
       release_request(request);
       request_done[request.serial] = 1;
+      completed_ns[request.serial] = $realtime;
       requests_completed++;
       if (request.measure) begin
         latency_count++;
@@ -521,6 +585,7 @@ package bime_tb_pkg;
       response_t response;
       response.tag = tag[4:0];
       response.host = 0;
+      response.line = 0;
       response.dirty = dirty;
       response.protocol_error = 0;
       response.stray = 1;
@@ -561,6 +626,7 @@ package bime_tb_pkg;
       state = state_of(host, line);
       response.tag = tag[4:0];
       response.host = host[1:0];
+      response.line = line;
       response.dirty = state == MODIFIED;
       response.protocol_error = 0;
       response.stray = 0;
@@ -572,6 +638,11 @@ package bime_tb_pkg;
       response.ready_cycle = cycle + random_range(snoop_delay_min[host], snoop_delay_max[host]);
       set_state(host, line, INVALID, 0);
       responses.push_back(response);
+      if (evict_on_snoop[host]) begin
+        evict_on_snoop[host] = 0;
+        void'(new_request(host, OP_EVICT, line));
+        read_after_answer[tag] = 1;
+      end
     endfunction
 
     static function automatic int unsigned saturate16(int unsigned value);
@@ -591,6 +662,10 @@ package bime_tb_pkg;
         fail($sformatf("bench error: response for tag %0d with no snoop outstanding", response.tag));
       snoops[response.tag].active = 0;
       snoops_outstanding--;
+      if (read_after_answer.exists(response.tag)) begin
+        read_after_answer.delete(response.tag);
+        void'(new_request(snoops[response.tag].host, OP_READ_SHARED, snoops[response.tag].line));
+      end
       if (snoops[response.tag].wave > wave_answered)
         wave_answered = snoops[response.tag].wave;
       response_last_cycle = cycle;
@@ -684,6 +759,8 @@ package bime_tb_pkg;
         if (migrations[index].source == address[33:6] && migrations[index].first_fill_ns >= 0.0)
           fail($sformatf("write-back of line %h while its page is being copied", address));
       writebacks_seen++;
+      writeback_ns = $realtime;
+      writeback_line = address;
       expected = line_data(address, newest_version(address));
       if (data != expected)
         fail($sformatf("write-back of line %h carries %s, newest version is %0d",
@@ -746,6 +823,7 @@ package bime_tb_pkg;
                        source, completed_sources.size()));
       completed_cycles.push_back(cycle);
       remap_cycles.push_back(cycle);
+      remap_time[source] = $realtime;
       migrations.delete(index);
       migrations_done++;
     endfunction
@@ -780,6 +858,13 @@ package bime_tb_pkg;
       int unsigned version;
       request_t request;
 
+      foreach (host_writebacks[index])
+        memory_write(translate(host_writebacks[index].line), host_writebacks[index].data);
+      host_writebacks.delete();
+      writeback_pending.delete();
+      foreach (send_queue[index])
+        send_queue[index].held = 0;
+      read_after_answer.delete();
       foreach (cache_state[cache_key])
         if (cache_state[cache_key] == MODIFIED)
           memory_write(translate(cache_key[33:0]), line_data(cache_key[33:0], cache_version[cache_key]));
@@ -1005,6 +1090,14 @@ package bime_tb_pkg;
 
   function automatic void dump_state();
     scoreboard::dump_state();
+  endfunction
+
+  function automatic void host_writebacks_accept();
+    scoreboard::host_writebacks_accept();
+  endfunction
+
+  function automatic bit writeback_waiting(int host, line_t line);
+    return scoreboard::writeback_waiting(host, line);
   endfunction
 
   function automatic void device_reset();
