@@ -393,8 +393,9 @@ than h.
    * - bad opcode
      - any
      - none
-     - No filter access. ERR_OPCODE and ERR_FLAGS[2] count it once, when it is first read from the
-       request FIFO. It waits like any request and completes in its FIFO place
+     - No change and no parity count, which at the ports is the same as no filter access.
+       ERR_OPCODE and ERR_FLAGS[2] count it once, when it is first read from the request FIFO. It
+       waits like any request and completes in its FIFO place
 
 A request that waits for its own snoops is replayed once every snoop of its line has finished (see
 `Snoops and responses`_), and its replay then finds the entry as the table's next row. An evict of a
@@ -410,14 +411,16 @@ the set then has NRU set, every other valid way gets NRU set. A freed way does n
 NRU bits. A lookup writes its row only if it changes a field other than parity, and every row write
 makes the parity of all eight entries good.
 
-Every lookup that reads a row (a request, a replay or one set of a page walk) checks the parity of
-the row's entries. It counts one error in ERR_PARITY, and sets ERR_FLAGS[0], for each entry whose
-state is not 0 and whose parity is wrong. The entry is still used as
-read, and its parity is made good when the row is next written. A request that goes to the wait
-queue at L1 reads no row, and a lookup that finds too few credits may read the row more than once,
-so a testbench checks exact counts only where credits are plentiful. Software treats a parity error as
-cause for a device reset. While INJECT[0] is set, the next row write by a request lookup that leaves
-its accessed way valid writes that entry with inverted parity and clears INJECT[0].
+Every lookup of a read shared, read own or evict (a request or a replay) and every set of a page
+walk checks the parity of the row's entries. It counts one error in ERR_PARITY, and sets
+ERR_FLAGS[0], for each entry whose state is not 0 and whose parity is wrong. The entry is still used
+as read, and its parity is made good when the row is next written. A request that waits because of a
+match at L1 (see `Figures for verification`_) counts nothing on that pass. A lookup that is replayed
+after L4 (a recall met there, too few credits, or a full downstream FIFO) counts again on its
+replay, and so does a walk set that is read again for credits, so a testbench checks exact counts
+only where none of these can happen. Software treats a parity error as cause for a device reset.
+While INJECT[0] is set, the next row write by a request lookup that leaves its accessed way valid
+writes that entry with inverted parity and clears INJECT[0].
 
 Snoops and responses
 --------------------
@@ -484,8 +487,9 @@ The head then waits, and the commands behind it wait too.
 From the moment a slot takes its command, requests to the source page wait (see `Request and page
 walk`_). The slot then goes through these steps:
 
-1. Walk. Once no request to the page is in the lookup pipeline, the slot reads the page's 16 sets
-   in each bank, frees every entry of the page and sends one BISnp for each holder of each line.
+1. Walk. Once the slot has been busy for 4 mclk cycles, the walk reads the page's 16 sets in each
+   bank, frees every entry of the page and sends one BISnp for each holder of each line. One walk
+   runs at a time, so the walk of a slot can also wait for another slot's walk.
 2. Wait until every snoop of the walk is finished and its dirty data merged, and until every other
    snoop of a line of the page is finished (a write-back of it included).
 3. Fill. 64 reads on mc_rd_req, ``{source page, index}`` for index 0 to 63 in that order. A line
@@ -493,9 +497,10 @@ walk`_). The slot then goes through these steps:
 4. Drain. 64 writes on mc_wr with mc_wr_phys high, ``{destination frame, index}`` for index 0 to
    63 in that order.
 5. Commit. Once every drain write has completed its handshake at the pins, and a place in the
-   8-entry completion queue is free, mc_remap presents ``{source page, destination frame}``. At the
-   mc_remap transfer the source page enters the completion queue (MIG_CPL), the slot is freed and
-   requests to the page may proceed.
+   8-entry completion queue is free, mc_remap presents ``{source page, destination frame}``. From
+   the second mclk cycle after the cycle in which mc_remap_valid and mc_remap_ready are both high,
+   the source page is in the completion queue (MIG_CPL), the slot is free and requests to the page
+   may proceed.
 
 Reads of different slots may interleave on mc_rd_req, and drain writes of different slots and
 write-backs may interleave on mc_wr. mc_remap transfers come in the order the slots finish, and
@@ -573,8 +578,8 @@ cleared by mclk_rst_n.
 The register port keeps a copy of the completion queue head on the cfg_clk side. A MIG_CPL read
 answers from the copy, and its pop reaches the queue afterwards, followed by a fetch of the next
 head. While the queue is empty the copy is fetched again continually. A read whose reg_req rises 10
-cfg_clk cycles or more after a completion entered the empty queue (its mc_remap transfer) returns
-that completion.
+cfg_clk cycles or more after a completion entered the empty queue (two mclk cycles after its
+mc_remap transfer) returns that completion.
 
 STATUS bits [5:2], [9:6] and [13:10] are a snapshot of the mclk side that is refreshed continually.
 A read sees state at most 6 cfg_clk cycles old when reg_ack rises. A posted command counts in [9:6]
@@ -665,12 +670,16 @@ misses and takes a way as usual.
 Request and page walk
 ~~~~~~~~~~~~~~~~~~~~~
 
-A request to a line of a page whose slot is busy waits until the slot is freed. A request that was
-already in the lookup pipeline when its page's slot took the command completes first, and the walk
-then finds its effect. Every request to the page therefore completes either before the walk starts
-or after the page's mc_remap transfer. A checkable form: no completion of a request to page P is
-issued between P's first fill read and P's mc_remap transfer, and every host that the filter held
-for a line of P before the walk gets a BISnp for that line before P's first fill read.
+A request to a line of a page whose slot is busy waits until the slot is freed, and the walk does
+not wait for it. A request that was already in the lookup pipeline when its page's slot took the
+command has its effect on the filter before the walk starts, and the walk finds that effect. The
+request normally completes first. If its completion finds the downstream FIFO full, it is replayed,
+waits for the slot and completes after the page's mc_remap transfer, and its host can get the walk's
+BISnp of the line before that completion (the host answers clean). Every request to the page
+therefore completes either before the walk starts or after the page's mc_remap transfer. A checkable
+form: no completion of a request to page P is issued between P's first fill read and P's mc_remap
+transfer, and every host that the filter held for a line of P before the walk gets a BISnp for that
+line before P's first fill read.
 
 Recall and fill
 ~~~~~~~~~~~~~~~
@@ -710,7 +719,9 @@ Completion and a later snoop to one host
 
 A completion issued before a snoop is taken on lk_cpl before that snoop appears on lk_snp. With
 lk_cpl held back, snoops behind the completion wait too. The link keeps this order to each host, so
-a host always sees the grant of a line before a later recall of it.
+a host always sees the grant of a line before a later recall of it. The same rule covers a walk's
+BISnp of a line whose completion was issued before the walk and still waits in the block or on
+lk_cpl, since the walk does not wait for completions.
 
 Duplicate and stray responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,7 +872,7 @@ Figures for verification
    * - Lookup, FIFO read to result
      - 5 mclk cycles
      - Measured from the request FIFO read (u_ingest fifo_read) to the completion push (u_filter
-       cpl_valid) of a request with no wait
+       cpl_valid) of a request with no wait. The waits are listed below
    * - Request to completion at the pins, no wait
      - at most 16 lclk cycles
      - Estimate with both clocks at 1.0 GHz, to be replaced by the measured figure
@@ -895,9 +906,11 @@ Figures for verification
      - Measured with a requester that answers each handshake edge at its next cfg_clk edge, and the
        command queue not full
 
-The five-cycle lookup takes longer only for the following reasons. The first three put the request
-into the wait queue. It is replayed through the pipeline ahead of the FIFO once the cause has
-cleared, which adds at least 5 cycles.
+The five-cycle lookup takes longer only for the following reasons. In the first five the request
+goes on through the pipeline and then waits in its wait-queue place. It is replayed through the
+pipeline ahead of the FIFO once the cause has cleared, which adds at least 5 cycles. A request that
+meets one of the first three in its checks at L1 changes nothing on its way through. The last three
+hold the request in L1, where its checks are made again in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -909,16 +922,25 @@ cleared, which adds at least 5 cycles.
      - Until every snoop of the line is finished: the host's answer, plus the mc_wr handshake of a
        dirty write-back. Then a replay
    * - Its page is in a busy slot
-     - Until the slot's mc_remap transfer. Then a replay
-   * - An older request to the same line is in the pipeline or the wait queue
+     - Until the slot is freed, two mclk cycles after its mc_remap transfer. Then a replay
+   * - An older request to the same line has not completed
      - Until that request completes. Then a replay
-   * - Its bank has too few credits for its snoops
-     - Until the bank holds enough credits. Then a replay
-   * - Its bank's two-row write buffer is full (more than one writing lookup every two cycles to one
-       bank for several cycles)
-     - 2 cycles
-   * - A page walk that has waited 4 cycles takes its bank's read slot
-     - 1 cycle
+   * - Its bank has too few credits for its snoops, or the bank's last recall still waits for the
+       tracker
+     - Until the bank's pool holds 4 credits again. Then a replay
+   * - Its completion finds the downstream FIFO full (snoops took the last entries after the request
+       left L1)
+     - A replay at once, which waits in L1 until the FIFO has room, finds the request's own effect
+       and changes nothing
+   * - The downstream FIFO's free count is not larger than the number of requests in L2 to L5
+       (lk_cpl or lk_snp held back)
+     - Held in L1 for as long as the FIFO stays that full. The block sets no bound
+   * - Its bank's two-row write buffer has no room (writing lookups to one bank in consecutive
+       cycles)
+     - Held in L1 for at most 2 cycles
+   * - As the previous row, with a page walk's set of that bank taking its turn
+     - Held in L1 for at most 3 cycles, so the lookup takes at most 8 mclk cycles from FIFO read to
+       completion push
 
 A migration needs three register accesses (MIG_SRC, MIG_DST and a MIG_CPL read), which take 90 ns
 at 200 MHz, so the register port does not limit the 128 ns page rate.
@@ -936,6 +958,9 @@ The block is correct only if its neighbours keep these rules.
   second carries the same tag with dirty and last high.
 - A host answers every BISnp once, and only after it has been taken on lk_snp.
 - Hosts and the link accept lk_cpl and lk_snp without waiting for their own requests to complete.
+- A host reads a line's data only after it has taken the line's completion on lk_cpl. The block
+  orders completions after recalls and write-backs, which protects only a read made after the
+  completion.
 - The memory controller returns mc_rd_data in request order, one transfer per request. It orders a
   later read of a location after a write to it that it has accepted, and applies a remap to every
   read and write that it accepts after the mc_remap transfer. mc_wr with mc_wr_phys high is not

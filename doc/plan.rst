@@ -69,8 +69,8 @@ Lookup pipeline
 ---------------
 
 A request is read from the request FIFO in order, or replayed from the wait queue ahead of the
-FIFO, and takes five mclk cycles to its result. The SRAM's input and output registers are inside
-these five cycles.
+FIFO, and takes five mclk cycles to its result when nothing holds it in L1. The SRAM's input and
+output registers are inside these five cycles.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +79,11 @@ these five cycles.
    * - Stage
      - Work
    * - L1
-     - Head register. Line match against the tracker, page match against busy slots, line match
-       against older requests in L2 to L5 and in the wait queue. A match sends the request to its
-       wait-queue place without a bank access
+     - Head register. Line match against the tracker (held entries and the recall record that the
+       request's bank has not yet handed over), page match against busy slots, and a check for an
+       older request to the same line, which holds a wait-queue place wherever it is. The checks are
+       made again in every cycle that the request stays in L1. A request that meets one is marked
+       and goes on through L2 to L5 without effect, then waits in its place
    * - L2
      - Bank select and the SRAM address register, placed in the bank's macro channel. Reads go
        first, the write buffer writes in cycles without a read
@@ -90,29 +92,37 @@ these five cycles.
        rows written since this lookup's read) is computed here from registered addresses
    * - L4
      - Tag compare, hit or victim way, new row with NRU and fresh parity on all eight entries, snoop
-       count against the bank's own credit pool, and the repeated tracker line match, which sees
-       every entry that older lookups have allocated
+       count against the bank's own credit pool, and the repeated tracker line match against the
+       recall records that the bank made in the three cycles since the lookup left L1. At the end of
+       L4 a new row enters the write buffer and a recall record goes to the tracker
    * - L5
-     - Completion push into the downstream FIFO, write of the new row into the write buffer, snoop
-       allocation, or entry into the wait queue
+     - Completion push into the downstream FIFO, entry into the wait queue, or the walk set's result
 
 Each bank makes one SRAM access a cycle. A lookup that changes its row places it in the bank's
-two-row write buffer, which writes it in the bank's next cycle without a read. The write buffer
-and every row written after a lookup's SRAM read reach that lookup in L4 through forwarding, so a
-same-set update always reaches the next lookup. L1 admits a lookup to a bank only while the bank's
-write buffer can take the rows of every lookup of that bank in L2 to L4 plus this one. With writing
-lookups to one bank every cycle, this holds a lookup in L1 for at most 2 cycles, and the bank runs
-at one writing lookup every two cycles.
+two-row write buffer, which writes it in the bank's next cycle without a read. The write buffer and
+every row written after a lookup's SRAM read reach that lookup in L4 through forwarding, so a
+same-set update always reaches the next lookup. A bank starts a lookup, a request from L1 or a walk
+set, only while the rows left in its write buffer after this cycle's write and the lookups in its L3
+and L4 number at most two. The count leaves out the lookup in L2, and the Murphi pipeline model
+checks that the buffer cannot overflow with it. A request that L1 has marked writes nothing, but it
+still takes its bank's read slot and counts in this rule. With writing lookups to one bank every
+cycle, the rule holds a request in L1 for at most 2 cycles, and the bank runs at one writing lookup
+every two cycles.
 
-A page walk reads one set a cycle in each bank, in the read slots that requests leave free. A walk
-set that has waited 4 cycles takes the next slot, which delays one request by one cycle. The walk
-set then follows L3 to L5 like a request, frees the page's entry in the set and allocates one snoop
-for each holder.
+A page walk reads one set a cycle in each bank, in the read slots that requests leave free. While a
+walk set waits, its bank counts the requests that it starts ahead of the set, and after 4 of them
+the set takes the bank's next start. The count is of starts, not of cycles, so with write-buffer
+waits between the starts a walk set waits at most 10 cycles for its slot. A walk set that takes its
+turn can push a request past the next cycle with room, so a request that meets no wait cause stays
+in L1 for at most 3 cycles, and its lookup takes at most 8 cycles from FIFO read to completion push.
+The walk set then follows L3 to L5 like a request, frees the page's entry in the set and allocates
+one snoop for each holder.
 
-L4 never stalls. A lookup that needs more snoops than its bank's pool holds, or meets a line under
-recall, writes nothing, and a request then goes to the wait queue while a walk set is tried again.
-No lookup or walk set needs more than four snoops: a hit recalls at most three other holders, a
-victim has at most four, and each set holds at most one line of a page.
+L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
+bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.
+A request then goes to the wait queue, while a walk set is tried again. No lookup or walk set needs
+more than four snoops: a hit recalls at most three other holders, a victim has at most four, and
+each set holds at most one line of a page.
 
 Wait queue and request order
 ----------------------------
@@ -122,21 +132,29 @@ through every replay and releases it when its completion is pushed. The FIFO is 
 place is free, so at most eight requests are between FIFO read and completion, and a full queue
 holds every host without blocking walks or snoops.
 
-A request enters its place when L1 finds a match, or at L5 when L4 found a line under recall, too
-few credits, or issued the request's own snoops. Each place records the request's age, taken from
-a counter at FIFO read, and the cause. The oldest waiting request whose cause has cleared, and that
-has no older request to the same line anywhere in L1 to L5 or the queue, is replayed through L1
-ahead of the FIFO. Requests to one line therefore take effect in FIFO order, which closes the case
-of an evict and a read own from one host that a victim recall would otherwise reverse.
+A request enters its place at L5 in four cases: L1 marked it, L4 found its line under recall or too
+few credits, L4 issued the request's own snoops, or its completion found the downstream FIFO full.
+Each place records which places are older (an age matrix set at FIFO read), which older places hold
+a request to the same line, and the cause. A line cause clears when any tracker entry is freed, a
+page cause when any slot is freed, and a credit cause once the bank's pool holds four credits. The
+oldest waiting request whose cause has cleared, and that has no older request to the same line
+anywhere in L1 to L5 or the queue, is replayed through L1 ahead of the FIFO, where its checks are
+made again. Requests to one line therefore take effect in FIFO order, which closes the case of an
+evict and a read own from one host that a victim recall would otherwise reverse.
 
 Tracker, credits and snoops
 ---------------------------
 
 Each tracker entry is one BISnp to one host. Its index is the snoop tag, and it owns dirty buffer
-rows tag*2 and tag*2+1. An entry records the host, the line, whether it belongs to a page walk (and
-the slot), and its phase (queued, sent, dirty, writing). The tracker tells the sequencer, for each
-slot s, whether an entry of s's walk is still held (slot_recall_pending) and whether any other entry
-lies in s's page (slot_other_pending).
+rows tag*2 and tag*2+1. An entry records the line, whether it belongs to a page walk (and the slot),
+and for each busy slot whether the line lies in that slot's page, which is marked when the slot
+takes its command or when the entry is allocated later. Its state is held, dirty (a dirty answer has
+come) and handed off (the line has gone to the copy unit for its merge or write-back). The host is
+not kept in the entry. The tracker grants one bank's recall record at a time, which loads the snoop
+register with the line, the hosts and one tag per host, and the register sends one BISnp a cycle in
+ascending host order. The tracker tells the sequencer, for each slot s, whether an entry of s's walk
+is still held (slot_recall_pending) and whether any other entry lies in s's page
+(slot_other_pending).
 
 Each bank keeps a local pool of up to four credits, which the tracker tops up from its free entries
 for banks that are busy. A bank with no lookup in L1 to L4, no walk set pending and no queued
@@ -147,9 +165,13 @@ request would never be replayed. A page whose cached lines all fall in one bank 
 round trip per TRACKER_DEPTH snoops, as a page spread over the banks does.
 
 Completions and snoops enter one 16-entry downstream FIFO in issue order. A completion push has no
-ready, so L1 admits a request only while the FIFO's registered free count covers every possible push
-from L2 to L5. A completion and a snoop in the same cycle go completion first. The lclk side loads a
-snoop into the lk_snp output only when no earlier completion is still waiting for lk_cpl.
+ready, so L1 admits a request only while the FIFO's registered free count is larger than the number
+of requests in L2 to L5, and lk_cpl or lk_snp held back holds requests in L1. Snoops can still take
+the last entries after that, so a completion is pushed at L5 only while the free count is not zero.
+Otherwise the request returns to its place and is replayed. Its replay finds the request's own
+effect in the filter and changes nothing, so a request can be repeated safely. A completion and a
+snoop in the same cycle go completion first. The lclk side loads a snoop into the lk_snp output only
+when no earlier completion is still waiting for lk_cpl.
 
 The lclk side of the link sets a tag's outstanding bit at the lk_snp transfer and clears it with
 the response's last beat. It writes dirty beats of outstanding tags into the dirty buffer on lclk
@@ -175,8 +197,9 @@ slot's, and the page is blocked for requests from then on. The slot then steps a
      - Action
      - Done when
    * - Walk
-     - Waits for no request of the page in L1 to L5, then reads the 16 sets of the page in each bank
-       (banks in parallel), frees the page's entries and allocates a snoop per holder
+     - Starts once the slot has been busy for 4 cycles, then reads the 16 sets of the page in each
+       bank (banks in parallel), frees the page's entries and allocates a snoop per holder. One walk
+       runs at a time
      - walk_done
    * - Wait
      - No tracker entry of another recall lies in the page, and every snoop of the walk has
@@ -190,7 +213,16 @@ slot's, and the page is blocked for requests from then on. The slot then steps a
      - drain_done, at the 64th handshake at the pins
    * - Commit
      - mc_remap once a completion-queue place is free, then completion queue entry
-     - mc_remap handshake, slot freed
+     - Two cycles after the mc_remap transfer, with the entry made and the slot freed
+
+The walk's start rule relies on L1 making its checks again in every cycle. Every request of the page
+that passed L1 before the slot was marked busy has left L5 after 4 cycles, so the walk finds its
+effect, and a request still held in L1 sees the busy slot and is marked. A request that passed L1
+but found the downstream FIFO full at L5 has made its effect, and it completes after the remap. The
+walk does not wait for requests of the page in the wait queue, since they wait for the slot and the
+two would otherwise wait for each other. The walk's snoops can follow a completion of the same line
+that is still in the downstream FIFO, and the rule that lk_snp waits for earlier completions on
+lk_cpl covers them.
 
 Addresses on the filter, lk_req, lk_snp, MIG_SRC, mc_rd_req and write-backs are host (pre-remap)
 addresses. MIG_DST and page-copy writes are physical frames, so a later migration into a freed frame
@@ -429,8 +461,8 @@ gates of 30 ps.
      - Delay
      - Slack
    * - L1
-     - tracker line match (32 x 34-bit compare and OR tree, 250 ps), decision 90 ps, wire to the bank
-       channel 120 ps, register fanout 100 ps
+     - tracker line match (up to 32 x 34-bit compare and OR tree, 250 ps), decision 90 ps, wire to
+       the bank channel 120 ps, register fanout 100 ps
      - 560 ps
      - 200 ps
    * - L2
