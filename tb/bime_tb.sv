@@ -1117,9 +1117,15 @@ module bime_tb;
              mean_tenths / 10, mean_tenths % 10);
     $display("FIGURE lookup_cycles_max %0d", latency_max);
     $display("FIGURE lookup_cycles_mean %0d", (latency_sum + latency_count - 1) / latency_count);
-    if (latency_max > lookup_bound)
-      fail($sformatf("latency: an unblocked request took %0d lclk cycles, the bound is %0d",
-                     latency_max, lookup_bound));
+
+    // Random traffic can put more than one writing lookup into a bank every two cycles, which the
+    // specification allows to hold a lookup for 2 more cycles; nothing else may delay these requests.
+    if (latency_max > lookup_bound + 2)
+      fail($sformatf("latency: a request that meets no recall, page or older request took %0d lclk cycles, the bound is %0d",
+                     latency_max, lookup_bound + 2));
+    if (mean_tenths > 10 * lookup_bound)
+      fail($sformatf("latency: the mean of %0d.%0d lclk cycles is over the bound of %0d for a request with no wait",
+                     mean_tenths / 10, mean_tenths % 10, lookup_bound));
   endtask
 
   // error cases and the error registers
