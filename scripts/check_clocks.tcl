@@ -28,12 +28,15 @@ report_tns
 # Sinks of each clock
 # Register clock pins behind the controller, and the SRAM clock pins of the clock's side
 # (the dirty buffer's write clock is lclk, every other SRAM clock pin is mclk). The
-# controllers' own flops sit ahead of their gates and are no sinks of the tree.
+# controllers' own flops sit ahead of their gates and are no sinks of the tree. The timer
+# counts some SRAM clock pins among the registers, so the SRAMs are left out of that list
+# and taken from the macros alone.
 proc clock_sinks {clock} {
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[string match u_occ_* [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} {
+    set name [get_full_name $cell]
+    if {[string match u_occ_* $name] || [string match *u_macro $name] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     lappend sinks $pin
