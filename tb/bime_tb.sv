@@ -848,8 +848,8 @@ module bime_tb;
   endtask
 
   // every request effect on every way of one set, each host taking every role: a second sharer,
-  // a recall of both, a dirty recall, a recall of a sharer, an upgrade that changes only the state,
-  // and a recall of the upgraded owner
+  // an evict of one of two sharers, a recall of both, a dirty recall, a recall of a sharer, an
+  // upgrade that changes only the state, and a recall of the upgraded owner
   task automatic way_sweep(int bank);
     line_t lines [8];
     int first;
@@ -866,6 +866,8 @@ module bime_tb;
       third = (way + 2) % HOSTS;
       fourth = (way + 3) % HOSTS;
       take_line(second, lines[way], 0);
+      wait_request(host_evict(first, lines[way]), "evict of one of two sharers");
+      take_line(fourth, lines[way], 0);
       take_line(third, lines[way], 1);
       host_write(third, lines[way]);
       take_line(fourth, lines[way], 0);
