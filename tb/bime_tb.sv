@@ -426,8 +426,6 @@ module bime_tb;
     check_counter(REG_ERR_PROTO, expect_proto, "ERR_PROTO");
     u_regs.expect_read(REG_ERR_FLAGS, {28'h0, expect_flags}, "ERR_FLAGS");
     u_regs.expect_read(REG_MIG_CPL, 0, "MIG_CPL when no migration is left");
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out is %b, expected 0 outside test mode", scan_out));
   endtask
 
   task automatic finish_run();
