@@ -8,3 +8,10 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 003,8ede6af,placement,func,SS,47.8,0.0,18.9,0.099,,28694,56.8,grid halo 0.5 um; RTL with the cfg-side MIG registers
 003,8ede6af,placement,shift,SS,162.6,0.0,24.1,0.099,,28694,56.8,
 003,8ede6af,placement,capture,SS,47.8,0.0,19.6,0.099,,28694,56.8,
+004,8ede6af,route,func,SS+FF,97.1,0.0,,0,2,30324,60.0,flow timing after extraction with both corners loaded; 14 gcell edges over the adjusted capacity with free tracks; mclk insertion 418 ps skew 54 ps at SS
+005b,5f0c97d,signoff,func,SS,51.6,0.0,,0,2,30005,59.4,sign-off slack and electrical only; worst setup over all modes; mclk insertion 364 ps skew 82 ps at SS
+005b,5f0c97d,signoff,shift,FF,,,-111.3,0,2,30005,59.4,118 endpoints miss hold: cfg_clk to mclk port crossings on one scan_clk
+005b,5f0c97d,signoff,shift,SS,,,-146.6,0,2,30005,59.4,87 endpoints miss hold
+005b,5f0c97d,signoff,capture,FF,,,-109.7,0,2,30005,59.4,lockup latch on the cfg_clk tree into an lclk scan input
+006,9d3772c,signoff,all,SS+TT+FF,>0,0.0,-5.0,0,0,29879,59.2,whole sign-off; setup met in every mode and corner; hold misses only shift FF by 5 ps on 2 endpoints (scan_in[7]); mclk insertion 384 ps skew 71 ps at SS
+006b,9d3772c,route,func,SS+FF,46.6,0.0,,0,0,29855,59.1,clean export; port buffers restored and kept; SLVT 5.7% of cells
