@@ -159,3 +159,8 @@ verify-x-sim:
 	grep -E ': (known|unknown)|^ERROR|four states|^[0-9]* passed' $(X_SIM_LOG); \
 	echo "poppy exit $$code, log $(X_SIM_LOG)"; \
 	test $$code -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(X_SIM_LOG)
+
+# Tool-neutral names for the equivalence targets, used by the Makefile and the documents
+.PHONY: equivalence equivalence-fails
+equivalence: eqcheck
+equivalence-fails: eqcheck-fails
