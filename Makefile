@@ -274,5 +274,5 @@ ci: model-test
 	signoff run signoff/bime.toml --only lock,design,bench,mutants --out $(CI_OUT) -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fails
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early

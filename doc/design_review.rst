@@ -122,7 +122,7 @@ checks are those that ``make signoff`` runs.
        enables takes about 1.06 ns against about 925 ps.
      - high
      - Per-bank credit pools checked locally, forwarding select in L3, no stall in L4.
-     - Placed timing at SS (runs 001 to 003); sign-off timing of run 005; ``make eqcheck`` for the
+     - Placed timing at SS (runs 001 to 003); sign-off timing of run 005; ``make equivalence`` for the
        placed netlist against the RTL
    * - R14
      - 70 mW of macros give 2.6 to 5.4% drop at a 50 um bump pitch, and M6 and M8 barely join
