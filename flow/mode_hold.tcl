@@ -21,7 +21,24 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 puts "mode $::env(SIGNOFF_MODE) before: hold [format %.1f [sta::worst_slack -min]] ps"
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# New hold cells kept
+# The functional repairs later see these cells on paths that have no hold check in func, and
+# took some out again, so every cell that this repair added is kept from them.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "mode $::env(SIGNOFF_MODE): $kept new cells kept"
 detailed_placement
 check_placement
 global_connect
