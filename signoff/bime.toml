@@ -38,6 +38,103 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one clock tree to the next holds its bit in a lockup latch"
 
+# Register port bits that no register has
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[28]", "reg_rdata[29]"]
+reason = "no register of the map has bits 29:28, so they always read 0 and get no flop"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and the specification ignores its bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field is 28 bits (MIG_SRC and MIG_DST), so every register ignores write data bits 31:28"
+
+# Crossings in test mode
+# These come first in shift and capture, where the reset synchronizers are bypassed and the
+# register port runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["mclk_rst_n", "lclk_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers and the lclk reset synchronizer are bypassed, so each reset pin reaches the flops it clears directly, and the tester holds it steady through shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["shift", "capture"]
+reason = "the register port's logic runs on scan_clk in test mode, and the tester holds the port's inputs steady"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["mclk_rst_n"]
+to = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.release_stage", "u_lclk_mreset_sync.first_stage", "u_lclk_mreset_sync.release_stage"]
+modes = ["func"]
+reason = "asynchronous device reset, released through a reset synchronizer on mclk and one on lclk for the FIFOs' lclk halves and the link"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.release_stage"]
+modes = ["func"]
+reason = "asynchronous register port reset, released through its reset synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lclk_rst_n"]
+to = ["u_lclk_reset_sync.first_stage", "u_regs.u_lclk_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous lclk reset, whose assertion and release both pass two lclk flops before they clear the north ports, and which reaches STATUS through two cfg_clk flops"
+
+# FIFO pointers and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_req_fifo.write_gray", "u_ingest.u_req_fifo.read_gray", "u_link.u_ds_fifo.write_gray", "u_link.u_ds_fifo.read_gray", "u_link.u_rsp_fifo.write_gray", "u_link.u_rsp_fifo.read_gray"]
+reason = "Gray-coded pointers of the request, downstream and response FIFOs, each into the other side's bime_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_req_fifo.entries", "u_link.u_ds_fifo.entries", "u_link.u_rsp_fifo.entries"]
+to = ["u_ingest.u_req_fifo.rdata", "u_link.u_ds_fifo.rdata", "u_link.u_rsp_fifo.rdata"]
+reason = "FIFO words, loaded into the read side's head register only once the synchronized write pointer shows them written"
+
+# Filter sweep
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_filter.u_bank0.sweeping"]
+to = ["u_ingest.u_sweep_sync.first_stage"]
+reason = "end of the filter's reset sweep, one flop's level into the lclk bime_sync that holds the request port idle"
+
+# Register port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_request", "u_regs.push_request", "u_regs.fetch_request", "u_regs.status_seen"]
+to = ["u_regs.u_request_sync.first_stage"]
+reason = "request levels of the access, command and head fetch handshakes and the STATUS toggle's answer, into the mclk bime_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.mclk_ready", "u_regs.status_toggle", "u_regs.fetch_ack", "u_regs.push_idle", "u_regs.push_ack", "u_regs.access_idle", "u_regs.access_ack"]
+to = ["u_regs.u_mclk_sync.first_stage"]
+reason = "mclk readiness, acknowledge and idle levels of the three handshakes and the STATUS toggle, into the cfg_clk bime_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.payload_write", "u_regs.payload_addr", "u_regs.payload_wdata", "u_regs.push_src", "u_regs.push_dst", "u_regs.fetch_pop"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata", "u_regs.cmd_src", "u_regs.cmd_dst", "u_regs.cq_pop", "u_regs.fetch_ack", "u_regs.fetch_head"]
+reason = "access payload, posted command and the fetch's pop flag, held from their request until its acknowledge and taken on mclk only when the synchronized request starts the access, push or fetch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_regs.fetch_head", "u_regs.status_mclk"]
+to = ["u_regs.read_data", "u_regs.head_src", "u_regs.head_valid", "u_regs.status_cfg"]
+reason = "read data, completion queue head and STATUS snapshot, held on mclk while the acknowledge or toggle stands and taken on cfg_clk only when the synchronized acknowledge or toggle shows them"
+
 # Macros and our own models of them
 [[macro]]
 name = "fakeram_256x128"
