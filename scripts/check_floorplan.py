@@ -22,6 +22,9 @@ MIDDLE_TOLERANCE = 2.0
 PLACED_UTILIZATION_MAX = 60.0
 WEST_PORTS = ["reg_*", "scan_in*", "scan_out*", "scan_en", "test_mode", "cfg_clk", "scan_clk", "*_rst_n"]
 CLOCK_ROOTS = ["u_occ_mclk.", "u_occ_lclk.", "u_cfg_clock_mux."]
+# Repair builds fanout trees from any of these, the clock inverters included
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINVDC")
 
 misses = []
 
@@ -242,53 +245,75 @@ def clock_root(iterm):
     return "deep"
 
 
-def is_buffer(inst):
+def inverts(inst):
+    """True for an inverter, False for a buffer, None for a cell of any other kind."""
     master = inst.getMaster().getName()
-    return master.startswith(("BUF", "HB", "INV"))
+    if master.startswith(INVERTERS):
+        return True
+    if master.startswith(BUFFERS):
+        return False
+    return None
+
+
+def fanout(net, inverted):
+    """Input pins on a net and on the nets that buffers and inverters drive from it, each with
+    its polarity against the start."""
+    pending = [(net, inverted)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or (net.getName(), inverted) in seen:
+            continue
+        seen.add((net.getName(), inverted))
+        yield None, net, inverted
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            yield iterm, net, inverted
+            kind = inverts(iterm.getInst())
+            if kind is None:
+                continue
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal():
+                    pending.append((output.getNet(), inverted != kind))
 
 
 def muxed_flop(mux):
-    """The flop with a reset behind a scan mux, through buffers."""
-    pending = [mux.findITerm("Y").getNet()]
-    while pending:
-        net = pending.pop()
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if iterm.getMTerm().getName() == "D" and inst.getMaster().getName().startswith("DFFASRHQN"):
-                return inst
-            if not iterm.isOutputSignal() and is_buffer(inst):
-                pending += [output.getNet() for output in inst.getITerms() if output.isOutputSignal()]
+    """The flop with a reset behind a scan mux, through buffers and inverter pairs."""
+    for iterm, _, inverted in fanout(mux.findITerm("Y").getNet(), False):
+        if iterm is None or inverted:
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "D" and inst.getMaster().getName().startswith("DFFASRHQN"):
+            return inst
     return None
 
 
 def shift_successor(net):
-    """The element that a scan output shifts into, through buffers, and the ports on the way."""
-    pending = [net]
-    seen = set()
+    """The element that a scan output shifts into, the ports on the way, and whether the path
+    inverts. Every element shifts out through QN, so the path between two must not invert, and
+    one that does is returned only when there is no other."""
     ports = []
-    while pending:
-        net = pending.pop()
-        if net is None or net.getName() in seen:
+    inverted_successor = None
+    for iterm, net, inverted in fanout(net, False):
+        if iterm is None:
+            ports += [(bterm.getName(), inverted) for bterm in net.getBTerms()]
             continue
-        seen.add(net.getName())
-        ports += [bterm.getName() for bterm in net.getBTerms()]
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                continue
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            master = inst.getMaster().getName()
-            if pin == "SI" and master.startswith("SDF"):
-                return inst, ports
-            if pin == "B1" and inst.getName().startswith("scan_mux_"):
-                return muxed_flop(inst), ports
-            if pin == "D" and inst.getName().startswith("scan_lockup_"):
-                return inst, ports
-            if is_buffer(inst):
-                for output in inst.getITerms():
-                    if output.isOutputSignal():
-                        pending.append(output.getNet())
-    return None, ports
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        successor = None
+        if pin == "SI" and inst.getMaster().getName().startswith("SDF"):
+            successor = inst
+        elif pin == "B1" and inst.getName().startswith("scan_mux_"):
+            successor = muxed_flop(inst)
+        elif pin == "D" and inst.getName().startswith("scan_lockup_"):
+            successor = inst
+        if successor is None:
+            continue
+        if not inverted:
+            return successor, ports, False
+        inverted_successor = inverted_successor or successor
+    return inverted_successor, ports, inverted_successor is not None
 
 
 def check_chains(block, settings):
@@ -311,9 +336,11 @@ def check_chains(block, settings):
         latched = False
         seen = set()
         while True:
-            inst, ports = shift_successor(net)
+            inst, ports, inverted = shift_successor(net)
             if inst is None:
                 break
+            if inverted:
+                miss(f"chains: chain {chain} inverts on its way into {inst.getName()}")
             if inst.getName() in seen:
                 miss(f"chains: chain {chain} loops at {inst.getName()}")
                 break
@@ -332,8 +359,11 @@ def check_chains(block, settings):
             latched = False
             length += 1
             net = inst.findITerm("QN").getNet()
-        if f"scan_out[{chain}]" not in ports:
-            miss(f"chains: chain {chain} does not end on scan_out[{chain}]")
+        if (f"scan_out[{chain}]", False) not in ports:
+            if (f"scan_out[{chain}]", True) in ports:
+                miss(f"chains: chain {chain} reaches scan_out[{chain}] inverted")
+            else:
+                miss(f"chains: chain {chain} does not end on scan_out[{chain}]")
         lengths.append(length)
     print(f"chains: lengths {lengths}")
     if lengths and (min(lengths) == 0 or (max(lengths) - min(lengths)) > CHAIN_SPREAD * max(lengths)):
