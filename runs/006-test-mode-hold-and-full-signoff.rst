@@ -110,6 +110,54 @@ at FF::
     fail hold/shift/FF: -0.005026 ns (at least 0), scan_in[7] to
          u_filter.u_bank1.buffer0_row[200]$_DFFE_PP_/SI; 2 of 45044 endpoints miss
 
+Worst slack by mode and corner in sign-off (ns, extracted, 5% OCV; from the reports in
+``build/signoff/full/timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.050
+     - +0.169
+     - +0.226
+     - +0.035
+     - +0.022
+     - +0.008
+   * - shift
+     - +0.067
+     - +0.370
+     - +0.539
+     - +0.011
+     - +0.003
+     - -0.005
+   * - capture
+     - +0.044
+     - +0.164
+     - +0.223
+     - +0.035
+     - +0.022
+     - +0.008
+
+Lines of the sign-off report for the layout checks::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+
 Before the test-mode repair (run 005b) hold had missed in shift by up to 147 ps on 87 to 118
 endpoints and in capture by 110 ps. The electrical checks, placement, grid, macros, lvs,
 equivalence and the RTL check passed. The failures that the layout does not cause are listed

@@ -13,7 +13,7 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 005b,5f0c97d,signoff,shift,FF,,,-111.3,0,2,30005,59.4,118 endpoints miss hold: cfg_clk to mclk port crossings on one scan_clk
 005b,5f0c97d,signoff,shift,SS,,,-146.6,0,2,30005,59.4,87 endpoints miss hold
 005b,5f0c97d,signoff,capture,FF,,,-109.7,0,2,30005,59.4,lockup latch on the cfg_clk tree into an lclk scan input
-006,9d3772c,signoff,all,SS+TT+FF,>0,0.0,-5.0,0,0,29879,59.2,whole sign-off; setup met in every mode and corner; hold misses only shift FF by 5 ps on 2 endpoints (scan_in[7]); mclk insertion 384 ps skew 71 ps at SS
+006,9d3772c,signoff,all,SS+TT+FF,44.2,0.0,-5.0,0,0,29879,59.2,whole sign-off; setup met in every mode and corner; hold misses only shift FF by 5 ps on 2 endpoints (scan_in[7]); mclk insertion 384 ps skew 71 ps at SS
 006b,9d3772c,route,func,SS+FF,46.6,0.0,,0,0,29855,59.1,clean export; port buffers restored and kept; SLVT 5.7% of cells
 007,2ebe2be,route,func,SS+FF,62.4,0.0,,0,0,29307,58.1,TRACKER_DEPTH 16; clean export; mclk insertion 349.5 ps skew 71.3 ps func SS; 405.1 ps in capture
 007,2ebe2be,signoff,shift,SS,,,-109.9,0,0,29307,58.1,slack and electrical only; setup met everywhere; 25 request FIFO words miss hold (test-mode hold buffers removed by the functional repair)
