@@ -18,3 +18,5 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 007,2ebe2be,route,func,SS+FF,62.4,0.0,,0,0,29307,58.1,TRACKER_DEPTH 16; clean export; mclk insertion 349.5 ps skew 71.3 ps func SS; 405.1 ps in capture
 007,2ebe2be,signoff,shift,SS,,,-109.9,0,0,29307,58.1,slack and electrical only; setup met everywhere; 25 request FIFO words miss hold (test-mode hold buffers removed by the functional repair)
 007,2ebe2be,signoff,shift,FF,,,-87.5,0,0,29307,58.1,42 endpoints miss hold
+008,2ebe2be,signoff,func,SS,6.5,0.0,33.9,0,0,29338,58.1,slack electrical and routing only; test-mode hold cells kept; worst setup on a register port crossing held to 1 ns
+008,2ebe2be,signoff,shift,FF,99.0,0.0,-15.8,0,0,29338,58.1,2 endpoints miss hold on scan_in[7]; TT -3.7 ps on 1
