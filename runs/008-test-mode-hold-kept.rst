@@ -43,7 +43,8 @@ and its worst slack by mode and corner was (ns):
      - +0.023
      - +0.011
 
-The request FIFO words of run 007 now meet hold. What is left is one scan input::
+The routing check passed (6 of 6 items, 629,970 um of signal wire). The request FIFO words
+of run 007 now meet hold. What is left is one scan input::
 
     fail hold/shift/TT: -0.003736 ns (at least 0), scan_in[7] to
          u_filter.u_bank0.buffer0_row[151]$_DFFE_PP_/SI; 1 of 43028 endpoints miss
