@@ -21,3 +21,6 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 008,2ebe2be,signoff,func,SS,6.5,0.0,33.9,0,0,29338,58.1,slack electrical and routing only; test-mode hold cells kept; worst setup on a register port crossing held to 1 ns
 008,2ebe2be,signoff,shift,FF,99.0,0.0,-15.8,0,0,29338,58.1,2 endpoints miss hold on scan_in[7]; TT -3.7 ps on 1
 009,fcf1c60,count,all,,,,,,,29338,58.1,cells synthesized 57637 placed 65431 routed 76697 at TRACKER_DEPTH 16; 60413 and 68043 at 32
+010,fcf1c60,placement,func,SS,-97.7,-191.5,18.7,,,,,ideal clocks; u_copy.order_rptr to pb_enable through a scan mux
+010,fcf1c60,placement,shift,SS,158.5,0.0,14.3,,,,,
+010,fcf1c60,placement,capture,SS,-97.7,-191.5,19.5,,,,,
