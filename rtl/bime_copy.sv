@@ -348,7 +348,44 @@ module bime_copy (
     end
   end
 
-  assign resp_merged = merged[resp_slot][resp_idx];
+  // Merged bit of the fill response row
+  // resp_merged is looked up a cycle ahead, for both the row after a fill write and the same
+  // row, so the fill grant only picks one. When a fill goes straight to the head of the slot
+  // order it is wrong for one cycle, which ends long before that fill's first line can return.
+  // A merge never shares a cycle with a fill write, so only the same row can take one.
+  logic [63:0] merged_rotated [4];
+  logic [3:0]  merged_here;
+  logic [3:0]  merged_after;
+  logic [1:0]  resp_next_slot;
+  logic        resp_step_clear;
+  logic        resp_stay_clear;
+  logic        resp_stay_set;
+  logic        resp_step_merged;
+  logic        resp_stay_merged;
+
+  // Row lookups of every slot
+  // Rotating the bits by one gives the next row's bit at the same index, with row 0 after row 63.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      merged_rotated[s] = {merged[s][0], merged[s][63:1]};
+      merged_here[s] = merged[s][resp_idx];
+      merged_after[s] = merged_rotated[s][resp_idx];
+    end
+  end
+
+  assign resp_next_slot = resp_last ? order_slot[order_rptr + 2'd1] : resp_slot;
+  assign resp_step_clear = drain_done & (drain_done_slot == resp_next_slot);
+  assign resp_stay_clear = drain_done & (drain_done_slot == resp_slot);
+  assign resp_stay_set = take_merge & (dr_slot == resp_slot) & (dr_addr[5:0] == resp_idx);
+  assign resp_step_merged = ~resp_step_clear & merged_after[resp_next_slot];
+  assign resp_stay_merged = ~resp_stay_clear & (resp_stay_set | merged_here[resp_slot]);
+
+  always_ff @(posedge clk) begin
+    if (take_fill)
+      resp_merged <= resp_step_merged;
+    else
+      resp_merged <= resp_stay_merged;
+  end
 
   // Page buffer input registers
   // Each macro gets its own enable, write and address flops so that they can sit in
@@ -381,16 +418,24 @@ module bime_copy (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pb_enable <= 8'd0;
       pb_write <= 8'd0;
       for (int k = 0; k < 8; k++)
         pb_addr[k] <= 8'd0;
     end else begin
-      pb_enable <= {8{pb_enable_next}};
       pb_write <= {8{pb_write_next}};
       for (int k = 0; k < 8; k++)
         pb_addr[k] <= pb_addr_next;
     end
+  end
+
+  // The enables are cleared synchronously, so no scan mux sits in front of their flops. An
+  // access that starts as the reset falls is harmless, since every row is written again before
+  // it is read.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pb_enable <= 8'd0;
+    else
+      pb_enable <= {8{pb_enable_next}};
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_wdata
