@@ -24,3 +24,6 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 010,fcf1c60,placement,func,SS,-97.7,-191.5,18.7,,,,,ideal clocks; u_copy.order_rptr to pb_enable through a scan mux
 010,fcf1c60,placement,shift,SS,158.5,0.0,14.3,,,,,
 010,fcf1c60,placement,capture,SS,-97.7,-191.5,19.5,,,,,
+011,cb837c3,placement,func,SS,-28.7,-95.6,18.7,,,,,ideal clocks; u_regs parity counter
+011,cb837c3,placement,shift,SS,237.0,0.0,14.5,,,,,
+011,cb837c3,placement,capture,SS,-28.7,-95.6,20.0,,,,,
