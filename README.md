@@ -15,9 +15,11 @@ buffer between the filter pairs, and the monitor keep-out at the south-east corn
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS, and the figures below come from runs 006
-to 009 (runs/). What is open is listed under each target and in signoff/pending. RTL freeze has
-not been declared.
+The design is **not signed off**. It is routed to GDS. The layout figures below come from run 008
+(RTL of fcf1c60, TRACKER_DEPTH 16) and from a whole sign-off run on that layout with the
+configuration of cb837c3; placement figures come from run 011 (RTL of cb837c3, which adds a timing
+fix in the copy engine that the routed layout does not have yet). What is open is listed under
+each target and in signoff/pending. RTL freeze has not been declared.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,19 +32,20 @@ not been declared.
 | Starting utilization and outline | 52%, 1.6:1 | 52.3%; core 285.01 x 177.12 um (1.609:1) | placement of 3720b20, make check-floorplan |
 | Keep-out at the south-east corner | 30 x 30 um clear | clear of cells, pins and M1 to M7 | make check-floorplan |
 | Signal layers | M1 to M7, M8 and M9 supply only | routing check passed | 008, sign-off routing |
-| Static IR drop per rail | 2% | **not measured yet**: the whole sign-off run on run 008 had not finished | |
-| DRC and LVS | no error beyond a stock block's | passed on run 006 (TRACKER_DEPTH 32); **not yet run on 008** | 006 |
+| Static IR drop per rail | 2% | **VDD 2.59%, VSS 2.86%**, with the 40 um bump array on M9 as feed points and the specification's macro powers | 008, sign-off ir |
+| DRC and LVS | no error beyond a stock block's | passed | 008, sign-off drc and lvs |
+| Setup at placement, func and capture | no worse than -50 ps | -28.7 ps (register unit's parity counter) | 011 |
 | Controller simulation | two pulses per capture, none in shift | passes | make occ-sim |
 | Uncached page copy | at most 128 mclk cycles | 128 (bench_page_cycles) | sign-off bench, +test=workload |
 | Lookup from FIFO read to result | 5 mclk cycles | 5 unblocked; up to 8 with the structural waits that the specification lists | request-path unit bench; doc/interface.rst |
 | Size | about 50,000 placed instances | **76,697 routed cells** (57,637 synthesized, 65,431 placed) at TRACKER_DEPTH 16 | 009 |
 
-Sign-off items passed so far: lock, design, bench, coverage and mutants on the RTL; size, equiv,
-rtl, placement, grid, macros, lvs, drc, parasitics, corners, electrical and routing on run 006;
-structure and crossings on run 006's netlist with the current configuration; slack (but for
-shift hold), electrical and routing on run 008. Not yet judged on the current layout: gatesim,
-power, ir, drc, lvs and the project's own goals. The insertion target in capture, the shift hold
-on one scan input and the size are open.
+In the whole sign-off run on run 008, these passed: lock, design, bench, coverage, mutants,
+gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, drc,
+lvs, corners, parasitics, electrical, sdc, constrained and exceptions (antenna is N/A: the kit has
+no antenna rules). slack is open on the shift-mode hold of one scan input, and ir failed. The
+run's remaining checks (clocks, goals, faults, record) had not finished when these figures were
+written. Open: the shift hold on scan_in[7], insertion in capture, static IR drop, and the size.
 
 ## Building and testing
 
