@@ -27,3 +27,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 011,cb837c3,placement,func,SS,-28.7,-95.6,18.7,,,,,ideal clocks; u_regs parity counter
 011,cb837c3,placement,shift,SS,237.0,0.0,14.5,,,,,
 011,cb837c3,placement,capture,SS,-28.7,-95.6,20.0,,,,,
+012,fcf1c60,signoff,all,SS+TT+FF,6.5,0.0,-15.8,0,0,29338,58.1,whole sign-off of run 008 without a verdict: ir VDD 2.59% VSS 2.86%; shift hold scan_in[7]; drc lvs gatesim pass

@@ -16,8 +16,8 @@ buffer between the filter pairs, and the monitor keep-out at the south-east corn
 ## Status
 
 The design is **not signed off**. It is routed to GDS. The layout figures below come from run 008
-(RTL of fcf1c60, TRACKER_DEPTH 16) and from a whole sign-off run on that layout with the
-configuration of cb837c3; placement figures come from run 011 (RTL of cb837c3, which adds a timing
+(RTL of fcf1c60, TRACKER_DEPTH 16) and from a whole sign-off run on that layout and its RTL, with the
+current sign-off configuration; placement figures come from run 011 (RTL of cb837c3, which adds a timing
 fix in the copy engine that the routed layout does not have yet). What is open is listed under
 each target and in signoff/pending. RTL freeze has not been declared.
 
@@ -25,7 +25,7 @@ each target and in signoff/pending. RTL freeze has not been declared.
 |---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 | +6.5 ps (func, a register port crossing); met in all modes and corners | 008, sign-off slack |
 | Hold at SS and FF (and TT), every mode | slack >= 0 | func and capture met; **shift misses**: -15.8 ps at FF, -3.7 ps at TT on scan_in[7] | 008, sign-off slack |
-| Uncertainty, derates, port budgets, drivers and loads | as specified | in constraints/bime.sdc; sign-off's sdc check passed on the placed design | early run in CI |
+| Uncertainty, derates, port budgets, drivers and loads | as specified | in constraints/bime.sdc; sign-off's sdc check passed on the placed design of cb837c3 | CI's early run |
 | mclk and lclk skew, func and capture | 80 ps | 71.3 ps (mclk), 48.3 ps (lclk) at SS | 008, make check-clocks |
 | mclk and lclk insertion from the clock pin | 350 ps | func: 349.5 ps (mclk), 324.9 ps (lclk); **capture: 405.1 ps (mclk), 383.8 ps (lclk)** | 008, make check-clocks |
 | SLVT share of cells | at most 32% | 5.8% | 008, make check-slvt |
@@ -42,10 +42,11 @@ each target and in signoff/pending. RTL freeze has not been declared.
 
 In the whole sign-off run on run 008, these passed: lock, design, bench, coverage, mutants,
 gatesim, size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, drc,
-lvs, corners, parasitics, electrical, sdc, constrained and exceptions (antenna is N/A: the kit has
-no antenna rules). slack is open on the shift-mode hold of one scan input, and ir failed. The
-run's remaining checks (clocks, goals, faults, record) had not finished when these figures were
-written. Open: the shift hold on scan_in[7], insertion in capture, static IR drop, and the size.
+lvs, corners, parasitics and electrical (antenna is N/A: the kit has no antenna rules). slack is
+open on the shift-mode hold of one scan input, and ir failed. The run's timing audit (sdc,
+constrained, exceptions, clocks) and goals, faults and record had not finished when these
+figures were written; sdc, constrained and exceptions passed in CI's early run on the placed
+design of cb837c3. Open: the shift hold on scan_in[7], insertion in capture, static IR drop, and the size.
 
 ## Building and testing
 
