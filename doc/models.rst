@@ -185,7 +185,7 @@ What the models found
 ---------------------
 
 With the rules of the specification in place both models pass. Every seeded fault below gives a
-counterexample, which ``tests/cases/murphi_cases.rst`` describes as a bench case.
+counterexample, and each one is also a case of the bench run +test=murphi.
 
 .. list-table::
    :header-rows: 1

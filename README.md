@@ -37,7 +37,7 @@ each target and in signoff/pending. RTL freeze has not been declared.
 | Setup at placement, func and capture | no worse than -50 ps | -28.7 ps (register unit's parity counter) | 011 |
 | Controller simulation | two pulses per capture, none in shift | passes | make occ-sim |
 | Uncached page copy | at most 128 mclk cycles | 128 (bench_page_cycles) | sign-off bench, +test=workload |
-| Lookup from FIFO read to result | 5 mclk cycles | 5 unblocked; up to 8 with the structural waits that the specification lists | request-path unit bench; doc/interface.rst |
+| Lookup from FIFO read to result | 5 mclk cycles | 5 unblocked; up to 8 with the structural waits that the specification lists | request-path unit bench; the interface specification, section Figures for verification |
 | Size | about 50,000 placed instances | **76,697 routed cells** (57,637 synthesized, 65,431 placed) at TRACKER_DEPTH 16 | 009 |
 
 In the whole sign-off run on run 008, these passed: lock, design, bench, coverage, mutants,
