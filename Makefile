@@ -219,6 +219,14 @@ check-slvt: flow-final
 check-slvt-fails:
 	python3 scripts/check_slvt.py tests/cases/slvt_bad.def; test $$? -eq 1
 
+# The IR check's feed points in the sign-off configuration against the bump array, and a bad case
+.PHONY: feed-points feed-points-fails
+feed-points:
+	python3 scripts/bump_sources.py --check signoff/bime.toml
+
+feed-points-fails:
+	python3 scripts/bump_sources.py --check tests/cases/feed_points_bad.toml; test $$? -eq 1
+
 routed-picture: flow-final
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(FINAL_DEF) \
@@ -270,7 +278,7 @@ CI_OUT = $(BUILD)/signoff/ci
 model-test:
 	python3 model/test_bime_model.py
 
-ci: model-test
+ci: model-test feed-points feed-points-fails
 	signoff run signoff/bime.toml --only lock,design,bench,mutants --out $(CI_OUT) -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fails

@@ -16,6 +16,15 @@ read_db $::env(FLOW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Test inputs in shift
+# The scan inputs' paths are long port paths, and extraction took up to 31 ps more off their hold
+# than the flow's estimate: run 012 missed hold by 15.8 ps at FF on scan_in[7] after a repair to
+# the 15 ps margin. Here the test inputs arrive 40 ps earlier than the constraints say, so that
+# their repair keeps that much more margin.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -40 [concat [get_ports scan_in*] [get_ports scan_en]]
+}
 source $::env(FLOW_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)

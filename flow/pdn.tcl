@@ -1,10 +1,5 @@
 # Power grid
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-
 # Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -12,30 +7,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, straps on M5 and M6, then sparse M7 straps that join M6 to M8 (M6 and M8
-# both run horizontally) and the supply-only M8 and M9 straps, whose M9 shapes are the pins.
+# Rails on M1 and M2, straps on M5 and M6, M7 straps that join M6 to M8 (M6 and M8 both run
+# horizontally), and the supply-only M8 and M9 meshes, whose M9 shapes are the pins.
+# Every layer from M5 up has about 0.4 ohm a square, so a mesh's resistance follows the share
+# of the layer that its net covers. Run 012 dropped 2.6% (VDD) and 2.9% (VSS) with M8 and M9
+# straps covering 8% of their layer per net; M8 and M9 carry no signals, so they now cover 25%
+# of it per net, and the M7 straps are twice as dense.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 
-# M9 straps
-# Half the 40 um pitch of the bump array, and placed so that the array, centred on the die,
-# has each VDD bump on a VDD strap and each VSS bump 3.2 um from the middle of its pad on a
-# VSS strap.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 9.3
+# M9 mesh
+# A VSS and a VDD strap every 8 um, 2 um wide (the widest M9 shape). The pitch divides the bump array's 40 um and
+# its 20 um offset between the nets an odd number of half pitches, so that, with the array
+# centred on the die, each VDD bump's pad is centred on a VDD strap (x = 14.66 + 40i) and each
+# VSS bump's pad on a VSS strap (x = 34.66 + 40i). The first strap from the core's west edge
+# is VSS.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 8.5
 
-# M8 straps
-# The filter row draws about 3 W/mm2, over twice the mean, so the north half gets a second set
-# of M8 straps between the first.
-set m8_pitch 21.6
-set north_start [expr {ceil($core_height / 2 / $m8_pitch) * $m8_pitch + 3.6 + $m8_pitch / 2}]
-set north_count [expr {int(($core_height - $north_start) / $m8_pitch) + 1}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset 3.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset $north_start \
-  -number_of_straps $north_count
+# M8 mesh
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.6
 
 # Vias
 # Default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules, so
