@@ -90,6 +90,7 @@ flow_restart = for script in $(2); do \
 
 flow-floorplan: $(FLOW_RESULTS)/1_synth.odb
 	@$(call flow_restart,2_1_floorplan.odb,flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(FLOW_CONFIG))
+	@$(call flow_restart,2_4_floorplan_pdn.odb,flow/pdn.tcl)
 	$(FLOW_ORFS) floorplan
 
 flow-place: flow-floorplan
