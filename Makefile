@@ -19,6 +19,49 @@ OCC_SKEW ?= 0
 occ-sim:
 	$(SIM) $(SIM_FLAGS) $(OCC_SOURCES) $(SIM_TOP) bime_occ_tb $(SIM_SEED) $(OCC_SEED) +seed=$(OCC_SEED) +skew=$(OCC_SKEW)
 
+# Clock controller testbench on a layout netlist
+# scripts/extract_occ.py copies each controller out of OCC_NETLIST as a module bime_occ, which runs
+# with the kit's cell models in zero delay. Every output edge then falls in the time step of its
+# source edge, so OCC_SKEW stays 0. occ-sim-netlist-fails puts each fault of OCC_BAD_CASES into a
+# copy and passes only when the testbench counts errors there.
+OCC_NETLIST ?= $(VERIFY_DIR)/netlist_6_final.v
+OCC_CONTROLLERS = u_occ_mclk u_occ_lclk
+OCC_NETLIST_DIR = $(VERIFY_DIR)/occ/$(basename $(notdir $(OCC_NETLIST)))
+OCC_EXTRACTS = $(foreach occ,$(OCC_CONTROLLERS),$(OCC_NETLIST_DIR)/$(occ).v)
+OCC_BAD_CASES = occ_netlist_pulse_enable occ_netlist_or_and
+
+# One run on the copy $(1) with its log in $(2), leaving the exit in $$code
+occ_netlist_run = $(SIM) $(SIM_NETLIST_FLAGS) tb/occ/bime_occ_tb.sv $(1) $(VERIFY_CELLS)/*.v \
+  $(SIM_TOP) bime_occ_tb $(SIM_SEED) $(OCC_SEED) +seed=$(OCC_SEED) +skew=$(OCC_SKEW) > $(2) 2>&1; code=$$?
+
+$(OCC_NETLIST_DIR)/u_occ_%.v: $(OCC_NETLIST) scripts/extract_occ.py $(VERIFY_CELLS)/done
+	mkdir -p $(@D)
+	python3 scripts/extract_occ.py --prefix u_occ_$* --cells $(VERIFY_CELLS) $(OCC_NETLIST) $@.new
+	mv $@.new $@
+
+.PHONY: occ-sim-netlist occ-sim-netlist-fails
+occ-sim-netlist: $(OCC_EXTRACTS)
+	failed=0; for occ in $(OCC_CONTROLLERS); do \
+	  log=$(OCC_NETLIST_DIR)/$$occ.log; \
+	  $(call occ_netlist_run,$(OCC_NETLIST_DIR)/$$occ.v,$$log); \
+	  grep -E '^(occ:|ERROR)|^[0-9]* passed' $$log | head -20; \
+	  if [ $$code -eq 0 ] && grep -q '^1 passed, 0 failed$$' $$log; then echo "PASS $$occ of $(OCC_NETLIST)"; \
+	  else echo "FAIL $$occ of $(OCC_NETLIST), exit $$code, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+occ-sim-netlist-fails: $(OCC_EXTRACTS)
+	mkdir -p $(OCC_NETLIST_DIR)/bad
+	for case in $(OCC_BAD_CASES); do for occ in $(OCC_CONTROLLERS); do \
+	  bad=$(OCC_NETLIST_DIR)/bad/$${case}_$$occ; \
+	  sed -f tests/cases/$$case.sed $(OCC_NETLIST_DIR)/$$occ.v > $$bad.v || exit 1; \
+	  if cmp -s $(OCC_NETLIST_DIR)/$$occ.v $$bad.v; then echo "$$case changes nothing in $$occ"; exit 1; fi; \
+	  $(call occ_netlist_run,$$bad.v,$$bad.log); \
+	  grep -E '^occ:|^[0-9]* passed' $$bad.log; \
+	  if [ $$code -ne 0 ] && grep -q '^ERROR' $$bad.log && $(VERIFY_MISSED) $$bad.log; then \
+	    echo "$$case on $$occ: $$(grep -c '^ERROR' $$bad.log) errors, the run fails, as it must"; \
+	  else echo "$$case on $$occ: no errors counted, exit $$code, see $$bad.log"; exit 1; fi; \
+	done; done
+
 # Unit testbenches of the periphery and the register unit
 PERIPHERY_SEED ?= 1
 
@@ -162,6 +205,12 @@ scan-sim-fails: verify-placed-netlist
 	  echo "$$case: the scan run fails, as it must"; \
 	done
 
+# Scan shift run of the final layout, with the chain record of the stitch
+.PHONY: scan-sim-final
+scan-sim-final: $(VERIFY_DIR)/netlist_6_final.v
+	$(MAKE) --no-print-directory verify-scan-sim SCAN_NETLIST=$(VERIFY_DIR)/netlist_6_final.v \
+	  SCAN_LOG=$(VERIFY_DIR)/scan_final.log
+
 x-sim:
 	$(MAKE) --no-print-directory verify-x-sim
 
@@ -185,7 +234,7 @@ FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 ROUTED_PICTURE = doc/figures/bime_routed.png
 CLOCK_TABLE = runs/clock_tree.csv
 SIGNOFF_OUT = $(BUILD)/signoff/full
-SIGNOFF_SCRIPTS = occ-sim check-clocks check-floorplan check-slvt
+SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points
 
 .PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
 
@@ -195,7 +244,7 @@ gds: flow-final
 
 # Skew and insertion delay of mclk and lclk in the given modes and corners, one session each
 clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
-  echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,verdict" > $(3) && \
+  echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,verdict" > $(3) && \
   failed=0; for mode in $(5); do for corner in $(6); do \
     if [ $$corner = SS ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
     log=$(BUILD)/clocks/$(4)_$${mode}_$$corner.log; \
@@ -232,16 +281,11 @@ routed-picture: flow-final
 	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE_FILE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl
 
-# scan-sim and x-sim run where the Makefile has them (make -q exits 2 on a target it lacks)
 signoff:
 	$(MAKE) flow-final
 	status=0; \
 	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
-	for target in scan-sim x-sim; do \
-	  $(MAKE) -q $$target > /dev/null 2>&1; \
-	  if [ $$? -ne 2 ]; then $(MAKE) $$target || status=1; else echo "no target $$target"; fi; \
-	done; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
 
 # Murphi models of the protocol and the filter bank pipeline (rumur and gcc must be installed)

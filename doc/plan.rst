@@ -594,9 +594,14 @@ after MY). Signals route on M1 to M7, and M8 and M9 carry power only.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps joining M6 to M8 (both
-horizontal), and M8 and M9 straps for the supply only, denser over the north half, with a macro grid
-on M5 over every SRAM to reach its M4 supply pins.
+The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 straps every 10.8 um joining M6
+to M8 (both horizontal), and M8 and M9 meshes for the supply only, with a macro grid on M5 over
+every SRAM to reach its M4 supply pins. Every layer from M5 up has about 0.4 ohm a square, so a
+mesh's resistance is set by the share of its layer that each net covers. The M8 and M9 meshes
+carry no signals, so each net covers 25% of them (2 um straps, the widest the rules allow, every
+8 um). The 8 um pitch fits the bump array, since the 20 um offset between the VDD and VSS bumps is
+an odd number of half pitches: each 16 um bump pad is centred on an M9 strap of its own net, and
+sign-off feeds each bump at 27 points on that strap under the pad.
 
 .. list-table::
    :header-rows: 1
@@ -622,8 +627,10 @@ on M5 over every SRAM to reach its M4 supply pins.
 We split the 14 mV as 3 mV in the M8 and M9 mesh, 6 mV in the via stacks and M5 to M7 straps, and
 5 mV in the rails and the macro grid. With M2 and M1 rails in parallel (about 28 ohm per um), a
 row current of 0.75 uA per um and M5 straps every 10.8 um, the rail drop is about 0.3 mV, so the
-margin lies in the via stacks and the macro grid over the filter row (estimate). The IR check runs on
-the first floorplan with the macro powers above, and the strap widths are set from it.
+margin lies in the via stacks and the macro grid over the filter row (estimate). The first grid, with
+M8 and M9 straps covering 8% of their layers, dropped 2.6% on VDD and 2.9% on VSS at sign-off
+(runs/, run 012), about three times the share planned for the mesh, which is what set the meshes'
+present density.
 
 Scan
 ----

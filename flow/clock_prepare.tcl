@@ -27,35 +27,37 @@ puts "clock_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off thei
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-# Clock wire estimate
-# The platform estimates clock wires at 51 ohm per um, the lowest layers' figure. The trunks
-# route on M6 and M7 and the leaf nets mostly on M3 to M5, so the tree is built against M5's
-# resistance and capacitance. Against the platform's figure the builder added buffer levels:
-# run 008 had eight below each controller and an mclk insertion of 405 ps in capture at SS.
-set_wire_rc -clock -layer M5
-
-# Controller cells on the clock path
-# In capture the clock passes each controller's pulse gate, OR and output mux, which the RTL
-# wrappers give as the smallest RVT cells; with them the controller took about 55 ps more than
-# the functional path at SS (run 008). They are swapped here for SLVT cells of the same function
-# and pins with more drive. The scan-clock gate and the select inverter are off the fast path.
-set occ_swaps {
-  u_pulse_gate.u_icg ICGx2_ASAP7_75t_SL
-  u_test_or.u_or OR2x4_ASAP7_75t_SL
-  u_out_mux.u_mux AO22x2_ASAP7_75t_SL
+# Clock gates and controller cells on the clock path
+# The RTL wrappers give the clock gates, and each controller's OR and output mux, as the smallest
+# RVT cells. In run 008 the controller took about 55 ps more in capture than the functional path
+# at SS, and the latest registers of run 013 sat behind a functional gate that took 39 ps. Each is
+# swapped here, ahead of the tree, for an SLVT cell of the same function and pins with more drive.
+# The scan-clock gates and the select inverters stay, being off the fast path.
+set swaps {
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL
+  OR2x2_ASAP7_75t_R OR2x4_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL
 }
 set swapped 0
-foreach occ {u_occ_mclk u_occ_lclk} {
-  foreach {cell master_name} $occ_swaps {
-    set inst [$block findInst $occ.$cell]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "clock_prepare: $occ.$cell or $master_name not found"
-    }
-    if {![$inst swapMaster $master]} {
-      error "clock_prepare: $occ.$cell could not take $master_name"
-    }
-    incr swapped
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.u_scan_gate.* $name]} {
+    continue
   }
+  if {![regexp {\.u_(icg|or|mux)$} $name]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $swaps $master_name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [dict get $swaps $master_name]]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "clock_prepare: $name could not take [dict get $swaps $master_name]"
+  }
+  incr swapped
 }
-puts "clock_prepare: $swapped controller cells on the clock path swapped to SLVT"
+if {$swapped == 0} {
+  error "clock_prepare: no clock gate or controller cell found to swap"
+}
+puts "clock_prepare: $swapped clock gates and controller cells swapped to SLVT"

@@ -56,6 +56,22 @@ proc clock_sinks {clock} {
   return $sinks
 }
 
+# Arrival at the clock pin
+# The constraints' driving cell adds its own delay (about 19 ps at SS) ahead of the pin, which
+# the timer reports on the pin's wire. Insertion is counted from the input of the first cell
+# behind the pin, so that delay and the pin's few microns of wire are left out.
+proc pin_arrival {clock} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    puts "MISS $clock: no cell behind the clock pin"
+    exit 1
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
 # Figures
 set failed 0
 set table [open $::env(CLOCK_TABLE) a]
@@ -75,10 +91,11 @@ foreach clock {mclk lclk} {
     incr failed
     continue
   }
+  set reference [pin_arrival $clock]
   set all [concat $register_arrivals $sram_arrivals]
-  set insertion [tcl::mathfunc::max {*}$all]
+  set insertion [expr {[tcl::mathfunc::max {*}$all] - $reference}]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
-  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $reference}]
   set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
   if {[llength $sram_arrivals]} {
     set sram_advance [expr {$register_mean - [tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
@@ -90,9 +107,9 @@ foreach clock {mclk lclk} {
     set verdict miss
     incr failed
   }
-  set row [format "%s,%s,%s,%d,%d,%.1f,%.1f,%.1f,%.1f,%.1f,%s" $clock $mode $corner \
+  set row [format "%s,%s,%s,%d,%d,%.1f,%.1f,%.1f,%.1f,%.1f,%.1f,%s" $clock $mode $corner \
     [llength $register_arrivals] [llength $sram_arrivals] $insertion $skew $register_skew \
-    $register_mean $sram_advance $verdict]
+    $register_mean $sram_advance $reference $verdict]
   puts $table $row
   puts [format "%s %s %s %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), registers %.1f ps, SRAMs %.1f ps early" \
     [string toupper $verdict] $clock $mode $corner $insertion $insertion_limit $skew $skew_limit \
