@@ -27,9 +27,10 @@ FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # laypnr options of the flow's steps
 # -virtual_cts times placement against the latency of the tree still to be built (early clock
 # estimation). The tree is built from SLVT buffers, its skew bounded by -max_skew (ps) and its
-# trunk rule given by clock_finish.tcl, so the tree builder applies none.
+# trunk rule given by clock_finish.tcl, so the tree builder applies none. BUFx4f is left out:
+# in run 014 one drove 18 fF at a 54 ps slew in the branch of the latest 1,200 mclk registers.
 FLOW_PLACE_ARGS = -virtual_cts
-FLOW_CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+FLOW_CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none
 FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -124,8 +125,15 @@ FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: flow-cts flow-grt flow-route flow-final
 
+# The tree is built again when its options change
+FLOW_CTS_STAMP = $(FLOW_DIR)/cts_args
+
 flow-cts: flow-place
 	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl flow/mode_hold.tcl)
+	@echo '$(FLOW_CTS_ARGS)' > $(FLOW_CTS_STAMP).new; \
+	if ! cmp -s $(FLOW_CTS_STAMP).new $(FLOW_CTS_STAMP); then \
+	  echo "tree options changed: 4_1_cts.odb again"; rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi; \
+	mv $(FLOW_CTS_STAMP).new $(FLOW_CTS_STAMP)
 	$(FLOW_ORFS) cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_1_cts.modes
 

@@ -5,6 +5,9 @@ SIM_FLAGS = --threads 1
 SIM_TOP = --top
 SIM_SEED = --seed
 
+# Netlist runs in zero delay, with the specify blocks of the kit's cell models off
+SIM_NETLIST_FLAGS = --threads 1 -nospecify
+
 VERILATE = verilator --binary --timing --no-sched-zero-delay -j 4
 VERILATE_TOP = --top-module
 VERILATE_DIR = --Mdir
