@@ -246,7 +246,8 @@ gds: flow-final
 clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
   echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,verdict" > $(3) && \
   failed=0; for mode in $(5); do for corner in $(6); do \
-    if [ $$corner = SS ]; then libs="$$SLOW_LIB_FILES"; else libs="$$FAST_LIB_FILES"; fi; \
+    case $$corner in SS) libs="$$SLOW_LIB_FILES";; FF) libs="$$FAST_LIB_FILES";; \
+      TT) libs=$$(echo "$$SLOW_LIB_FILES" | sed 's/_SS_/_TT_/g');; esac; \
     log=$(BUILD)/clocks/$(4)_$${mode}_$$corner.log; \
     CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
     CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=constraints/bime.sdc CLOCK_PLATFORM=$$PLATFORM_DIR CLOCK_TABLE=$(3) \
@@ -255,7 +256,7 @@ clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
   done; done; test $$failed -eq 0
 
 check-clocks: flow-final $(FLOW_VARIABLES)
-	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final,func capture,SS FF)
+	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final,func capture,SS TT FF)
 
 # The check must fail on the placed design, whose clock nets have no tree yet
 check-clocks-fails: flow-placed-def $(FLOW_VARIABLES)
@@ -270,11 +271,17 @@ check-slvt-fails:
 
 # The IR check's feed points in the sign-off configuration against the bump array, and a bad case
 .PHONY: feed-points feed-points-fails
-feed-points:
-	python3 scripts/bump_sources.py --check signoff/bime.toml
+feed-points: $(FLOW_VARIABLES)
+	. $(FLOW_VARIABLES) && set -- $$DIE_AREA && python3 scripts/bump_sources.py --check --die $$3 $$4 signoff/bime.toml
 
-feed-points-fails:
-	python3 scripts/bump_sources.py --check tests/cases/feed_points_bad.toml; test $$? -eq 1
+feed-points-fails: $(FLOW_VARIABLES)
+	. $(FLOW_VARIABLES) && set -- $$DIE_AREA && python3 scripts/bump_sources.py --check --die $$3 $$4 \
+	  tests/cases/feed_points_bad.toml; test $$? -eq 1
+
+# The feed points written again for the die of flow/config.mk
+.PHONY: feed-points-write
+feed-points-write: $(FLOW_VARIABLES)
+	. $(FLOW_VARIABLES) && set -- $$DIE_AREA && python3 scripts/bump_sources.py --die $$3 $$4 signoff/bime.toml
 
 routed-picture: flow-final
 	mkdir -p $(dir $(ROUTED_PICTURE))
@@ -313,7 +320,8 @@ model-faults:
 	$(MURPHI_FAULTS) $(PIPELINE_LOAD) --fault WALK_NO_TURN model/murphi/bime_pipeline.m
 
 # Continuous integration
-# The reference model's self-test, sign-off's source checks with mutants, the flow through global
+# The reference model's self-test, the feed-point check, sign-off's source checks with coverage
+# (from RTL freeze on) and mutants, the flow through global
 # placement with the floorplan check, the equivalence of the placed netlist with the RTL, and
 # sign-off's early run on the placed DEF. Any failure stops the run.
 CI_OUT = $(BUILD)/signoff/ci
@@ -323,7 +331,7 @@ model-test:
 	python3 model/test_bime_model.py
 
 ci: model-test feed-points feed-points-fails
-	signoff run signoff/bime.toml --only lock,design,bench,mutants --out $(CI_OUT) -j 8
+	signoff run signoff/bime.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-fails
 	$(MAKE) equivalence

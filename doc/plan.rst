@@ -390,6 +390,16 @@ pin closest to 40 ps ahead of the mean register arrival. The controllers' own ce
 directly on their clock pins, with no buffer ahead of the output mux. cfg_clk and scan_clk get
 trees of their own. The measured skew and insertion delay of each run are kept in runs/.
 
+The clock wrappers instantiate the smallest RVT cells. Before the tree is built, the layout swaps
+every functional clock gate (ICGx2), each controller's pulse gate, OR and output mux, and the
+register port's clock mux for SLVT cells of the same function. The tree is built from SLVT
+BUFx8, BUFx12f and BUFx16f. BUFx4f is left out because one of them, driving 18 fF at the fourth
+level, made a branch of 1,200 registers the latest in run 014. Insertion is counted from the input
+of the first cell behind the clock pin, so it leaves out the delay of the driving cell that the
+constraints put ahead of the pin (19 ps at SS). In run 016, mclk reaches its registers by 304 ps
+in func and 336 ps in capture at SS, with 50 ps of skew. The controller adds 32 ps in capture,
+against 55 ps before the swap.
+
 Modes and timing exceptions
 ---------------------------
 

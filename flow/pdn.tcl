@@ -21,12 +21,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
 
 # M9 mesh
-# A VSS and a VDD strap every 8 um, 2 um wide (the widest M9 shape). The pitch divides the bump array's 40 um and
-# its 20 um offset between the nets an odd number of half pitches, so that, with the array
-# centred on the die, each VDD bump's pad is centred on a VDD strap (x = 14.66 + 40i) and each
-# VSS bump's pad on a VSS strap (x = 34.66 + 40i). The first strap from the core's west edge
-# is VSS.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 8.5
+# A VSS and a VDD strap every 8 um, 2 um wide (the widest M9 shape). The bump array is centred
+# on the die, with VDD bumps at x = centre - 130 + 40i and VSS bumps 20 um east of them. The
+# 20 um is an odd number of half pitches, so each bump's pad is centred on a strap of its own
+# net. The offset places the first strap, VSS, 4 um west of a VDD strap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_centre [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset [expr {fmod($die_centre - 130.0 - 4.0 - $core_lx, 8.0) + 8.0}]
+set m9_offset [expr {round($m9_offset * $dbu) / double($dbu)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset $m9_offset
 
 # M8 mesh
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.6

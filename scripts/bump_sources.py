@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write the supply feed points of sign-off's IR check into signoff/bime.toml.
 
-The specification's bump array: VDD and VSS bumps on M9, each net on a 40 um grid centred on
-the die, the VSS grid offset by 20 um in x and y. Each bump is a 16 um square pad centred on an
+The specification's bump array: VDD and VSS bumps on M9, each net on a 40 um grid, the VSS grid
+offset by 20 um in x and y, the whole array of 7 by 4 bumps a net centred on the die (die width
+and height in um are the arguments). Each bump is a 16 um square pad centred on an
 M9 strap of its own net (2 um wide, the power grid's M9 mesh). Its vias to the strap are the feed
 points: three columns across the strap and nine rows 2 um apart along it, inside the pad.
 
@@ -14,8 +15,6 @@ it differs from what it would write.
 import argparse
 import sys
 
-VDD_ORIGIN = (14.66, 20.72)
-VSS_ORIGIN = (34.66, 40.72)
 PITCH = 40.0
 COLUMNS = 7
 ROWS = 4
@@ -25,6 +24,15 @@ ROW_STEP = 2.0
 
 BEGIN = "# Feed points: begin (written by scripts/bump_sources.py)"
 END = "# Feed points: end"
+
+
+def origins(width, height):
+    """Centres of the south-west VDD and VSS bumps."""
+    span_x = PITCH * (COLUMNS - 1) + PITCH / 2
+    span_y = PITCH * (ROWS - 1) + PITCH / 2
+    vdd = (width / 2 - span_x / 2, height / 2 - span_y / 2)
+    vss = (vdd[0] + PITCH / 2, vdd[1] + PITCH / 2)
+    return vdd, vss
 
 
 def points(origin):
@@ -41,10 +49,10 @@ def points(origin):
     return result
 
 
-def block():
+def block(width, height):
     lines = [BEGIN, "[power]"]
-    for net, origin in (("VDD", VDD_ORIGIN), ("VSS", VSS_ORIGIN)):
-        items = ['["M9", %.2f, %.2f]' % point for point in points(origin)]
+    for net, origin in zip(("VDD", "VSS"), origins(width, height)):
+        items = ['["M9", %.3f, %.3f]' % point for point in points(origin)]
         lines.append("sources.%s = [" % net)
         for start in range(0, len(items), 4):
             lines.append("  " + ", ".join(items[start:start + 4]) + ",")
@@ -57,6 +65,7 @@ def block():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("toml")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     with open(args.toml) as handle:
@@ -69,7 +78,7 @@ def main():
     if last < first:
         print("bump_sources: the end marker comes before the begin marker", file=sys.stderr)
         return 1
-    new = text[:first] + block() + text[last + 1:]
+    new = text[:first] + block(*args.die) + text[last + 1:]
     if args.check:
         if new != text:
             print("bump_sources: %s differs from the generated feed points" % args.toml)
@@ -78,7 +87,9 @@ def main():
         return 0
     with open(args.toml, "w") as handle:
         handle.write("\n".join(new) + "\n")
-    print("bump_sources: %d feed points a net written" % len(points(VDD_ORIGIN)))
+    vdd, vss = origins(*args.die)
+    print("bump_sources: %d feed points a net written, first VDD bump at (%.3f, %.3f), first VSS bump at (%.3f, %.3f)"
+          % (len(points(vdd)), vdd[0], vdd[1], vss[0], vss[1]))
     return 0
 
 
