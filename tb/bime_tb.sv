@@ -594,6 +594,100 @@ module bime_tb;
     tracker_high_tags_walk();
     recalls_across_walk();
     walk_with_recalls();
+    for (int bank = 0; bank < 4; bank++)
+      credit_pools(bank);
+  endtask
+
+  // A held answer of the given tag, or the oldest held one for a negative tag, is given now.
+  function automatic bit answer_now(int tag);
+    foreach (responses[index])
+      if (!responses[index].stray && responses[index].ready_cycle > lclk_cycle &&
+          (tag < 0 || responses[index].tag == tag)) begin
+        responses[index].ready_cycle = lclk_cycle;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // lclk cycles until the first snoop of the watched line, at most the given number
+  task automatic wait_watched(int cycles);
+    for (int cycle = 0; cycle < cycles && watched_snoops == 0; cycle++)
+      @(negedge lclk);
+  endtask
+
+  // A walk of a page whose lines host 3 holds presents a snoop for every entry, and host 3 answers
+  // them only when told. Requests in the given bank that need snoops then show its credit pool.
+  task automatic credit_pools(int bank);
+    int unsigned serials [$];
+    int unsigned serial;
+    int unsigned walk;
+    int unsigned taken;
+    int released;
+    int free_tag;
+    page_t page;
+    line_t line_one;
+    line_t line_two;
+    page = DIRECTED_PAGE + 28'h3C0 + 4 * bank;
+    line_one = set_line(bank, 8'hB0, 24'hD40 + 2 * bank);
+    line_two = set_line(bank, 8'hB1, 24'hD41 + 2 * bank);
+    free_tag = (4 + 5 * bank) % tracker_depth;
+    for (int index = 0; index < tracker_depth; index++)
+      serials.push_back(host_read(3, make_line(page, index), 0));
+    serials.push_back(host_read(2, line_one, 0));
+    serials.push_back(host_read(1, line_two, 0));
+    serials.push_back(host_read(2, line_two, 0));
+    wait_requests(serials, "credit pool setup");
+    wait_lclk(50);
+    snoop_delay_min[3] = 15000;
+    snoop_delay_max[3] = 15000;
+    u_regs.migrate(page, new_frame(), walk);
+    wait_snoops(tracker_depth, "walk holding every snoop entry");
+    wait_lclk(50);
+
+    // One entry freed while every other is held. The request waits in L1 behind a full completion
+    // path (18 completions fill the downstream FIFO and the lk_cpl skid buffer), its bank counts as
+    // busy and takes the entry as a credit, so its snoop leaves with no further answer.
+    taken = responses_taken;
+    if (!answer_now(free_tag))
+      fail($sformatf("no held answer carries snoop tag %0d", free_tag));
+    for (int cycle = 0; cycle < 100 && responses_taken == taken; cycle++)
+      @(negedge lclk);
+    cpl_hold = 1;
+    for (int index = 0; index < 18; index++)
+      serials.push_back(host_read(1, make_line(page + 1 + index / 16, 4 * (index % 16) + (bank + 1) % 4), 0));
+    wait_lclk(200);
+    watched_line = line_one;
+    watched_snoops = 0;
+    serial = host_read(0, line_one, 1);
+    wait_lclk(300);
+    cpl_hold = 0;
+    wait_watched(300);
+    if (watched_snoops == 0)
+      fail($sformatf("a request held in L1 of bank %0d with one snoop entry free did not send its snoop", bank));
+    wait_requests(serials, "completions behind the held lk_cpl");
+    wait_request(serial, "read own with one entry free");
+
+    // One entry free and a request that needs two. It waits until its bank's pool holds four
+    // credits again, so its snoops leave only after three more entries have been freed.
+    watched_line = line_two;
+    watched_snoops = 0;
+    serial = host_read(0, line_two, 1);
+    wait_watched(100);
+    released = 0;
+    while (watched_snoops == 0 && released < 5) begin
+      void'(answer_now(-1));
+      released++;
+      wait_watched(100);
+    end
+    if (released != 3)
+      fail($sformatf("a request of bank %0d short of credits sent its snoops after %0d freed entries, expected 3 (a full pool of 4)",
+                     bank, released));
+    while (answer_now(-1));
+    wait_request(serial, "read own short of credits");
+    wait_migration(walk, "walk holding every snoop entry");
+    snoop_delay_min[3] = 10;
+    snoop_delay_max[3] = 30;
+    release_all();
   endtask
 
   // request recalls in every bank, one after another, for as long as a cached page is walked
@@ -1063,6 +1157,34 @@ module bime_tb;
     release_all();
   endtask
 
+  // A read own by a sharer keeps that sharer in the filter while its recall of the other sharer is
+  // out, so a walk of the page that starts meanwhile snoops the requester too before the fill.
+  // The line sits in the given way of its set, behind lines of other pages.
+  task automatic walk_beside_own_recall(int bank, int way);
+    int unsigned serials [$];
+    int unsigned reader;
+    int unsigned serial;
+    int set;
+    line_t line;
+    set = 8'h70 + 4 * bank + way % 4;
+    for (int other = 0; other < way; other++)
+      serials.push_back(host_read(2, set_line(bank, set, 24'hC00 + other), 0));
+    wait_requests(serials, "set fill ahead of the line");
+    line = set_line(bank, set, 24'hC80 + 8 * bank + way);
+    take_line(0, line, 0);
+    take_line(1, line, 0);
+    snoop_delay_min[1] = 400;
+    snoop_delay_max[1] = 400;
+    reader = host_read(0, line, 1);
+    wait_snoops(1, "recall of the other sharer");
+    u_regs.migrate(line[33:6], new_frame(), serial);
+    wait_migration(serial, "walk beside an own recall");
+    wait_request(reader, "read own across the walk of its page");
+    snoop_delay_min[1] = 10;
+    snoop_delay_max[1] = 30;
+    release_all();
+  endtask
+
   // back-to-back recalls in two banks behind a full wait queue (review R4)
   task automatic two_bank_recalls(int round);
     int unsigned serials [$];
@@ -1092,6 +1214,10 @@ module bime_tb;
     u_regs.engine_on = 1;
     for (int round = 0; round < 8; round++)
       request_at_command(round);
+    for (int bank = 0; bank < 4; bank++) begin
+      walk_beside_own_recall(bank, 0);
+      walk_beside_own_recall(bank, 1 + 2 * bank);
+    end
     request_bound = 4000;
     for (int round = 0; round < 4; round++)
       two_bank_recalls(round);
@@ -1246,10 +1372,44 @@ module bime_tb;
     u_regs.expect_read(REG_MIG_SRC, 32'h0ABC_DEF1, "MIG_SRC");
     u_regs.expect_read(REG_ID | 8'h3, ID_VALUE, "ID at byte address 3");
 
+    for (int bank = 0; bank < 4; bank++)
+      unchanged_rows(bank);
+
     // cfg_clk cycles from reg_req to reg_ack of the accesses answered on the mclk side
     $display("errors: %0d register accesses answered on the mclk side", u_regs.ack_cycles_count);
     $display("FIGURE reg_ack_cycles_max %0d", u_regs.ack_cycles_max);
 
+  endtask
+
+  // A lookup that changes no field writes nothing, so an entry that INJECT left with bad parity is
+  // counted again by every lookup of its row until one changes the row. Host 0 fills a set, which
+  // leaves the NRU bit on way 0 alone; a read shared of ways 1 to 7 by that sharer, or an evict by
+  // a host that holds nothing, then changes no field.
+  task automatic unchanged_rows(int bank);
+    line_t lines [8];
+    int injected;
+    injected = 1 + (3 * bank) % 7;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, 8'hE4 + bank, 24'hA00 + way);
+      take_line(0, lines[way], 0);
+    end
+    u_regs.write(REG_INJECT, 1);
+    take_line(1, lines[injected], 0);
+    u_regs.expect_read(REG_INJECT, 0, "INJECT after the filter write");
+    for (int way = 1; way < 8; way++) begin
+      take_line(0, lines[way], 0);
+      expect_parity++;
+    end
+    wait_request(host_evict(3, lines[7 - bank]), "evict of a line the host does not hold");
+    expect_parity++;
+    expect_flags[0] = 1;
+    check_counter(REG_ERR_PARITY, expect_parity, $sformatf("ERR_PARITY after lookups of bank %0d that change nothing", bank));
+
+    // the second sharer's evict changes the row, and its write makes the parity good
+    wait_request(host_evict(1, lines[injected]), "evict of the injected entry's second sharer");
+    expect_parity++;
+    take_line(0, lines[injected], 0);
+    check_counter(REG_ERR_PARITY, expect_parity, $sformatf("ERR_PARITY after a row write in bank %0d", bank));
   endtask
 
   // eviction data crossing a migration (review S1)
@@ -1527,6 +1687,7 @@ module bime_tb;
     end
     wait_lclk(1500);
     test_mode_reset();
+    capture_clear();
   endtask
 
   // wait for a transfer about to happen on lk_snp (which 1) or lk_cpl (which 0), then return the
@@ -1566,6 +1727,58 @@ module bime_tb;
     lclk_rst_n = 0;
     cfg_rst_n = 0;
     test_mode = 0;
+    wait_lclk(20);
+    startup();
+  endtask
+
+  // In test mode lclk reaches the north port flops only as the controller's two capture pulses,
+  // gated lclk cycles that follow scan_en's fall through its synchronizer and an eight-cycle wait.
+  // lclk_rst_n, which acts directly in test mode, therefore closes the ports at a rising edge of
+  // lclk, at the first pulse and not before. A scan_en pulse inside a low phase of scan_clk arms
+  // the controllers without a shift edge, so every flop keeps its functional state.
+  task automatic capture_clear();
+    int rises;
+    quiesce("before capture");
+    while (lk_req_ready !== 1'b1)
+      @(negedge lclk);
+    test_mode = 1;
+    lclk_pulses_only = 1;
+    wait_lclk(8);
+    lclk_rst_n = 0;
+    wait_lclk(8);
+    if (lk_req_ready !== 1'b1 || lk_rsp_ready !== 1'b1)
+      fail("in test mode lclk_rst_n closed the north ports with no capture pulse");
+
+    @(negedge scan_clk);
+    #(0.5);
+    scan_en = 1;
+    #(3.0);
+    scan_en = 0;
+    rises = 0;
+    while (lk_req_ready === 1'b1 && rises < 20) begin
+      @(lclk);
+      #(0.05 * lclk_period_ns);
+      if (lclk)
+        rises++;
+    end
+    if (lk_req_ready === 1'b1)
+      fail("no capture pulse closed the north ports within 20 lclk cycles of scan_en falling");
+    else if (lclk !== 1'b1)
+      fail("a capture pulse closed the north ports at a falling edge of lclk");
+    else if (rises < 10)
+      fail($sformatf("a capture pulse closed the north ports at lclk edge %0d after scan_en fell, inside the controller's wait",
+                     rises));
+    if (lk_rsp_ready !== 1'b0)
+      fail("the capture pulse that cleared lk_req_ready left lk_rsp_ready high");
+    wait_lclk(20);
+    if (lk_req_ready !== 1'b0 || lk_rsp_ready !== 1'b0)
+      fail("the north ports opened again in capture with lclk_rst_n low");
+
+    // leave test mode as at power-up
+    assert_mclk_reset();
+    cfg_rst_n = 0;
+    test_mode = 0;
+    lclk_pulses_only = 0;
     wait_lclk(20);
     startup();
   endtask
@@ -1622,6 +1835,7 @@ module bime_tb;
     int unsigned serial;
     bit [31:0] status;
     page_t page;
+    longint release_cycle;
     set_snoop_delay(2, 40);
     set_ready_percent(90);
     start_mixed_traffic();
@@ -1645,9 +1859,14 @@ module bime_tb;
       repeat (4 + random_below(6)) @(posedge cfg_clk);
       random_delay();
       cfg_rst_n = 1;
+      release_cycle = cfg_cycle;
 
-      // an access in the first cfg_clk cycle after the reset ends
+      // An access in the first cfg_clk cycle after the reset ends. The release passes the two
+      // flops of the reset synchronizer, and the ID read then takes its usual two edges.
       u_regs.expect_read(REG_ID, ID_VALUE, "ID after cfg reset");
+      if (u_regs.ack_rise_cycle - release_cycle != 4)
+        fail($sformatf("the ID read raised as cfg_rst_n rose is acknowledged at cfg_clk edge %0d after the release, expected the 4th",
+                       u_regs.ack_rise_cycle - release_cycle));
       u_regs.expect_read(REG_MIG_SRC, 0, "MIG_SRC after cfg reset");
       u_regs.expect_read(REG_MIG_DST, 0, "MIG_DST after cfg reset");
       u_regs.read(REG_STATUS, status);

@@ -149,7 +149,8 @@ module bime_tb_hosts
       fail("a north port valid or ready is unknown");
 
     // ports idle in reset
-    idle = mclk_rst_n !== 1'b1 || low_edges >= 5;
+    // In test mode lclk reaches the port flops only as capture pulses, so lclk_rst_n acts at a pulse.
+    idle = mclk_rst_n !== 1'b1 || (low_edges >= 5 && !lclk_pulses_only);
     if (idle && (snp_fire || cpl_fire || req_fire || rsp_fire))
       fail($sformatf("north port transfer while a reset holds it (mclk_rst_n %b, lclk_rst_n low for %0d edges)",
                      mclk_rst_n, low_edges));

@@ -148,6 +148,9 @@ package bime_tb_pkg;
   longint snoop_first_cycle = -1;
   longint response_last_cycle;
   int unsigned responses_dirty;
+  int unsigned responses_taken;
+  line_t watched_line;
+  int unsigned watched_snoops;
   int unsigned snoops_racing_reads;
   int unsigned tag_uses [32];
   int unsigned wave_answered;
@@ -205,6 +208,7 @@ package bime_tb_pkg;
   int unsigned data_valid_percent = 100;
   bit wr_hold;
   bit remap_hold;
+  bit lclk_pulses_only;
   int unsigned read_latency_min = 16;
   int unsigned read_latency_max = 24;
 
@@ -608,6 +612,8 @@ package bime_tb_pkg;
         if (outstanding[key].host == host && outstanding[key].line == line &&
             (outstanding[key].op == OP_READ_SHARED || outstanding[key].op == OP_READ_OWN))
           snoops_racing_reads++;
+      if (line == watched_line)
+        watched_snoops++;
       snoops[tag].active = 1;
       tag_uses[tag]++;
       snoops[tag].host = host[1:0];
@@ -662,6 +668,7 @@ package bime_tb_pkg;
         fail($sformatf("bench error: response for tag %0d with no snoop outstanding", response.tag));
       snoops[response.tag].active = 0;
       snoops_outstanding--;
+      responses_taken++;
       if (read_after_answer.exists(response.tag)) begin
         read_after_answer.delete(response.tag);
         void'(new_request(snoops[response.tag].host, OP_READ_SHARED, snoops[response.tag].line));

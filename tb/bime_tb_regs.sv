@@ -43,6 +43,7 @@ module bime_tb_regs
   bit pop_uncertain;
   longint ack_cycles_max;
   longint ack_cycles_count;
+  longint ack_rise_cycle;
 
   initial begin
     reg_req = 0;
@@ -60,6 +61,7 @@ module bime_tb_regs
     pop_uncertain = 0;
     ack_cycles_max = 0;
     ack_cycles_count = 0;
+    ack_rise_cycle = 0;
   end
 
   // four-phase handshake checks
@@ -82,6 +84,10 @@ module bime_tb_regs
         ack_seen = 0;
     end
   end
+
+  // cfg_clk edge at which reg_ack last rose
+  always @(posedge reg_ack)
+    ack_rise_cycle = cfg_cycle;
 
   // The requester is reset with the port: a cfg reset drops reg_req at once.
   always @(negedge cfg_rst_n) begin
