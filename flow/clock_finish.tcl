@@ -95,6 +95,37 @@ foreach port {mclk lclk} {
     }
   }
   puts "clock_finish: [$root getName] drives [llength $sinks] controller pins of $port, [llength $chain] buffers taken out"
+
+  # A controller far from its pin gets a buffer of its own beside it. The placer put the lclk
+  # controller 220 um from its pin, near the test pins, and the unbuffered wire gave its flops
+  # a clock slew of 155 ps at TT (run 016).
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [pin_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [pin_center [$root findITerm Y]] root_x root_y
+  set distance [expr {(abs($centre_x - $root_x) + abs($centre_y - $root_y)) / double($dbu)}]
+  if {$distance > 150} {
+    set name controller_clock_buffer_$port
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_finish: %s is %.0f um from the %s controller, %s added beside it" \
+      [$root getName] $distance $port $name]
+  }
 }
 
 estimate_parasitics -placement
