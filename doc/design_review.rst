@@ -248,20 +248,23 @@ Testbench runs
      - Sustained uncached migrations with four slots busy, which measure the page rate and give the
        activity for power
    * - cached
-     - Cached pages, one of them with every fourth line held by two hosts, all in bank 0, and walks
-       beside request recalls
+     - Cached pages, one of them with every fourth line held by two hosts, all in bank 0, walks
+       beside request recalls, and in each bank the credit pool topped up from freed entries while
+       the bank is busy in L1
    * - collide
      - Hot lines and an over-full set, a request right behind a lookup that picks its line as victim,
        evict and read own of one line behind a victim choice
    * - order
      - A snoop behind a completion that lk_cpl holds back, requests to a page in the cycle its
-       command is taken, back-to-back recalls in two banks behind a full wait queue
+       command is taken, back-to-back recalls in two banks behind a full wait queue, and a walk
+       that starts beside a sharer's own recall
    * - latency
      - Lookup latency at the pins of requests that meet no wait, against the interface
        specification's 16 lclk cycles
    * - errors
      - Bad opcodes, stray, duplicate and erroneous responses (a duplicate while its write-back waits
-       for mc_wr), parity injection and the error registers
+       for mc_wr), parity injection and the error registers, and lookups that change no field and
+       so leave a bad row unwritten
    * - review
      - Evictions crossing a migration, a remap that reuses a freed frame, write-backs and page copies
        under mc_wr back-pressure, a full completion queue
@@ -269,6 +272,20 @@ Testbench runs
      - Mixed random traffic with migrations of the pages in use and varying back-pressure
    * - reset_mclk, reset_lclk, reset_cfg
      - Each reset alone in mid-traffic (lclk between the beats of a dirty answer and at many phases
-       against lk_snp) and an access in the first cycle after release
+       against lk_snp) and an access in the first cycle after release (the ID read of reset_cfg
+       acknowledged at the fourth cfg_clk edge), and in reset_mclk the capture pulses that close
+       the north ports after a scan_en pulse in test mode
    * - murphi
      - The counterexamples of both Murphi models, M1 to M7 and P1 to P5, each driven at the ports
+
+Open after RTL freeze
+---------------------
+
+The interface specification says that a lookup which leaves its way valid clears that way's NRU
+bit (Requests and the filter). The RTL writes a row only when its state or presence changes, so
+a re-read by a host that already shares the line leaves the way's NRU bit set, and the way can
+be the next victim where the reference model picks another. Filter contents and coherence are
+unaffected, but a recently used line can be recalled early. No bench check covers it, since it
+would fail on the frozen RTL. Either the specification's wording or the RTL must change, by a
+reasoned RTL change after freeze.
+

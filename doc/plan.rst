@@ -396,9 +396,14 @@ register port's clock mux for SLVT cells of the same function. The tree is built
 BUFx8, BUFx12f and BUFx16f. BUFx4f is left out because one of them, driving 18 fF at the fourth
 level, made a branch of 1,200 registers the latest in run 014. Insertion is counted from the input
 of the first cell behind the clock pin, so it leaves out the delay of the driving cell that the
-constraints put ahead of the pin (19 ps at SS). In run 016, mclk reaches its registers by 304 ps
-in func and 336 ps in capture at SS, with 50 ps of skew. The controller adds 32 ps in capture,
-against 55 ps before the swap.
+constraints put ahead of the pin (19 ps at SS). Neither controller stands at the middle of its
+edge as first planned. The placer puts both next to the test pins, 100 um (mclk) and 217 um (lclk)
+from their clock pins, and the lclk controller gets a BUFx16f of its own beside it. In run 021, mclk
+reaches its registers by 305 ps in func and 337 ps in capture at SS, with 50 ps of skew, and lclk
+by 286 and 321 ps. The controller adds 32 ps in capture, against 55 ps before the swap. The
+margin to 350 ps depends on how the tree builder clusters a placement: the trial outline of run
+017 and the placements with the controllers held at their pins (runs 018 and 019) missed
+insertion or skew.
 
 Modes and timing exceptions
 ---------------------------

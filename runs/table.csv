@@ -28,3 +28,10 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 011,cb837c3,placement,shift,SS,237.0,0.0,14.5,,,,,
 011,cb837c3,placement,capture,SS,-28.7,-95.6,20.0,,,,,
 012,fcf1c60,signoff,all,SS+TT+FF,6.5,0.0,-15.8,0,0,29338,58.1,whole sign-off of run 008 without a verdict: ir VDD 2.59% VSS 2.86%; shift hold scan_in[7]; drc lvs gatesim pass
+013,cb837c3,route,capture,SS,,,,,,,,M8 and M9 meshes at 25% per net; tree on M5 wire figures; SLVT controller cells; mclk insertion 409.9 ps with the 19 ps driving cell counted; not kept
+014,cb837c3,route,capture,SS,,,,,,,,SLVT clock gates; insertion from the clock pin; mclk insertion 361.3 ps capture 329.2 ps func; skew 58.6 ps
+015,cb837c3,route,capture,SS,,,,,,,,tree without BUFx4f and with clusters of 40; mclk insertion 366.1 ps; not kept
+016,cb837c3,signoff,all,SS+TT+FF,40.3,0.0,1.5,0,0,29152,57.8,whole sign-off: slack ir drc lvs and timing audit pass; IR VDD 1.61% VSS 1.54%; clocks failed on 155 ps slew at TT on the lclk controller flops; record missing; mclk insertion 336.0 ps capture SS
+017,cb837c3,route,capture,SS,,,,,,,,outline from the frozen netlist (core 282.96 x 177.12 um); mclk insertion 367.9 ps; not kept
+018,cb837c3,route,capture,SS,,,,,,,,both controllers held at their pins; controller slew 10 ps; mclk skew 129.4 ps (SRAM clocks -97 to +46 ps); not kept
+019,cb837c3,route,capture,SS,,,,,,,,lclk controller held at its pin; mclk skew 105.3 ps; not kept
