@@ -257,6 +257,7 @@ FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 ROUTED_PICTURE = doc/figures/bime_routed.png
 CLOCK_TABLE = runs/clock_tree.csv
 SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points
 
 .PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
@@ -314,7 +315,7 @@ routed-picture: flow-final
 signoff:
 	$(MAKE) flow-final
 	status=0; \
-	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || { echo "FAIL $$target"; status=1; }; done; \
 	exit $$status
 

@@ -35,3 +35,5 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 017,cb837c3,route,capture,SS,,,,,,,,outline from the frozen netlist (core 282.96 x 177.12 um); mclk insertion 367.9 ps; not kept
 018,cb837c3,route,capture,SS,,,,,,,,both controllers held at their pins; controller slew 10 ps; mclk skew 129.4 ps (SRAM clocks -97 to +46 ps); not kept
 019,cb837c3,route,capture,SS,,,,,,,,lclk controller held at its pin; mclk skew 105.3 ps; not kept
+020,cb837c3,signoff,all,,,,,,,,,layout of 207ab7b (same as run 016); whole sign-off stopped after 15 minutes for run 021
+021,cb837c3,signoff,all,SS+TT+FF,45.2,0.0,1.3,0,0,29152,57.8,SIGNOFF PASS; IR VDD 1.61% VSS 1.54%; mclk insertion 336.7 ps capture SS skew 50.4 ps; lclk controller buffered; 57513 synthesized 67123 placed 75013 routed cells
