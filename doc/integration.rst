@@ -9,7 +9,8 @@ Clocks and the two clock controllers
 ------------------------------------
 
 mclk and lclk enter the block at the middle of the south and north edges and each goes first
-through its own on-chip clock controller (u_occ_mclk, u_occ_lclk). cfg_clk and scan_clk enter on
+through its own on-chip clock controller (u_occ_mclk, u_occ_lclk), which the layout places near
+the test pins on the west edge. cfg_clk and scan_clk enter on
 the west edge. The chip's PLLs drive mclk and lclk at 1.0 GHz, and the three functional clocks are
 asynchronous to each other.
 

@@ -578,6 +578,13 @@ of the first placement. Until then the plan's estimate of 9,000 um2 of placed ce
 and 5,317 sites of 0.054 um, the core is 287.118 x 179.55 um (estimate, to be replaced at first
 synthesis and frozen at RTL freeze).
 
+The first synthesis of the full design (26,396 um2 with the macros, TRACKER_DEPTH 32) set the core
+to 285.012 x 177.12 um in a die of 289.332 x 181.44 um, with the height in whole multiples of
+2.16 um. At RTL freeze the netlist has 26,017 um2 (57,513 cells of 8,589 um2 and the macros, which
+synthesis counts as 17,429 um2). At 52% and 1.6:1 that gives a core of 282.96 x 177.12 um. That
+outline was laid out in run 017 and missed the mclk insertion target in capture, so the frozen
+outline stays at 285.012 x 177.12 um, which the frozen netlist fills to 51.5% (1.609:1).
+
 The placement follows the data flow, origin at the south-west corner of the core.
 
 - South band, 16 um tall: mc port registers and skid buffers (about 2,300 flops). The mc pins
