@@ -81,7 +81,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, the check of the IR feed points against the bump array,
+From a clean clone of c19bca2 it passed in 24 minutes on this machine. It runs the reference
+model's self-test, the check of the IR feed points against the bump array,
 sign-off's source checks with coverage and mutants
 (`signoff run signoff/bime.toml --only lock,design,bench,coverage,mutants`), synthesis and
 placement with the floorplan check, the equivalence of the placed netlist with the RTL, and
