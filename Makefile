@@ -130,7 +130,8 @@ early: flow-placed-def
 check-floorplan: flow-placed-def
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
 
-# The check must fail on its small bad case: pins on the wrong edges, a turned macro and a cell
+# The check must fail on its small bad case: an outline other than the frozen one, pins on the
+# wrong edges, a turned macro and a cell
 # in the keep-out
 check-floorplan-fails:
 	openroad -python -no_splash -exit scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk; \

@@ -32,21 +32,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# The core holds the synthesized cells and macros at 52% and is 1.6 times as wide as it is
-# tall. Its width is whole sites (0.054 um), and its height and margin are whole multiples of
-# 2.16 um (8 rows, 45 M4 tracks), so that macros flush with an edge have their M4 pins on track.
-# BIME_SYNTH_AREA is the area of the first synthesis of the full design (60,133 cells and the
-# 20 macros, um2).
-BIME_SYNTH_AREA ?= 26396
+# Fixed at RTL freeze. The frozen netlist has 57,513 cells of 8,589 um2 and the 20 macros of
+# 17,429 um2, 26,017 um2 in all. At 52% utilization and 1.6:1 that asks for a core of
+# 282.94 x 176.84 um. The width is rounded to whole sites (0.054 um), and the height and the
+# margin to whole multiples of 2.16 um (8 rows, 45 M4 tracks), so that macros flush with an
+# edge have their M4 pins on track: a core of 282.96 x 177.12 um (51.9%, 1.598:1) and a die of
+# 287.28 x 181.44 um (52,124 um2).
+BIME_FROZEN_AREA = 26017
 BIME_UTILIZATION = 52
 BIME_ASPECT = 1.6
 BIME_MARGIN = 2.16
-BIME_CORE_SIZE := $(shell python3 -c "import math; \
-  area = $(BIME_SYNTH_AREA) * 100 / $(BIME_UTILIZATION); \
-  width = math.sqrt(area * $(BIME_ASPECT)); \
-  print('%.3f %.3f' % (round(width / 0.054) * 0.054, round(width / $(BIME_ASPECT) / 2.16) * 2.16))")
-BIME_CORE_WIDTH = $(word 1,$(BIME_CORE_SIZE))
-BIME_CORE_HEIGHT = $(word 2,$(BIME_CORE_SIZE))
+BIME_CORE_WIDTH = 282.96
+BIME_CORE_HEIGHT = 177.12
 export CORE_AREA := $(BIME_MARGIN) $(BIME_MARGIN) \
   $(shell python3 -c "print('%.3f %.3f' % ($(BIME_MARGIN) + $(BIME_CORE_WIDTH), $(BIME_MARGIN) + $(BIME_CORE_HEIGHT)))")
 export DIE_AREA := 0 0 \

@@ -20,6 +20,8 @@ CHAIN_SPREAD = 0.10
 MIDDLE_TOLERANCE = 2.0
 # Taps, port buffers, scan and repair come in by placement, the tree adds more, and 68% routed clean
 PLACED_UTILIZATION_MAX = 60.0
+# The outline at RTL freeze, a goal of the specification
+DIE_AREA_MAX = 52130.0
 WEST_PORTS = ["reg_*", "scan_in*", "scan_out*", "scan_en", "test_mode", "cfg_clk", "scan_clk", "*_rst_n"]
 CLOCK_ROOTS = ["u_occ_mclk.", "u_occ_lclk.", "u_cfg_clock_mux."]
 # Repair builds fanout trees from any of these, the clock inverters included
@@ -75,20 +77,29 @@ def check_outline(block, settings, dbu):
     core = block.getCoreArea()
     width = microns(core.xMax() - core.xMin(), dbu)
     height = microns(core.yMax() - core.yMin(), dbu)
+    fixed_width = float(settings["BIME_CORE_WIDTH"])
+    fixed_height = float(settings["BIME_CORE_HEIGHT"])
+    if abs(width - fixed_width) > 0.001 or abs(height - fixed_height) > 0.001:
+        miss(f"outline: core is {width:.3f} x {height:.3f} um, not the frozen {fixed_width} x {fixed_height} um")
     aspect = float(settings["BIME_ASPECT"])
     if abs(width / height - aspect) > 0.01 * aspect:
         miss(f"outline: core is {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {aspect}:1")
     target = float(settings["BIME_UTILIZATION"])
-    synthesized = float(settings["BIME_SYNTH_AREA"])
-    utilization = 100 * synthesized / (width * height)
+    frozen = float(settings["BIME_FROZEN_AREA"])
+    utilization = 100 * frozen / (width * height)
     if abs(utilization - target) > 0.5:
-        miss(f"outline: the synthesized {synthesized:.0f} um2 fill {utilization:.1f}% of the core, against {target}%")
+        miss(f"outline: the frozen netlist's {frozen:.0f} um2 fill {utilization:.1f}% of the core, against {target}%")
+    die = block.getDieArea()
+    die_area = microns(die.xMax() - die.xMin(), dbu) * microns(die.yMax() - die.yMin(), dbu)
+    if die_area > DIE_AREA_MAX:
+        miss(f"outline: die of {die_area:.0f} um2, over the specification's {DIE_AREA_MAX:.0f} um2")
     placed = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         placed += microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
     placed_utilization = 100 * placed / (width * height)
-    print(f"core {width:.2f} x {height:.2f} um, synthesized {utilization:.1f}%, placed {placed_utilization:.1f}%")
+    print(f"core {width:.2f} x {height:.2f} um, die {die_area:.0f} um2, frozen netlist {utilization:.1f}%, "
+          f"placed {placed_utilization:.1f}%")
     if placed_utilization > PLACED_UTILIZATION_MAX:
         miss(f"utilization: {placed_utilization:.1f}% placed, over {PLACED_UTILIZATION_MAX}%")
 
