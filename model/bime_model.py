@@ -522,25 +522,28 @@ class Bime:
             return None
         self.check_parity(row)
 
-        # NRU of the accessed way
-        if accessed is not None and entry_fields(new_row[accessed])[1] != INVALID:
-            new_row[accessed] &= ~(1 << 30)
-            if not any(entry_fields(entry)[1] != INVALID and entry_fields(entry)[0] for entry in new_row):
-                for way in range(WAYS):
-                    if way != accessed and entry_fields(new_row[way])[1] != INVALID:
-                        new_row[way] |= 1 << 30
-
-        # row write with fresh parity
-        if any(fields_differ(old, new) for old, new in zip(row, new_row)):
-            new_row = [with_good_parity(entry) for entry in new_row]
-            if self.inject and accessed is not None and entry_fields(new_row[accessed])[1] != INVALID:
-                new_row[accessed] ^= 1 << 31
-                self.inject = False
-            self.filter[bank][set_index] = new_row
+        # Only a lookup that changes its way's state or presence writes the row, NRU bits included.
+        # A write for every lookup would take the bank's single SRAM port from the next lookup.
+        if accessed is not None and fields_differ(row[accessed], new_row[accessed]):
+            self.write_row(bank, set_index, new_row, accessed)
 
         for host, line in snoops:
             self.allocate_snoop(bank, host, line, None)
         return not waits
+
+    def write_row(self, bank, set_index, row, accessed):
+        if entry_fields(row[accessed])[1] != INVALID:
+            row[accessed] &= ~(1 << 30)
+            if not any(entry_fields(entry)[1] != INVALID and entry_fields(entry)[0] for entry in row):
+                for way in range(WAYS):
+                    if way != accessed and entry_fields(row[way])[1] != INVALID:
+                        row[way] |= 1 << 30
+
+        row = [with_good_parity(entry) for entry in row]
+        if self.inject and entry_fields(row[accessed])[1] != INVALID:
+            row[accessed] ^= 1 << 31
+            self.inject = False
+        self.filter[bank][set_index] = row
 
     # Page migration
 

@@ -237,6 +237,34 @@ def nru_victim_and_recall():
 
 
 @case
+def nru_only_in_written_rows():
+    model = Bime()
+    lines = set_lines(2, 0x5A, 8)
+    others = set_lines(2, 0x5A, 3, first_tag=0x200)
+    for line in lines:
+        hold(model, 0, READ_SHARED, line)
+
+    # a re-read by the sharer changes nothing, so way 0 keeps its NRU bit and is the victim
+    hold(model, 0, READ_SHARED, lines[0])
+    assert [entry_fields(entry)[0] for entry in model.filter[2][0x5A]] == [1, 0, 0, 0, 0, 0, 0, 0]
+    submit(model, (1, READ_SHARED, 1, others[0]))
+    assert snoops(model.take_events()) == [(0, lines[0])]
+    answer_all_clean(model)
+    assert [entry_fields(entry)[0] for entry in model.filter[2][0x5A]] == [0, 1, 1, 1, 1, 1, 1, 1]
+
+    hold(model, 0, READ_SHARED, lines[1])
+    submit(model, (1, READ_SHARED, 2, others[1]))
+    assert snoops(model.take_events()) == [(0, lines[1])]
+    answer_all_clean(model)
+
+    # a second sharer changes the presence, which clears the way's NRU bit in the row write
+    hold(model, 2, READ_SHARED, lines[2])
+    assert [entry_fields(entry)[0] for entry in model.filter[2][0x5A]] == [0, 0, 0, 1, 1, 1, 1, 1]
+    submit(model, (1, READ_SHARED, 3, others[2]))
+    assert snoops(model.take_events()) == [(0, lines[3])]
+
+
+@case
 def two_misses_in_one_full_set():
     model = Bime()
     lines = set_lines(1, 0x7, 10)
