@@ -35,7 +35,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   # scan_en stays low outside test, which closes the controllers' scan_clk gates.
   set_case_analysis 0 [get_ports scan_en]
-  # The scan clock pin is held low outside test.
+  # The chip holds scan_clk low outside test, so the scan gates and the register port's clock
+  # mux see no edge from it.
   set_case_analysis 0 [get_ports scan_clk]
 } elseif {$mode eq "shift"} {
   # Test mode: scan_clk reaches every register through the controllers' scan gates and the
@@ -88,14 +89,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
   # Functional ports in shift
-  # The tester holds the functional inputs and ignores the outputs while the chains shift.
-  # They are bounded like the test pins, to 4 ns, with no hold check.
+  # The tester holds the functional inputs steady while the chains shift, so they are bounded
+  # like the test pins, to 4 ns, instead of against a clock they do not have in this mode.
   set_max_delay -ignore_clock_latency 4000 -from [concat $mc_inputs $lk_inputs $reg_inputs]
-  # No hold check on the functional inputs in shift, for the reason above.
+  # A functional input held steady through shift cannot race a scan_clk edge, so it has
+  # no hold check.
   set_false_path -hold -from [concat $mc_inputs $lk_inputs $reg_inputs]
-  # Functional outputs in shift: bounded to 4 ns, for the reason above.
+  # The tester ignores the functional outputs while the chains shift. They keep a 4 ns bound
+  # so that they stay timed.
   set_max_delay -ignore_clock_latency 4000 -to [concat $mc_outputs $lk_outputs $reg_outputs]
-  # No hold check on the functional outputs in shift, for the reason above.
+  # Nothing samples a functional output in shift, so it has no hold check.
   set_false_path -hold -to [concat $mc_outputs $lk_outputs $reg_outputs]
 } else {
   set mclk_outside [at_mean_arrival mclk]
@@ -114,14 +117,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$lclk_outside -min 0 $lk_outputs
 
   # Scan pins outside shift
-  # The chains move data only in shift. In func and capture scan_in and scan_out are bounded
-  # like asynchronous pins, to one mclk period and without a hold check.
+  # The chains move data only in shift. In func and capture scan_in reaches the scan inputs,
+  # which scan_en low deselects, so it is bounded like an asynchronous pin to one mclk period.
   set_max_delay -ignore_clock_latency 1000 -from $scan_inputs
-  # No hold check on scan_in outside shift, for the reason above.
+  # scan_in is held by the tester in capture and unused in func, so it has no hold check.
   set_false_path -hold -from $scan_inputs
-  # scan_out outside shift: bounded to one mclk period, for the reason above.
+  # scan_out carries nothing the tester reads in func or capture. It keeps a bound of one mclk
+  # period so that it stays timed.
   set_max_delay -ignore_clock_latency 1000 -to $scan_outputs
-  # No hold check on scan_out outside shift, for the reason above.
+  # scan_out is read only in shift, so it has no hold check in func and capture.
   set_false_path -hold -to $scan_outputs
 }
 
@@ -133,36 +137,40 @@ if {$mode eq "func"} {
   set_output_delay {*}$cfg_outside -max 2000 $reg_outputs
   set_output_delay {*}$cfg_outside -min 0 $reg_outputs
 } elseif {$mode eq "capture"} {
-  # In capture the register port runs on scan_clk and the tester holds its pins. They keep the
-  # port's 2 ns as a bound, with no hold check.
+  # In capture the register port runs on scan_clk and the tester holds its inputs. They keep
+  # the port's functional 2 ns as a bound instead of a scan_clk budget.
   set_max_delay -ignore_clock_latency 2000 -from $reg_inputs
-  # No hold check on the register port inputs in capture, for the reason above.
+  # Register port inputs held steady through capture cannot race a scan_clk edge, so they have
+  # no hold check.
   set_false_path -hold -from $reg_inputs
-  # Register port outputs in capture: bounded to 2 ns, for the reason above.
+  # The tester reads the register port's state through the chains, not at its outputs, which
+  # keep the functional 2 ns as a bound.
   set_max_delay -ignore_clock_latency 2000 -to $reg_outputs
-  # No hold check on the register port outputs in capture, for the reason above.
+  # Register port outputs are not sampled in capture, so they have no hold check.
   set_false_path -hold -to $reg_outputs
 }
 
 # Resets
-# The resets are asserted asynchronously. Each is bounded to one mclk period on its way to the
-# reset synchronizers (in test mode through their bypass to every register it clears), with
-# no hold check.
+# The resets are asserted asynchronously and have no clock. Each is bounded to one mclk period
+# on its way to the reset synchronizers, and in test mode through their bypass to every
+# register it clears.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {mclk_rst_n lclk_rst_n cfg_rst_n}]
-# No hold check on the asynchronous resets, for the reason above.
+# An asynchronous reset is released through a two-flop synchronizer, and in test mode the tester
+# holds it steady around the clock pulses, so the pins have no hold check.
 set_false_path -hold -from [get_ports {mclk_rst_n lclk_rst_n cfg_rst_n}]
 
 # Crossings between mclk and lclk (func and capture)
 if {$mode ne "shift"} {
   # mclk and lclk are asynchronous. The Gray pointers into the bime_sync first stages and the
-  # FIFO words that the other side reads from flop storage are bounded to one period, so that
-  # no pointer bit or word is skewed by a whole cycle, and carry no hold check.
+  # FIFO words that lclk reads from flop storage are bounded to one period, so that no pointer
+  # bit or word is skewed by a whole cycle. A clock group would drop the bound.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks mclk] -to [get_clocks lclk]
-  # No hold check from mclk to lclk, for the reason above.
+  # Between asynchronous clocks a hold check has no fixed edge pair, and the synchronizers and
+  # Gray pointers absorb an early arrival, so mclk to lclk has no hold check.
   set_false_path -hold -from [get_clocks mclk] -to [get_clocks lclk]
-  # lclk to mclk: bounded to one period, for the reason above.
+  # The same one-period bound for the lclk pointers and FIFO words that mclk reads.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks lclk] -to [get_clocks mclk]
-  # No hold check from lclk to mclk, for the reason above.
+  # lclk to mclk is asynchronous too and has no hold check.
   set_false_path -hold -from [get_clocks lclk] -to [get_clocks mclk]
 }
 
@@ -170,29 +178,32 @@ if {$mode ne "shift"} {
 if {$mode eq "func"} {
   # cfg_clk and mclk are asynchronous. The request and acknowledge levels enter bime_sync first
   # stages, and the address, write data and read data they qualify are held stable meanwhile.
-  # Both directions are bounded to one mclk period, with no hold check.
+  # cfg_clk to mclk is bounded to one mclk period, so the data settles before the level is seen.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks mclk]
-  # No hold check from cfg_clk to mclk, for the reason above.
+  # The handshake holds the data stable until the level has crossed, so cfg_clk to mclk
+  # has no hold check.
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks mclk]
-  # mclk to cfg_clk: bounded to one mclk period, for the reason above.
+  # The acknowledge, read data and STATUS snapshot from mclk get the same one-period bound.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks mclk] -to [get_clocks cfg_clk]
-  # No hold check from mclk to cfg_clk, for the reason above.
+  # mclk to cfg_clk is asynchronous and handshaken, so it has no hold check.
   set_false_path -hold -from [get_clocks mclk] -to [get_clocks cfg_clk]
 } elseif {$mode eq "capture"} {
-  # In capture the register port runs on scan_clk, which is asynchronous to the mclk pulses.
-  # Its crossings keep the functional bound of one mclk period, with no hold check.
+  # In capture the register port runs on scan_clk, which is asynchronous to the mclk pulses,
+  # so its crossings are not tested at speed. They keep the functional bound of one mclk period.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks mclk]
-  # No hold check from scan_clk to mclk in capture, for the reason above.
+  # scan_clk and the mclk pulses have no fixed edge pair, so scan_clk to mclk has no hold
+  # check in capture.
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks mclk]
-  # mclk to scan_clk in capture: bounded to one mclk period, for the reason above.
+  # mclk to the register port on scan_clk keeps the same one-period bound in capture.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks mclk] -to [get_clocks scan_clk]
-  # No hold check from mclk to scan_clk in capture, for the reason above.
+  # mclk to scan_clk has no fixed edge pair either, so it has no hold check in capture.
   set_false_path -hold -from [get_clocks mclk] -to [get_clocks scan_clk]
 } else {
   # In shift scan_en enters each controller's own synchronizer, clocked by its PLL clock. The
   # bound is one scan_clk period including the input delay, so the controllers see scan_en no
-  # later than the scan enables do, and there is no hold check.
+  # later than the scan enables do.
   set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks {mclk lclk}]
-  # No hold check from scan_en to the controllers' synchronizers, for the reason above.
+  # scan_en is asynchronous to the PLL clocks and enters a two-flop synchronizer, so it has no
+  # hold check there.
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks {mclk lclk}]
 }
