@@ -62,6 +62,20 @@ occ-sim-netlist-fails: $(OCC_EXTRACTS)
 	  else echo "$$case on $$occ: no errors counted, exit $$code, see $$bad.log"; exit 1; fi; \
 	done; done
 
+# Waveforms of the controller for the test notes
+# The occ-sim run again with a VCD, from which the shift and capture figures are drawn. The run
+# must pass, and the script stops when it finds no shift or capture in the dump.
+OCC_FIGURES_VCD = $(DOCS_DIR)/occ.vcd
+
+.PHONY: occ-figures
+occ-figures:
+	mkdir -p $(DOCS_DIR)
+	$(call docs_occ_vcd_run,$(OCC_FIGURES_VCD)) > $(DOCS_DIR)/occ_figures.log 2>&1; code=$$?; \
+	  grep -E '^occ:|^[0-9]* passed' $(DOCS_DIR)/occ_figures.log; \
+	  test $$code -eq 0 && grep -q '^1 passed, 0 failed$$' $(DOCS_DIR)/occ_figures.log
+	python3 scripts/occ_waveforms.py $(OCC_FIGURES_VCD) --capture doc/figures/occ_capture.svg \
+	  --shift doc/figures/occ_shift.svg
+
 # Unit testbenches of the periphery and the register unit
 PERIPHERY_SEED ?= 1
 
