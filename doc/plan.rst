@@ -425,34 +425,99 @@ Modes and timing exceptions
      - test_mode 1, scan_en 0
      - mclk and lclk through the pulse gates, scan_clk on the cfg_clk logic
 
-Every exception in the constraints has its reason beside it. These are the planned ones.
+Every exception in constraints/bime.sdc carries its reason in a comment right above it, and the
+table lists all 35 of its exception commands with the modes that each applies in. Most of them sit on a port that has no clock in the mode or on a
+crossing between asynchronous clocks. Only one acts inside a clock, the stop of the PLL clocks at
+the pulse gates in shift, because it rests on what the controller does. The test behind it is
+given with the others where one exists. Sign-off's exceptions check found a reason for each of the
+35 and paths for each in run 021.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 28 34 26
 
-   * - Exception
+   * - Modes
+     - Exception
      - Reason
-   * - set_case_analysis on test_mode in every mode, on scan_en in func and capture
-     - Static test pins. They select the clock paths through the OCCs and the cfg_clk mux, so no
-       clock group is needed behind a mux
-   * - In shift, mclk and lclk stopped at the pulse gate outputs
-     - pulse_en is low whenever the synchronized scan_en is high, so the PLL clocks reach only the
-       OCC flops in shift
-   * - In capture, scan_clk stopped at the OCCs' scan gate outputs
-     - scan_en is 0, which holds those gates closed
-   * - set_max_delay -ignore_clock_latency with set_false_path -hold on each crossing: FIFO Gray
-       pointers and storage reads, the register handshake, the STATUS snapshot, bime_sync inputs
-     - Asynchronous clocks. The bound (one period of the faster clock, 1.0 ns between mclk and lclk)
-       keeps Gray-code bits and FIFO data within one cycle of each other, instead of a clock group,
-       which would remove it
-   * - The same bounds in capture on mclk to lclk and cfg_clk logic paths
-     - The two capture pulses of different OCCs are not aligned, so crossings are not tested at
-       speed
-   * - set_max_delay with set_false_path -hold from the reset pins and from lclk_rst_n to their
-       synchronizers
-     - Asynchronous inputs. The release is timed after the synchronizer by recovery and removal
-       checks
+     - Test or proof
+   * - func
+     - set_case_analysis 0 on test_mode
+     - Functional use. Each controller passes its PLL clock and the register port runs on cfg_clk
+     - Pin held by the chip (integration notes)
+   * - func, capture
+     - set_case_analysis 0 on scan_en (a command for each mode)
+     - Closes the controllers' scan_clk gates. In capture it is the capture condition itself
+     - Pin rule. make occ-sim fails any scan_clk pulse that passes with scan_en low
+   * - func
+     - set_case_analysis 0 on scan_clk
+     - The chip holds scan_clk low outside test
+     - Pin held by the chip
+   * - shift, capture
+     - set_case_analysis 1 on test_mode (a command for each mode)
+     - Test mode. scan_clk reaches the register port through its clock mux
+     - Pin held by the tester
+   * - shift
+     - set_case_analysis 0 on the ENA pins of both pulse gates
+     - pulse_enable is cleared while the synchronized scan_en is high, so in shift the PLL clocks
+       reach only the controllers' own flops. This is inside mclk and lclk
+     - make occ-sim (no PLL pulse during shift in 44 shifts) and make occ-sim-netlist on both
+       controllers of the run 021 netlist. occ-sim-netlist-fails opens the gate on scan_en and
+       is seen to fail
+   * - shift
+     - set_max_delay 4 ns and set_false_path -hold from the mc_*, lk_* and reg_* inputs
+     - The tester holds the functional inputs steady while the chains shift
+     - Tester rule (test notes)
+   * - shift
+     - set_max_delay 4 ns and set_false_path -hold to the mc_*, lk_* and reg_* outputs
+     - Nothing samples the functional outputs in shift. The bound keeps them timed
+     - None needed
+   * - shift
+     - set_max_delay 10 ns and set_false_path -hold from scan_en to mclk and lclk
+     - scan_en enters each controller's two-flop synchronizer on the PLL clock. The bound makes
+       the controllers see it no later than the scan enables
+     - make occ-sim (first pulse on PLL edge 10 to 12 after the fall), sign-off's crossings check
+   * - func, capture
+     - set_max_delay 1 ns and set_false_path -hold from scan_in
+     - The chains move data only in shift, and scan_en low deselects the scan inputs
+     - Tester rule
+   * - func, capture
+     - set_max_delay 1 ns and set_false_path -hold to scan_out
+     - scan_out is read only in shift. The bound keeps it timed
+     - None needed
+   * - capture
+     - set_max_delay 2 ns and set_false_path -hold from the reg_* inputs
+     - The register port runs on scan_clk and the tester holds its inputs
+     - Tester rule
+   * - capture
+     - set_max_delay 2 ns and set_false_path -hold to the reg_* outputs
+     - The tester reads the port's state through the chains, not at its pins
+     - None needed
+   * - func, shift, capture
+     - set_max_delay 1 ns and set_false_path -hold from mclk_rst_n, lclk_rst_n and cfg_rst_n
+     - Asynchronous assertion, release through two-flop synchronizers. In test mode the pins act
+       through the bypass and the tester holds them steady around the clock pulses
+     - Sign-off's crossings check (reset items), make x-sim, bench runs reset_mclk, reset_lclk
+       and reset_cfg
+   * - func, capture
+     - set_max_delay 1 ns and set_false_path -hold from mclk to lclk and from lclk to mclk
+     - Asynchronous clocks. The bound keeps Gray pointer bits and FIFO words within one cycle of
+       each other, which a clock group would drop
+     - Sign-off's crossings check (synchronizer and qualified items), the FIFO unit testbench
+       (make periphery-sim)
+   * - func
+     - set_max_delay 1 ns and set_false_path -hold from cfg_clk to mclk and from mclk to cfg_clk
+     - Four-phase handshakes into bime_sync first stages, with the qualified data held stable
+     - Sign-off's crossings check, the register unit testbench (make periphery-sim)
+   * - capture
+     - set_max_delay 1 ns and set_false_path -hold from scan_clk to mclk and from mclk to
+       scan_clk
+     - The register port runs on scan_clk, asynchronous to the mclk pulses, so its crossings are
+       not tested at speed
+     - Sign-off's crossings check in capture
+
+No exception inside one clock is without a test. In shift every register runs on scan_clk, so
+the crossings above have no exception there and are timed and repaired for hold as paths of one
+clock.
 
 The block is flat, so the flat-timing script for a hierarchy is not needed.
 
@@ -668,9 +733,17 @@ chains. With about 13,700 flops a chain holds about 1,700 (estimate), so 1,540 t
 Sizes
 -----
 
+The planned size is 57,500 synthesized cells at TRACKER_DEPTH 16. The frozen netlist has 57,513
+cells and 14,894 flops besides the 20 macros. Placement takes it to 67,123 cells, and the clock
+tree, hold repair and routing to 75,013 (run 021, taps, fill and decap not counted). The first
+estimate, made before any synthesis, was about 37,000 synthesized cells at TRACKER_DEPTH 32 and
+45,000 to 50,000 placed, against a target of about 50,000 placed instances. The block lies above
+that target at either depth, and we did not pad or cut function to meet it.
+
 TRACKER_DEPTH moves size most. An entry costs about 43 flops (valid, host, line, kind, slot,
 phase) and two 34-bit line compares and four 28-bit page compares, about 310 cells in all. We
-planned 32 entries and synthesized the block at both ends of the legal range.
+planned 32 entries and synthesized the block at both ends of the legal range from the same RTL
+(run 009).
 
 .. list-table::
    :header-rows: 1
@@ -679,60 +752,139 @@ planned 32 entries and synthesized the block at both ends of the legal range.
    * - TRACKER_DEPTH
      - Cells after the first synthesis
    * - 32
-     - 60,413
+     - 60,133
    * - 16
      - 55,608
 
-The 16 entries between the two cost 4,805 cells, about 300 each, as estimated. The first placement
-had about 1.13 placed cells per synthesized cell before hold repair, so the block lies far above the
-target of about 50,000 placed instances at either depth. We therefore build TRACKER_DEPTH 16, the
-legal depth nearest that size, and it is the parameter's default. Function does not change with
-the depth. A fully cached page of 64 single-holder lines now costs four snoop round trips instead of
-two. The placed count at depth 16 is taken from the flow's runs.
+The 16 entries between the two cost 4,525 cells, about 280 each, close to the estimate. We build
+TRACKER_DEPTH 16, the legal depth nearest the target, and it is the parameter's default.
+Function does not change with the depth. A fully cached page of 64 single-holder lines costs
+four snoop round trips instead of two.
 
-The estimate by unit that the plan started from is kept below.
+Size by unit
+~~~~~~~~~~~~
+
+The measured counts below come from a trial synthesis with the units kept as modules
+(``make size-by-unit``, which writes build/docs/size_by_unit.txt), with the libraries, cell bars,
+constraints and register policy of the flat synthesis. The kept borders stop some optimization,
+so the trial netlist has 58,117 cells and 14,899 flops where the flat netlist has 57,513 and
+14,894. The estimate is the one the plan started from. Its tracker row is scaled from 32 entries
+to 16 with the cost per entry above, which brings its totals to about 13,000 flops and 32,000
+cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 30 11 11 11 11
 
    * - Unit
+     - Instances
      - Flops (estimate)
+     - Flops (measured)
      - Cells (estimate)
+     - Cells (measured)
    * - mc ports and skid buffers
+     - u_copy.u_rd_req_skid, u_rd_data_skid, u_wr_skid, u_seq.u_remap_skid
      - 2,300
+     - 2,334
      - 3,600
+     - 5,898
    * - lk ports
+     - u_ingest.u_req_skid, u_link.u_cpl_skid, u_snp_skid, u_rsp_skid
      - 710
+     - 732
      - 1,100
+     - 1,881
    * - Request, downstream and response FIFOs
+     - u_ingest.u_req_fifo, u_link.u_ds_fifo, u_link.u_rsp_fifo
      - 1,450
+     - 1,665
      - 3,000
+     - 5,923
    * - Ingest (head, wait queue)
+     - u_ingest without its FIFO and skid buffer
      - 450
+     - 570
      - 1,300
+     - 3,196
+   * - Link control (outstanding bits, beat state, dirty writes)
+     - u_link without its FIFOs and skid buffers
+     - not estimated
+     - 302
+     - not estimated
+     - 772
    * - Filter, four banks
+     - u_filter (each bank 1,123 flops and 5,532 cells)
      - 4,650
+     - 4,632
      - 12,400
-   * - Tracker, TRACKER_DEPTH 32
-     - 1,380
-     - 9,900
+     - 23,047
+   * - Tracker, TRACKER_DEPTH 16
+     - u_tracker
+     - about 690
+     - 959
+     - about 4,900
+     - 6,074
    * - Copy
+     - u_copy without its skid buffers
      - 1,500
+     - 2,168
      - 3,000
+     - 6,485
    * - Sequencer
+     - u_seq without its skid buffer
      - 900
+     - 1,038
      - 1,600
+     - 3,072
    * - Registers, clocking and synchronizers
+     - u_regs, u_occ_mclk, u_occ_lclk, reset synchronizers
      - 350
+     - 499
      - 1,000
+     - 1,769
    * - Total synthesized
-     - about 13,700
-     - about 37,000
+     -
+     - about 13,000
+     - 14,899
+     - about 32,000
+     - 58,117
 
-Placed instances add hold buffers at the SRAM inputs (about 2,000 with the early SRAM clock), scan
-hold buffers at FF (about 2,000), the clock tree (about 800) and repair (about 3,000), about 45,000
-to 50,000 in all (estimate, before first synthesis).
+The flops came out close to the estimate, 15% over it in all. The difference is in the cells
+per flop, about 2.5 in the estimate and 3.9 in the netlist, and most of it has one cause that
+touches every unit. A register costs about three cells in this kit, where the estimate counted
+one and its logic. ASAP7's flops have only an inverted output, and synthesis keeps the polarity
+of every register so that the equivalence and RTL checks can pair them, so 12,337 of the 14,894
+flops of the frozen netlist drive an inverter from QN. The kit also has no flop with an enable,
+so a register that holds its value without a clock gate gets a hold mux in front, and 7,822 flops
+take their D from such an AO32. Together these are about 20,000 cells that the estimate did not
+hold. The units with the largest differences add reasons of their own.
+
+- The filter banks (10,600 cells over) work out each L4 decision for all eight ways at once and
+  select the way late, which L4's timing asks for, so the effect on presence, state, credits
+  left and parity is built eight times per bank. At the end of L3 the 256-bit row and its parity
+  checks come through a four-way select (the lookup in L4, either write buffer row or the SRAM),
+  and the two write buffer rows hold another 512 bits.
+- The FIFOs (2,900 over) keep their words in flops without clock gates. Every stored bit has its
+  hold mux and inverter, and every output bit a read mux over all entries (16, or 8 in the
+  response FIFO), about 3.5 cells per stored bit.
+- The copy unit (3,500 over) has about 670 more flops than estimated: the page-buffer write data
+  (512 bits), the drain register pb_q (512), the dirty line of dirty_q and line_low (512) and the
+  256 merged bits, each behind a select between two sources.
+- The mc and lk port skid buffers (3,100 over together) hold two entries per bit and a select at
+  the output, so each bit costs two flops, two inverters and a mux.
+- The ingest unit (1,900 over) compares each new request's line with the lines of all eight
+  wait-queue places (34 bits each), compares the head's page with the four slots, and picks the
+  request to replay through two 8 x 8 order matrices.
+- The sequencer (1,500 over) reads its 8-entry command and completion queues through 8-way
+  muxes and compares the head command's source page and destination frame with every busy slot.
+
+Placement adds 9,610 cells in run 021, most of them 5,954 repair buffers, 1,605 port buffers,
+1,332 scan muxes ahead of the flops with an asynchronous reset, about 600 cells of the scan_en
+buffer tree and 83 slew buffers. The tree, hold repair and routing add 7,890 more: 7,260 hold
+buffers, 571 clock buffers, 55 slew buffers and 4 port buffers. These counts come from the
+instance names of the placed and final DEF. The first estimate had allowed about 4,000 hold
+buffers, 800 clock buffers and 3,000 repair cells, and no port buffers, scan muxes or scan_en
+tree.
 
 Figures still estimated
 -----------------------
