@@ -1,53 +1,313 @@
 Sheathbill-BIME integration notes
 =================================
 
-Sheathbill-BIME (``bime``) is delivered as one flat ASAP7 block for chip integration. This note
-gives what the chip needs beyond the interface specification: the clock controllers and the test
-sequence they expect, the reset order, the scan chains, the supply feed and the views we hand off.
+Sheathbill-BIME (``bime``) is delivered as one flat ASAP7 block for chip integration. Its signal
+pins lie on the south, north and west edges on M4 to M7, its supply comes in on M8 and M9 straps
+from the chip's bump array, and the south-east corner is left free for the die's voltage and
+thermal monitor. mclk and lclk come from the chip's PLLs at 1.0 GHz and each passes an on-chip
+clock controller before its tree. What is seen at the ports and registers is specified in the
+interface specification, and the test sequence is described in the test notes. Figures marked
+"run 021" come from the layout of run 021 and its whole sign-off, and a new layout will replace
+them.
+
+Outline and pins
+----------------
+
+The die of run 021 is 289.332 x 181.44 um with the core inset by 2.16 um on every side. Positions
+are in um from the die's south-west corner, along the edge. Pins on M5 and M7 alternate along the
+south and north edges, and pins on M4 and M6 along the west edge. A pin shape is 0.024 x 0.084 um
+on M4 and M5 and 0.032 x 0.070 um on M6 and M7. The east edge carries no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 20 16
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position (run 021)
+     - Count
+   * - south
+     - mc_rd_data_ready, mc_rd_data_valid, mc_rd_req_*, mc_remap_*
+     - M5, M7
+     - x = 3.28 to 22.74
+     - 96
+   * - south
+     - mc_rd_data[511:0] (M5) and mc_wr_data[511:0] (M7), interleaved, the bits of each page
+       buffer pair below it
+     - M5, M7
+     - x = 23.96 to 237.52
+     - 1,024
+   * - south
+     - mclk
+     - M7
+     - x = 144.656
+     - 1
+   * - south
+     - mc_wr_addr, mc_wr_phys, mc_wr_ready, mc_wr_valid
+     - M5, M7
+     - x = 238.91 to 258.06
+     - 37
+   * - north
+     - lk_req_*, lk_cpl_*, lk_rsp_*, lk_snp_*
+     - M5, M7
+     - x = 110.12 to 145.74
+     - 364
+   * - north
+     - lclk
+     - M7
+     - x = 144.656
+     - 1
+   * - west
+     - scan_en, scan_in[7:0], scan_out[7:0], test_mode, scan_clk
+     - M4, M6
+     - y = 22.48 to 34.09
+     - 19
+   * - west
+     - cfg_clk, cfg_rst_n, lclk_rst_n, mclk_rst_n
+     - M4, M6
+     - y = 34.70 to 36.64
+     - 4
+   * - west
+     - reg_ack, reg_addr, reg_rdata, reg_req, reg_wdata, reg_write
+     - M4, M6
+     - y = 37.33 to 84.94
+     - 75
+   * - all
+     - signal pins
+     -
+     -
+     - 1,621
+
+The pin positions are read from the final DEF of the run (6_final.def), and flow/pins.tcl places
+them. Every port bit has an input or output buffer between its pin and its logic, which sign-off's
+port buffer check confirmed on run 021.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. M8 and M9 carry only the supply, and
+the M9 straps are the supply pins of the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Layer
+     - Net
+     - Straps
+     - Place (run 021)
+   * - M9
+     - VDD
+     - 35, vertical
+     - 2 um wide at x = 14.666 + 8k (to 286.666), from y = 2.151 to 179.289
+   * - M9
+     - VSS
+     - 35, vertical
+     - 2 um wide at x = 10.666 + 8k (to 282.666), from y = 2.151 to 179.289
+   * - M8
+     - VDD
+     - 22, horizontal
+     - 2 um wide at y = 7.76 + 8k (to 175.76), across the core
+   * - M8
+     - VSS
+     - 22, horizontal
+     - 2 um wide at y = 3.76 + 8k (to 171.76), across the core
+
+The chip feeds the block from the bump array that the plan gives under Power grid and IR drop:
+VDD and VSS bumps on M9, each net on a 40 um grid of 7 by 4 bumps centred on the die, the VSS grid
+offset by 20 um in x and y, each bump a 16 um pad centred on an M9 strap of its own net. For the
+die of run 021 the VDD bump centres are at x = 14.666 + 40i and y = 20.72 + 40j, and the VSS bump
+centres at x = 34.666 + 40i and y = 40.72 + 40j (i from 0 to 6, j from 0 to 3). Sign-off feeds
+each bump at 27 points on its strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item (run 021)
+     - Value
+     - Source
+   * - Power of the workload run, func, TT (estimate)
+     - 158.8 mW, of it 137.1 mW in the macros
+     - sign-off power
+   * - Current per rail at 0.7 V (estimate)
+     - 227 mA
+     - from the power
+   * - Average current per bump, 28 bumps a net (estimate)
+     - 8.1 mA
+     - from the power
+   * - Static IR drop, VDD
+     - 1.61% (11.3 mV), at u_dirty1
+     - sign-off ir
+   * - Static IR drop, VSS
+     - 1.54% (10.8 mV), at u_dirty0
+     - sign-off ir
+
+The block takes the whole 2% static drop budget of the specification, measured from ideal
+supplies at the bumps, so the chip's own drop up to the block's M9 must be allowed for on top of
+it.
+
+Monitor keep-out
+----------------
+
+A 30 x 30 um keep-out at the south-east corner of the die (x = 259.332 to 289.332, y = 0 to 30 in
+run 021) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
+lie along it, and the block routes no signal through it: a placement blockage and routing
+blockages on M1 to M7 cover it. Only the block's M8 and M9 supply straps cross it. The monitor may
+use M1 to M7 inside the keep-out, and its wires reach it across the die's south or east edge,
+since the block offers no way through on M1 to M7. The LEF abstract closes M1 to M7 over the whole
+block, keep-out included, so that no chip wire enters it by chance, and the chip's flow opens that
+obstruction at the keep-out where it places the monitor.
 
 Clocks and the two clock controllers
 ------------------------------------
 
-mclk and lclk enter the block at the middle of the south and north edges and each goes first
-through its own on-chip clock controller (u_occ_mclk, u_occ_lclk), which the layout places near
-the test pins on the west edge. cfg_clk and scan_clk enter on
-the west edge. The chip's PLLs drive mclk and lclk at 1.0 GHz, and the three functional clocks are
-asynchronous to each other.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 62
 
-Each controller has four inputs (the PLL clock, scan_clk, scan_en and test_mode) and one output,
-the root of its tree.
+   * - Clock
+     - Edge
+     - Period
+     - Path into the block
+   * - mclk
+     - south
+     - 1.0 ns
+     - u_occ_mclk, then the mclk tree
+   * - lclk
+     - north
+     - 1.0 ns
+     - u_occ_lclk, then the lclk tree
+   * - cfg_clk
+     - west
+     - 5.0 ns
+     - u_cfg_clock_mux (cfg_clk in func, scan_clk in test mode), then its tree
+   * - scan_clk
+     - west
+     - 10.0 ns
+     - the controllers' scan gates and the cfg_clk mux, in test mode only
+
+The three functional clocks are asynchronous to each other. Each controller has four inputs (the
+PLL clock, scan_clk, scan_en and test_mode) and one output, the root of its tree. With test_mode
+low it passes the PLL clock through its output mux. The plan places each controller beside its
+clock pin, and in run 021 the layout placed both near the test pins on the west edge instead, the
+lclk controller with a buffer of its own on the PLL clock.
+
+Insertion delay is counted from the input of the first cell behind the clock pin to the register
+clock pins, controller included, so it leaves out the driving cell that the constraints put ahead
+of the pin (19 ps at SS). Skew covers the registers and the SRAM clock pins of the tree, which are
+taken ahead of the registers on purpose. The targets are 350 ps and 80 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 10 12 10 16 12 20 20
 
-   * - test_mode
-     - scan_en
-     - Controller output
-   * - 0
-     - any
-     - The PLL clock, through the output mux only
-   * - 1
-     - 1 (shift)
-     - scan_clk, through a latch-based clock gate opened by scan_en
-   * - 1
-     - 0 (capture)
-     - Exactly two PLL pulses, then nothing until the next shift
+   * - Clock
+     - Mode
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Mean register arrival (ps)
+     - SRAM pins ahead (ps)
+   * - mclk
+     - func
+     - SS
+     - 304.7
+     - 50.4
+     - 289.3
+     - 10.7
+   * - mclk
+     - func
+     - TT
+     - 237.8
+     - 41.3
+     - 225.7
+     - 9.4
+   * - mclk
+     - func
+     - FF
+     - 205.0
+     - 38.4
+     - 193.0
+     - 9.2
+   * - mclk
+     - capture
+     - SS
+     - 336.7
+     - 50.4
+     - 321.3
+     - 10.7
+   * - mclk
+     - capture
+     - TT
+     - 262.3
+     - 41.3
+     - 250.1
+     - 9.4
+   * - mclk
+     - capture
+     - FF
+     - 225.6
+     - 38.4
+     - 213.6
+     - 9.2
+   * - lclk
+     - func
+     - SS
+     - 285.7
+     - 32.8
+     - 280.2
+     - 24.2
+   * - lclk
+     - func
+     - TT
+     - 231.0
+     - 29.0
+     - 225.9
+     - 20.5
+   * - lclk
+     - func
+     - FF
+     - 202.6
+     - 27.8
+     - 197.7
+     - 19.4
+   * - lclk
+     - capture
+     - SS
+     - 321.4
+     - 32.8
+     - 315.9
+     - 24.2
+   * - lclk
+     - capture
+     - TT
+     - 258.4
+     - 29.0
+     - 253.2
+     - 20.5
+   * - lclk
+     - capture
+     - FF
+     - 225.5
+     - 27.8
+     - 220.6
+     - 19.4
+
+These are the figures of ``make check-clocks`` on run 021 (runs/clock_tree.csv). The mclk tree
+reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906 registers and 4. In shift the
+PLL clocks reach only the controllers' own flops. The insertion margin in capture (13 ps for mclk
+at SS) depends on how the tree builder clusters a placement, so a new layout may move it either
+way.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
-select, so it should change only while the PLL clock and scan_clk are stopped or low.
-
-In test mode the controller synchronizes scan_en into the PLL domain with two flops. When the
-synchronized scan_en has fallen, the controller counts eight more PLL cycles and then opens the PLL
-clock gate for exactly two cycles. The first capture pulse is therefore the 11th PLL rising edge
-after scan_en falls at the pin (two synchronizer edges, eight counted, one for the gate's latch),
-which gives the scan_en tree more than 6 ns to settle everywhere. The two gates feed an OR. They
-are never open together, because the pulse gate opens only after the synchronized scan_en is low
-and has closed again before the tester raises scan_en, provided the tester keeps the order below. The controller's own flops run on the PLL
-clock in every mode, have no reset pin and are not on the scan chains. They clear themselves while
-test_mode is low or scan_en is high.
-
-The tester must therefore do the following for each pattern:
+select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
+the controller synchronizes scan_en into the PLL domain with two flops, counts eight more PLL cycles
+after the synchronized scan_en falls and then opens the PLL clock gate for exactly two cycles. The
+first capture pulse is the 11th PLL rising edge after scan_en falls at the pin, which gives the
+scan_en tree more than 6 ns to settle everywhere. The tester must therefore do the following for
+each pattern:
 
 1. Hold test_mode high, with the PLLs running.
 2. Shift with scan_en high and scan_clk at up to 100 MHz.
@@ -55,64 +315,233 @@ The tester must therefore do the following for each pattern:
 4. Wait at least 14 PLL cycles for the two capture pulses to pass.
 5. Raise scan_en and unload.
 
-The register port's cfg_clk logic runs on scan_clk in both test modes through a clock mux selected
-by test_mode. It captures on each scan_clk edge while scan_en is low, so the tester gives it as many
-capture edges as the pattern needs.
+The register port's cfg_clk logic runs on scan_clk in both test modes through its clock mux. It
+captures on each scan_clk edge while scan_en is low, so the tester gives it as many capture edges
+as the pattern needs. The shift and capture timing, the chains and the controller testbench are
+described in the test notes.
 
-The controller testbench (make occ-sim) runs both switches with scan_clk toggling through capture
-and checks two PLL pulses per capture, none during shift, and no high or low phase shorter than half
-a PLL period.
+Modes
+-----
+
+The block has three modes, each with its own constraints and timing views. The chip selects them
+with test_mode and scan_en.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Entered by
+     - Clocks
+   * - func
+     - test_mode low and scan_en low, scan_clk held low
+     - mclk, lclk and cfg_clk, each through its controller or mux
+   * - shift
+     - test_mode high (changed with the clocks low or stopped), then scan_en high
+     - scan_clk on every scan flop. mclk and lclk reach only the controllers' own flops
+   * - capture
+     - scan_en falling after a shift, test_mode still high
+     - Two pulses of mclk and of lclk through the controllers, scan_clk on the register port
+
+Port timing
+-----------
+
+Each port is timed against one clock with an outside delay counted from the mean arrival of that
+clock at the block's registers. Port registers are held within 30 ps of that mean (14.7 ps in run
+021). Every input is driven by a BUFx2 (RVT) in the constraints and every output loads 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 20 24
+
+   * - Ports
+     - Clock
+     - Outside delay, max (min 0)
+     - Inside budget
+     - Modes
+   * - mc_* inputs and outputs
+     - mclk
+     - 400 ps
+     - 570 ps
+     - func, capture
+   * - lk_* inputs and outputs
+     - lclk
+     - 550 ps
+     - 420 ps
+     - func, capture
+   * - reg_* inputs and outputs
+     - cfg_clk
+     - 2.0 ns
+     - 2.85 ns
+     - func
+   * - scan_in, scan_en, scan_out
+     - scan_clk
+     - 4.0 ns
+     - 5.7 ns
+     - shift
+
+Inside is the period less the outside delay and the setup uncertainty (30 ps on mclk and lclk,
+150 ps on cfg_clk, 300 ps on scan_clk). Outside their modes the ports are bounded without a clock:
+the functional ports to 4 ns in shift, scan_in and scan_out to 1 ns in func and capture, and the
+register port to 2 ns in capture, none of them with a hold check. The reset pins are bounded to
+1 ns in every mode, also without a hold check, and test_mode is a static pin. Sign-off met setup
+and hold on every port path in every mode and corner of run 021.
+
+The mean clock arrival at the block's registers, from the clock pin, is the reference of the
+outside delays. The chip balances its own launching and capturing registers against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Clock
+     - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - mclk
+     - func
+     - 284.4
+     - 221.2
+     - 188.4
+   * - lclk
+     - func
+     - 268.6
+     - 216.6
+     - 189.5
+   * - cfg_clk
+     - func
+     - 178.2
+     - 139.8
+     - 119.7
+   * - mclk
+     - capture
+     - 313.9
+     - 243.7
+     - 207.5
+   * - lclk
+     - capture
+     - 301.5
+     - 241.8
+     - 210.6
+   * - scan_clk
+     - shift
+     - 312.9
+     - 240.9
+     - 203.1
+   * - scan_clk
+     - capture
+     - 307.5
+     - 240.8
+     - 205.6
+
+These are sign-off's clock arrival figures of run 021 (build/signoff/final/report.json). They come
+from sign-off's own timing and differ by a few ps from the mean register arrival that make
+check-clocks gives in the clock table above.
 
 Resets
 ------
 
 mclk_rst_n, lclk_rst_n and cfg_rst_n are active low and may be asserted at any time. Each is
 released inside the block through a two-flop synchronizer of the domain that uses it, so the chip
-may release them asynchronously. The clocks must run during reset: the mclk reset ends with a
-256-cycle sweep of the filter, and the lclk reset needs at least four lclk edges while it is low,
-because its assertion is also synchronized. In test mode the synchronizers are bypassed, so the
-tester drives the resets directly. What each reset does alone is given in the interface
-specification, section Resets at the ports. The system must treat an mclk reset as a device reset
-in which the hosts drop their cached lines of the device.
+may release them asynchronously. What each reset does alone is given in the interface
+specification, section Resets at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Reset
+     - Synchronized to
+     - Clocks needed while it is low
+   * - mclk_rst_n
+     - mclk, and lclk for the FIFO halves on lclk
+     - mclk and lclk running. After release a 256-cycle sweep of the filter runs on mclk, with
+       lk_req_ready low
+   * - lclk_rst_n
+     - lclk, on assertion and release
+     - lclk for at least four cycles, because its assertion is also synchronized
+   * - cfg_rst_n
+     - cfg_clk
+     - cfg_clk running
+
+The three resets need no order. At power-up the chip holds all three low while the clocks start,
+then releases them in any order. The system must treat an mclk reset as a device reset in which the
+hosts drop their cached lines of the device. In test mode the synchronizers are bypassed, so the
+tester drives the resets directly, and it holds them high through every shift.
 
 Scan
 ----
 
 Every flop of the block except the synchronizers, the reset synchronizers and the two controllers'
-own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0]. The chains are stitched by
-location after the first global placement and are within 10% of each other in length. ASAP7's scan
-flop has only an inverted output, so a bit is inverted at every flop it passes. The scan shift
-simulation (make scan-sim) takes each chain's inversion from the stitched netlist. Where a chain passes from one clock tree to another it does so through a lockup latch.
-Flops with an asynchronous reset have a scan mux in front of a plain scan flop, because no ASAP7
-scan flop has a reset pin.
+own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0], 1,848 or 1,849 elements a
+chain in run 021. The chains are stitched by location after the first global placement and are
+within 10% of each other in length. ASAP7's scan flop has only an inverted output, so a bit is
+inverted at every flop it passes, and a chain of odd length inverts. Flops with an asynchronous
+reset have a scan mux in front of a plain flop, because no ASAP7 scan flop has a reset pin. Where
+a chain passes from one clock tree to another it goes through a lockup latch. The scan shift
+simulation (make scan-sim) takes each chain's inversion from the stitched netlist, and the chain
+record of the layout gives each chain's order and length.
 
-Supplies
---------
+Views and constraints for each mode
+-----------------------------------
 
-The block has one supply pair, VDD and VSS. M8 and M9 carry only the supply. The chip feeds the
-block from a bump array on M9 whose pitch is at most 40 um, as the plan gives it under Power grid and
-IR drop. The block takes the whole 2% static drop budget of the specification, so the chip's own
-drop up to the block's M9 must be allowed for on top of it.
-
-A 30 x 30 um keep-out at the south-east corner is left free of cells, pins and signal routing on M1
-to M7 for the die's voltage and thermal monitor. The block's M8 and M9 supply straps pass over it.
-
-Hand-off views
---------------
+``make views`` builds the hand-off views into build/views/ from the routed database. The Liberty
+models and the LEF abstract are committed under views/, and the GDS, netlists and SPEF are
+rebuilt, not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 44 44
+
+   * - Mode
+     - Constraints
+     - Liberty models
+   * - func
+     - constraints/bime.sdc with SIGNOFF_MODE=func (the default)
+     - views/bime_func_SS.lib, views/bime_func_TT.lib, views/bime_func_FF.lib
+   * - shift
+     - constraints/bime.sdc with SIGNOFF_MODE=shift
+     - views/bime_shift_SS.lib, views/bime_shift_TT.lib, views/bime_shift_FF.lib
+   * - capture
+     - constraints/bime.sdc with SIGNOFF_MODE=capture
+     - views/bime_capture_SS.lib, views/bime_capture_TT.lib, views/bime_capture_FF.lib
+
+constraints/bime.sdc holds the three modes in one file and takes the mode from the Tcl variable
+SIGNOFF_MODE or the environment variable of that name. Every exception in it has its reason in a
+comment right above it. It sources the port budget helper of the sign-off installation, so make
+views also writes a stand-alone SDC for each mode, with the clock arrivals and port budgets
+resolved to numbers. The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - View
-     - Made by
-   * - GDS and LEF abstract
-     - make signoff, from the routed database
-   * - Liberty, one per mode and corner
-     - written one corner per session, from an SDC without the slow library's driving cells
-   * - Netlist, SPEF
-     - from the routed database and its extraction
-   * - SDC
-     - constraints/bime.sdc, one file for the three modes, with a reason above every exception
+     - Content
+   * - views/bime.lef
+     - Size, site, pins with their layers, signal obstructions on M1 to M7 over the whole block and
+       the keep-out, and the M8 and M9 supply straps
+   * - GDS
+     - The routed layout merged with the macros' layouts, as sign-off reads it
+   * - Netlist
+     - The final Verilog netlist, with and without supply pins
+   * - SPEF
+     - One extraction for each corner that sign-off uses
 
-Which of these have been built, and from which run, is stated in the README.
+The three SRAM macros have Liberty views at the typical corner only (0.7 V, 25 C). The block's
+models at SS and FF therefore take the SRAMs' typical timing, with the derate that the constraints
+give them: 10% early and late, against 5% on cells and nets. SRAM timing in every view is an
+estimate on that account.
+
+Figures that are estimates
+--------------------------
+
+- Power and the supply currents. The activity comes from a run without cell delays, so glitch
+  power is left out, and the macros' power is only what their Liberty views and the specification's
+  per-macro figures state.
+- IR drop, which rests on that power and on ideal supplies at the bumps.
+- SRAM timing at SS and FF, and with it the hold margin of 1.3 ps at FF into the filter SRAMs'
+  write-data pins, which rests on typical-only views with the 10% derate.
+- Every layout figure here (pin positions, straps, bump centres, controller placement, insertion
+  and skew). They are measured on run 021 and will be replaced by those of the next layout.
