@@ -159,21 +159,24 @@ placed-picture: flow-placed-def
 # Top-level testbench
 # bench builds it once with Verilator and runs every run of design.json, bench-four-state runs them
 # in the simulator with unknown values, and bench-depth32 runs them in the simulator at TRACKER_DEPTH
-# 32, which a second top sets over the design's default of 16.
+# 32, which a second top sets over the design's default of 16. bench and bench-fails add the probe
+# of BENCH_PROBES, which measures lookups and replays on the RTL's own signals, so the workload and
+# collide runs fail there when it is missing. Sign-off's bench and netlist runs go without it.
 BENCH_DIR = $(BUILD)/bench
 BENCH_RUNS = workload cached collide order latency errors review random reset_mclk reset_lclk reset_cfg murphi
 BENCH_SOURCES = tb/bime_tb_pkg.sv tb/bime_tb_hosts.sv tb/bime_tb_memory.sv tb/bime_tb_regs.sv tb/bime_tb.sv \
                 $(wildcard rtl/*.sv) $(wildcard rtl/macro/*.sv) $(wildcard tb/cells/*.sv)
+BENCH_PROBES = tb/bime_tb_lookup.sv
 BENCH_SEED ?= 1
 BENCH_CHECK = grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log
 
 .PHONY: bench bench-four-state bench-depth32
 bench:
 	mkdir -p $(BENCH_DIR)
-	$(BENCH_VERILATE) $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log
+	$(BENCH_VERILATE) $(BENCH_DIR)/obj $(BENCH_SOURCES) $(BENCH_PROBES) > $(BENCH_DIR)/build.log
 	failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
-	  $(BENCH_DIR)/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +lookup_probe +period_ns=1.0 > $$log 2>&1; \
 	  if $(BENCH_CHECK); then echo "PASS $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0
 
@@ -182,7 +185,8 @@ bench:
 BENCH_BAD_DIR = $(BUILD)/bench_bad
 BENCH_BAD_CASES = clock_or_inverted:clock_or:reset_mclk reset_sync_unreset:reset_sync:reset_cfg \
   filter_bank_unchanged_write:filter_bank:errors filter_bank_sharer_dropped:filter_bank:order \
-  filter_credit_wait_lost:filter:cached filter_head_idle:filter:cached tracker_entry_skipped:tracker:cached
+  filter_credit_wait_lost:filter:cached filter_head_idle:filter:cached tracker_entry_skipped:tracker:cached \
+  filter_bank_nru_every_lookup:filter_bank:collide ingest_replay_late:ingest:collide
 
 .PHONY: bench-fails
 bench-fails:
@@ -193,9 +197,9 @@ bench-fails:
 	  sed -i -f tests/cases/bench_$$case.sed $$dir/rtl/bime_$$module.sv || exit 1; \
 	  if cmp -s rtl/bime_$$module.sv $$dir/rtl/bime_$$module.sv; then echo "$$case changes nothing"; exit 1; fi; \
 	  sources=$$(for file in $(BENCH_SOURCES); do case $$file in rtl/bime_*) echo $$dir/$$file;; *) echo $$file;; esac; done); \
-	  $(BENCH_VERILATE) $$dir/obj $$sources > $$dir/build.log 2>&1 || { echo "$$case: no build, see $$dir/build.log"; exit 1; }; \
+	  $(BENCH_VERILATE) $$dir/obj $$sources $(BENCH_PROBES) > $$dir/build.log 2>&1 || { echo "$$case: no build, see $$dir/build.log"; exit 1; }; \
 	  log=$$dir/$$run.log; \
-	  $$dir/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +period_ns=1.0 > $$log 2>&1; \
+	  $$dir/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +lookup_probe +period_ns=1.0 > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log; then echo "$$case: $$run fails, as it must"; \
 	  else echo "$$case: $$run did not fail, see $$log"; exit 1; fi; \
 	done
@@ -283,7 +287,7 @@ gds: flow-final
 
 # Skew and insertion delay of mclk and lclk in the given modes and corners, one session each
 clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
-  echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,verdict" > $(3) && \
+  echo "clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,controller_ps,trunk_ps,taps_ps,leaf_ps,sram_branch_ps,verdict" > $(3) && \
   failed=0; for mode in $(5); do for corner in $(6); do \
     case $$corner in SS) libs="$$SLOW_LIB_FILES";; FF) libs="$$FAST_LIB_FILES";; \
       TT) libs=$$(echo "$$SLOW_LIB_FILES" | sed 's/_SS_/_TT_/g');; esac; \

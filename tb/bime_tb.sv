@@ -186,6 +186,7 @@ module bime_tb;
   int unsigned lookup_bound = 16;
   real watchdog_us = 0.0;
   string test = "workload";
+  bit lookup_wanted;
 
   // pages used by the runs; destination frames come from a range no host page uses
   localparam page_t WORKLOAD_PAGE = 28'h0100000;
@@ -428,7 +429,66 @@ module bime_tb;
     u_regs.expect_read(REG_MIG_CPL, 0, "MIG_CPL when no migration is left");
   endtask
 
+  // Lookups from FIFO read to completion push, with the requests that met a functional wait apart
+  task automatic lookup_report(bit required);
+    longint count;
+    longint over;
+    longint maximum;
+    longint waits;
+    longint hundredths;
+    string histogram;
+    if (!lookup_probe) begin
+      if (lookup_wanted)
+        fail("lookup latency: this build has no probe to measure it");
+      return;
+    end
+    count = 0;
+    over = 0;
+    maximum = 0;
+    histogram = "";
+    foreach (lookup_cycles[cycles]) begin
+      count += lookup_cycles[cycles];
+      if (cycles > 5)
+        over += lookup_cycles[cycles];
+      if (cycles > maximum)
+        maximum = cycles;
+      histogram = {histogram, $sformatf(" %0d:%0d", cycles, lookup_cycles[cycles])};
+    end
+    if (count == 0) begin
+      if (required)
+        fail("lookup latency: no lookup measured");
+      else
+        $display("lookup: none measured");
+      return;
+    end
+    waits = 0;
+    foreach (functional_waits[kind])
+      waits += functional_waits[kind];
+    hundredths = (over * 10000 + count / 2) / count;
+
+    $display("lookup: %0d lookups with no functional wait, mclk cycles from FIFO read to completion push:%s",
+             count, histogram);
+    foreach (lookup_over_cause[cause])
+      $display("lookup: %0d of those over 5 cycles met %s", lookup_over_cause[cause], cause);
+    $display("lookup: at most %0d cycles where only a busy bank or a walk set held L1", lookup_structural_max);
+    foreach (functional_waits[kind])
+      $display("functional wait for a %s first: %0d requests", kind, functional_waits[kind]);
+    $display("functional wait: at most %0d cycles from FIFO read to completion push", functional_cycles_max);
+    foreach (replay_count[kind])
+      if (replay_free_count.exists(kind))
+        $display("replay after %s: %0d, of which %0d found L1 free and entered it %0d to %0d cycles after the event",
+                 kind, replay_count[kind], replay_free_count[kind], replay_free_min[kind], replay_free_max[kind]);
+      else
+        $display("replay after %s: %0d, none found L1 free", kind, replay_count[kind]);
+    $display("FIGURE lookup_count %0d", count);
+    $display("FIGURE lookup_cycles_max %0d", maximum);
+    $display("FIGURE lookup_over_5_percent %0d.%02d", hundredths / 100, hundredths % 100);
+    $display("FIGURE functional_wait_count %0d", waits);
+  endtask
+
   task automatic finish_run();
+    if (lookup_probe || lookup_wanted)
+      lookup_report(test == "workload" || test == "collide");
     $display("%0d requests completed, %0d snoops (%0d dirty), %0d write-backs, %0d migrations, %0d fill reads, %0d copy writes",
              requests_completed, snoops_total, responses_dirty, writebacks_seen, migrations_done, fills_seen, drains_seen);
     $display("snoops by tag: %p", tag_uses);
@@ -1054,6 +1114,86 @@ module bime_tb;
     release_all();
   endtask
 
+  // A read that misses in the full set must recall the given line of the filler host. Afterwards
+  // the filler holds exactly the lines of held.
+  task automatic expect_victim(int reader, line_t line, int filler, line_t victim, line_t lines [8],
+                               bit [7:0] held, string step);
+    watched_line = victim;
+    watched_snoops = 0;
+    take_line(reader, line, 0);
+    wait_watched(300);
+    for (int cycle = 0; cycle < 1000 && snoops_outstanding != 0; cycle++)
+      @(negedge lclk);
+    for (int way = 0; way < 8; way++)
+      if ((state_of(filler, lines[way]) != INVALID) != held[way])
+        fail($sformatf("NRU, %s: host %0d %s line %h (way %0d) after the miss of line %h, the victim should be line %h",
+                       step, filler, held[way] ? "lost" : "still holds", lines[way], way, line, victim));
+  endtask
+
+  // NRU bits change only in rows that a lookup writes. Filling a set leaves NRU set on way 0 alone.
+  // A re-read by a sharer writes nothing, so that way stays the victim. A second sharer's read
+  // changes the presence, and its row write clears the way's NRU bit.
+  task automatic nru_victims(int bank);
+    line_t lines [8];
+    line_t newcomers [3];
+    int filler;
+    int reader;
+    int set;
+    filler = bank % HOSTS;
+    reader = (bank + 1) % HOSTS;
+    set = 8'hA8 + bank;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, set, 24'h700 + way);
+      take_line(filler, lines[way], 0);
+    end
+    for (int step = 0; step < 3; step++)
+      newcomers[step] = set_line(bank, set, 24'h780 + step);
+
+    take_line(filler, lines[0], 0);
+    expect_victim(reader, newcomers[0], filler, lines[0], lines, 8'b1111_1110, "re-read of the NRU way");
+    take_line(filler, lines[1], 0);
+    expect_victim(reader, newcomers[1], filler, lines[1], lines, 8'b1111_1100, "re-read after the NRU bits were set");
+    take_line((bank + 2) % HOSTS, lines[2], 0);
+    expect_victim(reader, newcomers[2], filler, lines[3], lines, 8'b1111_0100, "read by a second sharer");
+    release_all();
+  endtask
+
+  // A dirty line with a slow recall and six requests behind it that need no snoop. Once the recall
+  // is over, each is replayed in the cycle after the completion ahead of it, so their completions
+  // follow each other every 5 mclk cycles, to within one lclk cycle at the pins over the six.
+  task automatic same_line_chain(int round);
+    int unsigned serials [$];
+    int unsigned chain [$];
+    line_t line;
+    int owner;
+    real span_ns;
+    real bound_ns;
+    line = set_line(round % 4, 8'hB8 + round, 24'h800 + round);
+    owner = round % HOSTS;
+    dirty_line(owner, line);
+    snoop_delay_min[owner] = 200;
+    snoop_delay_max[owner] = 200;
+    serials.push_back(host_read((owner + 1) % HOSTS, line, 0));
+    serials.push_back(host_read((owner + 2) % HOSTS, line, 0));
+    serials.push_back(host_read((owner + 3) % HOSTS, line, 0));
+    serials.push_back(new_request((owner + 1) % HOSTS, OP_BAD, line));
+    serials.push_back(new_request((owner + 2) % HOSTS, OP_BAD, line));
+    serials.push_back(new_request((owner + 3) % HOSTS, OP_BAD, line));
+    serials.push_back(new_request((owner + 1) % HOSTS, OP_BAD, line));
+    chain = serials;
+    wait_requests(serials, "requests behind a recall");
+    span_ns = completed_ns[chain[6]] - completed_ns[chain[0]];
+    bound_ns = 30.0 * period_ns + lclk_period_ns;
+    $display("same-line chain %0d: six replays completed %0.3f ns after the recalling request, bound %0.3f ns",
+             round, span_ns, bound_ns);
+    if (span_ns > bound_ns + 0.001)
+      fail($sformatf("line %h: six requests replayed behind one another completed over %0.3f ns, at most %0.3f ns (5 mclk cycles each) allowed",
+                     line, span_ns, bound_ns));
+    snoop_delay_min[owner] = 10;
+    snoop_delay_max[owner] = 30;
+    release_all();
+  endtask
+
   task automatic run_collide();
     set_snoop_delay(2, 30);
     set_ready_percent(75);
@@ -1089,6 +1229,10 @@ module bime_tb;
       victim_collision(round);
     for (int round = 0; round < 8; round++)
       evict_reorder(round);
+    for (int bank = 0; bank < 4; bank++)
+      nru_victims(bank);
+    for (int round = 0; round < 4; round++)
+      same_line_chain(round);
   endtask
 
   // a snoop behind a completion that lk_cpl holds back (review R1)
@@ -1241,8 +1385,8 @@ module bime_tb;
     mean_tenths = (latency_sum * 10) / latency_count;
     $display("latency: %0d requests, mean %0d.%0d lclk cycles from lk_req to lk_cpl", latency_count,
              mean_tenths / 10, mean_tenths % 10);
-    $display("FIGURE lookup_cycles_max %0d", latency_max);
-    $display("FIGURE lookup_cycles_mean %0d", (latency_sum + latency_count - 1) / latency_count);
+    $display("FIGURE request_cycles_max %0d", latency_max);
+    $display("FIGURE request_cycles_mean %0d", (latency_sum + latency_count - 1) / latency_count);
 
     // Random traffic can put more than one writing lookup into a bank every two cycles, which the
     // specification allows to hold a lookup for 2 more cycles; nothing else may delay these requests.
@@ -2254,6 +2398,7 @@ module bime_tb;
     void'($value$plusargs("tracker_depth=%d", tracker_depth));
     void'($value$plusargs("lookup_bound=%d", lookup_bound));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    lookup_wanted = $test$plusargs("lookup_probe");
     seed_random(seed);
     lclk_period_ns = period_ns * real'(1000000 + lclk_ppm) / 1000000.0;
 

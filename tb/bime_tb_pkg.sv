@@ -137,6 +137,19 @@ package bime_tb_pkg;
   longint latency_sum;
   longint latency_count;
 
+  // Lookups and replays in mclk cycles, counted by the probe that make bench binds in. Runs without
+  // it leave lookup_probe low and count nothing.
+  bit lookup_probe;
+  longint lookup_cycles [longint];
+  longint lookup_over_cause [string];
+  longint lookup_structural_max;
+  longint functional_waits [string];
+  longint functional_cycles_max;
+  longint replay_count [string];
+  longint replay_free_count [string];
+  longint replay_free_min [string];
+  longint replay_free_max [string];
+
   // snoops and responses
   snoop_t snoops [32];
   response_t responses [$];
