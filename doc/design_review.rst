@@ -5,7 +5,8 @@ The plan was reviewed twice by readers who had only the requirements and the pla
 concrete cases through it. Every fault below was shown by such a case, and the plan was changed
 before any design work. Rows R1 to R15 come from the first review and S1 to S6 from the second.
 Rows F1 to F7 are faults of the plan that the Murphi models found later (Sheathbill-BIME Murphi
-models, What the models found), and the specification was changed for each.
+models, What the models found), and the specification was changed for each. Row V1 is a difference
+between the interface specification and the RTL that was open at RTL freeze.
 
 The last column names what covers each row as the project now stands. A run of the top-level
 testbench is named by its plusarg (+test=NAME). ``make bench`` runs every run at the default
@@ -234,6 +235,20 @@ checks are those that ``make signoff`` runs.
      - Added to what the block relies on: a host reads a line's data only after taking its
        completion.
      - Message model, whose hosts read at the completion; the testbench's hosts read the same way
+   * - V1
+     - A host re-reads a line that it already shares. The lookup changes no state or presence, so
+       the RTL writes nothing and the way keeps its NRU bit, where the specification cleared it on
+       every lookup that left the way valid. The reference model then picks another victim than the
+       RTL.
+     - low
+     - The specification now gives the RTL's rule: NRU bits change only in a row that a lookup
+       writes, which it does only when it changes the state or presence of its way. A write for
+       every lookup would take one of the bank's single-port SRAM cycles per lookup, halve the rate
+       at which a bank takes lookups and keep the write buffer full, against the five-cycle lookup.
+       The reference model follows the same rule.
+     - Reference model (NRU only in written rows); +test=collide (victims after a sharer's re-read
+       and after a second sharer's read), which fails on the faulted copy
+       filter_bank_nru_every_lookup of ``make bench-fails``
 
 Testbench runs
 --------------
@@ -253,7 +268,8 @@ Testbench runs
        the bank is busy in L1
    * - collide
      - Hot lines and an over-full set, a request right behind a lookup that picks its line as victim,
-       evict and read own of one line behind a victim choice
+       evict and read own of one line behind a victim choice, the victims that NRU names after
+       lookups that change nothing, and six requests replayed one behind another on one line
    * - order
      - A snoop behind a completion that lk_cpl holds back, requests to a page in the cycle its
        command is taken, back-to-back recalls in two banks behind a full wait queue, and a walk
@@ -277,15 +293,3 @@ Testbench runs
        the north ports after a scan_en pulse in test mode
    * - murphi
      - The counterexamples of both Murphi models, M1 to M7 and P1 to P5, each driven at the ports
-
-Open after RTL freeze
----------------------
-
-The interface specification says that a lookup which leaves its way valid clears that way's NRU
-bit (Requests and the filter). The RTL writes a row only when its state or presence changes, so
-a re-read by a host that already shares the line leaves the way's NRU bit set, and the way can
-be the next victim where the reference model picks another. Filter contents and coherence are
-unaffected, but a recently used line can be recalled early. No bench check covers it, since it
-would fail on the frozen RTL. Either the specification's wording or the RTL must change, by a
-reasoned RTL change after freeze.
-
