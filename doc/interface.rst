@@ -946,6 +946,37 @@ hold the request in L1, where its checks are made again in every cycle.
      - Held in L1 for at most 3 cycles, so the lookup takes at most 8 mclk cycles from FIFO read to
        completion push
 
+A waiting request is replayed by loading it into L1 (u_ingest head_valid, with its place in
+head_place). Once the event that clears its cause has happened, the oldest waiting request with no
+cause left and no older request to its line enters L1 within the cycles below, counted from the
+cycle of the event. This holds while L1 is empty or passes its request on. If L1 holds a request
+back, the replay enters L1 in the cycle after that request moves on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event that clears the cause
+     - Replay in L1
+   * - Completion push (u_filter cpl_valid) of the last older request to its line
+     - Next cycle
+   * - Its bank's credit pool reaches four credits (u_filter pool_full)
+     - Next cycle
+   * - Its own L5 result sends it to its place with no cause left (its completion found the
+       downstream FIFO full, or the cause cleared during L2 to L5)
+     - 2 cycles later
+   * - A slot is freed (u_seq slot_busy falls, in the second cycle after the slot's mc_remap
+       transfer)
+     - 2 cycles later
+   * - The tracker frees any entry (u_tracker freeing) as a snoop finishes
+     - 3 cycles later
+
+A line cause clears at every freed entry, so a request whose own line is still under recall is
+replayed, meets the recall again in L1 and goes back to its place. The first row can be checked at
+the ports. Requests to one line that wait behind a recall and need no snoops of their own complete
+5 mclk cycles apart once the recalling request has completed, each replayed in the cycle after the
+completion ahead of it, when no other request holds L1 or their bank.
+
 A migration needs three register accesses (MIG_SRC, MIG_DST and a MIG_CPL read), which take 90 ns
 at 200 MHz, so the register port does not limit the 128 ns page rate.
 
