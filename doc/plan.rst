@@ -98,16 +98,18 @@ output registers are inside these five cycles.
    * - L5
      - Completion push into the downstream FIFO, entry into the wait queue, or the walk set's result
 
-Each bank makes one SRAM access a cycle. A lookup that changes its row places it in the bank's
-two-row write buffer, which writes it in the bank's next cycle without a read. The write buffer and
-every row written after a lookup's SRAM read reach that lookup in L4 through forwarding, so a
-same-set update always reaches the next lookup. A bank starts a lookup, a request from L1 or a walk
-set, only while the rows left in its write buffer after this cycle's write and the lookups in its L3
-and L4 number at most two. The count leaves out the lookup in L2, and the Murphi pipeline model
-checks that the buffer cannot overflow with it. A request that L1 has marked writes nothing, but it
-still takes its bank's read slot and counts in this rule. With writing lookups to one bank every
-cycle, the rule holds a request in L1 for at most 2 cycles, and the bank runs at one writing lookup
-every two cycles.
+Each bank makes one SRAM access a cycle. A lookup that changes the state or presence of its way
+places its new row in the bank's two-row write buffer, which writes it in the bank's next cycle
+without a read. NRU bits change only in such a row, so a lookup that changes neither state nor
+presence writes nothing and leaves NRU alone. Its write would take a port cycle from the next
+lookup. The write buffer and every row written after a lookup's SRAM read reach that lookup in L4
+through forwarding, so a same-set update always reaches the next lookup. A bank starts a lookup, a
+request from L1 or a walk set, only while the rows left in its write buffer after this cycle's write
+and the lookups in its L3 and L4 number at most two. The count leaves out the lookup in L2, and the
+Murphi pipeline model checks that the buffer cannot overflow with it. A request that L1 has marked
+writes nothing, but it still takes its bank's read slot and counts in this rule. With writing
+lookups to one bank every cycle, the rule holds a request in L1 for at most 2 cycles, and the bank
+runs at one writing lookup every two cycles.
 
 A page walk reads one set a cycle in each bank, in the read slots that requests leave free. While a
 walk set waits, its bank counts the requests that it starts ahead of the set, and after 4 of them
@@ -117,6 +119,142 @@ turn can push a request past the next cycle with room, so a request that meets n
 in L1 for at most 3 cycles, and its lookup takes at most 8 cycles from FIFO read to completion push.
 The walk set then follows L3 to L5 like a request, frees the page's entry in the set and allocates
 one snoop for each holder.
+
+Port bandwidth and the lookup bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request FIFO gives L1 one request a cycle, and in the worst case every one of them goes to the
+same bank. That bank has one SRAM access a cycle. A lookup that changes its row needs two, the read
+in L2 and the write of its new row, and a walk set needs a read of its own. Changing lookups to one
+bank at the FIFO's rate therefore ask for two port cycles in every cycle, twice what the bank has.
+The write buffer only moves writes into later cycles. Its two rows and the lookups in L3 and L4
+absorb the first four lookups of a run, after which the bank takes one changing lookup every two
+cycles and L1 holds the others. A walk set has no cycle of its own either, so when it takes its turn
+the request that would have started waits. With one port a bank cannot avoid either wait at this
+rate. A second port for writes would remove the first wait, but the second stays for as long as
+walk sets and requests share the bank's reads.
+
+The RTL bounds both waits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Wait
+     - In L1, at most
+     - Lookup, at most
+     - When
+   * - Write buffer room
+     - 2 cycles
+     - 7 cycles
+     - In a run of changing lookups to one bank in consecutive cycles, every second lookup from the
+       fifth on
+   * - Write buffer room and a walk set's turn
+     - 3 cycles
+     - 8 cycles
+     - As above, when a walk set of the same bank takes the start after 4 request starts
+
+As an example, take requests R1 to R8 that each add a sharer to a line of bank 0, with the FIFO
+never empty. R1 to R4 start in consecutive cycles. The rows still to be written and the lookups in
+L3 and L4 then number three, so R5 waits in L1 for two cycles in which the bank writes. From then on
+the bank alternates two reads with two writes, one changing lookup every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Request
+     - FIFO read
+     - Cycles in L1
+     - Completion push
+     - Lookup
+   * - R1 to R4
+     - 0 to 3
+     - 1 each
+     - 5 to 8
+     - 5 cycles
+   * - R5
+     - 4
+     - 3 (5 to 7)
+     - 11
+     - 7 cycles
+   * - R6
+     - 7
+     - 1
+     - 12
+     - 5 cycles
+   * - R7
+     - 8
+     - 3 (9 to 11)
+     - 15
+     - 7 cycles
+   * - R8
+     - 11
+     - 1
+     - 16
+     - 5 cycles
+
+The testbench's probe (make bench) measures every lookup on the RTL's signals, from the request
+FIFO read (u_ingest fifo_read) to the completion push (u_filter cpl_valid). A request that a
+recall, a busy slot or an older request to its line sends to the wait queue is counted apart as a
+functional wait, since its time follows the event it waits for. Credit waits, a completion that
+finds the downstream FIFO full and the downstream FIFO's admission rule stay in the lookup's time.
+The figures below come from ``make bench`` with seed 1 at commit 0b7418e (testbench of a62daf0,
+RTL of cb837c3, TRACKER_DEPTH 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 12 20 34
+
+   * - Run
+     - Lookups
+     - Most cycles
+     - Over 5
+     - Functional waits
+     - What held the lookups over 5 (one lookup can meet several)
+   * - workload
+     - 596
+     - 5
+     - 0.00%
+     - 121 (120 recall, 1 line)
+     -
+   * - collide
+     - 860
+     - 7
+     - 15.35%
+     - 1,002 (837 recall, 165 line)
+     - Write buffer room, all 132
+   * - order
+     - 1,423
+     - 7
+     - 4.50%
+     - 156
+     - Write buffer room, all 64
+   * - latency
+     - 2,546
+     - 6
+     - 0.04%
+     - 0
+     - Write buffer room, 1
+   * - random
+     - 3,243
+     - 207
+     - 3.64%
+     - 1,511
+     - Downstream FIFO room 81, write buffer room 28, credits 10, walk set 1, full FIFO at L5 1
+   * - murphi
+     - 1,107
+     - 217
+     - 24.30%
+     - 40
+     - Write buffer room 249, walk set 32, downstream FIFO room 4
+
+The lookup is over five cycles in every run but workload. Where only the write buffer or a walk set
+held L1, no lookup took more than 8 cycles (random and murphi) or 7 (the other runs), as derived
+above. The longer lookups of random and murphi waited in L1 while lk_cpl was held back, or for
+credits, which the interface specification lists without a bound. The requirement of five cycles
+therefore holds only for lookups that meet none of these waits, and the block meets the
+specification's 8 cycles for the structural ones.
 
 L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
 bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.
