@@ -1125,9 +1125,14 @@ module bime_tb;
     for (int cycle = 0; cycle < 1000 && snoops_outstanding != 0; cycle++)
       @(negedge lclk);
     for (int way = 0; way < 8; way++)
-      if ((state_of(filler, lines[way]) != INVALID) != held[way])
-        fail($sformatf("NRU, %s: host %0d %s line %h (way %0d) after the miss of line %h, the victim should be line %h",
-                       step, filler, held[way] ? "lost" : "still holds", lines[way], way, line, victim));
+      if ((state_of(filler, lines[way]) != INVALID) != held[way]) begin
+        if (held[way])
+          fail($sformatf("NRU, %s: host %0d lost line %h (way %0d) at the miss of line %h, the victim should be line %h",
+                         step, filler, lines[way], way, line, victim));
+        else
+          fail($sformatf("NRU, %s: host %0d still holds line %h (way %0d) after the miss of line %h, which should have recalled it",
+                         step, filler, lines[way], way, line));
+      end
   endtask
 
   // NRU bits change only in rows that a lookup writes. Filling a set leaves NRU set on way 0 alone.
