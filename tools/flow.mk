@@ -26,12 +26,15 @@ FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # laypnr options of the flow's steps
 # -virtual_cts times placement against the latency of the tree still to be built (early clock
-# estimation). The tree is built from SLVT buffers, its skew bounded by -max_skew (ps) and its
-# trunk rule given by clock_finish.tcl, so the tree builder applies none. BUFx4f is left out:
-# in run 014 one drove 18 fF at a 54 ps slew in the branch of the latest 1,200 mclk registers.
+# estimation). The leaf trees are built from SLVT buffers, each leaf's skew bounded by -max_skew
+# (ps), on the nets that clock_prepare.tcl lists; the top of the tree and its rule come from
+# clock_tree.tcl, so the tree builder applies none. -no_tree_balance keeps it from delaying a
+# whole leaf tree for hold (99 ps on one tap in run 022), since clock_balance.tcl balances the
+# branches. BUFx4f is left out: in run 014 one drove 18 fF at a 54 ps slew in the branch of the
+# latest 1,200 mclk registers.
 FLOW_PLACE_ARGS = -virtual_cts
 FLOW_CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none -no_tree_balance
 FLOW_ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(FLOW_ORFS_MAKE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -129,7 +132,7 @@ FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 FLOW_CTS_STAMP = $(FLOW_DIR)/cts_args
 
 flow-cts: flow-place
-	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_finish.tcl flow/mode_hold.tcl)
+	@$(call flow_restart,4_1_cts.odb,flow/clock_prepare.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_finish.tcl flow/mode_hold.tcl)
 	@echo '$(FLOW_CTS_ARGS)' > $(FLOW_CTS_STAMP).new; \
 	if ! cmp -s $(FLOW_CTS_STAMP).new $(FLOW_CTS_STAMP); then \
 	  echo "tree options changed: 4_1_cts.odb again"; rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi; \
