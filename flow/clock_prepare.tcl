@@ -1,24 +1,4 @@
-# SRAM clock pins off the tree
-
-# The tree builder puts macros on a tree of their own, which it does not balance against the
-# registers. The SRAM clock pins are taken off the clock nets here, and clock_finish.tcl hangs
-# them back on the register tree once it is built.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
-      continue
-    }
-    set root [[$iterm getNet] getFirstOutput]
-    lappend ::sram_clock_pins [list $iterm $root]
-    $iterm disconnect
-  }
-}
-puts "clock_prepare: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
 
 # scan_clk
 # In functional mode scan_clk is held low and is no clock, so the tree builder would leave
@@ -61,3 +41,28 @@ if {$swapped == 0} {
   error "clock_prepare: no clock gate or controller cell found to swap"
 }
 puts "clock_prepare: $swapped clock gates and controller cells swapped to SLVT"
+
+# Top of the trees
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [lsort -unique $::clock_top_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [get_cells [lmap cell $::clock_top_cells {$cell getName}]]
+set_dont_touch [get_nets [lmap net [lsort -unique $::clock_top_nets] {$net getName}]]
+puts "clock_prepare: [llength $::clock_top_cells] top cells and [llength [lsort -unique $::clock_top_nets]] trunk and node nets kept"
+
+# Nets for the tree builder
+# Leaf trees are built on the taps and behind every clock gate. The register port's clock mux
+# and the scan_clk wires to the controllers get trees of their own.
+set leaf_nets $::clock_tap_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend leaf_nets [[[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet] getName]
+lappend leaf_nets [[[$block findBTerm scan_clk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$leaf_nets}"
+puts "clock_prepare: the tree builder takes [llength $leaf_nets] nets"

@@ -78,14 +78,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock trees
-# The SRAM clock pins come off the nets ahead of the tree and go back on the register tree
-# after it, 40 ps ahead of the mean register arrival. Timing is repaired after the tree in
-# clock_finish.tcl, once the constraints are read again for the port budgets.
+# clock_tree.tcl builds the top of the mclk and lclk trees ahead of the tree builder: a trunk from
+# each controller to a root, an H-tree of nodes and taps (BIME_CLOCK_SHAPE gives the fanout of each
+# level), feeders for the clock gates and a buffer for each SRAM pair, both on the nodes. The tree
+# builder then makes the leaf trees under the taps and the gates, and clock_balance.tcl pads the
+# early branches, the SRAM branches to BIME_SRAM_CLOCK_ADVANCE (ps) ahead of the register mean.
+# Timing is repaired after the tree in clock_finish.tcl, once the constraints are read again for
+# the port budgets.
 export PRE_CTS_TCL = $(BIME_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(BIME_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BIME_SDC = $(BIME_ROOT)/constraints/bime.sdc
+export BIME_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export BIME_SRAM_CLOCK_ADVANCE = 40
+export BIME_CLOCK_SHAPE ?= mclk {4 4} lclk {4}
 
 # Repair
 # Setup is judged at SS and hold at SS and FF, in one session with both corners. The hold

@@ -122,4 +122,42 @@ foreach {west east} $pages {
   set page_x [expr {$page_x + $page_pair}]
 }
 
+# Clock controllers beside their pins
+# Each controller is fenced into a small box at the middle of its edge, behind its clock pin,
+# so that the pin reaches its input mux in a few microns and the tree starts at the edge. The
+# box holds the controller's cells at about half density. Its scan_clk, scan_en and test_mode
+# wires come from the west edge and are timed as scan_clk paths.
+set controller_width 12.96
+set controller_height 4.32
+set middle_x [expr {($core_lx + $core_ux) / 2}]
+foreach {prefix edge} {u_occ_mclk south u_occ_lclk north} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}.* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "floorplan: no cell of $prefix found"
+  }
+  set lx [expr {round(($middle_x - $controller_width / 2) * $dbu)}]
+  set ux [expr {round(($middle_x + $controller_width / 2) * $dbu)}]
+  if {$edge eq "south"} {
+    set ly [expr {round($core_ly * $dbu)}]
+    set uy [expr {round(($core_ly + $controller_height) * $dbu)}]
+  } else {
+    set ly [expr {round(($core_uy - $controller_height) * $dbu)}]
+    set uy [expr {round($core_uy * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block ${prefix}_region]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $lx $ly $ux $uy
+  set group [odb::dbGroup_create $region ${prefix}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells of %s fenced at the %s edge, x %.2f to %.2f um" \
+    [llength $members] $prefix $edge [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}]]
+}
+
 source [file join [file dirname [info script]] pins.tcl]

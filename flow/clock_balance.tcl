@@ -1,0 +1,167 @@
+# Balance of the branches below the feeders
+#
+# The tree builder balances each leaf tree on its own, so the taps, the clock gates and the SRAM
+# buffers that hang on one level of the H-tree end at different times. Each register branch is
+# brought up to the latest one by delay buffers ahead of its input, and each SRAM branch to the
+# register mean less the planned advance. The latest branch sets the insertion delay, so no
+# branch is ever padded past it.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set advance $::env(BIME_SRAM_CLOCK_ADVANCE)
+set tolerance 5.0
+
+# Pad cells from the fastest, with their delay at SS guessed at first and measured after
+set pad_cells {BUFx2_ASAP7_75t_SL 11.0 BUFx2_ASAP7_75t_L 15.0 BUFx2_ASAP7_75t_R 19.0}
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival_of {iterm} {
+  get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+# Register and macro clock pins below a branch cell
+proc branch_sinks {inst} {
+  set sinks {}
+  set queue [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[is_tree_cell $cell]} {
+        set output [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]]
+        lappend queue [$output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc branch_input {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+set pads {}
+foreach clock {mclk lclk} {
+  # Branches: every cell that a feeder drives
+  set branches {}
+  foreach feeder [dict get $::clock_feeders $clock] {
+    foreach iterm [[[[$block findInst $feeder] findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ![regexp {^clock_(trunk|root|node|gate_feeder)_} [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+        lappend branches [list $inst [branch_sinks $inst] [string match sram_clock_* [$inst getName]]]
+      }
+    }
+  }
+
+  set target ""
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set latest {}
+    set register_sum 0.0
+    set register_count 0
+    foreach branch $branches {
+      lassign $branch inst sinks sram
+      set arrivals [lmap sink $sinks {arrival_of $sink}]
+      lappend latest [tcl::mathfunc::max {*}$arrivals]
+      if {!$sram} {
+        set register_sum [expr {$register_sum + [tcl::mathop::+ {*}$arrivals]}]
+        incr register_count [llength $arrivals]
+      }
+    }
+    if {$round == 0} {
+      foreach branch $branches value $latest {
+        puts [format "clock_balance: %s branch %-40s %5d sinks, latest %.1f ps" $clock \
+          [[lindex $branch 0] getName] [llength [lindex $branch 1]] $value]
+      }
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[lmap branch $branches value $latest {expr {[lindex $branch 2] ? -1e9 : $value}}]]
+    }
+    set sram_target [expr {$register_sum / $register_count - $advance}]
+
+    set added 0
+    foreach branch $branches value $latest {
+      lassign $branch inst sinks sram
+      set need [expr {($sram ? $sram_target : $target) - $value}]
+      set cell ""
+      foreach {name delay} $pad_cells {
+        if {$need >= $delay - $tolerance} {
+          set cell $name
+        }
+      }
+      if {$cell eq "" || $need < $tolerance} {
+        continue
+      }
+      set input [branch_input $inst]
+      set box [$input getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set name clock_pad_${clock}_[llength $pads]
+      set pad [odb::dbInst_create $block [$db findMaster $cell] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      # The top of the tree is kept from the repairs, and is opened here for the edit alone
+      set feeder_net [$input getNet]
+      set kept_inst [$inst isDoNotTouch]
+      set kept_net [$feeder_net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $feeder_net setDoNotTouch 0
+      $input disconnect
+      $input connect $net
+      [$pad findITerm A] connect $feeder_net
+      [$pad findITerm Y] connect $net
+      $inst setDoNotTouch $kept_inst
+      $feeder_net setDoNotTouch $kept_net
+      $pad setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $pad setPlacementStatus PLACED
+      lappend pads [list $name $cell [$inst getName]]
+      incr added
+    }
+    puts [format "clock_balance: %s round %d, latest register branch %.1f ps, SRAM aim %.1f ps, %d pads added" \
+      $clock $round $target $sram_target $added]
+    if {$added == 0} {
+      break
+    }
+
+    # Measured pad delays for the next round
+    estimate_parasitics -placement
+    foreach {name delay} $pad_cells {
+      set measured {}
+      foreach pad $pads {
+        lassign $pad pad_name pad_cell
+        set inst [$block findInst $pad_name]
+        if {$inst eq "NULL" || $pad_cell ne $name} {
+          continue
+        }
+        lappend measured [expr {[arrival_of [$inst findITerm Y]] - [arrival_of [$inst findITerm A]]}]
+      }
+      if {[llength $measured]} {
+        dict set pad_cells $name [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+      }
+    }
+  }
+}
+set pad_names {}
+foreach pad $pads {
+  set inst [$block findInst [lindex $pad 0]]
+  if {$inst ne "NULL"} {
+    lappend pad_names [$inst getName]
+  }
+}
+if {[llength $pad_names]} {
+  set_dont_touch [get_cells $pad_names]
+}
+puts "clock_balance: [llength $pad_names] pad buffers, delays at SS (ps): $pad_cells"
