@@ -547,3 +547,14 @@ sources.VSS = [
   ["M9", 275.466, 166.720], ["M9", 273.866, 168.720], ["M9", 274.666, 168.720], ["M9", 275.466, 168.720]
 ]
 # Feed points: end
+
+# Hand-off views
+# The committed LEF abstract and timing models must equal those that make views builds from
+# the final layout.
+[[rebuilt]]
+committed = "views/bime.lef"
+built = "build/views/bime.lef"
+
+[[rebuilt]]
+committed = "views/bime_*.lib"
+built = "build/views/lib/bime_*.lib"
