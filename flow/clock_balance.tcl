@@ -154,6 +154,45 @@ foreach clock {mclk lclk} {
     }
   }
 }
+# Register port tree
+# In shift every flop runs on scan_clk, and the register port's flops then launch from the
+# cfg_clk tree into the mclk H-tree and back. Left alone, the cfg_clk tree ends about 120 ps
+# before the mclk registers at FF, and those paths missed hold by up to 20 ps after repair in
+# run 029. Delay buffers right behind the register port's clock mux bring its tree's mean to
+# the mclk register mean. cfg_clk runs at 5 ns against port budgets of 2 ns, so the later tree
+# costs nothing in functional mode.
+proc register_mean {root_inst} {
+  set arrivals [lmap sink [branch_sinks $root_inst] {arrival_of $sink}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set cfg_mux [$block findInst u_cfg_clock_mux.u_mux]
+set mclk_root [$block findInst clock_root_mclk]
+set cfg_pads 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set need [expr {[register_mean $mclk_root] - [register_mean $cfg_mux]}]
+  puts [format "clock_balance: register port tree %.1f ps ahead of the mclk registers" $need]
+  if {$need < 20.0} {
+    break
+  }
+  set output [$cfg_mux findITerm Y]
+  set tree_net [$output getNet]
+  set name clock_pad_cfg_$cfg_pads
+  set pad [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $tree_net
+  set box [$output getBBox]
+  $pad setLocation [$box xMin] [$box yMin]
+  $pad setPlacementStatus PLACED
+  lappend pads [list $name BUFx2_ASAP7_75t_R u_cfg_clock_mux.u_mux]
+  incr cfg_pads
+}
+
 set pad_names {}
 foreach pad $pads {
   set inst [$block findInst [lindex $pad 0]]

@@ -92,6 +92,7 @@ proc nearest_cell {cells x y} {
   return $nearest
 }
 
+# Each load already on a node's net counts 2 ps, so that loads spread over the nodes
 proc earliest_cell {candidates x y} {
   set best ""
   set best_time 1e12
@@ -99,7 +100,8 @@ proc earliest_cell {candidates x y} {
     lassign $item cell delay reach
     lassign [center_of [$cell findITerm Y]] cell_x cell_y
     set distance [expr {(abs($cell_x - $x) + abs($cell_y - $y)) / double($::tree_dbu)}]
-    set time [expr {$delay + 0.25 * $distance}]
+    set loads [expr {[llength [[[$cell findITerm Y] getNet] getITerms]] - 1}]
+    set time [expr {$delay + 0.25 * $distance + 2.0 * $loads}]
     if {$distance <= $reach && $time < $best_time} {
       set best $cell
       set best_time $time

@@ -20,14 +20,12 @@ set_propagated_clock [all_clocks]
 # Test inputs in shift
 # The scan inputs' paths are long port paths, and extraction took up to 31 ps more off their hold
 # than the flow's estimate: run 012 missed hold by 15.8 ps at FF on scan_in[7] after a repair to
-# the 15 ps margin. Here the test inputs arrive 40 ps earlier than the constraints say, so that
-# their repair keeps that much more margin.
+# the 15 ps margin. Here the test inputs arrive 70 ps earlier than the constraints say, so that
+# their repair keeps that much more margin. 40 ps left scan_en 7 ps short at TT on a clock gate's
+# test enable in run 029, where the gate sits behind the H-tree and its feeder.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min -40 [concat [get_ports scan_in*] [get_ports scan_en]]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -70 [concat [get_ports scan_in*] [get_ports scan_en]]
 }
-source $::env(FLOW_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
-set_dont_use $::env(DONT_USE_CELLS)
 
 puts "mode $::env(SIGNOFF_MODE) before: hold [format %.1f [sta::worst_slack -min]] ps"
 set block [ord::get_db_block]
