@@ -277,7 +277,8 @@ ROUTED_PICTURE = doc/figures/bime_routed.png
 CLOCK_TABLE = runs/clock_tree.csv
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
-SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points
+SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points \
+  check-lef check-model
 
 .PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
 
@@ -331,11 +332,24 @@ routed-picture: flow-final
 	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE_FILE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl
 
+# The project's checks run beside the sign-off run, each with its log in $(SIGNOFF_SCRIPTS_DIR).
+# The hand-off views come first, since sign-off compares the committed ones with them.
+SIGNOFF_SCRIPTS_DIR = $(BUILD)/signoff_scripts
+
 signoff:
 	$(MAKE) flow-final
+	$(MAKE) views
+	mkdir -p $(SIGNOFF_SCRIPTS_DIR)
 	status=0; \
+	( for target in $(SIGNOFF_SCRIPTS); do \
+	    if $(MAKE) $$target > $(SIGNOFF_SCRIPTS_DIR)/$$target.log 2>&1; then echo "PASS $$target"; \
+	    else echo "FAIL $$target, see $(SIGNOFF_SCRIPTS_DIR)/$$target.log"; fi; \
+	  done ) > $(SIGNOFF_SCRIPTS_DIR)/summary.txt & scripts=$$!; \
 	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || { echo "FAIL $$target"; status=1; }; done; \
+	wait $$scripts; \
+	cat $(SIGNOFF_SCRIPTS_DIR)/summary.txt; \
+	if grep -q '^FAIL' $(SIGNOFF_SCRIPTS_DIR)/summary.txt || \
+	  [ $$(grep -c '^PASS' $(SIGNOFF_SCRIPTS_DIR)/summary.txt) -ne $(words $(SIGNOFF_SCRIPTS)) ]; then status=1; fi; \
 	exit $$status
 
 # Murphi models of the protocol and the filter bank pipeline (rumur and gcc must be installed)
