@@ -87,8 +87,12 @@ foreach clock {mclk lclk} {
           [[lindex $branch 0] getName] [llength [lindex $branch 1]] $value]
       }
     }
+    # The target is the latest branch of 32 registers or more. A smaller gate copy that ends later
+    # stays as it is: padding every branch up to it cost 15 ps of insertion after routing (runs
+    # 035 and 037, where a copy of 14 registers set the target).
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[lmap branch $branches value $latest {expr {[lindex $branch 2] ? -1e9 : $value}}]]
+      set target [tcl::mathfunc::max {*}[lmap branch $branches value $latest {
+        expr {[lindex $branch 2] || [llength [lindex $branch 1]] < 32 ? -1e9 : $value}}]]
     }
     set sram_target [expr {$register_sum / $register_count - $advance}]
 

@@ -27,6 +27,18 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
   set_input_delay {*}[at_mean_arrival scan_clk] -min -70 [concat [get_ports scan_in*] [get_ports scan_en]]
 }
 
+# Register port in shift
+# In shift the register port's flops launch from the cfg_clk tree and capture behind the mclk
+# H-tree, and back. The estimate before routing puts the mclk tree about 30 ps earlier than
+# extraction does, and 56 such paths missed hold by up to 11.7 ps at FF in run 035 after a repair
+# to 15 ps. Their clock pins get 30 ps more hold uncertainty here, for this repair only.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set_clock_uncertainty -hold 40 [get_pins u_regs.*/CLK]
+}
+source $::env(FLOW_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
 puts "mode $::env(SIGNOFF_MODE) before: hold [format %.1f [sta::worst_slack -min]] ps"
 set block [ord::get_db_block]
 set before {}
