@@ -469,79 +469,102 @@ test_mode is low or the synchronized scan_en is high, so they need no reset pin.
 testbench checks two pulses at the PLL period per capture, none in shift, and no pulse narrower than
 half a period.
 
-mclk runs from u_occ_mclk at the middle of the south edge as a trunk on M6 and M7, double width
-and spacing, to the centre of a 16-tap H-tree (4 by 4) over the core, as in the multi-tap flexible
-H-tree of "An Early Clock Based Multi Tap Flexible H-Tree for High Performance CPU Design for
-Achieving Best Cross Corner Scaling". With a core of about 287 x 180 um the taps sit about 72 um
-apart in x and 45 um in y, so a leaf tree reaches at most about 36 + 22 = 58 um from its tap. Clock
-gates sit only at tap level, each driving a whole leaf tree, and gated and free leaf trees are
-balanced. Clock buffers and gates are SLVT, a few hundred cells within the 32% SLVT limit. lclk gets
-a conventional tree over the north centre, which holds nearly all of its sinks. Insertion delay and
-skew are measured on the first placed design by early clock estimation, before the tree is built,
-as the same paper and "Analysis of Clock Trees for Optimization through Multi-Point Clock Tree
-Synthesis in Advanced Nodes" describe for tap-based trees.
+Clock trees
+~~~~~~~~~~~
+
+Both fast clocks are built as multi-tap H-trees, the method of "Analysis of Clock Trees for
+Optimization through Multi-Point Clock Tree Synthesis in Advanced Nodes" (section on the proposed
+architecture): a spine from the source to tap points at the centroids of the register clusters,
+a local tree under each tap, and skew balanced across the clusters afterwards. We chose it over
+the early-clock flow alone because the stock tree builder, given the whole tree, put the latest
+1,200 registers behind one weak buffer (run 014) and its result moved with every placement (runs
+017 to 019). Placement is still timed against the latency of the tree to come (early clock
+estimation), as before.
+
+Each controller is fenced by the floorplan script into a box of 12.96 x 4.32 um at the middle of
+its edge, behind its clock pin. Its own flops hang on a BUFx4f of their own, so the pin drives
+only the output mux and the pulse gate. The trunk runs from the output mux to the root, which
+stands halfway between the controller and the middle of the nodes, at (146.7, 49.0) um for mclk.
+The root feeds four nodes, one over each quadrant of the registers, and each node four taps, each
+at the centroid of about 500 registers. lclk has a root and four taps over the north centre. The
+top cells are SLVT BUFx16f, and trunk, node and feeder nets have double width and spacing and
+run on M6 and M7, since they reach no sink.
+
+The RTL has 45 functional clock gates next to their registers. They sit at tap level, beside the
+taps. A gate of more than 128 registers, or of more than 16 spread over 80 um, is split into
+copies that share its enables, each at the middle of its part (the page buffer's 512-bit gates
+become four). The gates are grouped by place, at most eight within 50 um, and each group hangs on
+a feeder buffer on the node that reaches it first. The tree builder makes the leaf trees, on
+each tap net and behind each gate, each within 30 ps of skew. Then every branch below the nodes
+(tap, gate or SRAM buffer) is measured at SS and brought up to the latest register branch of 32
+registers or more by delay buffers (BUFx2 in SLVT, LVT or RVT, about 20, 24 and 30 ps) ahead of its input.
+
+Each pair of SRAMs shares one BUFx8 in its channel, fed from a node like a tap. The balance
+pads it to 40 ps ahead of the register mean. The SRAM views give 50 ps of hold, 55 ps with the
+10% derate of a typical-only view, and the early clock meets most of it. The tree builder's
+estimate at the tree step puts the register branches 15 to 33 ps earlier than extraction after
+routing and the short SRAM branches less, so the 40 ps aimed at came out at 30 to 37 ps.
+
+In shift every flop runs on scan_clk, and the register port's tree, behind its clock mux, would
+end about 120 ps before the mclk registers at FF. Delay buffers behind that mux bring its
+register mean to the mclk register mean. cfg_clk runs at 5 ns against port budgets of 2 ns, so
+this costs nothing in functional mode.
+
+Insertion at SS in capture mode, along the path to the latest register and to the latest SRAM
+clock pin, against the budget that make check-clocks prints beside each figure:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 20 20 20
 
-   * - mclk insertion at SS, capture mode
+   * - Segment (mclk)
      - Budget
-     - Basis
-   * - OCC (pulse gate 42 ps, OR and output mux)
-     - 85 ps
-     - Liberty at SS (estimate)
-   * - Trunk and H-tree, about 257 um of wire, 5 buffer stages
-     - 110 ps
-     - estimate
-   * - Leaf tree, 3 levels including a tap-level gate
-     - 110 ps
-     - estimate
-   * - Total against the 350 ps target
-     - 305 ps
-     - 45 ps margin
+     - Run 038
+     - Contents
+   * - Controller, clock pin to the output mux
+     - 75 ps
+     - 73.7 ps
+     - pulse gate, OR and mux
+   * - Trunk, mux to root output
+     - 40 ps
+     - 34.5 ps
+     - root, 43 um
+   * - Taps, root output to the tap or gate output
+     - 135 ps
+     - 159.0 ps
+     - node, pads, tap
+   * - Leaf, tap output to the register
+     - 80 ps
+     - 70.3 ps
+     - two or three levels
+   * - Insertion
+     - 330 ps
+     - 337.6 ps
+     - limit 350 ps
+   * - SRAM branch, mux output to the SRAM pin
+     - 215 ps
+     - 201.6 ps
+     - root, node, pads, BUFx8
 
-The skew target is 80 ps. Register clock pins are held within 30 ps of each other (taps matched
-within 10 ps, leaf trees within 20 ps), and the SRAM clock pins are taken about 40 ps ahead of the
-registers, within 5 ps, by a branch from each tap with one buffer level fewer. The worst spread is
-then 30 + 40 + 5 = 75 ps (estimate). The early SRAM clock meets most of the SRAMs' hold by the clock
-instead of by hold buffers. The Liberty view's hold is 50 ps, 55 ps with the 10% derate of a
-typical-only view. A register launched 40 ps after the SRAM edge with a clock-to-output of about
-20 ps at FF leaves about 5 ps to fix, against about 45 ps (about five buffers on each of 2,008
-SRAM inputs) without it (estimate). The SRAM read paths have the slack to pay for the 40 ps.
+lclk takes 67.5, 32.7, 97.6 and 19.2 ps, 217.1 ps in all, against 70, 40, 70 and 60 ps (its
+latest register hangs on a gate close to the root). In functional mode the controller costs about
+32 ps less. The project keeps 20 ps of insertion and 10 ps of skew in hand at SS, so that an ECO or
+a derived outline does not reopen the tree: 330 and 70 ps. Run 038 meets the skew (66.5 ps) and
+the functional insertion (305.4 ps), and meets the 350 ps limit in capture (337.6 ps) but not the
+330 ps aim. The balance pads every branch up to the latest branch of 32 registers or more, and
+extraction after routing adds 15 to 33 ps to the padded branches over the tree step's estimate,
+so the taps segment, which holds the pads, is where the budget is lost. The run records in runs/
+give the attempts and what each changed.
 
-We build both fast trees with the stock tree builder instead of the 16-tap H-tree, and time the
-placement against the latency of the tree still to come (early clock estimation). The H-tree
-needs the functional clock gates at tap level, but the RTL has 45 clock gates inside the units
-(port skid buffers, queue entries, page buffer write data), each next to its registers. Below
-taps of our own the tree builder would build the trees behind those gates without balancing
-them against the free branches, while a tree that it builds whole is balanced, gated and free
-branches together, within a skew bound of 30 ps. The early estimate gives placement and its
-repairs the port paths and the clock gate enables at the latency to come, which is what both
-"An Early Clock Based Multi Tap Flexible H-Tree for High Performance CPU Design for Achieving
-Best Cross Corner Scaling" and "Analysis of Clock Trees for Optimization through Multi-Point
-Clock Tree Synthesis in Advanced Nodes" take from their early clock flows. The trunks, the
-clock nets that reach no register or macro, still run on M6 and M7 with double width and
-spacing. The SRAM clock pins are taken off the clock nets before the tree is built. Each then
-gets a buffer of its own beside the pin, fed from the net of its tree whose arrival brings the
-pin closest to 40 ps ahead of the mean register arrival. The controllers' own cells hang
-directly on their clock pins, with no buffer ahead of the output mux. cfg_clk and scan_clk get
-trees of their own. The measured skew and insertion delay of each run are kept in runs/.
+Hold margin for typical-only pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock wrappers instantiate the smallest RVT cells. Before the tree is built, the layout swaps
-every functional clock gate (ICGx2), each controller's pulse gate, OR and output mux, and the
-register port's clock mux for SLVT cells of the same function. The tree is built from SLVT
-BUFx8, BUFx12f and BUFx16f. BUFx4f is left out because one of them, driving 18 fF at the fourth
-level, made a branch of 1,200 registers the latest in run 014. Insertion is counted from the input
-of the first cell behind the clock pin, so it leaves out the delay of the driving cell that the
-constraints put ahead of the pin (19 ps at SS). Neither controller stands at the middle of its
-edge as first planned. The placer puts both next to the test pins, 100 um (mclk) and 217 um (lclk)
-from their clock pins, and the lclk controller gets a BUFx16f of its own beside it. In run 021, mclk
-reaches its registers by 305 ps in func and 337 ps in capture at SS, with 50 ps of skew, and lclk
-by 286 and 321 ps. The controller adds 32 ps in capture, against 55 ps before the swap. The
-margin to 350 ps depends on how the tree builder clusters a placement: the trial outline of run
-017 and the placements with the controllers held at their pins (runs 018 and 019) missed
-insertion or skew.
+The SRAMs have a typical view only, which sign-off uses at every corner with a 10% derate. At FF
+the registers that launch into an SRAM pin get faster, and the view does not. A register's
+clock-to-output at FF is about 30% below TT, 6 to 8 ps on a 20 to 25 ps arc, and the SRAM's hold
+of 50 ps could shrink or grow by a similar share that the view does not tell. We therefore keep
+10 ps of hold slack at FF on every SRAM input pin, beyond the 10% derate, and read it from the
+sign-off hold report of the FF corner.
 
 Modes and timing exceptions
 ---------------------------

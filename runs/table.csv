@@ -37,3 +37,20 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 019,cb837c3,route,capture,SS,,,,,,,,lclk controller held at its pin; mclk skew 105.3 ps; not kept
 020,cb837c3,signoff,all,,,,,,,,,layout of 207ab7b (same as run 016); whole sign-off stopped after 15 minutes for run 021
 021,cb837c3,signoff,all,SS+TT+FF,45.2,0.0,1.3,0,0,29152,57.8,SIGNOFF PASS; IR VDD 1.61% VSS 1.54%; mclk insertion 336.7 ps capture SS skew 50.4 ps; lclk controller buffered; 57513 synthesized 67123 placed 75013 routed cells
+022,cb837c3,cts,func,SS,,,,,,,,frozen outline; controllers fenced at their pins; H-tree of 16 taps with leaf trees on listed nets and gates below the taps; mclk insertion 518.6 ps and skew 272.5 ps (placement estimate); not routed
+023,cb837c3,cts,func,SS,,,,,,,,the same top with the leaf trees built from the clock source; mclk skew 176.4 ps (estimate); not routed
+024,cb837c3,cts,func,SS,,,,,,,,trunk and root only with SRAM buffers on the trunk net; trunk 137 ps; mclk skew 227.6 ps (estimate); not routed
+025,cb837c3,route,capture,SS,,,,,,,,gates at tap level and branches padded to the latest; mclk insertion 374.8 func 406.8 capture; skew 47.8 ps; 8566 hold buffers
+026,cb837c3,cts,func,SS,,,,,,,,gates over 128 registers split; latest branch 364.4 ps (estimate); not routed
+027,cb837c3,route,capture,SS,,,,,,,,gate feeders beside the taps; mclk insertion 349.3 func 381.4 capture; skew 59.2 ps; 5628 hold buffers
+028,cb837c3,cts,func,SS,,,,,,,,feeders on trunk and root; latest branch 359.9 ps (estimate); stopped
+029,cb837c3,route,capture,SS,37.4,0.0,-19.8,,,,,root halfway and no trunk buffer; controller flops behind a buffer; mclk insertion 331.2 func 363.6 capture; skew 83.7 ps; slack check: hold shift FF -19.8 ps TT -7.0 ps
+030,cb837c3,route,capture,SS,,,,,,,,BUFx24 root and nodes; SRAM aim 40 ps; mclk insertion 336.0 func 368.4 capture; skew 70.1 ps; not kept
+031,cb837c3,cts,func,SS,,,,,,,,repeaters before far feeders; latest branch 319.7 ps (estimate); stopped
+032,cb837c3,route,capture,SS,,,,,,,,run 029 with SRAM aim 40 ps; mclk insertion 330.8 func 363.0 capture; skew 71.5 ps
+033,cb837c3,cts,shift,FF,,,,,,,,shift repair with 30 ps more margin added 15866 cells; stopped
+034,cb837c3,cts,func,SS,,,,,,,,feeders spread over the nodes by load; latest branch 295.6 ps (estimate); stopped with run 033's margin
+035,cb837c3,route,capture,SS,48.4,0.0,-11.7,,,,,feeders spread by load; register port tree delayed; mclk insertion 323.1 func 355.6 capture; skew 65.2 ps; slack check: hold shift FF -11.7 ps (56 endpoints); the mode repairs ran without wire estimates
+036,cb837c3,route,capture,SS,,,,,,,,tap regions split across the longer side; same DEF as run 035
+037,cb837c3,route,capture,SS,69.2,0.0,-3.2,,,,,shift repair with estimates and 30 ps hold uncertainty on the register port; mclk insertion 319.7 func 351.9 capture; skew 65.1 ps; slack check: 2 endpoints at -3.2 ps (scan_en to a gate copy)
+038,cb837c3,route,capture,SS,,,,,,,,balance target the latest branch of 32 registers or more; mclk insertion 305.4 func 337.6 capture; skew 66.5 ps; SRAMs 36.9 ps early; lclk 185.3 and 217.1 ps skew 26.8 ps
