@@ -335,6 +335,9 @@ routed-picture: flow-final
 # The project's checks run beside the sign-off run, each with its log in $(SIGNOFF_SCRIPTS_DIR).
 # The hand-off views come first, since sign-off compares the committed ones with them.
 SIGNOFF_SCRIPTS_DIR = $(BUILD)/signoff_scripts
+# After a change that moves the main figures, SIGNOFF_RECORD=--record renews runs/signoff.csv,
+# which is then committed.
+SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) flow-final
@@ -345,7 +348,7 @@ signoff:
 	    if $(MAKE) $$target > $(SIGNOFF_SCRIPTS_DIR)/$$target.log 2>&1; then echo "PASS $$target"; \
 	    else echo "FAIL $$target, see $(SIGNOFF_SCRIPTS_DIR)/$$target.log"; fi; \
 	  done ) > $(SIGNOFF_SCRIPTS_DIR)/summary.txt & scripts=$$!; \
-	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/bime.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	wait $$scripts; \
 	cat $(SIGNOFF_SCRIPTS_DIR)/summary.txt; \
 	if grep -q '^FAIL' $(SIGNOFF_SCRIPTS_DIR)/summary.txt || \
