@@ -7,16 +7,17 @@ from the chip's bump array, and the south-east corner is left free for the die's
 thermal monitor. mclk and lclk come from the chip's PLLs at 1.0 GHz and each passes an on-chip
 clock controller before its tree. What is seen at the ports and registers is specified in the
 interface specification, and the test sequence is described in the test notes. Figures marked
-"run 021" come from the layout of run 021 and its whole sign-off, and a new layout will replace
-them.
+"run 038" are read from the routed layout of run 038 at the frozen outline. Figures marked
+"run 021" come from the whole sign-off of run 021, and the sign-off of run 038 replaces them.
 
 Outline and pins
 ----------------
 
-The die of run 021 is 289.332 x 181.44 um with the core inset by 2.16 um on every side. Positions
-are in um from the die's south-west corner, along the edge. Pins on M5 and M7 alternate along the
-south and north edges, and pins on M4 and M6 along the west edge. A pin shape is 0.024 x 0.084 um
-on M4 and M5 and 0.032 x 0.070 um on M6 and M7. The east edge carries no pins.
+The die of run 038 is 287.28 x 181.44 um (52,124 um2), the frozen outline, and the core is inset
+by 2.16 um on every side to 282.96 x 177.12 um. Positions are in um from the die's south-west
+corner, along the edge. Pins on M5 and M7 alternate along the south and north edges, and pins on
+M4 and M6 along the west edge. A pin shape is 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.070 um
+on M6 and M7. The east edge carries no pins.
 
 .. list-table::
    :header-rows: 1
@@ -25,38 +26,38 @@ on M4 and M5 and 0.032 x 0.070 um on M6 and M7. The east edge carries no pins.
    * - Edge
      - Pins
      - Layers
-     - Position (run 021)
+     - Position (run 038)
      - Count
    * - south
      - mc_rd_data_ready, mc_rd_data_valid, mc_rd_req_*, mc_remap_*
      - M5, M7
-     - x = 3.28 to 22.74
+     - x = 3.28 to 21.71
      - 96
    * - south
      - mc_rd_data[511:0] (M5) and mc_wr_data[511:0] (M7), interleaved, the bits of each page
        buffer pair below it
      - M5, M7
-     - x = 23.96 to 237.52
+     - x = 22.96 to 236.50
      - 1,024
    * - south
      - mclk
      - M7
-     - x = 144.656
+     - x = 143.632
      - 1
    * - south
      - mc_wr_addr, mc_wr_phys, mc_wr_ready, mc_wr_valid
      - M5, M7
-     - x = 238.91 to 258.06
+     - x = 237.85 to 256.04
      - 37
    * - north
      - lk_req_*, lk_cpl_*, lk_rsp_*, lk_snp_*
      - M5, M7
-     - x = 110.12 to 145.74
+     - x = 110.12 to 144.73
      - 364
    * - north
      - lclk
      - M7
-     - x = 144.656
+     - x = 143.632
      - 1
    * - west
      - scan_en, scan_in[7:0], scan_out[7:0], test_mode, scan_clk
@@ -81,7 +82,8 @@ on M4 and M5 and 0.032 x 0.070 um on M6 and M7. The east edge carries no pins.
 
 The pin positions are read from the final DEF of the run (6_final.def), and flow/pins.tcl places
 them. Every port bit has an input or output buffer between its pin and its logic, which sign-off's
-port buffer check confirmed on run 021.
+port buffer check confirmed on run 021. The clock pins mclk and lclk sit at the middle of their
+edges, each with its clock controller right behind it.
 
 Supplies
 --------
@@ -96,30 +98,38 @@ the M9 straps are the supply pins of the abstract.
    * - Layer
      - Net
      - Straps
-     - Place (run 021)
+     - Place (run 038)
    * - M9
      - VDD
-     - 35, vertical
-     - 2 um wide at x = 14.666 + 8k (to 286.666), from y = 2.151 to 179.289
+     - 33, vertical
+     - 2 um wide at x = 21.64 + 8k (to 277.64), from y = 2.151 to 179.289
    * - M9
      - VSS
-     - 35, vertical
-     - 2 um wide at x = 10.666 + 8k (to 282.666), from y = 2.151 to 179.289
+     - 34, vertical
+     - 2 um wide at x = 17.64 + 8k (to 281.64), from y = 2.151 to 179.289
    * - M8
      - VDD
      - 22, horizontal
-     - 2 um wide at y = 7.76 + 8k (to 175.76), across the core
+     - 2 um wide at y = 7.76 + 8k (to 175.76), from x = 5.14 to 278.64
    * - M8
      - VSS
      - 22, horizontal
-     - 2 um wide at y = 3.76 + 8k (to 171.76), across the core
+     - 2 um wide at y = 3.76 + 8k (to 171.76), from x = 4.05 to 285.39 (to 282.64 for the four
+       below y = 30)
 
 The chip feeds the block from the bump array that the plan gives under Power grid and IR drop:
 VDD and VSS bumps on M9, each net on a 40 um grid of 7 by 4 bumps centred on the die, the VSS grid
 offset by 20 um in x and y, each bump a 16 um pad centred on an M9 strap of its own net. For the
-die of run 021 the VDD bump centres are at x = 14.666 + 40i and y = 20.72 + 40j, and the VSS bump
-centres at x = 34.666 + 40i and y = 40.72 + 40j (i from 0 to 6, j from 0 to 3). Sign-off feeds
-each bump at 27 points on its strap.
+die of run 038 the VDD bump centres are at x = 13.64 + 40i and y = 20.72 + 40j, and the VSS bump
+centres at x = 33.64 + 40i and y = 40.72 + 40j (i from 0 to 6, j from 0 to 3), as
+scripts/bump_sources.py gives them. Sign-off feeds each bump at 27 points on its strap.
+
+Note that the M9 mesh of run 038 starts one pitch too far east for this array. Every VSS bump and
+the VDD bumps from x = 53.64 on sit on a strap of their own net, but the west column of seven VDD
+bumps (x = 13.64) has no VDD strap under it, and its pad would reach over the VSS strap at
+x = 17.64. The mesh must gain a VDD strap at x = 13.64 (with its VSS strap at 9.64) before the chip
+places bumps on this column. The mesh of run 021, on which the IR figures below were taken, had
+that strap.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +154,9 @@ each bump at 27 points on its strap.
      - 1.54% (10.8 mV), at u_dirty0
      - sign-off ir
 
+These power, current and IR figures are those of run 021, and the sign-off of run 038 replaces
+them.
+
 The block takes the whole 2% static drop budget of the specification, measured from ideal
 supplies at the bumps, so the chip's own drop up to the block's M9 must be allowed for on top of
 it.
@@ -151,8 +164,8 @@ it.
 Monitor keep-out
 ----------------
 
-A 30 x 30 um keep-out at the south-east corner of the die (x = 259.332 to 289.332, y = 0 to 30 in
-run 021) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
+A 30 x 30 um keep-out at the south-east corner of the die (x = 257.28 to 287.28, y = 0 to 30 in
+run 038) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
 lie along it, and the block routes no signal through it: a placement blockage and routing
 blockages on M1 to M7 cover it. Only the block's M8 and M9 supply straps cross it. The monitor may
 use M1 to M7 inside the keep-out, and its wires reach it across the die's south or east edge,
@@ -190,14 +203,20 @@ Clocks and the two clock controllers
 
 The three functional clocks are asynchronous to each other. Each controller has four inputs (the
 PLL clock, scan_clk, scan_en and test_mode) and one output, the root of its tree. With test_mode
-low it passes the PLL clock through its output mux. The plan places each controller beside its
-clock pin, and in run 021 the layout placed both near the test pins on the west edge instead, the
-lclk controller with a buffer of its own on the PLL clock.
+low it passes the PLL clock through its output mux. Each controller is fenced into a box of
+12.96 x 4.32 um at the middle of its edge, right behind its clock pin (x = 137.16 to 150.12 um,
+at the south edge for u_occ_mclk and the north edge for u_occ_lclk). In run 038 the pin's wire to
+the controller is 11.9 um long for mclk and 13.0 um for lclk. It drives only the output mux, the
+pulse gate and a BUFx4f that clocks the controller's own flops. The test notes give the cells'
+positions. Below the controller each fast clock runs as a multi-tap H-tree: a trunk to a root,
+four nodes over the register quadrants (mclk only), taps at the register clusters and leaf trees
+under the taps, as the plan describes under Clock trees.
 
 Insertion delay is counted from the input of the first cell behind the clock pin to the register
 clock pins, controller included, so it leaves out the driving cell that the constraints put ahead
-of the pin (19 ps at SS). Skew covers the registers and the SRAM clock pins of the tree, which are
-taken ahead of the registers on purpose. The targets are 350 ps and 80 ps.
+of the pin (about 20 ps at SS). Skew covers the registers and the SRAM clock pins of the tree,
+which are taken ahead of the registers on purpose. The limits are 350 ps and 80 ps, and the
+project aims at 330 ps and 70 ps at SS to keep 20 ps and 10 ps in hand for an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -213,93 +232,96 @@ taken ahead of the registers on purpose. The targets are 350 ps and 80 ps.
    * - mclk
      - func
      - SS
-     - 304.7
-     - 50.4
-     - 289.3
-     - 10.7
+     - 305.4
+     - 66.5
+     - 286.6
+     - 36.9
    * - mclk
      - func
      - TT
-     - 237.8
-     - 41.3
-     - 225.7
-     - 9.4
+     - 236.8
+     - 58.1
+     - 222.6
+     - 31.5
    * - mclk
      - func
      - FF
-     - 205.0
-     - 38.4
-     - 193.0
-     - 9.2
+     - 205.4
+     - 59.0
+     - 188.7
+     - 29.2
    * - mclk
      - capture
      - SS
-     - 336.7
-     - 50.4
-     - 321.3
-     - 10.7
+     - 337.6
+     - 66.5
+     - 318.8
+     - 36.9
    * - mclk
      - capture
      - TT
-     - 262.3
-     - 41.3
-     - 250.1
-     - 9.4
+     - 261.3
+     - 58.1
+     - 247.0
+     - 31.5
    * - mclk
      - capture
      - FF
      - 225.6
-     - 38.4
-     - 213.6
-     - 9.2
+     - 59.0
+     - 208.9
+     - 29.2
    * - lclk
      - func
      - SS
-     - 285.7
-     - 32.8
-     - 280.2
-     - 24.2
+     - 185.3
+     - 26.8
+     - 175.0
+     - 15.5
    * - lclk
      - func
      - TT
-     - 231.0
-     - 29.0
-     - 225.9
-     - 20.5
+     - 138.3
+     - 22.5
+     - 132.3
+     - 15.4
    * - lclk
      - func
      - FF
-     - 202.6
-     - 27.8
-     - 197.7
-     - 19.4
+     - 114.3
+     - 21.4
+     - 109.7
+     - 15.8
    * - lclk
      - capture
      - SS
-     - 321.4
-     - 32.8
-     - 315.9
-     - 24.2
+     - 217.1
+     - 26.8
+     - 206.7
+     - 15.5
    * - lclk
      - capture
      - TT
-     - 258.4
-     - 29.0
-     - 253.2
-     - 20.5
+     - 162.4
+     - 22.5
+     - 156.4
+     - 15.4
    * - lclk
      - capture
      - FF
-     - 225.5
-     - 27.8
-     - 220.6
-     - 19.4
+     - 134.3
+     - 21.4
+     - 129.6
+     - 15.8
 
-These are the figures of ``make check-clocks`` on run 021 (runs/clock_tree.csv). The mclk tree
-reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906 registers and 4. In shift the
-PLL clocks reach only the controllers' own flops. The insertion margin in capture (13 ps for mclk
-at SS) depends on how the tree builder clusters a placement, so a new layout may move it either
-way.
+These are the figures of the clock check (scripts/check_clocks.tcl, which make check-clocks runs)
+on the routed layout and extraction of run 038, kept in runs/clock_tree.csv with the delay of
+each tree segment. The mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree
+1,906 registers and 4. In shift the PLL clocks reach only the controllers' own flops. Every figure
+is within the limits. mclk in capture at SS takes 337.6 ps, 12.4 ps below the limit but 7.6 ps
+over the 330 ps aim, so the check lists it as a miss (verdict "margin") and fails on it alone. The
+controller takes about 32 ps more in capture than in func, since the capture path runs through
+the pulse gate and the OR.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
@@ -435,9 +457,11 @@ outside delays. The chip balances its own launching and capturing registers agai
      - 240.8
      - 205.6
 
-These are sign-off's clock arrival figures of run 021 (build/signoff/final/report.json). They come
-from sign-off's own timing and differ by a few ps from the mean register arrival that make
-check-clocks gives in the clock table above.
+These are sign-off's clock arrival figures of run 021 (build/signoff/final/report.json), and the
+sign-off of run 038 replaces them. They must not be used with the layout of run 038, whose
+controllers sit at their pins. Its clock check puts the lclk register mean at 175.0 ps at SS in
+func, about 90 ps earlier than above, and the mclk mean at 286.6 ps. In run 021 sign-off's figures
+differed by a few ps from the mean register arrival of the clock check.
 
 Resets
 ------
@@ -475,7 +499,7 @@ Scan
 
 Every flop of the block except the synchronizers, the reset synchronizers and the two controllers'
 own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0], 1,848 or 1,849 elements a
-chain in run 021. The chains are stitched by location after the first global placement and are
+chain in run 038. The chains are stitched by location after the first global placement and are
 within 10% of each other in length. ASAP7's scan flop has only an inverted output, so a bit is
 inverted at every flop it passes, and a chain of odd length inverts. Flops with an asynchronous
 reset have a scan mux in front of a plain flop, because no ASAP7 scan flop has a reset pin. Where
@@ -541,7 +565,7 @@ Figures that are estimates
   power is left out, and the macros' power is only what their Liberty views and the specification's
   per-macro figures state.
 - IR drop, which rests on that power and on ideal supplies at the bumps.
-- SRAM timing at SS and FF, and with it the hold margin of 1.3 ps at FF into the filter SRAMs'
-  write-data pins, which rests on typical-only views with the 10% derate.
+- SRAM timing at SS and FF, and with it the hold margin at FF into the filter SRAMs' write-data
+  pins (1.3 ps in run 021), which rests on typical-only views with the 10% derate.
 - Every layout figure here (pin positions, straps, bump centres, controller placement, insertion
-  and skew). They are measured on run 021 and will be replaced by those of the next layout.
+  and skew). They are measured on run 038 and change with any later layout.

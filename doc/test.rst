@@ -6,7 +6,8 @@ shifts on scan_clk, and two on-chip clock controllers, u_occ_mclk and u_occ_lclk
 bime_occ), turn the fall of scan_en into exactly two pulses of their PLL clock, one PLL period
 apart, so that each clock domain is captured at speed. The register port, which runs on cfg_clk in
 functional use, is switched to scan_clk by its own clock mux and captures on scan_clk. Layout
-figures here are from run 021 and will change with the next layout.
+figures here are from run 038. The netlist simulations and the sign-off timing quoted here are
+those of run 021, and the sign-off of run 038 replaces them.
 
 Clock controllers
 -----------------
@@ -25,7 +26,7 @@ hands the tree either that clock, scan_clk during shift, or the two capture puls
    * - pll_clk
      - in
      - mclk pin
-     - lclk pin (through a BUFx16f in run 021)
+     - lclk pin
    * - scan_clk
      - in
      - scan_clk pin, through the scan_clk tree
@@ -52,28 +53,32 @@ controller run on its PLL clock in every mode, have no reset pin and are not on 
 clear themselves synchronously while test_mode is low or the synchronized scan_en is high, so they
 need the PLL clock running.
 
-The plan places each controller beside its clock pin, u_occ_mclk at the middle of the south edge
-and u_occ_lclk at the middle of the north edge, so that the tree starts at the edge. In run 021 the
-placer left both near the test pins on the west edge instead.
+Each controller is fenced beside its clock pin, in a box of 12.96 x 4.32 um at the middle of the
+south edge for u_occ_mclk and of the north edge for u_occ_lclk, so that the tree starts at the
+edge. The pin drives only the output mux and the pulse gate, and the controller's eight flops hang
+on a BUFx4f of their own (clock_controller_mclk, clock_controller_lclk) just outside the box.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 30 54
 
    * - Instance
-     - Clock pin (run 021)
-     - Controller cells (run 021)
+     - Clock pin (run 038)
+     - Controller cells (run 038)
    * - u_occ_mclk
-     - mclk, M7, x = 144.656 um on the south edge
-     - x = 54.9 to 57.9 um, y = 29.7 to 35.1 um, about 100 um from the pin
+     - mclk, M7, x = 143.632 um on the south edge
+     - x = 145.04 to 150.12 um, y = 4.32 to 6.48 um, in the box x = 137.16 to 150.12 um,
+       y = 2.16 to 6.48 um, with 11.9 um of wire from the pin to the mux, the pulse gate and the
+       BUFx4f
    * - u_occ_lclk
-     - lclk, M7, x = 144.656 um on the north edge
-     - x = 55.0 to 57.9 um, y = 48.6 to 51.8 um, about 217 um from the pin, with a BUFx16f
-       beside it on the PLL clock
+     - lclk, M7, x = 143.632 um on the north edge
+     - x = 145.80 to 150.12 um, y = 175.23 to 178.47 um, in the box x = 137.16 to 150.12 um,
+       y = 174.96 to 179.28 um, with 13.0 um of wire from the pin to the mux, the pulse gate and
+       the BUFx4f
 
 The test pins are on the west edge on M4 and M6: scan_en at y = 22.5 um, scan_in[7:0] from 23.1
 to 27.6 um, scan_out[7:0] from 28.3 to 32.8 um, test_mode at 33.4 um and scan_clk at 34.1 um
-(run 021).
+(run 038). Their wires to the controllers are timed as scan_clk paths.
 
 Modes
 -----
@@ -313,11 +318,11 @@ the reset synchronizers and the controllers' flops (106 flops in all) are not on
      - mclk
      - inverted
 
-The figures are those of run 021, read from the stitch's chain record. A new layout stitches the
-chains again, so the lengths, the order and the inversion of each chain come from the chain record
-of the layout that is taped out. ``make scan-sim-final`` shifts a pattern through every chain of
-the final netlist and checks each bit at scan_out, taking each chain's inversion from the record.
-In run 021 it checked 516 bits with none wrong.
+The figures are those of run 038, read from the stitch's chain record (scan_chains.tsv). A new
+layout stitches the chains again, so the lengths, the order and the inversion of each chain come
+from the chain record of the layout that is taped out. ``make scan-sim-final`` shifts a pattern
+through every chain of the final netlist and checks each bit at scan_out, taking each chain's
+inversion from the record. In run 021 it checked 516 bits with none wrong.
 
 Capture across clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
