@@ -89,6 +89,24 @@ proc successor {net} {
       return [list $inst $inverted $ports]
     }
   }
+  # Timing repair can rebuild a scan mux under a name of its own (remap8685 in run 038, an
+  # AO22), even merged with the logic ahead of it and keeping only its output net's name
+  # (remap8716, an AO32 driving scan_mux_540_y)
+  foreach pin $pins {
+    lassign $pin iterm inverted
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {![string match scan_mux_* [[$output getNet] getName]] && ![string match AO22* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set flop [muxed_flop $inst]
+    if {$flop ne ""} {
+      return [list $flop $inverted $ports]
+    }
+  }
   return [list "" 0 $ports]
 }
 
