@@ -5,6 +5,38 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Test enables of the clock gates
+# In shift scan_en reaches each functional gate's test enable while that gate's clock comes
+# through the H-tree, and the gate's hold check there is a clock-gating check that this flow's
+# timer does not report in shift, so the repairs never see it. Sign-off found it 4.1 ps short
+# at FF on three gate copies (run 038). Every functional gate's test enable therefore gets two
+# RVT buffers of its own beside the gate, about 20 ps at FF. scan_en has 6 ns of setup in shift
+# and is held low in the other modes.
+set test_enable_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* $name]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set location [$inst getLocation]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set buffer_name test_enable_delay_[llength $test_enable_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    set source [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend test_enable_buffers $buffer_name
+  }
+}
+set_dont_touch [get_cells $test_enable_buffers]
+puts "clock_finish: [llength $test_enable_buffers] delay buffers on the clock gates' test enables"
+
 proc is_tree_cell {inst} {
   regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }

@@ -29,7 +29,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_centre [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
 set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set m9_offset [expr {fmod($die_centre - 130.0 - 4.0 - $core_lx, 8.0) + 8.0}]
+# The first pair starts within 8 um of the core edge, and at 1 um or more so that its 2 um strap
+# stays inside the core. A fixed 8 um more, as before, dropped the pair under the west column of
+# VDD bumps on the frozen outline (run 038).
+set m9_offset [expr {fmod($die_centre - 130.0 - 4.0 - $core_lx, 8.0)}]
+if {$m9_offset < 1.0} {
+  set m9_offset [expr {$m9_offset + 8.0}]
+}
 set m9_offset [expr {round($m9_offset * $dbu) / double($dbu)}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset $m9_offset
 
