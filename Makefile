@@ -341,7 +341,7 @@ SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) flow-final
-	$(MAKE) views
+	$(MAKE) -j 3 views
 	mkdir -p $(SIGNOFF_SCRIPTS_DIR)
 	status=0; \
 	( for target in $(SIGNOFF_SCRIPTS); do \

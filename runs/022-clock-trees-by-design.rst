@@ -152,3 +152,22 @@ Not met: capture insertion at SS keeps 12 ps to the 350 ps limit, not the 20 ps 
 at. What is left is the estimate's error after routing on the padded branches; a balance pass on
 the global-route parasitics would be the next step. Not run here: the tree on another outline or
 a balance after global routing.
+
+Runs 039 to 042: the clean make signoff and its first failures
+--------------------------------------------------------------
+
+`make signoff SIGNOFF_RECORD=--record` in a clean clone of 795bd73 (run 039) rebuilt the layout of
+run 038 bit for bit (the same final DEF) and then stopped in make views after 25 minutes: the
+scan description's tracer lost chain 3 where timing repair had rebuilt a scan mux as a new AO22
+(remap8685), and chain 4 where it had merged one with the logic ahead of it into an AO32 that
+keeps only the mux's output net name (remap8716, driving scan_mux_540_y). The chains themselves
+are sound: scan-sim-final passes on that netlist (516 checks). The tracer now knows such muxes.
+
+Sign-off's timing of run 038 (`--only slack`) missed hold in shift at FF by 4.1 ps on three clock
+gate copies' test enables. The flow's own timer reports no clock-gating check there in shift (the
+SE pins show no slack at all), so neither the shift repair nor a slack-driven ECO on the routed
+database (run 040, tried and not kept) can see them. Every functional gate's test enable now gets
+two RVT buffers beside the gate, about 20 ps at FF (run 041). A check of the integration notes
+found the M9 mesh missing the strap pair under the west column of VDD bumps on the frozen outline,
+so those bumps' feed points sat on no shape: the strap offset no longer adds a fixed 8 um
+(run 042, straps at x = 9.64 + 4k um).

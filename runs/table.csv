@@ -54,3 +54,7 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 036,cb837c3,route,capture,SS,,,,,,,,tap regions split across the longer side; same DEF as run 035
 037,cb837c3,route,capture,SS,69.2,0.0,-3.2,,,,,shift repair with estimates and 30 ps hold uncertainty on the register port; mclk insertion 319.7 func 351.9 capture; skew 65.1 ps; slack check: 2 endpoints at -3.2 ps (scan_en to a gate copy)
 038,cb837c3,route,capture,SS,,,,,,,,balance target the latest branch of 32 registers or more; mclk insertion 305.4 func 337.6 capture; skew 66.5 ps; SRAMs 36.9 ps early; lclk 185.3 and 217.1 ps skew 26.8 ps
+039,cb837c3,signoff,all,,,,,,,,,make signoff from a clean clone of 795bd73 (layout of run 038): the flow rebuilt the same final DEF in 13 minutes; make views then failed in the scan description after 25 minutes (a scan mux rebuilt by repair); no sign-off verdict
+040,cb837c3,route,capture,SS,,,,,,,,layout of run 038 with the ECO stage tried; its timer reports no clock-gating check in shift; not kept
+041,cb837c3,route,capture,SS,,,,,,,,two delay buffers on each functional clock gate's test enable (194 cells)
+042,cb837c3,route,capture,SS,,,,,,,,run 041 with the M9 strap pair under the west VDD bump column
