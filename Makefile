@@ -278,13 +278,32 @@ CLOCK_TABLE = runs/clock_tree.csv
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points \
-  check-lef check-model
+  check-lef check-model check-sram-hold
 
 .PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
 
 route: flow-route
 
 gds: flow-final
+
+# Hold at the SRAM input pins at FF against the margin for typical-only views, and its bad case:
+# the constraints with a hold uncertainty of 60 ps on mclk and lclk
+sram_hold_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/sram_hold && failed=0; for mode in func capture; do \
+    log=$(BUILD)/sram_hold/$(2)_$$mode.log; \
+    CLOCK_MODE=$$mode CLOCK_CORNER=FF CLOCK_LIBS="$$FAST_LIB_FILES" CLOCK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(1) \
+      openroad -no_splash -threads 4 -exit scripts/check_sram_hold.tcl > $$log 2>&1 || failed=1; \
+    grep -E '^(PASS|MISS)' $$log || { echo "FAIL $$mode, see $$log"; failed=1; }; \
+  done; test $$failed -eq 0
+
+.PHONY: check-sram-hold check-sram-hold-fails
+check-sram-hold: flow-final $(FLOW_VARIABLES)
+	$(call sram_hold_check,constraints/bime.sdc,final)
+
+check-sram-hold-fails: flow-final $(FLOW_VARIABLES)
+	mkdir -p $(BUILD)/sram_hold
+	sed -f tests/cases/sram_hold_bad.sed constraints/bime.sdc > $(BUILD)/sram_hold/bad.sdc
+	! ( $(call sram_hold_check,$(BUILD)/sram_hold/bad.sdc,bad) )
 
 # Skew and insertion delay of mclk and lclk in the given modes and corners, one session each
 clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
