@@ -563,8 +563,9 @@ The SRAMs have a typical view only, which sign-off uses at every corner with a 1
 the registers that launch into an SRAM pin get faster, and the view does not. A register's
 clock-to-output at FF is about 30% below TT, 6 to 8 ps on a 20 to 25 ps arc, and the SRAM's hold
 of 50 ps could shrink or grow by a similar share that the view does not tell. We therefore keep
-10 ps of hold slack at FF on every SRAM input pin, beyond the 10% derate, and read it from the
-sign-off hold report of the FF corner.
+10 ps of hold slack at FF on every SRAM input pin, beyond the 10% derate. make check-sram-hold
+times func and capture at FF on the final layout and holds that margin. On the layout of run 042
+the worst is 11.3 ps, at an address pin of filter bank 0's upper SRAM, against 1.3 ps in run 021.
 
 Modes and timing exceptions
 ---------------------------
