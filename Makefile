@@ -352,7 +352,8 @@ routed-picture: flow-final
 	  PICTURE_FILE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl
 
 # The project's checks run beside the sign-off run, each with its log in $(SIGNOFF_SCRIPTS_DIR).
-# The hand-off views come first, since sign-off compares the committed ones with them.
+# The hand-off views come first, since sign-off compares the committed ones with them; a view
+# that fails to build fails the target but stops nothing else.
 SIGNOFF_SCRIPTS_DIR = $(BUILD)/signoff_scripts
 # After a change that moves the main figures, SIGNOFF_RECORD=--record renews runs/signoff.csv,
 # which is then committed.
@@ -360,9 +361,9 @@ SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) flow-final
-	$(MAKE) -j 3 views
 	mkdir -p $(SIGNOFF_SCRIPTS_DIR)
 	status=0; \
+	$(MAKE) -j 3 -k views > $(SIGNOFF_SCRIPTS_DIR)/views.log 2>&1 || { echo "FAIL views, see $(SIGNOFF_SCRIPTS_DIR)/views.log"; status=1; }; \
 	( for target in $(SIGNOFF_SCRIPTS); do \
 	    if $(MAKE) $$target > $(SIGNOFF_SCRIPTS_DIR)/$$target.log 2>&1; then echo "PASS $$target"; \
 	    else echo "FAIL $$target, see $(SIGNOFF_SCRIPTS_DIR)/$$target.log"; fi; \
