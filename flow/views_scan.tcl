@@ -144,6 +144,61 @@ proc clocks_at {iterm} {
   return [join [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]] ","]
 }
 
+# Chain order from the stitching, which guides the trace where repair rebuilt a scan mux into
+# plain gates (an AND2 with scan_en and an AO21 ahead of u_tracker.mark[31] in run 042)
+set ::listed_next {}
+if {[info exists ::env(VIEWS_SCAN_LISTING)]} {
+  set listing [open $::env(VIEWS_SCAN_LISTING)]
+  gets $listing
+  set previous {}
+  while {[gets $listing line] >= 0} {
+    lassign [split $line "\t"] chain position name
+    if {[dict exists $previous $chain]} {
+      dict set ::listed_next [dict get $previous $chain] $name
+    }
+    dict set previous $chain $name
+  }
+  close $listing
+}
+
+# A path of at most four gates from a net to the D or SI pin of a given flop, and whether it
+# inverts. Cells of an inverting function (INV, NAND, NOR, AOI, OAI, XNOR) flip the polarity.
+proc gate_path {net target} {
+  set pending [list [list $net 0 0]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inverted depth
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst getName] eq $target && [[$iterm getMTerm] getName] in {D SI}} {
+        return [list $inst $inverted]
+      }
+      if {$depth >= 4 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $master]} {
+        continue
+      }
+      set flips [regexp {^(INV|CKINV|NAND|NOR|AOI|OAI|XNOR)} $master]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [list [$output getNet] [expr {$inverted ^ $flips}] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set table [open $::env(VIEWS_SCAN_TABLE) w]
 puts $table "chain\tposition\tkind\tinstance\tcell\ttree\tclocks\tinverted"
 set chains 0
@@ -156,11 +211,19 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   set net [$port getNet]
   set position 0
   set seen {}
+  set current ""
   while {1} {
     lassign [successor $net] inst inverted ports
+    if {$inst eq "" && $current ne "" && [dict exists $::listed_next [$current getName]]} {
+      set found [gate_path $net [dict get $::listed_next [$current getName]]]
+      if {[llength $found]} {
+        lassign $found inst inverted
+      }
+    }
     if {$inst eq ""} {
       break
     }
+    set current $inst
     if {[dict exists $seen [$inst getName]]} {
       error "views_scan: chain $chain loops at [$inst getName]"
     }
