@@ -118,7 +118,7 @@ $(VIEWS_DIR)/lib/bime_%.lib: $(VIEWS_ODB) $(VIEWS_MODEL_SDC) flow/views_model.tc
 $(VIEWS_DIR)/scan/trace_%.tsv: $(VIEWS_ODB) $(FLOW_SDC) flow/views_scan.tcl $(VIEWS_VARIABLES)
 	mkdir -p $(@D)
 	. $(VIEWS_VARIABLES) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(FLOW_SDC) \
-	  VIEWS_MODE=$* VIEWS_SCAN_TABLE=$@.new \
+	  VIEWS_MODE=$* VIEWS_SCAN_TABLE=$@.new VIEWS_SCAN_LISTING=$(FLOW_RESULTS)/scan_chains.tsv \
 	  $(call views_laypnr,flow/views_scan.tcl,$(@D)/trace_$*.log,views_scan: mode $*)
 	mv $@.new $@
 
