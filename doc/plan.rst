@@ -519,39 +519,40 @@ clock pin, against the budget that make check-clocks prints beside each figure:
 
    * - Segment (mclk)
      - Budget
-     - Run 038
+     - Run 042
      - Contents
    * - Controller, clock pin to the output mux
      - 75 ps
-     - 73.7 ps
+     - 74.0 ps
      - pulse gate, OR and mux
    * - Trunk, mux to root output
      - 40 ps
-     - 34.5 ps
+     - 34.6 ps
      - root, 43 um
    * - Taps, root output to the tap or gate output
      - 135 ps
-     - 159.0 ps
+     - 161.1 ps
      - node, pads, tap
    * - Leaf, tap output to the register
      - 80 ps
-     - 70.3 ps
+     - 70.1 ps
      - two or three levels
    * - Insertion
      - 330 ps
-     - 337.6 ps
+     - 339.7 ps
      - limit 350 ps
    * - SRAM branch, mux output to the SRAM pin
      - 215 ps
-     - 201.6 ps
+     - 202.5 ps
      - root, node, pads, BUFx8
 
-lclk takes 67.5, 32.7, 97.6 and 19.2 ps, 217.1 ps in all, against 70, 40, 70 and 60 ps (its
+lclk takes 67.6, 32.9, 97.8 and 19.5 ps, 217.7 ps in all, against 70, 40, 70 and 60 ps (its
 latest register hangs on a gate close to the root). In functional mode the controller costs about
 32 ps less. The project keeps 20 ps of insertion and 10 ps of skew in hand at SS, so that an ECO or
-a derived outline does not reopen the tree: 330 and 70 ps. Run 038 meets the skew (66.5 ps) and
-the functional insertion (305.4 ps), and meets the 350 ps limit in capture (337.6 ps) but not the
-330 ps aim. The balance pads every branch up to the latest branch of 32 registers or more, and
+a derived outline does not reopen the tree: 330 and 70 ps. Run 042 meets the skew (66.5 ps) and
+the functional insertion (307.5 ps), and meets the 350 ps limit in capture (339.7 ps) but not the
+330 ps aim. At TT and FF mclk takes 263.2 and 226.7 ps in capture, with 58.4 and 58.7 ps of skew
+(runs/clock_tree.csv). The balance pads every branch up to the latest branch of 32 registers or more, and
 extraction after routing adds 15 to 33 ps to the padded branches over the tree step's estimate,
 so the taps segment, which holds the pads, is where the budget is lost. The run records in runs/
 give the attempts and what each changed.
