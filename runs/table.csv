@@ -58,3 +58,5 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 040,cb837c3,route,capture,SS,,,,,,,,layout of run 038 with the ECO stage tried; its timer reports no clock-gating check in shift; not kept
 041,cb837c3,route,capture,SS,,,,,,,,two delay buffers on each functional clock gate's test enable (194 cells)
 042,cb837c3,route,capture,SS,,,,,,,,run 041 with the M9 strap pair under the west VDD bump column
+043,cb837c3,signoff,all,,,,,,,,,make signoff from a clean clone of 19dfd6d (layout of run 042): the flow rebuilt the same final DEF; make views stopped on the scan tracer (a scan mux rebuilt as AND2 and AO21); no sign-off verdict
+044,cb837c3,signoff,all,SS+TT+FF,,,,,,74326,,whole sign-off of the layout of run 042: 25 checks passed (slack ir drc lvs equiv rtl gatesim coverage mutants rebuilt among them); timing audit goals and record not reported at commit; project checks pass but check-clocks (mclk capture 339.7 ps against the 330 ps aim)
