@@ -6,7 +6,7 @@ The layout of run 042 (the flow of 39e3304, RTL of cb837c3, TRACKER_DEPTH 16) wa
 with the hand-off views built from the same database (make views-update, then the LEF, models,
 SDC and SPEF in build/views). The two clean-clone runs of make signoff (039 and 043) rebuilt this
 flow's layouts bit for bit but stopped in make views before their sign-off runs, so this run stands
-in for theirs on the same layout. Its figures are recorded in runs/signoff.csv.
+in for theirs on the same layout. runs/signoff.csv still holds run 021's figures.
 
 When the records were committed the run had passed 25 checks and its timing audit (clocks, sdc,
 constrained, exceptions), goals and record had not yet reported; its verdict is not part of this
