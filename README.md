@@ -53,7 +53,7 @@ view fails. A complete clean `make signoff` is the next run.
 | Starting utilization and outline | 52%, 1.6:1, fixed at RTL freeze | core 282.96 x 177.12 um (1.598:1), die 287.28 x 181.44 um = 52,124 um2 against the goal of 52,130 um2; the frozen netlist fills 51.9% | 042, make check-floorplan |
 | Keep-out at the south-east corner | 30 x 30 um clear | clear of cells, pins and M1 to M7 | make check-floorplan |
 | Signal layers | M1 to M7, M8 and M9 supply only | routing check passed | 044, sign-off routing |
-| Static IR drop per rail | 2% | passed, with the specification's bump array as feed points (756 a net) and the specification's macro powers | 044, sign-off ir |
+| Static IR drop per rail | 2% | VDD 1.57% (11.0 mV), VSS 1.59% (11.1 mV), with the specification's bump array as feed points (756 a net) and the specification's macro powers | 044, sign-off ir |
 | DRC and LVS | no error beyond a stock block's | passed (LVS traced without device extraction, as the kit has no deck) | 044, sign-off drc and lvs |
 | Scan | 8 chains within 10%, a pattern through each | 1,848 to 1,849 flops a chain; 516 checks pass on the final netlist | 042, make check-floorplan, make scan-sim-final |
 | Controller simulation | two pulses per capture, none in shift | passes on the RTL and on both controllers of the final netlist | make occ-sim, make occ-sim-netlist |
