@@ -179,11 +179,11 @@ foreach clock {mclk lclk} {
   set reference [pin_arrival $clock]
   set all [concat $register_arrivals $sram_arrivals]
   set insertion [expr {[tcl::mathfunc::max {*}$all] - $reference}]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
   set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $reference}]
   set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
   if {[llength $sram_arrivals]} {
-    set sram_advance [expr {$register_mean - [tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
+    set sram_advance [expr {$register_mean + $reference - [tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
   } else {
     set sram_advance 0.0
   }
