@@ -12,8 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 set advance $::env(BIME_SRAM_CLOCK_ADVANCE)
 set tolerance 5.0
 
-# Pad cells from the fastest, with their delay at SS guessed at first and measured after
-set pad_cells {BUFx2_ASAP7_75t_SL 11.0 BUFx2_ASAP7_75t_L 15.0 BUFx2_ASAP7_75t_R 19.0}
+# Pad cells from the fastest, with their delay at SS as measured in run 042 and again after
+# each round. The earlier guesses of 11, 15 and 19 ps were half the real delays, so the first
+# round overshot the target by up to 15 ps, and no later round took a pad back.
+set pad_cells {BUFx2_ASAP7_75t_SL 22.0 BUFx2_ASAP7_75t_L 26.0 BUFx2_ASAP7_75t_R 33.0}
+set faster_cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 proc is_tree_cell {inst} {
   regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
@@ -51,6 +54,50 @@ proc branch_sinks {inst} {
 
 proc branch_input {inst} {
   $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# A pad of a tap goes behind the tap buffer, where the slew is sharp
+# At the tap's input a pad took the slew of the long node net. After routing that slew doubled,
+# and the tap pads came out 45 to 56 ps where the tree step had counted 34 (run 042), which set
+# the insertion delay. Gate pads stay ahead of the gate, whose enable check they would
+# otherwise shorten, and see the short nets of the gate feeders.
+proc pad_behind {inst sram} {
+  expr {!$sram && ![string match ICG* [[$inst getMaster] getName]]}
+}
+
+proc insert_pad {inst sram name cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {[pad_behind $inst $sram]} {
+    set pin [$inst findITerm Y]
+  } else {
+    set pin [branch_input $inst]
+  }
+  set old_net [$pin getNet]
+
+  # The top of the tree is kept from the repairs, and is opened here for the edit alone
+  set kept_inst [$inst isDoNotTouch]
+  set kept_net [$old_net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $old_net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  if {[pad_behind $inst $sram]} {
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $old_net
+  } else {
+    [$pad findITerm A] connect $old_net
+    [$pad findITerm Y] connect $net
+  }
+  $inst setDoNotTouch $kept_inst
+  $old_net setDoNotTouch $kept_net
+
+  set box [$pin getBBox]
+  $pad setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $pad setPlacementStatus PLACED
 }
 
 set pads {}
@@ -97,46 +144,51 @@ foreach clock {mclk lclk} {
     set sram_target [expr {$register_sum / $register_count - $advance}]
 
     set added 0
+    set swapped 0
     foreach branch $branches value $latest {
       lassign $branch inst sinks sram
       set need [expr {($sram ? $sram_target : $target) - $value}]
+
+      # An SRAM branch may end up to 10 ps past its aim, since the smallest pad is 22 ps and an
+      # SRAM left early widens the skew (one SRAM pair was 20 ps ahead of the others in run 045)
+      set allowance [expr {$sram ? 10.0 : $tolerance}]
+
+      # A branch past its aim gets its last pad in the next faster Vt
+      if {$need < -$allowance} {
+        set last ""
+        foreach pad $pads {
+          if {[lindex $pad 2] eq [$inst getName]} {
+            set last [lindex $pad 0]
+          }
+        }
+        if {$last ne ""} {
+          set pad_inst [$block findInst $last]
+          set cell [[$pad_inst getMaster] getName]
+          if {[dict exists $faster_cell $cell]} {
+            $pad_inst swapMaster [$db findMaster [dict get $faster_cell $cell]]
+            incr swapped
+          }
+        }
+        continue
+      }
+
       set cell ""
       foreach {name delay} $pad_cells {
-        if {$need >= $delay - $tolerance} {
+        if {$need >= $delay - $allowance} {
           set cell $name
         }
       }
       if {$cell eq "" || $need < $tolerance} {
         continue
       }
-      set input [branch_input $inst]
-      set box [$input getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set name clock_pad_${clock}_[llength $pads]
-      set pad [odb::dbInst_create $block [$db findMaster $cell] $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      # The top of the tree is kept from the repairs, and is opened here for the edit alone
-      set feeder_net [$input getNet]
-      set kept_inst [$inst isDoNotTouch]
-      set kept_net [$feeder_net isDoNotTouch]
-      $inst setDoNotTouch 0
-      $feeder_net setDoNotTouch 0
-      $input disconnect
-      $input connect $net
-      [$pad findITerm A] connect $feeder_net
-      [$pad findITerm Y] connect $net
-      $inst setDoNotTouch $kept_inst
-      $feeder_net setDoNotTouch $kept_net
-      $pad setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $pad setPlacementStatus PLACED
+      insert_pad $inst $sram $name $cell
       lappend pads [list $name $cell [$inst getName]]
       incr added
     }
-    puts [format "clock_balance: %s round %d, latest register branch %.1f ps, SRAM aim %.1f ps, %d pads added" \
-      $clock $round $target $sram_target $added]
-    if {$added == 0} {
+    puts [format "clock_balance: %s round %d, latest register branch %.1f ps, SRAM aim %.1f ps, %d pads added, %d made faster" \
+      $clock $round $target $sram_target $added $swapped]
+    if {$added == 0 && $swapped == 0} {
       break
     }
 
@@ -145,9 +197,8 @@ foreach clock {mclk lclk} {
     foreach {name delay} $pad_cells {
       set measured {}
       foreach pad $pads {
-        lassign $pad pad_name pad_cell
-        set inst [$block findInst $pad_name]
-        if {$inst eq "NULL" || $pad_cell ne $name} {
+        set inst [$block findInst [lindex $pad 0]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $name} {
           continue
         }
         lappend measured [expr {[arrival_of [$inst findITerm Y]] - [arrival_of [$inst findITerm A]]}]

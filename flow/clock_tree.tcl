@@ -216,7 +216,7 @@ proc split_gate {inst} {
   set groups {}
   while {[llength $work]} {
     set work [lassign $work group]
-    if {[llength $group] > $::gate_group || ([llength $group] > 16 && [span $group] > $::gate_span)} {
+    if {[llength $group] > $::gate_group || ([llength $group] > 1 && [span $group] > $::gate_span)} {
       set xs [lmap load $group {lindex $load 0}]
       set ys [lmap load $group {lindex $load 1}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]

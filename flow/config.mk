@@ -83,6 +83,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # level), feeders for the clock gates and a buffer for each SRAM pair, both on the nodes. The tree
 # builder then makes the leaf trees under the taps and the gates, and clock_balance.tcl pads the
 # early branches, the SRAM branches to BIME_SRAM_CLOCK_ADVANCE (ps) ahead of the register mean.
+# That advance is the tree step's estimate. After routing the registers end about 18 ps later
+# than estimated and the SRAMs about 14 ps (run 045), so 30 ps here gives about 35 ps at SS.
 # Timing is repaired after the tree in clock_finish.tcl, once the constraints are read again for
 # the port budgets.
 export PRE_CTS_TCL = $(BIME_FLOW)/clock_prepare.tcl
@@ -90,7 +92,7 @@ export POST_CTS_TCL = $(BIME_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BIME_SDC = $(BIME_ROOT)/constraints/bime.sdc
 export BIME_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
-export BIME_SRAM_CLOCK_ADVANCE = 40
+export BIME_SRAM_CLOCK_ADVANCE = 30
 export BIME_CLOCK_SHAPE ?= mclk {4 4} lclk {4}
 
 # Repair
