@@ -60,3 +60,5 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 042,cb837c3,route,capture,SS,,,,,,,,run 041 with the M9 strap pair under the west VDD bump column
 043,cb837c3,signoff,all,,,,,,,,,make signoff from a clean clone of 19dfd6d (layout of run 042): the flow rebuilt the same final DEF; make views stopped on the scan tracer (a scan mux rebuilt as AND2 and AO21); no sign-off verdict
 044,cb837c3,signoff,all,SS+TT+FF,,,,,,74326,,whole sign-off of the layout of run 042: 25 checks passed (slack ir drc lvs equiv rtl gatesim coverage mutants rebuilt among them); timing audit goals and record not reported at commit; project checks pass but check-clocks (mclk capture 339.7 ps against the 330 ps aim)
+045,cb837c3,route,capture,SS,,,,,,,,tap pads behind the tap buffer; measured pad delays and faster-Vt trimming: mclk capture insertion 329.0 ps; skew 92.7 ps by the corrected count
+046,cb837c3,route,all,SS+TT+FF,44.5,0.0,2.6,,,,,run 045 with gate copies split by span at any size and a 30 ps SRAM advance at the tree step: mclk capture insertion 327.1 ps and skew 66.5 ps; sign-off slack 66 of 66 (worst hold in shift at FF)
