@@ -7,13 +7,13 @@ from the chip's bump array, and the south-east corner is left free for the die's
 thermal monitor. mclk and lclk come from the chip's PLLs at 1.0 GHz and each passes an on-chip
 clock controller before its tree. What is seen at the ports and registers is specified in the
 interface specification, and the test sequence is described in the test notes. Figures marked
-"run 042" are read from the routed layout of run 042 at the frozen outline. Figures marked
-"run 021" come from the whole sign-off of run 021, and the sign-off of run 042 replaces them.
+"run 046" are read from the routed layout of run 046 at the frozen outline. Figures marked
+"run 021" come from the whole sign-off of run 021, and the whole sign-off of run 046 replaces them.
 
 Outline and pins
 ----------------
 
-The die of run 042 is 287.28 x 181.44 um (52,124 um2), the frozen outline, and the core is inset
+The die of run 046 is 287.28 x 181.44 um (52,124 um2), the frozen outline, and the core is inset
 by 2.16 um on every side to 282.96 x 177.12 um. Positions are in um from the die's south-west
 corner, along the edge. Pins on M5 and M7 alternate along the south and north edges, and pins on
 M4 and M6 along the west edge. A pin shape is 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.070 um
@@ -26,7 +26,7 @@ on M6 and M7. The east edge carries no pins.
    * - Edge
      - Pins
      - Layers
-     - Position (run 042)
+     - Position (run 046)
      - Count
    * - south
      - mc_rd_data_ready, mc_rd_data_valid, mc_rd_req_*, mc_remap_*
@@ -80,9 +80,9 @@ on M6 and M7. The east edge carries no pins.
      -
      - 1,621
 
-The pin positions are read from the final DEF of run 042 (6_final.def), where every signal pin
-has the same layer, shape and place as in run 038, and flow/pins.tcl places them. Every port bit
-has an input or output buffer between its pin and its logic, which sign-off's port buffer check
+The pin positions are read from the final DEF of run 046 (6_final.def), where every signal pin has
+the same layer, shape and place as in runs 038 and 042, and flow/pins.tcl places them. Every port
+bit has an input or output buffer between its pin and its logic, which sign-off's port buffer check
 confirmed on run 021. The clock pins mclk and lclk sit at the middle of their edges, each with its
 clock controller right behind it.
 
@@ -99,7 +99,7 @@ the M9 straps are the supply pins of the abstract.
    * - Layer
      - Net
      - Straps
-     - Place (run 042)
+     - Place (run 046)
    * - M9
      - VDD
      - 34, vertical
@@ -121,11 +121,11 @@ the M9 straps are the supply pins of the abstract.
 The chip feeds the block from the bump array that the plan gives under Power grid and IR drop:
 VDD and VSS bumps on M9, each net on a 40 um grid of 7 by 4 bumps centred on the die, the VSS grid
 offset by 20 um in x and y, each bump a 16 um pad centred on an M9 strap of its own net. For the
-die of run 042 the VDD bump centres are at x = 13.64 + 40i and y = 20.72 + 40j, and the VSS bump
+die of run 046 the VDD bump centres are at x = 13.64 + 40i and y = 20.72 + 40j, and the VSS bump
 centres at x = 33.64 + 40i and y = 40.72 + 40j (i from 0 to 6, j from 0 to 3), as
 scripts/bump_sources.py gives them. Sign-off feeds each bump at 27 points on its strap.
 
-Every one of the 56 bumps sits on a strap of its own net in run 042, because the M9 mesh now
+Every one of the 56 bumps sits on a strap of its own net in run 046, because the M9 mesh now
 starts with a pair at x = 9.64 (VSS) and 13.64 (VDD), within 8 um of the core edge. That includes
 the west column of seven VDD bumps at x = 13.64, which had no strap under it in run 038, whose mesh
 started one pitch further east. The mesh of run 021, on which the IR figures below were taken, also
@@ -154,8 +154,8 @@ had that strap.
      - 1.54% (10.8 mV), at u_dirty0
      - sign-off ir
 
-These power, current and IR figures are those of run 021, and the sign-off of run 042 replaces
-them.
+These power, current and IR figures are those of run 021, and the whole sign-off of run 046
+replaces them.
 
 The block takes the whole 2% static drop budget of the specification, measured from ideal
 supplies at the bumps, so the chip's own drop up to the block's M9 must be allowed for on top of
@@ -165,7 +165,7 @@ Monitor keep-out
 ----------------
 
 A 30 x 30 um keep-out at the south-east corner of the die (x = 257.28 to 287.28, y = 0 to 30 in
-run 042) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
+run 046) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
 lie along it, and the block routes no signal through it: a placement blockage and routing
 blockages on M1 to M7 cover it. Only the block's M8 and M9 supply straps cross it. The monitor may
 use M1 to M7 inside the keep-out, and its wires reach it across the die's south or east edge,
@@ -205,8 +205,8 @@ The three functional clocks are asynchronous to each other. Each controller has 
 PLL clock, scan_clk, scan_en and test_mode) and one output, the root of its tree. With test_mode
 low it passes the PLL clock through its output mux. Each controller is fenced into a box of
 12.96 x 4.32 um at the middle of its edge, right behind its clock pin (x = 137.16 to 150.12 um,
-at the south edge for u_occ_mclk and the north edge for u_occ_lclk). In run 042 the pin's wire to
-the controller is 11.9 um long for mclk and 13.1 um for lclk. It drives only the output mux, the
+at the south edge for u_occ_mclk and the north edge for u_occ_lclk). In run 046 the pin's wire to
+the controller is 11.9 um long for mclk and 13.0 um for lclk. It drives only the output mux, the
 pulse gate and a BUFx4f that clocks the controller's own flops. The test notes give the cells'
 positions. Below the controller each fast clock runs as a multi-tap H-tree: a trunk to a root,
 four nodes over the register quadrants (mclk only), taps at the register clusters and leaf trees
@@ -233,109 +233,113 @@ project aims at 330 ps and 70 ps at SS to keep 20 ps and 10 ps in hand for an EC
    * - mclk
      - func
      - SS
-     - 307.5
+     - 294.7
      - 66.5
-     - 288.4
-     - 35.9
+     - 275.0
+     - 38.8
      - pass
    * - mclk
      - func
      - TT
-     - 238.7
-     - 58.4
-     - 224.1
-     - 30.8
+     - 235.1
+     - 58.9
+     - 215.3
+     - 32.1
      - pass
    * - mclk
      - func
      - FF
-     - 206.4
-     - 58.7
-     - 190.2
-     - 28.6
+     - 205.7
+     - 57.8
+     - 184.4
+     - 29.6
      - pass
    * - mclk
      - capture
      - SS
-     - 339.7
+     - 327.1
      - 66.5
-     - 320.7
-     - 35.9
-     - margin
+     - 307.3
+     - 38.8
+     - pass
    * - mclk
      - capture
      - TT
-     - 263.2
-     - 58.4
-     - 248.6
-     - 30.8
+     - 259.7
+     - 58.9
+     - 239.9
+     - 32.1
      - pass
    * - mclk
      - capture
      - FF
-     - 226.7
-     - 58.7
-     - 210.4
-     - 28.6
+     - 226.0
+     - 57.8
+     - 204.7
+     - 29.6
      - pass
    * - lclk
      - func
      - SS
-     - 185.9
-     - 27.2
-     - 175.3
-     - 15.7
+     - 187.3
+     - 46.7
+     - 176.8
+     - 35.2
      - pass
    * - lclk
      - func
      - TT
-     - 138.6
-     - 22.6
-     - 132.5
-     - 15.4
+     - 139.8
+     - 35.6
+     - 133.7
+     - 28.4
      - pass
    * - lclk
      - func
      - FF
-     - 115.2
-     - 22.2
-     - 109.9
-     - 15.8
+     - 116.6
+     - 32.2
+     - 111.0
+     - 25.5
      - pass
    * - lclk
      - capture
      - SS
-     - 217.7
-     - 27.2
-     - 207.2
-     - 15.7
+     - 219.0
+     - 46.7
+     - 208.5
+     - 35.2
      - pass
    * - lclk
      - capture
      - TT
-     - 162.8
-     - 22.6
-     - 156.7
-     - 15.4
+     - 163.9
+     - 35.6
+     - 157.8
+     - 28.4
      - pass
    * - lclk
      - capture
      - FF
-     - 135.2
-     - 22.2
-     - 129.9
-     - 15.8
+     - 136.6
+     - 32.2
+     - 131.0
+     - 25.5
      - pass
 
 These are the figures of the clock check (scripts/check_clocks.tcl, which make check-clocks runs) on
-the routed layout and extraction of run 042, kept in runs/clock_tree.csv with the delay of each tree
-segment. The mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906
-registers and 4. In shift the PLL clocks reach only the controllers' own flops. Every figure is
-within the limits. mclk in capture at SS takes 339.7 ps, 10.3 ps below the limit but 9.7 ps over the
-330 ps aim, so the check lists it as a miss (verdict "margin") and fails on it alone. Against run
-038 the insertion delays have grown by 0.3 to 2.1 ps and the skews have moved by less than 1 ps. The
-controller takes about 32 ps more in capture than in func, since the capture path runs through the
-pulse gate and the OR.
+the routed layout and extraction of run 046, which also gives the delay of each tree segment. The
+mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906 registers and 4. In
+shift the PLL clocks reach only the controllers' own flops. Every figure is within the limits and
+the aims. mclk in capture at SS takes 327.1 ps, 2.9 ps below the 330 ps aim, with 66.5 ps of skew,
+of which 39.1 ps among the registers. Skew runs from the earliest sink to the latest, and in both
+trees the earliest sinks are SRAM clock pins, so the SRAM advance is part of it. The check of run
+042 took the clock pin's arrival off the latest sink but not off the earliest, so it printed skew
+and SRAM advance about 21 ps short at SS. Counted the same way, run 042 had 87.7 ps of mclk skew and
+46.8 ps of lclk skew at SS, where run 046 has 66.5 and 46.7 ps. Against run 042 the mclk insertion
+is 12.6 to 12.8 ps shorter at SS, 3.5 ps at TT and 0.7 ps at FF, and the lclk insertion is 1.1 to
+1.4 ps longer. The controller takes about 32 ps more in capture than in func, since the capture path
+runs through the pulse gate and the OR.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
@@ -472,9 +476,9 @@ outside delays. The chip balances its own launching and capturing registers agai
      - 205.6
 
 These are sign-off's clock arrival figures of run 021 (build/signoff/final/report.json), and the
-sign-off of run 042 replaces them. They must not be used with the layout of run 042, whose
-controllers sit at their pins. Its clock check puts the lclk register mean at 175.3 ps at SS in
-func, about 90 ps earlier than above, and the mclk mean at 288.4 ps. In run 021 sign-off's figures
+whole sign-off of run 046 replaces them. They must not be used with the layout of run 046, whose
+controllers sit at their pins. Its clock check puts the lclk register mean at 176.8 ps at SS in
+func, about 90 ps earlier than above, and the mclk mean at 275.0 ps. In run 021 sign-off's figures
 differed by a few ps from the mean register arrival of the clock check.
 
 Resets
@@ -513,7 +517,7 @@ Scan
 
 Every flop of the block except the synchronizers, the reset synchronizers and the two controllers'
 own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0], 1,848 or 1,849 elements a
-chain in run 042. The chains are stitched by location after the first global placement and are
+chain in run 046. The chains are stitched by location after the first global placement and are
 within 10% of each other in length. ASAP7's scan flop has only an inverted output, so a bit is
 inverted at every flop it passes, and a chain of odd length inverts. Flops with an asynchronous
 reset have a scan mux in front of a plain flop, because no ASAP7 scan flop has a reset pin. Where
@@ -521,10 +525,10 @@ a chain passes from one clock tree to another it goes through a lockup latch. Th
 simulation (make scan-sim) takes each chain's inversion from the stitched netlist, and the chain
 record of the layout gives each chain's order and length.
 
-Each of the 97 functional clock gates takes scan_en on its test enable through two BUFx2 (RVT)
-delay buffers placed beside it, 194 cells in run 042. They add about 20 ps at FF for the gates'
-hold check in shift. Nothing changes at the pins, so the tester's scan_en timing is the one given
-under Port timing.
+Each of the 113 functional clock gates of the layout (the RTL's 45 and their copies) takes scan_en
+on its test enable through two BUFx2 (RVT) delay buffers placed beside it, 226 cells in run 046.
+They add about 30 ps at FF (27 to 39 ps in run 046) for the gates' hold check in shift. Nothing
+changes at the pins, so the tester's scan_en timing is the one given under Port timing.
 
 Views and constraints for each mode
 -----------------------------------
@@ -585,6 +589,7 @@ Figures that are estimates
   per-macro figures state.
 - IR drop, which rests on that power and on ideal supplies at the bumps.
 - SRAM timing at SS and FF, and with it the hold margin at FF into the filter SRAMs' write-data
-  pins (1.3 ps in run 021), which rests on typical-only views with the 10% derate.
+  pins (12.9 ps in run 046, by make check-sram-hold), which rests on typical-only views with the
+  10% derate.
 - Every layout figure here (pin positions, straps, bump centres, controller placement, insertion
-  and skew). They are measured on run 042 and change with any later layout.
+  and skew). They are measured on run 046 and change with any later layout.

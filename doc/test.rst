@@ -6,8 +6,8 @@ shifts on scan_clk, and two on-chip clock controllers, u_occ_mclk and u_occ_lclk
 bime_occ), turn the fall of scan_en into exactly two pulses of their PLL clock, one PLL period
 apart, so that each clock domain is captured at speed. The register port, which runs on cfg_clk in
 functional use, is switched to scan_clk by its own clock mux and captures on scan_clk. Layout
-figures here are from run 042. The netlist simulations and the sign-off timing quoted here are
-those of run 021, and the sign-off of run 042 replaces them.
+figures here are from run 046. The netlist simulations and the sign-off timing quoted here are
+those of run 021, and the whole sign-off of run 046 replaces them.
 
 Clock controllers
 -----------------
@@ -63,8 +63,8 @@ on a BUFx4f of their own (clock_controller_mclk, clock_controller_lclk) just out
    :widths: 16 30 54
 
    * - Instance
-     - Clock pin (run 042)
-     - Controller cells (run 042)
+     - Clock pin (run 046)
+     - Controller cells (run 046)
    * - u_occ_mclk
      - mclk, M7, x = 143.632 um on the south edge
      - x = 145.04 to 150.12 um, y = 4.32 to 6.48 um, in the box x = 137.16 to 150.12 um,
@@ -73,12 +73,12 @@ on a BUFx4f of their own (clock_controller_mclk, clock_controller_lclk) just out
    * - u_occ_lclk
      - lclk, M7, x = 143.632 um on the north edge
      - x = 145.80 to 150.12 um, y = 175.23 to 178.47 um, in the box x = 137.16 to 150.12 um,
-       y = 174.96 to 179.28 um, with 13.1 um of wire from the pin to the mux, the pulse gate and
+       y = 174.96 to 179.28 um, with 13.0 um of wire from the pin to the mux, the pulse gate and
        the BUFx4f
 
 The test pins are on the west edge on M4 and M6: scan_en at y = 22.5 um, scan_in[7:0] from 23.1
 to 27.6 um, scan_out[7:0] from 28.3 to 32.8 um, test_mode at 33.4 um and scan_clk at 34.1 um
-(run 042, unchanged from run 038). Their wires to the controllers are timed as scan_clk paths.
+(run 046, unchanged since run 038). Their wires to the controllers are timed as scan_clk paths.
 
 Modes
 -----
@@ -116,11 +116,12 @@ test_mode is static through a whole test. scan_en then chooses between shift and
        rising scan_clk edge
 
 Every functional clock gate takes scan_en on its test enable, so in shift every gated register gets
-scan_clk. In capture the gates follow their functional enables. In the layout each of the 97 gates
-reads scan_en through two BUFx2 (RVT) delay buffers of its own placed beside it, 194 cells in run
-042. They add about 20 ps at FF to scan_en at each gate, which the gate's hold check on its test
-enable needs in shift, because the gate's clock arrives late through the tree. The delay is inside
-the block only, so the tester's scan_en timing below is unchanged.
+scan_clk. In capture the gates follow their functional enables. In the layout each of the 113 gates
+(the RTL's 45 and their copies) reads scan_en through two BUFx2 (RVT) delay buffers of its own
+placed beside it, 226 cells in run 046. They add about 30 ps at FF to scan_en at each gate, which
+the gate's hold check on its test enable needs in shift, because the gate's clock arrives late
+through the tree. The delay is inside the block only, so the tester's scan_en timing below is
+unchanged.
 
 Shift
 -----
@@ -322,9 +323,9 @@ the reset synchronizers and the controllers' flops (106 flops in all) are not on
      - mclk
      - inverted
 
-The figures are those of run 042, read from the stitch's chain record (scan_chains.tsv), which is
-the same as that of run 038. A new layout stitches the chains again, so the lengths, the order and
-the inversion of each chain come from the chain record of the layout that is taped out.
+The figures are those of run 046, read from the stitch's chain record (scan_chains.tsv), which is
+the same as those of runs 038 and 042. A new layout stitches the chains again, so the lengths, the
+order and the inversion of each chain come from the chain record of the layout that is taped out.
 ``make scan-sim-final`` shifts a pattern through every chain of the final netlist and checks each
 bit at scan_out, taking each chain's inversion from the record. In run 021 it checked 516 bits with
 none wrong.
