@@ -62,3 +62,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 044,cb837c3,signoff,all,SS+TT+FF,,,,,,74326,,whole sign-off of the layout of run 042: 25 checks passed (slack ir drc lvs equiv rtl gatesim coverage mutants rebuilt among them); timing audit goals and record not reported at commit; project checks pass but check-clocks (mclk capture 339.7 ps against the 330 ps aim)
 045,cb837c3,route,capture,SS,,,,,,,,tap pads behind the tap buffer; measured pad delays and faster-Vt trimming: mclk capture insertion 329.0 ps; skew 92.7 ps by the corrected count
 046,cb837c3,route,all,SS+TT+FF,44.5,0.0,2.6,,,,,run 045 with gate copies split by span at any size and a 30 ps SRAM advance at the tree step: mclk capture insertion 327.1 ps and skew 66.5 ps; sign-off slack 66 of 66 (worst hold in shift at FF)
+047,cb837c3,signoff,all,SS+TT+FF,47.6,0.0,3.6,,,,,make signoff from a clean clone of 1b3bec1 (layout of run 042): SIGNOFF PASS (29 passed); make check-clocks failed (insertion aim; the uncorrected count hid 87.7 ps of skew); 126 min
