@@ -280,7 +280,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks check-floorplan check-slvt feed-points \
   check-lef check-model check-sram-hold
 
-.PHONY: route gds check-clocks check-clocks-fails check-slvt check-slvt-fails routed-picture signoff
+.PHONY: route gds check-clocks check-clocks-fails check-clocks-skew-fails check-slvt check-slvt-fails routed-picture signoff
 
 route: flow-route
 
@@ -313,7 +313,7 @@ clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
       TT) libs=$$(echo "$$SLOW_LIB_FILES" | sed 's/_SS_/_TT_/g');; esac; \
     log=$(BUILD)/clocks/$(4)_$${mode}_$$corner.log; \
     CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
-    CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=constraints/bime.sdc CLOCK_PLATFORM=$$PLATFORM_DIR CLOCK_TABLE=$(3) \
+    CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(or $(7),constraints/bime.sdc) CLOCK_PLATFORM=$$PLATFORM_DIR CLOCK_TABLE=$(3) \
       openroad -no_splash -threads 4 -exit scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
     grep -E '^(PASS|MISS)' $$log || { echo "FAIL $$mode $$corner, see $$log"; failed=1; }; \
   done; done; test $$failed -eq 0
@@ -324,6 +324,16 @@ check-clocks: flow-final $(FLOW_VARIABLES)
 # The check must fail on the placed design, whose clock nets have no tree yet
 check-clocks-fails: flow-placed-def $(FLOW_VARIABLES)
 	! ( $(call clock_check,$(PLACED_DEF),,$(BUILD)/clocks/placed.csv,placed,func,SS) )
+
+# It must also fail when one SRAM pair's clock buffer runs at 70% of its delay, which puts that
+# pair about 20 ps further ahead (86.5 ps of skew on run 046). A count that leaves the pin's 22 ps
+# out of the skew, as the check did up to run 045, passes this case.
+CLOCK_SKEW_BAD = tests/cases/clock_sram_early.sed
+
+check-clocks-skew-fails: flow-final $(FLOW_VARIABLES)
+	mkdir -p $(BUILD)/clocks
+	sed -f $(CLOCK_SKEW_BAD) constraints/bime.sdc > $(BUILD)/clocks/sram_early.sdc
+	! ( $(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(BUILD)/clocks/sram_early.csv,sram_early,func,SS,$(BUILD)/clocks/sram_early.sdc) )
 
 # SLVT share of the routed cells, and its small bad case
 check-slvt: flow-final
