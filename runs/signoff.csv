@@ -4,10 +4,10 @@ bime,bench_cached_page_cycles_dirty_s64,2426
 bime,bench_cached_page_cycles_s128,4436
 bime,bench_cached_page_cycles_s32,1317
 bime,bench_cached_page_cycles_s64,2367
-bime,bench_lookup_cycles_max,16
-bime,bench_lookup_cycles_mean,16
 bime,bench_page_cycles,128
 bime,bench_reg_ack_cycles_max,5
+bime,bench_request_cycles_max,16
+bime,bench_request_cycles_mean,16
 bime,bench_snoop_round_trips_bank0_s32,2
 bime,bench_snoop_round_trips_dirty_s64,4
 bime,bench_snoop_round_trips_s128,8
@@ -19,16 +19,16 @@ bime,bench_snoops_outstanding_max_s128,16
 bime,bench_snoops_outstanding_max_s32,16
 bime,bench_snoops_outstanding_max_s64,16
 bime,bench_uncached_page_cycles,248
-bime,cell_area_um2,11142
-bime,core_area_um2,50481.3
-bime,die_area_um2,52496.4
-bime,excepted_endpoints,12038
+bime,cell_area_um2,11180.3
+bime,core_area_um2,50117.9
+bime,die_area_um2,52124.1
+bime,excepted_endpoints,12124
 bime,exceptions,35
-bime,hold_slack_ns,0.001258
+bime,hold_slack_ns,0.002613
 bime,max_delays_ns,17
 bime,period_ns,1
-bime,power_mw,158.764
-bime,setup_slack_ns,0.045152
+bime,power_mw,161.176
+bime,setup_slack_ns,0.044451
 bime,synth_cells,57513
-bime,timed_endpoints,111164
-bime,wire_length_um,626848
+bime,timed_endpoints,111434
+bime,wire_length_um,617926
