@@ -7,9 +7,9 @@ back-invalidate snoops, merges the dirty data that comes back, copies the page t
 buffer and commits the remap to the memory controller. It is one flat block, `bime`, in
 SystemVerilog on ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout, run 042](doc/figures/bime_routed.png)
+![Routed layout, run 046](doc/figures/bime_routed.png)
 
-The picture is the routed layout of run 042 (the flow of 39e3304, RTL of cb837c3, TRACKER_DEPTH
+The picture is the routed layout of run 046 (the flow of 746c92d, RTL of cb837c3, TRACKER_DEPTH
 16) on the outline fixed at RTL freeze: filter SRAMs along the north edge, page buffer SRAMs above
 the memory-controller band in the south, the dirty buffer between the filter pairs, the clock
 controllers at the middle of the south (mclk) and north (lclk) edges, and the monitor keep-out at
@@ -17,79 +17,75 @@ the south-east corner.
 
 ## Status
 
-**Not signed off.** Run 044, the whole sign-off of the final layout, had passed 25 checks (lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, rebuilt; frozen and
-antenna not applicable) when this README was written; its timing audit (clocks, sdc, constrained,
-exceptions) and goals and record had not reported, so it has no verdict here. Two rows of the
-project's own stand in signoff/pending, and make check-clocks fails on the project's insertion
-margin, so the block is not signed off even if that run ends SIGNOFF PASS.
+**Not signed off.** Run 048, `make signoff` from a clean clone of e21313f, ended with SIGNOFF
+PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) and all eleven
+of the project's checks passing, in 109 minutes. The block is still not signed off, because the
+requirements' lookup bound is missed and stands in signoff/pending (lookup-latency), a target
+that neither sign-off nor make signoff judges.
 
 RTL freeze is declared: the RTL in rtl/ is frozen at cb837c3, and an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. No RTL changed since.
 
-The figures below come from run 044: the whole sign-off run
-`signoff run signoff/bime.toml -D flow=build/flow42 --out build/signoff/run044 -j 8 --record` on
-the layout of run 042, with the hand-off views built from it and the testbench of 4958faf, and the
-project's checks on the same layout (make with FLOW_DIR=build/flow42). The report's lines are in
-runs/044-signoff.rst and the clock figures in runs/clock_tree.csv; runs/signoff.csv still holds
-the figures recorded by run 021, since run 044 had not finished when this was committed.
+The figures below come from run 048, `make signoff SIGNOFF_RECORD=--record` in a clean clone of
+e21313f. It rebuilt the layout of run 046 bit for bit (the same final DEF), built every view, ran
+the whole sign-off (`signoff run signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8
+--record`) and the project's checks. The report's lines are in runs/048-clean-signoff.rst, the
+recorded figures in runs/signoff.csv and the clock figures in runs/clock_tree.csv, all from that run.
 
-`make signoff` from a clean clone was started twice and stopped both times in make views, before
-the sign-off run, on the scan description's tracer (runs 039 and 043). The flow itself rebuilt
-the layout bit for bit from a clean clone both times (the final DEF of run 038, then of run 042).
-The tracer is mended at a8162f3, and make signoff now runs the sign-off and the checks even if a
-view fails. A complete clean `make signoff` is the next run.
-
-| Target (requirements) | Limit | Measured (run 039) | Check |
+| Target (requirements) | Limit | Measured (run 048) | Check |
 |---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 | passed in func, shift and capture at SS, TT and FF (sign-off slack, 66 of 66 items) | 044, sign-off slack |
-| Hold at SS, TT and FF, every mode | slack >= 0 | passed in every mode and corner; the three test-enable misses of run 038 (-4.1 ps at FF in shift) are closed | 044, sign-off slack |
-| Uncertainty, derates, port budgets, drivers and loads | as specified | in constraints/bime.sdc, every exception with its reason (the plan's constraints section) | sign-off sdc, constrained, exceptions: not reported at writing |
-| mclk and lclk skew, func and capture, SS TT FF | 80 ps | mclk 66.5 / 58.4 / 58.7 ps, lclk 27.2 / 22.6 / 22.2 ps (SS / TT / FF) | 042, make check-clocks |
-| mclk and lclk insertion from the clock pin, controller included | 350 ps | mclk func 307.5 / 238.7 / 206.4 ps, capture **339.7** / 263.2 / 226.7 ps; lclk func 185.9 / 138.6 / 115.2 ps, capture 217.7 / 162.8 / 135.2 ps (SS / TT / FF); the project's aim of 330 ps at SS is missed in capture | 042, make check-clocks |
-| SRAM hold at FF, typical-only views | 10 ps beyond the derate (the plan's own margin) | 11.3 ps | 042, make check-sram-hold |
-| SLVT share of cells | at most 32% | 3.8% (2,837 of 74,326 cells) | 042, make check-slvt |
-| Starting utilization and outline | 52%, 1.6:1, fixed at RTL freeze | core 282.96 x 177.12 um (1.598:1), die 287.28 x 181.44 um = 52,124 um2 against the goal of 52,130 um2; the frozen netlist fills 51.9% | 042, make check-floorplan |
+| Setup at SS, 5% OCV, every mode | slack >= 0 | worst +44.5 ps (func and capture at SS), +150.3 ps in shift; every mode at SS, TT and FF passes (66 of 66 items) | sign-off slack |
+| Hold at SS, TT and FF, every mode | slack >= 0 | worst at FF: +6.1 ps func, +2.6 ps shift, +4.8 ps capture | sign-off slack |
+| Uncertainty, derates, port budgets, drivers and loads | as specified | in constraints/bime.sdc, every exception with its reason (the plan's constraints section) | sign-off sdc, constrained, exceptions |
+| mclk and lclk skew, func and capture, SS TT FF | 80 ps | mclk 66.5 / 58.9 / 57.8 ps, lclk 46.7 / 35.6 / 32.2 ps (SS / TT / FF), SRAM clock pins included; the project's aim of 70 ps at SS is met | make check-clocks |
+| mclk and lclk insertion from the clock pin, controller included | 350 ps | mclk func 294.7 / 235.1 / 205.7 ps, capture 327.1 / 259.7 / 226.0 ps; lclk func 187.3 / 139.8 / 116.6 ps, capture 219.0 / 163.9 / 136.6 ps (SS / TT / FF); the project's aim of 330 ps at SS is met, by 2.9 ps | make check-clocks |
+| SRAM hold at FF, typical-only views | 10 ps beyond the derate (the plan's own margin) | 12.9 ps; the SRAM clocks come 38.8 ps ahead of the register mean at SS | make check-sram-hold |
+| SLVT share of cells | at most 32% | 4.6% (3,375 of 73,965 cells) | make check-slvt |
+| Starting utilization and outline | 52%, 1.6:1, fixed at RTL freeze | core 282.96 x 177.12 um (1.598:1), die 287.28 x 181.44 um = 52,124 um2 against the goal of 52,130 um2; the frozen netlist fills 51.9% | make check-floorplan, sign-off goals |
 | Keep-out at the south-east corner | 30 x 30 um clear | clear of cells, pins and M1 to M7 | make check-floorplan |
-| Signal layers | M1 to M7, M8 and M9 supply only | routing check passed | 044, sign-off routing |
-| Static IR drop per rail | 2% | VDD 1.57% (11.0 mV), VSS 1.59% (11.1 mV), with the specification's bump array as feed points (756 a net) and the specification's macro powers | 044, sign-off ir |
-| DRC and LVS | no error beyond a stock block's | passed (LVS traced without device extraction, as the kit has no deck) | 044, sign-off drc and lvs |
-| Scan | 8 chains within 10%, a pattern through each | 1,848 to 1,849 flops a chain; 516 checks pass on the final netlist | 042, make check-floorplan, make scan-sim-final |
+| Signal layers | M1 to M7, M8 and M9 supply only | routing check passed | sign-off routing |
+| Static IR drop per rail | 2% | VDD 1.57% (11.0 mV), VSS 1.59% (11.1 mV), with the specification's bump array as feed points (756 a net) and the specification's macro powers | sign-off ir |
+| DRC and LVS | no error beyond a stock block's | passed (LVS traced without device extraction, as the kit has no deck) | sign-off drc and lvs |
+| Scan | 8 chains within 10%, a pattern through each | 1,848 to 1,849 flops a chain; 516 checks pass on the final netlist | make check-floorplan, make scan-sim-final |
 | Controller simulation | two pulses per capture, none in shift | passes on the RTL and on both controllers of the final netlist | make occ-sim, make occ-sim-netlist |
 | No unknown control output after reset | four-state run | passes | make x-sim |
-| Coverage and mutants | 90% of lines and branches; mutant bars | passed; mutant 6 now caught, survivor 103 only | 044, sign-off coverage and mutants |
-| Timing models | every port path within 5 ps of flat timing | passed in all nine mode and corner cases | 042, make check-model |
+| Coverage and mutants | 90% of lines and branches; mutant bars | passed; survivor 103 only | sign-off coverage and mutants |
+| Timing models | every port path within 5 ps of flat timing | worst difference 2.3 ps, in all nine mode and corner cases | make check-model |
 | Uncached page copy | at most 128 mclk cycles | 128 | sign-off bench, +test=workload |
 | Lookup, FIFO read to result | 5 mclk cycles | **5 in workload; 7 in collide (15.4% over five), 8 in random** | make bench (seed 1); pending row lookup-latency |
-| Size | planned 57,500 synthesized cells (the locked limits) | 57,513 synthesized, 65,303 placed, 74,326 routed (taps, fill and decap not counted) | 044 sign-off size; cell counts of the placed and final DEF |
+| Size | planned 57,500 synthesized cells (the locked limits) | 57,513 synthesized, 65,303 placed, 73,965 routed (taps, fill and decap not counted) | sign-off size; cell counts of the placed and final DEF |
 
-signoff/pending holds the misses that sign-off does not judge, each with its figure:
+signoff/pending holds the one miss that sign-off does not judge, with its figure:
 
 - lookup-latency: a lookup takes up to 7 mclk cycles in the collide run (15.4% of 860 lookups over
   five) and 8 in random, against the requirements' five; workload stays at 5 (make bench, seed 1).
   A single-port filter bank must hold a lookup when its write buffer is full or a waiting walk
-  takes the read slot; the plan derives the bound from the port bandwidth.
-- clock-insertion: mclk in capture at SS reaches its latest register at 339.7 ps, within the
-  350 ps limit but not the 330 ps that the project keeps for ECOs and a derived outline, so make
-  check-clocks fails on the margin. Skew keeps its margin (66.5 ps).
+  takes the read slot; the plan derives the bound from the port bandwidth (section Port bandwidth
+  and the lookup bound).
+
+Closed in this round (runs 045 to 048):
+
+- Clock insertion. mclk in capture at SS came down from 339.7 to 327.1 ps, inside the project's
+  330 ps aim. Tap pads now sit behind the tap buffer, pad delays start from measured values and
+  overshooting branches get a faster Vt, and gate copies are split by span at any size.
+- Clock skew. make check-clocks had counted the skew from the clock pin's arrival on one side only,
+  which hid 21 ps. With the count corrected, run 042 had 87.7 ps of mclk skew at SS, over the 80 ps
+  limit. Run 046 has 66.5 ps. make check-clocks-skew-fails is a bad case that the old count passed.
+- A complete clean `make signoff`: run 047 (on run 042's layout) ended SIGNOFF PASS but failed
+  check-clocks, and run 048 is the run above.
 
 Open:
 
-- A complete `make signoff` from a clean clone has not run: runs 039 and 043 stopped in make views
-  on the scan description's tracer, which timing repair's rebuilt scan muxes defeated. The tracer
-  is mended (all eight chains trace in the stitched order on the final layout), and make signoff
-  no longer stops at a failing view. The sign-off and checks above ran on the same layout, which
-  the clean clones rebuilt bit for bit.
+- The lookup bound above.
 - No ECO stage: the last violations (hold at three clock gates' test enables in shift, 4.1 ps at
-  FF) are clock-gating checks that the flow's timer does not report in shift, so a slack-driven
-  ECO on the routed database found nothing (run 040). They are fixed in the flow instead, with two
-  delay buffers on each functional gate's test enable.
-- Hold buffers: the repair after the tree adds 5,199 cells and the test-mode repairs 1,153 more,
-  against 6,232 and 147 in run 021. The SRAM clocks now come 35.9 ps ahead of the registers
-  (10.7 ps in run 021) and SRAM hold at FF has 11.3 ps (1.3 ps), but the register port's paths in
-  shift took the savings back.
-- Release 1.0 is not declared: a release run needs nothing open.
+  FF, in run 038) are clock-gating checks that the flow's timer does not report in shift, so a
+  slack-driven ECO on the routed database found nothing (run 040). They are fixed in the flow
+  instead, with two delay buffers on each functional gate's test enable (226 cells in run 046).
+  Run 046 needs no fix after routing.
+- The insertion margin at SS is 2.9 ps beyond the aim, and the latest branches still come out 5
+  to 10 ps later after routing than the tree step estimated when it padded them.
+- Release 1.0 is not declared: the lookup bound is missed, and `signoff run --release` has not
+  been run on run 048's result.
 - Sign-off's lef check belongs to the drawn kinds and does not run on a block (on ASAP7 it stops
   with "asap7 has no deck for drawn layouts"); make check-lef stands in for it on the abstract.
 - The views' clock-to-output arcs carry no derate, about 20 ps optimistic at SS unless the chip
@@ -99,7 +95,7 @@ Open:
 - Equivalence is proved in two steps (RTL to synthesized to placed netlist); sign-off's equiv and
   rtl checks cover the final netlist.
 - Mutant survivor 103 (presence changed only for a bad opcode, which writes nothing) is judged
-  equivalent; mutant 6 is now caught by the replay bound's bench check.
+  equivalent.
 - Power and IR rest on the typical-only SRAM views and the specification's macro powers, so they
   are estimates.
 
@@ -126,7 +122,7 @@ Other targets:
 | `make model` | the two Murphi models (needs rumur; outside CI) |
 | `make place`, `make gds` | the layout through placement, or to GDS |
 | `make views` | the hand-off views into build/views: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without supply pins, SPEF, stand-alone SDC for each mode and corner, the scan chain description |
-| `make check-floorplan`, `check-clocks`, `check-slvt`, `feed-points`, `check-lef`, `check-model` | the project's own checks of targets that sign-off does not measure, each with a `-fails` case |
+| `make check-floorplan`, `check-clocks`, `check-slvt`, `feed-points`, `check-lef`, `check-model`, `check-sram-hold` | the project's own checks of targets that sign-off does not measure, each with a `-fails` case (`check-clocks-skew-fails` as well) |
 | `make scan-sim`, `make scan-sim-final`, `make x-sim`, `make equivalence` | scan shift through every chain of the placed or final netlist, the four-state reset run, the equivalence proof |
 | `make size-by-unit` | cell counts by unit from a trial synthesis that keeps the hierarchy |
 | `make signoff` | everything to GDS, the views, the whole sign-off and the checks above; fails if any of them fails |
