@@ -8,7 +8,8 @@ thermal monitor. mclk and lclk come from the chip's PLLs at 1.0 GHz and each pas
 clock controller before its tree. What is seen at the ports and registers is specified in the
 interface specification, and the test sequence is described in the test notes. Figures marked
 "run 046" are read from the routed layout of run 046 at the frozen outline. Figures marked
-"run 021" come from the whole sign-off of run 021, and the whole sign-off of run 046 replaces them.
+"run 048" come from run 048, the whole sign-off by make signoff from a clean checkout, which
+rebuilt exactly that layout.
 
 Outline and pins
 ----------------
@@ -83,7 +84,7 @@ on M6 and M7. The east edge carries no pins.
 The pin positions are read from the final DEF of run 046 (6_final.def), where every signal pin has
 the same layer, shape and place as in runs 038 and 042, and flow/pins.tcl places them. Every port
 bit has an input or output buffer between its pin and its logic, which sign-off's port buffer check
-confirmed on run 021. The clock pins mclk and lclk sit at the middle of their edges, each with its
+confirmed in run 048. The clock pins mclk and lclk sit at the middle of their edges, each with its
 clock controller right behind it.
 
 Supplies
@@ -128,34 +129,33 @@ scripts/bump_sources.py gives them. Sign-off feeds each bump at 27 points on its
 Every one of the 56 bumps sits on a strap of its own net in run 046, because the M9 mesh now
 starts with a pair at x = 9.64 (VSS) and 13.64 (VDD), within 8 um of the core edge. That includes
 the west column of seven VDD bumps at x = 13.64, which had no strap under it in run 038, whose mesh
-started one pitch further east. The mesh of run 021, on which the IR figures below were taken, also
-had that strap.
+started one pitch further east.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
-   * - Item (run 021)
+   * - Item (run 048)
      - Value
      - Source
    * - Power of the workload run, func, TT (estimate)
-     - 158.8 mW, of it 137.1 mW in the macros
+     - 161.2 mW, of it 137.2 mW in the macros
      - sign-off power
    * - Current per rail at 0.7 V (estimate)
-     - 227 mA
+     - 230 mA
      - from the power
    * - Average current per bump, 28 bumps a net (estimate)
-     - 8.1 mA
+     - 8.2 mA
      - from the power
    * - Static IR drop, VDD
-     - 1.61% (11.3 mV), at u_dirty1
+     - 1.57% (11.0 mV), at u_dirty1
      - sign-off ir
    * - Static IR drop, VSS
-     - 1.54% (10.8 mV), at u_dirty0
+     - 1.59% (11.1 mV), at u_dirty0
      - sign-off ir
 
-These power, current and IR figures are those of run 021, and the whole sign-off of run 046
-replaces them.
+These power, current and IR figures come from the whole sign-off of run 048. Against run 021 the
+power is 2.4 mW higher, and the worst drop has moved from VDD to VSS.
 
 The block takes the whole 2% static drop budget of the specification, measured from ideal
 supplies at the bumps, so the chip's own drop up to the block's M9 must be allowed for on top of
@@ -328,18 +328,18 @@ project aims at 330 ps and 70 ps at SS to keep 20 ps and 10 ps in hand for an EC
      - pass
 
 These are the figures of the clock check (scripts/check_clocks.tcl, which make check-clocks runs) on
-the routed layout and extraction of run 046, which also gives the delay of each tree segment. The
-mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906 registers and 4. In
-shift the PLL clocks reach only the controllers' own flops. Every figure is within the limits and
-the aims. mclk in capture at SS takes 327.1 ps, 2.9 ps below the 330 ps aim, with 66.5 ps of skew,
-of which 39.1 ps among the registers. Skew runs from the earliest sink to the latest, and in both
-trees the earliest sinks are SRAM clock pins, so the SRAM advance is part of it. The check of run
-042 took the clock pin's arrival off the latest sink but not off the earliest, so it printed skew
-and SRAM advance about 21 ps short at SS. Counted the same way, run 042 had 87.7 ps of mclk skew and
-46.8 ps of lclk skew at SS, where run 046 has 66.5 and 46.7 ps. Against run 042 the mclk insertion
-is 12.6 to 12.8 ps shorter at SS, 3.5 ps at TT and 0.7 ps at FF, and the lclk insertion is 1.1 to
-1.4 ps longer. The controller takes about 32 ps more in capture than in func, since the capture path
-runs through the pulse gate and the OR.
+the routed layout and extraction of run 046, kept in runs/clock_tree.csv with the delay of each tree
+segment. The mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906
+registers and 4. In shift the PLL clocks reach only the controllers' own flops. Every figure is
+within the limits and the aims. mclk in capture at SS takes 327.1 ps, 2.9 ps below the 330 ps aim,
+with 66.5 ps of skew, of which 39.1 ps among the registers. Skew runs from the earliest sink to the
+latest, and in both trees the earliest sinks are SRAM clock pins, so the SRAM advance is part of it.
+The check of run 042 took the clock pin's arrival off the latest sink but not off the earliest, so
+it printed skew and SRAM advance about 21 ps short at SS. Counted the same way, run 042 had 87.7 ps
+of mclk skew and 46.8 ps of lclk skew at SS, where run 046 has 66.5 and 46.7 ps. Against run 042 the
+mclk insertion is 12.6 to 12.8 ps shorter at SS, 3.5 ps at TT and 0.7 ps at FF, and the lclk
+insertion is 1.1 to 1.4 ps longer. The controller takes about 32 ps more in capture than in func,
+since the capture path runs through the pulse gate and the OR.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
@@ -387,8 +387,9 @@ Port timing
 -----------
 
 Each port is timed against one clock with an outside delay counted from the mean arrival of that
-clock at the block's registers. Port registers are held within 30 ps of that mean (14.7 ps in run
-021). Every input is driven by a BUFx2 (RVT) in the constraints and every output loads 4 fF.
+clock at the block's registers. Port registers are held within 30 ps of that mean (at most 29.8 ps
+in run 048, on scan_clk in shift at SS, and 19.5 ps on mclk and lclk). Every input is driven by a
+BUFx2 (RVT) in the constraints and every output loads 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +426,7 @@ Inside is the period less the outside delay and the setup uncertainty (30 ps on 
 the functional ports to 4 ns in shift, scan_in and scan_out to 1 ns in func and capture, and the
 register port to 2 ns in capture, none of them with a hold check. The reset pins are bounded to
 1 ns in every mode, also without a hold check, and test_mode is a static pin. Sign-off met setup
-and hold on every port path in every mode and corner of run 021.
+and hold on every port path in every mode and corner of run 048.
 
 The mean clock arrival at the block's registers, from the clock pin, is the reference of the
 outside delays. The chip balances its own launching and capturing registers against it.
@@ -441,45 +442,45 @@ outside delays. The chip balances its own launching and capturing registers agai
      - FF (ps)
    * - mclk
      - func
-     - 284.4
-     - 221.2
-     - 188.4
+     - 275.6
+     - 214.2
+     - 182.4
    * - lclk
      - func
-     - 268.6
-     - 216.6
-     - 189.5
+     - 179.6
+     - 134.7
+     - 111.2
    * - cfg_clk
      - func
-     - 178.2
-     - 139.8
-     - 119.7
+     - 241.3
+     - 170.7
+     - 132.0
    * - mclk
      - capture
-     - 313.9
-     - 243.7
-     - 207.5
+     - 305.3
+     - 236.7
+     - 200.9
    * - lclk
      - capture
-     - 301.5
-     - 241.8
-     - 210.6
+     - 208.8
+     - 156.9
+     - 129.5
    * - scan_clk
      - shift
-     - 312.9
-     - 240.9
-     - 203.1
+     - 370.9
+     - 290.3
+     - 247.9
    * - scan_clk
      - capture
-     - 307.5
-     - 240.8
-     - 205.6
+     - 399.6
+     - 298.7
+     - 243.8
 
-These are sign-off's clock arrival figures of run 021 (build/signoff/final/report.json), and the
-whole sign-off of run 046 replaces them. They must not be used with the layout of run 046, whose
-controllers sit at their pins. Its clock check puts the lclk register mean at 176.8 ps at SS in
-func, about 90 ps earlier than above, and the mclk mean at 275.0 ps. In run 021 sign-off's figures
-differed by a few ps from the mean register arrival of the clock check.
+These are sign-off's clock arrival figures of run 048 (build/signoff/full/report.json, which make
+signoff writes), the mean over each clock's port registers. They are within 4 ps of the mean
+register arrival of the clock check. Against run 021 lclk arrives about 90 ps earlier, since its
+controller now sits at its pin, and cfg_clk about 60 ps later at SS, since the register port's tree
+now carries the delay buffers that bring it to the mclk registers in shift.
 
 Resets
 ------

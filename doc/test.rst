@@ -7,7 +7,8 @@ bime_occ), turn the fall of scan_en into exactly two pulses of their PLL clock, 
 apart, so that each clock domain is captured at speed. The register port, which runs on cfg_clk in
 functional use, is switched to scan_clk by its own clock mux and captures on scan_clk. Layout
 figures here are from run 046. The netlist simulations and the sign-off timing quoted here are
-those of run 021, and the whole sign-off of run 046 replaces them.
+those of run 048, the whole sign-off of that layout (make signoff, which rebuilt it exactly), and
+only the fault runs of the controller testbench are still those of run 021.
 
 Clock controllers
 -----------------
@@ -158,8 +159,8 @@ The shift timing that the constraints give the test pins is what the tester must
    * - Functional inputs
      - held steady, functional outputs ignored
 
-The outside delays count from the mean arrival of scan_clk at the block's scan registers (313 ps
-after the scan_clk pin at SS in run 021).
+The outside delays count from the mean arrival of scan_clk at the block's scan registers (371 ps
+after the scan_clk pin at SS in run 048).
 
 Capture
 -------
@@ -271,11 +272,11 @@ functional cycles. Its checks are these.
    * - Every output phase
      - High and low for at least half a PLL period (500 ps)
 
-Seed 1 gives 44 captures with the first pulse on PLL edge 11 every time and no error, on the RTL
-and on both controllers of the run 021 netlist. ``make occ-sim-netlist-fails`` puts two faults
-into copies of each netlist controller: the pulse gate opened by scan_en (4,444 errors, 3,174 of
-them PLL pulses during shift) and the OR turned into an AND (713 errors, 625 of them missing scan
-pulses). Both runs fail, as they must.
+Seed 1 gives 44 captures with the first pulse on PLL edge 11 every time and no error, on the RTL and
+on both controllers of the run 046 netlist in run 048. ``make occ-sim-netlist-fails`` puts two
+faults into copies of each netlist controller, the pulse gate opened by scan_en and the OR turned
+into an AND. On the netlist of run 021 they gave 4,444 errors (3,174 of them PLL pulses during
+shift) and 713 errors (625 of them missing scan pulses). Both runs fail, as they must.
 
 The simulation leaves out cell and wire delays (the netlist runs are in zero delay and the timing
 is left to the sign-off timing of each mode), metastability in the synchronizer, a PLL slower than
@@ -327,7 +328,7 @@ The figures are those of run 046, read from the stitch's chain record (scan_chai
 the same as those of runs 038 and 042. A new layout stitches the chains again, so the lengths, the
 order and the inversion of each chain come from the chain record of the layout that is taped out.
 ``make scan-sim-final`` shifts a pattern through every chain of the final netlist and checks each
-bit at scan_out, taking each chain's inversion from the record. In run 021 it checked 516 bits with
+bit at scan_out, taking each chain's inversion from the record. In run 048 it checked 516 bits with
 none wrong.
 
 Capture across clock domains
