@@ -31,6 +31,8 @@ e21313f. It rebuilt the layout of run 046 bit for bit (the same final DEF), buil
 the whole sign-off (`signoff run signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8
 --record`) and the project's checks. The report's lines are in runs/048-clean-signoff.rst, the
 recorded figures in runs/signoff.csv and the clock figures in runs/clock_tree.csv, all from that run.
+The commits after e21313f change documents, run records, the check-clocks bad case and one comment
+in the flow, and no result.
 
 | Target (requirements) | Limit | Measured (run 048) | Check |
 |---|---|---|---|
