@@ -64,3 +64,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 046,cb837c3,route,all,SS+TT+FF,44.5,0.0,2.6,,,,,run 045 with gate copies split by span at any size and a 30 ps SRAM advance at the tree step: mclk capture insertion 327.1 ps and skew 66.5 ps; sign-off slack 66 of 66 (worst hold in shift at FF)
 047,cb837c3,signoff,all,SS+TT+FF,47.6,0.0,3.6,,,,,make signoff from a clean clone of 1b3bec1 (layout of run 042): SIGNOFF PASS (29 passed); make check-clocks failed (insertion aim; the uncorrected count hid 87.7 ps of skew); 126 min
 048,cb837c3,signoff,all,SS+TT+FF,44.5,0.0,2.6,,,,,make signoff from a clean clone of e21313f (layout of run 046 rebuilt bit for bit): SIGNOFF PASS (29 passed) and 11 of 11 project checks pass; power 161.18 mW; IR 1.57% and 1.59%; 109 min
+049,cb837c3,signoff,all,SS+TT+FF,44.5,0.0,2.6,,,,,signoff run --release on the result of run 048: SIGNOFF PASS (30 passed; record 35 of 35); release 1.0 not declared (lookup bound missed); 88 min

@@ -65,7 +65,7 @@ signoff/pending holds the one miss that sign-off does not judge, with its figure
   takes the read slot; the plan derives the bound from the port bandwidth (section Port bandwidth
   and the lookup bound).
 
-Closed in this round (runs 045 to 048):
+Closed in this round (runs 045 to 049):
 
 - Clock insertion. mclk in capture at SS came down from 339.7 to 327.1 ps, inside the project's
   330 ps aim. Tap pads now sit behind the tap buffer, pad delays start from measured values and
@@ -86,8 +86,9 @@ Open:
   Run 046 needs no fix after routing.
 - The insertion margin at SS is 2.9 ps beyond the aim, and the latest branches still come out 5
   to 10 ps later after routing than the tree step estimated when it padded them.
-- Release 1.0 is not declared: the lookup bound is missed, and `signoff run --release` has not
-  been run on run 048's result.
+- Release 1.0 is not declared, because the lookup bound is missed. The release run on run 048's
+  result (run 049, `signoff run signoff/bime.toml --release`) ended SIGNOFF PASS with 30 checks
+  passed, record included, but sign-off does not judge the project's pending row.
 - Sign-off's lef check belongs to the drawn kinds and does not run on a block (on ASAP7 it stops
   with "asap7 has no deck for drawn layouts"); make check-lef stands in for it on the abstract.
 - The views' clock-to-output arcs carry no derate, about 20 ps optimistic at SS unless the chip
@@ -139,8 +140,9 @@ versions and which tool runs each step.
 `make views` builds every view from the routed database. The LEF abstract and the nine timing
 models are committed in views/, and sign-off's rebuilt check compares them with each fresh
 build. doc/integration.rst gives the pins, supplies, clocks, resets, modes and which view goes
-with each; doc/test.rst describes both clock controllers for test integration. Release 1.0 is not
-declared: the release run needs nothing open, and signoff/pending is not empty.
+with each; doc/test.rst describes both clock controllers for test integration. The release run
+(run 049) passes, but release 1.0 is not declared while the lookup bound stands in
+signoff/pending.
 
 ## Where things are
 
