@@ -1,6 +1,7 @@
 // Snoop filter: four banks, the choice of what each bank starts, page walks and completions.
 // Each cycle a bank starts the request in L1 if it is the request's bank, or a set of the page
-// walk, which takes the slot after waiting 4 cycles. A walk reads the page's 16 sets in every bank,
+// walk, which takes a start no request wants while the bank keeps write-buffer rows for requests,
+// and takes the start after 4 request starts. A walk reads the page's 16 sets in every bank,
 // banks in parallel, and repeats a set whose snoops found too few credits. Completions leave
 // from L5 straight into the link's downstream FIFO, only while its free count has room.
 module bime_filter (
@@ -61,6 +62,9 @@ module bime_filter (
 
   // Bank interface
   logic [3:0]       bank_ready;
+  logic [3:0]       bank_follow_ready;
+  logic [3:0]       bank_walk_room;
+  logic [3:0]       request_go;
   logic [3:0]       bank_start;
   logic [3:0]       bank_lookup_busy;
   logic [3:0]       bank_walk_busy;
@@ -118,11 +122,18 @@ module bime_filter (
     end
 
     assign walk_want[b] = walk_active & (walk_todo[b] != 16'd0);
-    assign walk_take[b] = walk_want[b] & bank_ready[b] & (~request_here[b] | (walk_waited[b] == 3'd4));
-    assign bank_start[b] = walk_take[b] | (request_here[b] & bank_ready[b]);
+    // A walk set takes a start that no request wants while its bank keeps rows for requests, and
+    // any start once 4 requests have started ahead of it.
+    assign walk_take[b] = walk_want[b] & (walk_waited[b] == 3'd4 ? bank_ready[b] : bank_walk_room[b]) &
+                          (~request_here[b] | (walk_waited[b] == 3'd4));
+    // The head request starts when its bank has buffer room, or as a follow of the lookup in L2 of
+    // its set. A walk that has waited its 4 starts stops follows, so the buffer drains and it starts.
+    assign request_go[b] = request_here[b] &
+                           (bank_ready[b] | (bank_follow_ready[b] & ~(walk_want[b] & (walk_waited[b] == 3'd4))));
+    assign bank_start[b] = walk_take[b] | request_go[b];
   end
 
-  assign head_accept = |(request_here & bank_ready & ~walk_take);
+  assign head_accept = |(request_go & ~walk_take);
 
   // Start fields: a walk set or the head request
   logic [3:0][7:0]  start_set;
@@ -141,6 +152,9 @@ module bime_filter (
     .rst_n             (rst_n),
     .sweep_done        (sweep_done),
     .ready             (bank_ready[0]),
+    .walk_room         (bank_walk_room[0]),
+    .follow_set        (head_line[9:2]),
+    .follow_ready      (bank_follow_ready[0]),
     .start             (bank_start[0]),
     .start_walk        (walk_take[0]),
     .start_set         (start_set[0]),
@@ -181,6 +195,9 @@ module bime_filter (
     .rst_n             (rst_n),
     .sweep_done        (),
     .ready             (bank_ready[1]),
+    .walk_room         (bank_walk_room[1]),
+    .follow_set        (head_line[9:2]),
+    .follow_ready      (bank_follow_ready[1]),
     .start             (bank_start[1]),
     .start_walk        (walk_take[1]),
     .start_set         (start_set[1]),
@@ -221,6 +238,9 @@ module bime_filter (
     .rst_n             (rst_n),
     .sweep_done        (),
     .ready             (bank_ready[2]),
+    .walk_room         (bank_walk_room[2]),
+    .follow_set        (head_line[9:2]),
+    .follow_ready      (bank_follow_ready[2]),
     .start             (bank_start[2]),
     .start_walk        (walk_take[2]),
     .start_set         (start_set[2]),
@@ -261,6 +281,9 @@ module bime_filter (
     .rst_n             (rst_n),
     .sweep_done        (),
     .ready             (bank_ready[3]),
+    .walk_room         (bank_walk_room[3]),
+    .follow_set        (head_line[9:2]),
+    .follow_ready      (bank_follow_ready[3]),
     .start             (bank_start[3]),
     .start_walk        (walk_take[3]),
     .start_set         (start_set[3]),

@@ -1,8 +1,11 @@
 // One bank of the snoop filter: 256 sets by 8 ways in two 256x128 SRAMs, with its lookup pipeline
 // L2 to L5. A lookup reads its row in L2, registers the row in L3 (taking the newest copy from the
 // lookup ahead in L4 or from the write buffer), decides its effect, snoops and new row in L4, and
-// reports in L5. Changed rows go through a two-row write buffer that writes in cycles without a
-// read, and a lookup only starts while the buffer is sure to have room for its row.
+// reports in L5. Changed rows go through a four-row write buffer that writes in cycles without a
+// read, and a lookup only starts while the buffer is sure to have room for its row. A lookup that
+// starts right behind a lookup of its own set (a follow) reads nothing: it takes the row of the
+// lookup ahead in L3, and its SRAM cycle goes to the write buffer, so it needs no buffer room to
+// start. The plan's section Port bandwidth and the lookup bound derives the start rules.
 module bime_filter_bank (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,7 +13,13 @@ module bime_filter_bank (
   output logic         sweep_done,
 
   // Lookup start, L1 to L2
+  // ready: a request, or a walk set that has waited its turn, may start and read; walk_room: any
+  // walk set may start and still leave SPARE rows for requests; follow_ready: a request of
+  // follow_set may start as a follow
   output logic         ready,
+  output logic         walk_room,
+  input  logic  [7:0]  follow_set,
+  output logic         follow_ready,
   input  logic         start,
   input  logic         start_walk,
   input  logic [7:0]   start_set,
@@ -56,6 +65,8 @@ module bime_filter_bank (
   output logic [3:0]   parity_errors
 );
 
+  localparam int ROWS = 4;   // write buffer rows
+  localparam int SPARE = 2;  // rows a walk set leaves free unless it has waited its turn
   localparam logic [1:0] OpReadShared = 2'd0;
   localparam logic [1:0] OpReadOwn = 2'd1;
   localparam logic [1:0] OpEvict = 2'd2;
@@ -73,6 +84,7 @@ module bime_filter_bank (
 
   // L2
   logic        l2_valid;
+  logic        l2_follow;
   logic        l2_walk;
   logic [7:0]  l2_set;
   logic [23:0] l2_tag;
@@ -83,6 +95,7 @@ module bime_filter_bank (
 
   // L3
   logic        l3_valid;
+  logic        l3_follow;
   logic        l3_walk;
   logic        l3_kill;
   logic [7:0]  l3_set;
@@ -92,8 +105,7 @@ module bime_filter_bank (
   logic [2:0]  l3_place;
   logic [1:0]  l3_slot;
   logic        forward_l4;
-  logic        forward_buffer1;
-  logic        forward_buffer0;
+  logic [ROWS-1:0] forward_buffer;
 
   // L4
   logic         l4_valid;
@@ -110,16 +122,12 @@ module bime_filter_bank (
   logic [7:0]   l4_odd;
 
   // Write buffer, entry 0 is the head and drives the SRAM write data
-  logic         buffer0_valid;
-  logic         buffer1_valid;
-  logic [7:0]   buffer0_set;
-  logic [7:0]   buffer1_set;
-  logic [255:0] buffer0_row;
-  logic [255:0] buffer1_row;
-  logic [7:0]   buffer0_odd;
-  logic [7:0]   buffer1_odd;
+  logic [ROWS-1:0] buffer_valid;
+  logic [7:0]   buffer_set [ROWS];
+  logic [255:0] buffer_row [ROWS];
+  logic [7:0]   buffer_odd [ROWS];
   logic         buffer_pop;
-  logic [1:0]   buffer_left;
+  logic [2:0]   buffer_left;
   logic [2:0]   buffer_demand;
 
   // Credits and recall history
@@ -134,7 +142,7 @@ module bime_filter_bank (
     .enable (sram_enable),
     .write  (sram_write),
     .addr   (sram_addr),
-    .wdata  (buffer0_row[127:0]),
+    .wdata  (buffer_row[0][127:0]),
     .rdata  (sram_rdata[127:0])
   );
 
@@ -143,7 +151,7 @@ module bime_filter_bank (
     .enable (sram_enable),
     .write  (sram_write),
     .addr   (sram_addr),
-    .wdata  (buffer0_row[255:128]),
+    .wdata  (buffer_row[0][255:128]),
     .rdata  (sram_rdata[255:128])
   );
 
@@ -422,13 +430,17 @@ module bime_filter_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l2_valid <= 1'b0;
+      l2_follow <= 1'b0;
       l3_valid <= 1'b0;
+      l3_follow <= 1'b0;
       l3_kill <= 1'b0;
       l4_valid <= 1'b0;
       l4_kill <= 1'b0;
     end else begin
       l2_valid <= start;
+      l2_follow <= follow;
       l3_valid <= l2_valid;
+      l3_follow <= l2_follow;
       l3_kill <= kill & l2_valid & ~l2_walk;
       l4_valid <= l3_valid;
       l4_kill <= l3_kill;
@@ -464,8 +476,10 @@ module bime_filter_bank (
   end
 
   // L3 row with forwarding: the row written by the lookup ahead in L4 is newest, then the younger
-  // buffer row. A lookup ahead that writes nothing leaves the SRAM and buffer copies current. Each
-  // entry's parity check (an odd count of ones) comes along with the row, so that L4 has no wide XOR.
+  // buffer row. A lookup ahead that writes nothing leaves the SRAM and buffer copies current. A
+  // follow lookup read nothing, and the lookup ahead in L4 is of its set and holds the newest row,
+  // so the follow keeps L4's row when that lookup writes nothing. Each entry's parity check (an odd
+  // count of ones) comes along with the row, so that L4 has no wide XOR.
   logic [7:0] sram_odd;
 
   for (genvar w = 0; w < 8; w++) begin : g_sram_parity
@@ -473,19 +487,24 @@ module bime_filter_bank (
   end
 
   assign forward_l4 = writes & (l4_set == l3_set);
-  assign forward_buffer1 = buffer1_valid & (buffer1_set == l3_set);
-  assign forward_buffer0 = buffer0_valid & (buffer0_set == l3_set);
+  for (genvar i = 0; i < ROWS; i++) begin : g_forward
+    assign forward_buffer[i] = buffer_valid[i] & (buffer_set[i] == l3_set);
+  end
 
   always_ff @(posedge clk) begin
     if (forward_l4) begin
       l4_row <= new_row;
       l4_odd <= new_odd;
-    end else if (forward_buffer1) begin
-      l4_row <= buffer1_row;
-      l4_odd <= buffer1_odd;
-    end else if (forward_buffer0) begin
-      l4_row <= buffer0_row;
-      l4_odd <= buffer0_odd;
+    end else if (l3_follow) begin
+      l4_row <= l4_row;
+      l4_odd <= l4_odd;
+    end else if (forward_buffer != '0) begin
+      for (int i = 0; i < ROWS; i++) begin
+        if (forward_buffer[i]) begin
+          l4_row <= buffer_row[i];
+          l4_odd <= buffer_odd[i];
+        end
+      end
     end else begin
       l4_row <= sram_rdata;
       l4_odd <= sram_odd;
@@ -498,21 +517,34 @@ module bime_filter_bank (
 
   logic push;
   logic write_next;
+  logic follow;
+  logic reads;
 
+  // A start follows when the lookup ahead, in L2, is of the same set: it is then in L4 when this one
+  // is in L3. The head request may start as a follow while the buffer is short of room, since its
+  // SRAM cycle writes the buffer (the plan, Port bandwidth and the lookup bound).
+  assign follow = start & l2_valid & (start_set == l2_set);
+  assign reads = start & ~follow;
+  assign follow_ready = ~sweeping & l2_valid & (follow_set == l2_set);
   assign push = writes;
-  assign buffer_pop = sram_write & buffer0_valid;
-  assign buffer_left = {1'b0, buffer0_valid} + {1'b0, buffer1_valid} - {1'b0, buffer_pop};
+  assign buffer_pop = sram_write & buffer_valid[0];
+  assign buffer_left = 3'($countones(buffer_valid)) - {2'b0, buffer_pop};
 
-  // Rows this bank may still have to hold once a new lookup's row arrives
-  assign buffer_demand = {1'b0, buffer_left} + {2'b0, l4_valid} + {2'b0, l3_valid};
-  assign ready = ~sweeping & (buffer_demand <= 3'd2);
+  // Rows this bank may still have to hold once a new lookup's row arrives, if no other lookup
+  // starts after it: the rows left after this cycle's write and one for each lookup in L3 and L4. The
+  // lookup in L2 needs no room of its own, since the cycle after this one writes, so a start within
+  // ROWS is safe whatever starts later. ready also counts the lookup in L2. That paces a run of
+  // writing requests to one bank to a start every two cycles, each held one cycle, where the rule
+  // without it lets two start and then holds the next one for two cycles.
+  assign buffer_demand = buffer_left + {2'b0, l4_valid} + {2'b0, l3_valid};
+  assign ready = ~sweeping & (buffer_demand + {2'b0, l2_valid} <= 3'(ROWS));
+  assign walk_room = ~sweeping & (buffer_demand <= 3'(ROWS - SPARE));
 
-  assign write_next = ~start & ((buffer_left != 2'd0) | push);
+  assign write_next = ~reads & ((buffer_left != 3'd0) | push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer0_valid <= 1'b0;
-      buffer1_valid <= 1'b0;
+      buffer_valid <= '0;
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       sweeping <= 1'b1;
@@ -525,52 +557,37 @@ module bime_filter_bank (
         sweeping <= 1'b0;
       end
     end else begin
-      sram_enable <= start | write_next;
+      sram_enable <= reads | write_next;
       sram_write <= write_next;
-      case (buffer_left)
-        2'd0: begin
-          buffer0_valid <= push;
-          buffer1_valid <= 1'b0;
-        end
-        2'd1: begin
-          buffer0_valid <= 1'b1;
-          buffer1_valid <= push;
-        end
-        default: begin
-          buffer0_valid <= 1'b1;
-          buffer1_valid <= 1'b1;
-        end
-      endcase
+      for (int i = 0; i < ROWS; i++) begin
+        buffer_valid[i] <= (3'(i) < buffer_left) | (push & (3'(i) == buffer_left));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (sweeping) begin
       sram_addr <= sweep_row;
-      buffer0_row <= 256'd0;
+      buffer_row[0] <= 256'd0;
     end else begin
-      if (start) begin
+      if (reads) begin
         sram_addr <= start_set;
-      end else if (buffer_left != 2'd0) begin
-        sram_addr <= buffer_pop ? buffer1_set : buffer0_set;
+      end else if (buffer_left != 3'd0) begin
+        sram_addr <= buffer_pop ? buffer_set[1] : buffer_set[0];
       end else begin
         sram_addr <= l4_set;
       end
 
-      if (buffer_left == 2'd0) begin
-        buffer0_row <= new_row;
-        buffer0_odd <= new_odd;
-        buffer0_set <= l4_set;
-      end else if (buffer_pop) begin
-        buffer0_row <= buffer1_row;
-        buffer0_odd <= buffer1_odd;
-        buffer0_set <= buffer1_set;
-      end
-
-      if (buffer_left == 2'd1 && push) begin
-        buffer1_row <= new_row;
-        buffer1_odd <= new_odd;
-        buffer1_set <= l4_set;
+      for (int i = 0; i < ROWS; i++) begin
+        if (3'(i) == buffer_left) begin
+          buffer_row[i] <= new_row;
+          buffer_odd[i] <= new_odd;
+          buffer_set[i] <= l4_set;
+        end else if (buffer_pop && i < ROWS - 1) begin
+          buffer_row[i] <= buffer_row[i + 1];
+          buffer_odd[i] <= buffer_odd[i + 1];
+          buffer_set[i] <= buffer_set[i + 1];
+        end
       end
     end
   end
