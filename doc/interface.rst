@@ -939,12 +939,19 @@ hold the request in L1, where its checks are made again in every cycle.
    * - The downstream FIFO's free count is not larger than the number of requests in L2 to L5
        (lk_cpl or lk_snp held back)
      - Held in L1 for as long as the FIFO stays that full. The block sets no bound
-   * - Its bank's two-row write buffer has no room (writing lookups to one bank in consecutive
-       cycles)
-     - Held in L1 for at most 2 cycles
-   * - As the previous row, with a page walk's set of that bank taking its turn
-     - Held in L1 for at most 3 cycles, so the lookup takes at most 8 mclk cycles from FIFO read to
+   * - Its bank's four-row write buffer has no room (writing lookups to other sets of one bank in
+       most cycles)
+     - Held in L1 for at most 1 cycle, so the lookup takes at most 6 mclk cycles from FIFO read to
        completion push
+   * - As the previous row, with a page walk's set of that bank taking its turn
+     - Held in L1 for at most 3 cycles, so the lookup takes at most 8 mclk cycles
+
+A request to the same set as the lookup that its bank started in the previous cycle is never held
+for write-buffer room. It starts as a follow, reads nothing and takes its row from that lookup, and
+the bank's SRAM writes a buffer row in its place. A walk set starts in a cycle that no request of its
+bank wants only while the bank's write buffer keeps two rows for requests. After 4 requests of its
+bank have started ahead of it, it takes the next start for which a request would have room, and
+stops follows until then.
 
 A waiting request is replayed by loading it into L1 (u_ingest head_valid, with its place in
 head_place). Once the event that clears its cause has happened, the oldest waiting request with no
