@@ -471,6 +471,10 @@ module bime_tb;
     foreach (lookup_over_cause[cause])
       $display("lookup: %0d of those over 5 cycles met %s", lookup_over_cause[cause], cause);
     $display("lookup: at most %0d cycles where only a busy bank or a walk set held L1", lookup_structural_max);
+    foreach (hold_count[cause])
+      $display("lookup: %0d cycles with a request held in L1 for %s", hold_count[cause], cause);
+    $display("lookup: L1 held a request at most %0d cycles for write-buffer room alone and %0d with a walk set's turn, %0d follows",
+             hold_room_max, hold_walk_max, follow_count);
     foreach (functional_waits[kind])
       $display("functional wait for a %s first: %0d requests", kind, functional_waits[kind]);
     $display("functional wait: at most %0d cycles from FIFO read to completion push", functional_cycles_max);

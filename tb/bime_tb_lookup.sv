@@ -1,5 +1,6 @@
-// Lookup latency and replay delays, taken from the RTL's own signals by hierarchical name. make bench
-// binds this probe into the testbench. Netlist and sign-off runs of the testbench go without it.
+// Lookup latency, L1 holds and replay delays, taken from the RTL's own signals by hierarchical name,
+// and checks of the start rules on them. make bench binds this probe into the testbench. Netlist and
+// sign-off runs of the testbench go without it.
 module bime_tb_lookup;
   import bime_tb_pkg::*;
 
@@ -52,6 +53,11 @@ module bime_tb_lookup;
 
   logic [3:0] slot_busy_last;
   logic [3:0] pool_full_last;
+
+  // the request in L1 and the walk sets
+  int hold_cycles;
+  bit hold_walk;
+  int starts_ahead [4];
 
   initial lookup_probe = 1;
 
@@ -127,8 +133,16 @@ module bime_tb_lookup;
     int head;
     int bank;
     int place;
+    int cause;
+    string reason;
     bit freed;
     bit freed_last;
+    logic [7:0] head_set;
+    logic [3:0] l2_valid;
+    logic [7:0] l2_set [4];
+    logic [3:0] push;
+    logic [3:0] follow;
+    logic [2:0] rows_left [4];
 
     cycle++;
     slot_busy = bime_tb.dut.slot_busy;
@@ -137,12 +151,33 @@ module bime_tb_lookup;
     older_same_line = bime_tb.dut.u_ingest.place_before;
     head = int'(bime_tb.dut.u_ingest.head_place);
     bank = int'(bime_tb.dut.u_filter.head_bank);
+    head_set = bime_tb.dut.u_filter.head_line[9:2];
+
+    // filter banks
+    l2_valid = {bime_tb.dut.u_filter.u_bank3.l2_valid, bime_tb.dut.u_filter.u_bank2.l2_valid,
+                bime_tb.dut.u_filter.u_bank1.l2_valid, bime_tb.dut.u_filter.u_bank0.l2_valid};
+    l2_set[0] = bime_tb.dut.u_filter.u_bank0.l2_set;
+    l2_set[1] = bime_tb.dut.u_filter.u_bank1.l2_set;
+    l2_set[2] = bime_tb.dut.u_filter.u_bank2.l2_set;
+    l2_set[3] = bime_tb.dut.u_filter.u_bank3.l2_set;
+    push = {bime_tb.dut.u_filter.u_bank3.push, bime_tb.dut.u_filter.u_bank2.push,
+            bime_tb.dut.u_filter.u_bank1.push, bime_tb.dut.u_filter.u_bank0.push};
+    follow = {bime_tb.dut.u_filter.u_bank3.follow, bime_tb.dut.u_filter.u_bank2.follow,
+              bime_tb.dut.u_filter.u_bank1.follow, bime_tb.dut.u_filter.u_bank0.follow};
+    rows_left[0] = bime_tb.dut.u_filter.u_bank0.buffer_left;
+    rows_left[1] = bime_tb.dut.u_filter.u_bank1.buffer_left;
+    rows_left[2] = bime_tb.dut.u_filter.u_bank2.buffer_left;
+    rows_left[3] = bime_tb.dut.u_filter.u_bank3.buffer_left;
 
     if (!bime_tb.dut.u_ingest.mclk_rst_n) begin
       for (int p = 0; p < 8; p++) begin
         active[p] = 0;
         event_seen[p] = 0;
       end
+      for (int b = 0; b < 4; b++)
+        starts_ahead[b] = 0;
+      hold_cycles = 0;
+      hold_walk = 0;
     end else begin
       freed = bime_tb.dut.u_tracker.freeing != '0;
       freed_last = bime_tb.dut.entry_freed;
@@ -209,16 +244,51 @@ module bime_tb_lookup;
         event_seen[place] = 0;
       end
 
-      // L1
-      if (bime_tb.dut.u_ingest.head_valid && active[head]) begin
-        if (!bime_tb.dut.u_ingest.head_accept) begin
-          if (!bime_tb.dut.u_filter.completion_room)
-            held[head][HeldDownstream] = 1;
-          else if (!bime_tb.dut.u_filter.bank_ready[bank])
-            held[head][HeldBank] = 1;
-          else if (bime_tb.dut.u_filter.walk_take[bank])
-            held[head][HeldWalk] = 1;
-        end else if (bime_tb.dut.u_ingest.kill) begin
+      // L1 holds
+      // A request is held for downstream room, for a walk set's turn or, failing both, for
+      // write-buffer room. A stretch of the last two ends when the request starts or meets the first.
+      if (bime_tb.dut.u_ingest.head_valid && !bime_tb.dut.u_ingest.head_accept) begin
+        if (!bime_tb.dut.u_filter.completion_room) begin
+          cause = HeldDownstream;
+          hold_cycles = 0;
+          hold_walk = 0;
+        end else begin
+          if (bime_tb.dut.u_filter.walk_take[bank] || (bime_tb.dut.u_filter.walk_want[bank] && starts_ahead[bank] >= 4)) begin
+            cause = HeldWalk;
+            hold_walk = 1;
+          end else begin
+            cause = HeldBank;
+            if (l2_valid[bank] && l2_set[bank] == head_set)
+              fail($sformatf("lookup: a request to set %h of bank %0d is held for write-buffer room behind the lookup of its set in L2, where it should start as a follow",
+                             head_set, bank));
+          end
+          hold_cycles++;
+          if (hold_walk && hold_cycles > hold_walk_max)
+            hold_walk_max = hold_cycles;
+          if (!hold_walk && hold_cycles > hold_room_max)
+            hold_room_max = hold_cycles;
+          if (hold_walk && hold_cycles > 3)
+            fail($sformatf("lookup: a request to set %h of bank %0d has been held in L1 for %0d cycles for write-buffer room and a walk set's turn, at most 3 allowed",
+                           head_set, bank, hold_cycles));
+          if (!hold_walk && hold_cycles > 1)
+            fail($sformatf("lookup: a request to set %h of bank %0d has been held in L1 for %0d cycles for write-buffer room, at most 1 allowed",
+                           head_set, bank, hold_cycles));
+        end
+        case (cause)
+          HeldBank: reason = "write-buffer room";
+          HeldWalk: reason = "a walk set's turn";
+          default: reason = "downstream FIFO room";
+        endcase
+        if (hold_count.exists(reason))
+          hold_count[reason]++;
+        else
+          hold_count[reason] = 1;
+        if (active[head])
+          held[head][cause] = 1;
+      end else begin
+        hold_cycles = 0;
+        hold_walk = 0;
+        if (bime_tb.dut.u_ingest.head_valid && active[head] && bime_tb.dut.u_ingest.kill) begin
           if (bime_tb.dut.u_ingest.probe_match)
             count_functional(head, WaitRecall);
           else if (bime_tb.dut.u_ingest.slot_hit)
@@ -227,6 +297,22 @@ module bime_tb_lookup;
             count_functional(head, WaitLine);
         end
       end
+
+      // Requests that start ahead of a waiting walk set, and follows
+      for (int b = 0; b < 4; b++) begin
+        if (bime_tb.dut.u_filter.walk_take[b])
+          starts_ahead[b] = 0;
+        else if (bime_tb.dut.u_filter.walk_want[b] && bime_tb.dut.u_ingest.head_valid &&
+                 bime_tb.dut.u_ingest.head_accept && bank == b)
+          starts_ahead[b]++;
+        if (follow[b])
+          follow_count++;
+      end
+
+      // Write-buffer overflow
+      for (int b = 0; b < 4; b++)
+        if (push[b] && rows_left[b] == 3'd4)
+          fail($sformatf("lookup: bank %0d pushes a row into its write buffer while all four rows stay full", b));
 
       // FIFO read
       if (bime_tb.dut.u_ingest.fifo_read) begin

@@ -149,6 +149,10 @@ package bime_tb_pkg;
   longint replay_free_count [string];
   longint replay_free_min [string];
   longint replay_free_max [string];
+  longint hold_count [string];
+  longint hold_room_max;
+  longint hold_walk_max;
+  longint follow_count;
 
   // snoops and responses
   snoop_t snoops [32];
