@@ -283,6 +283,36 @@ module bime_tb;
     wait_requests(serials, "evict");
   endtask
 
+  // First reads of the given lines, each sent at its lclk offset from a common start, and each
+  // completed within bound lclk cycles of its lk_req. The lines must be free of recalls and pages
+  // in migration, so nothing but the filter bank's start rules can hold them.
+  task automatic timed_reads(line_t lines [$], int offsets [$], longint bound, string what);
+    int unsigned serials [$];
+    int unsigned burst [$];
+    longint start;
+    longint most;
+    start = lclk_cycle + 2;
+    foreach (lines[index]) begin
+      serials.push_back(host_read(index % HOSTS, lines[index], 0));
+      send_queue[send_queue.size() - 1].send_cycle = start + offsets[index];
+    end
+    burst = serials;
+    wait_requests(serials, what);
+    most = 0;
+    foreach (burst[index]) begin
+      if (!request_cycles.exists(burst[index])) begin
+        fail($sformatf("%s: the read of line %h has not completed", what, lines[index]));
+        continue;
+      end
+      if (request_cycles[burst[index]] > most)
+        most = request_cycles[burst[index]];
+      if (request_cycles[burst[index]] > bound)
+        fail($sformatf("%s: the read of line %h, request %0d of %0d, took %0d lclk cycles from lk_req to lk_cpl, at most %0d allowed",
+                       what, lines[index], index + 1, burst.size(), request_cycles[burst[index]], bound));
+    end
+    $display("%s: %0d reads, at most %0d lclk cycles each, bound %0d", what, burst.size(), most, bound);
+  endtask
+
   function automatic void set_snoop_delay(int unsigned low, int unsigned high);
     for (int host = 0; host < HOSTS; host++) begin
       snoop_delay_min[host] = low;
@@ -1203,6 +1233,20 @@ module bime_tb;
     release_all();
   endtask
 
+  // Eight reads to the empty ways of one set, back to back. Each starts right behind the lookup of
+  // its set as a follow, which needs no write-buffer room, so none may take longer than a request
+  // that meets no wait.
+  task automatic same_set_burst(int bank);
+    line_t lines [$];
+    int offsets [$];
+    for (int way = 0; way < 8; way++) begin
+      lines.push_back(set_line(bank, 8'hE4 + bank, 24'hE00 + 8 * bank + way));
+      offsets.push_back(way);
+    end
+    timed_reads(lines, offsets, lookup_bound, $sformatf("same-set burst in bank %0d", bank));
+    release_all();
+  endtask
+
   task automatic run_collide();
     set_snoop_delay(2, 30);
     set_ready_percent(75);
@@ -1242,6 +1286,8 @@ module bime_tb;
       nru_victims(bank);
     for (int round = 0; round < 4; round++)
       same_line_chain(round);
+    for (int bank = 0; bank < 4; bank++)
+      same_set_burst(bank);
   endtask
 
   // a snoop behind a completion that lk_cpl holds back (review R1)
@@ -1376,6 +1422,21 @@ module bime_tb;
       two_bank_recalls(round);
   endtask
 
+  // Eighteen reads that allocate in as many sets of one bank: six back to back, then one every
+  // second cycle. From the sixth on each finds the write buffer short of room and waits one cycle
+  // in L1, which the specification allows, and no more. An mclk cycle is shorter than an lclk
+  // cycle, so the wait adds at most one lclk cycle to the bound at the pins.
+  task automatic bank_burst(int bank);
+    line_t lines [$];
+    int offsets [$];
+    for (int index = 0; index < 18; index++) begin
+      lines.push_back(set_line(bank, 8'h80 + 3 * index, 24'hF00 + 32 * bank + index));
+      offsets.push_back(index < 6 ? index : 2 * index - 5);
+    end
+    timed_reads(lines, offsets, lookup_bound + 1, $sformatf("writing burst in bank %0d", bank));
+    release_all();
+  endtask
+
   // lookup latency of requests that meet no recall, migration or older request (review R5)
   task automatic run_latency();
     longint mean_tenths;
@@ -1405,6 +1466,9 @@ module bime_tb;
     if (mean_tenths > 10 * lookup_bound)
       fail($sformatf("latency: the mean of %0d.%0d lclk cycles is over the bound of %0d for a request with no wait",
                      mean_tenths / 10, mean_tenths % 10, lookup_bound));
+
+    for (int bank = 0; bank < 4; bank++)
+      bank_burst(bank);
   endtask
 
   // error cases and the error registers

@@ -259,15 +259,15 @@ module bime_tb_hosts
   end
 
   // inputs change at the falling edge
-  // A request goes out once no older queued request is to its line and its host's write-back of
-  // the line, if any, has been taken; once presented it stays until accepted.
+  // A request goes out once no older queued request is to its line, its host's write-back of the
+  // line, if any, has been taken and its send cycle has come; once presented it stays until accepted.
   function automatic int pick_request();
     bit blocked;
     foreach (send_queue[index])
       if (send_queue[index].serial == presented_serial)
         return index;
     foreach (send_queue[index]) begin
-      blocked = send_queue[index].held;
+      blocked = send_queue[index].held || send_queue[index].send_cycle > lclk_cycle;
       for (int older = 0; older < index && !blocked; older++)
         if (send_queue[older].line == send_queue[index].line)
           blocked = 1;

@@ -46,6 +46,7 @@ package bime_tb_pkg;
     longint order;
     bit measure;
     bit held;
+    longint send_cycle;
   } request_t;
 
   typedef struct {
@@ -136,6 +137,9 @@ package bime_tb_pkg;
   longint latency_max;
   longint latency_sum;
   longint latency_count;
+
+  // lclk cycles from lk_req to lk_cpl of every completed request
+  longint request_cycles [int unsigned];
 
   // Lookups and replays in mclk cycles, counted by the probe that make bench binds in. Runs without
   // it leave lookup_probe low and count nothing.
@@ -407,6 +411,7 @@ package bime_tb_pkg;
       request.order = 0;
       request.measure = measure;
       request.held = 0;
+      request.send_cycle = 0;
       id_reserved[{host[1:0], id[5:0]}] = 1;
       host_reserved[host]++;
       if (line_pending.exists(line))
@@ -570,6 +575,7 @@ package bime_tb_pkg;
       release_request(request);
       request_done[request.serial] = 1;
       completed_ns[request.serial] = $realtime;
+      request_cycles[request.serial] = cycle - request.accepted_cycle;
       requests_completed++;
       if (request.measure) begin
         latency_count++;
