@@ -2,15 +2,17 @@
 #
 # The tree builder balances each leaf tree on its own, so the taps, the clock gates and the SRAM
 # buffers that hang on one level of the H-tree end at different times. Each register branch is
-# brought up to the latest one by delay buffers ahead of its input, and each SRAM branch to the
+# brought up towards the latest one by delay buffers ahead of its input, and each SRAM branch to the
 # register mean less the planned advance. The latest branch sets the insertion delay, so no
-# branch is ever padded past it.
+# branch is padded past it, and padded branches aim a little lower, since they come out later than
+# the latest branch after routing (flow/config.mk).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set advance $::env(BIME_SRAM_CLOCK_ADVANCE)
-set tolerance 5.0
+set tolerance $::env(BIME_CLOCK_BALANCE_TOLERANCE)
+set aim_below $::env(BIME_CLOCK_BALANCE_AIM_BELOW)
 
 # Pad cells from the fastest, with their delay at SS as measured in run 042 and again after
 # each round. The earlier guesses of 11, 15 and 19 ps were half the real delays, so the first
@@ -138,8 +140,8 @@ foreach clock {mclk lclk} {
     # stays as it is: padding every branch up to it cost 15 ps of insertion after routing (runs
     # 035 and 037, where a copy of 14 registers set the target).
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[lmap branch $branches value $latest {
-        expr {[lindex $branch 2] || [llength [lindex $branch 1]] < 32 ? -1e9 : $value}}]]
+      set target [expr {[tcl::mathfunc::max {*}[lmap branch $branches value $latest {
+        expr {[lindex $branch 2] || [llength [lindex $branch 1]] < 32 ? -1e9 : $value}}]] - $aim_below}]
     }
     set sram_target [expr {$register_sum / $register_count - $advance}]
 

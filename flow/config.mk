@@ -93,6 +93,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BIME_SDC = $(BIME_ROOT)/constraints/bime.sdc
 export BIME_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export BIME_SRAM_CLOCK_ADVANCE = 30
+# A register branch is padded to at most BIME_CLOCK_BALANCE_AIM_BELOW (ps) under the latest branch
+# of 32 registers or more, and never past that aim (tolerance 0). Padded branches ended 8 to 28 ps
+# later after routing than estimated, and those padded up to 5 ps past the latest branch set the
+# insertion, 331.5 ps in capture at SS (run 051); with these settings it was 322.5 ps (run 053).
+export BIME_CLOCK_BALANCE_TOLERANCE ?= 0
+export BIME_CLOCK_BALANCE_AIM_BELOW ?= 6
 export BIME_CLOCK_SHAPE ?= mclk {4 4} lclk {4}
 
 # Repair
