@@ -389,9 +389,13 @@ signoff:
 MODEL_BUILD = $(BUILD)/model
 MURPHI = python3 model/murphi/check.py --build $(MODEL_BUILD)
 MURPHI_FAULTS = python3 model/murphi/check.py --build $(MODEL_BUILD)/faults
-PIPELINE_PROGRESS = --name bime_pipeline_progress --set SHARED_READS=false --set OTHER_SETS=false --set CHECK_PROGRESS=true
-PIPELINE_LOAD = --name bime_pipeline_load --set PLACES=3 --set SHARED_READS=false --set BACK_PRESSURE=false
-PIPELINE_LOAD_SHORT = $(PIPELINE_LOAD) --name bime_pipeline_load_short --set ROOM_COUNTS_L2=false --set L1_HOLD_LIMIT=3
+PIPELINE_PROGRESS = --name bime_pipeline_progress --set SHARED_READS=false --set OTHER_SETS=0 --set CHECK_PROGRESS=true
+PIPELINE_LOAD = --name bime_pipeline_load --set PLACES=3 --set SHARED_READS=false --set OTHER_SETS=0 \
+  --set BACK_PRESSURE=false
+PIPELINE_BUSY = --name bime_pipeline_busy --set PLACES=5 --set MODELLED_PLACES=1 --set OTHER_SETS=1 \
+  --set SHARED_READS=false --set BACK_PRESSURE=false --set WALK_OTHER_SETS=2
+PIPELINE_STARTS = --name bime_pipeline_starts --set PLACES=6 --set MODELLED_PLACES=0 --set SHARED_READS=false \
+  --set BACK_PRESSURE=false --set WALK_OTHER_SETS=15
 
 .PHONY: model model-faults
 model:
@@ -399,15 +403,18 @@ model:
 	$(MURPHI) model/murphi/bime_pipeline.m
 	$(MURPHI) $(PIPELINE_PROGRESS) model/murphi/bime_pipeline.m
 	$(MURPHI) $(PIPELINE_LOAD) model/murphi/bime_pipeline.m
-	$(MURPHI) $(PIPELINE_LOAD_SHORT) model/murphi/bime_pipeline.m
+	$(MURPHI) $(PIPELINE_BUSY) model/murphi/bime_pipeline.m
+	$(MURPHI) $(PIPELINE_STARTS) model/murphi/bime_pipeline.m
 
 # Every seeded fault must give a counterexample
 model-faults:
 	$(MURPHI_FAULTS) --all-faults model/murphi/bime_messages.m
 	$(MURPHI_FAULTS) --fault NO_L4_MATCH --fault WALK_OVERTAKES --fault QUEUE_ORDER --fault NO_L4_FORWARD \
-	  model/murphi/bime_pipeline.m
+	  --fault FOLLOW_STALE model/murphi/bime_pipeline.m
 	$(MURPHI_FAULTS) $(PIPELINE_PROGRESS) --fault PLACE_AT_PARK model/murphi/bime_pipeline.m
-	$(MURPHI_FAULTS) $(PIPELINE_LOAD) --fault WALK_NO_TURN model/murphi/bime_pipeline.m
+	$(MURPHI_FAULTS) $(PIPELINE_BUSY) --fault FOLLOW_NO_ROOM_WRITE model/murphi/bime_pipeline.m
+	$(MURPHI_FAULTS) $(PIPELINE_STARTS) --fault WALK_NO_TURN --fault UNPACED --fault WALK_NO_SPARE \
+	  model/murphi/bime_pipeline.m
 
 # Continuous integration
 # The reference model's self-test, the feed-point check, sign-off's source checks with coverage

@@ -7,20 +7,24 @@ const
   PLACE_SLOTS: 7;
   TRACKER_ENTRIES: 2;
   DOWN_DEPTH: 2;
-  BUFFER_ROWS: 2;
+  BUFFER_ROWS: 4;
+  SPARE_ROWS: 2;
   WALK_PATIENCE: 4;
+  WALK_OTHER_SETS: 0;
 
-  -- Run settings, changed by the progress and load runs
-  ROOM_COUNTS_L2: true;
+  -- Run settings: request kinds, other sets with requests, places that may hold requests of the
+  -- modelled set
   SHARED_READS: true;
-  OTHER_SETS: true;
-  MODELLED_REQUESTS: true;
+  OTHER_SETS: 2;
+  MODELLED_PLACES: PLACE_SLOTS;
   BACK_PRESSURE: true;
   CHECK_PROGRESS: false;
 
-  -- Longest waits that the checks allow
-  L1_HOLD_LIMIT: 4;
-  WALK_HOLD_LIMIT: 6;
+  -- Longest waits that the checks allow: a request held for room, held while a walk set takes its
+  -- turn, and a walk set's wait for a start
+  L1_HOLD_LIMIT: 1;
+  L1_TURN_HOLD_LIMIT: 3;
+  WALK_HOLD_LIMIT: 10;
 
   -- Seeded faults, each one a rule of the plan left out
   FAULT_NONE: 0;
@@ -30,15 +34,21 @@ const
   FAULT_QUEUE_ORDER: 4;
   FAULT_NO_L4_FORWARD: 5;
   FAULT_WALK_NO_TURN: 6;
+  FAULT_FOLLOW_STALE: 7;
+  FAULT_UNPACED: 8;
+  FAULT_FOLLOW_NO_ROOM_WRITE: 9;
+  FAULT_WALK_NO_SPARE: 10;
   FAULT: FAULT_NONE;
 
 type
   Host: scalarset(HOST_COUNT);
   Tag: scalarset(TRACKER_ENTRIES);
 
-  -- X (page P) and V (page Q) share the modelled set; OTHER stands for lines of the bank's
-  -- other sets, all different, whose rows are not modelled
-  Line: enum {LINE_X, LINE_V, LINE_OTHER};
+  -- X (page P) and V (page Q) share the modelled set. A and B stand for lines of two other sets of
+  -- the bank, every request to a different line, whose rows are not modelled. SET_WALKED is a set
+  -- that only the walk visits.
+  Line: enum {LINE_X, LINE_V, LINE_A, LINE_B};
+  SetName: enum {SET_MODELLED, SET_A, SET_B, SET_WALKED};
   Page: enum {PAGE_P, PAGE_Q};
   Op: enum {READ_SHARED, READ_OWN, EVICT};
   Way: 0..WAYS-1;
@@ -47,6 +57,8 @@ type
   HostCount: 0..HOST_COUNT;
   EntryCount: 0..TRACKER_ENTRIES;
   BufferCount: 0..BUFFER_ROWS;
+  RowDemand: 0..BUFFER_ROWS+3;
+  OtherSets: 0..WALK_OTHER_SETS;
 
   Entry: record
     valid: boolean;
@@ -79,12 +91,15 @@ type
   Stage: record
     valid: boolean;
     walk: boolean;
+    follow: boolean;
+    set: SetName;
     place: PlaceIndex;
   end;
 
   Result: enum {RESULT_COMPLETE, RESULT_WAIT_LINE, RESULT_WAIT_CREDIT, RESULT_WAIT_RECALL,
                 RESULT_WALK_DONE, RESULT_WALK_RETRY};
-  WalkState: enum {WALK_START, WALK_READY, WALK_RUNNING, WALK_DONE};
+  WalkPhase: enum {WALK_START, WALK_ACTIVE};
+  WalkSetState: enum {WALK_SET_TODO, WALK_SET_RUNNING, WALK_SET_DONE};
 
   TrackerEntry: record
     valid: boolean;
@@ -113,13 +128,21 @@ var
   tracker: array[Tag] of TrackerEntry;
   down_free: 0..DOWN_DEPTH;
 
+  -- The walk's other sets below and above the modelled set. The lowest set left goes first, so a
+  -- repeated modelled set goes ahead of the sets above it.
   slot_busy: boolean;
   slot_page: Page;
-  walk: WalkState;
+  walk: WalkPhase;
+  walk_modelled: WalkSetState;
+  walk_below: OtherSets;
+  walk_above: OtherSets;
+  walk_overtaken: 0..WALK_PATIENCE;
   walk_wait: 0..WALK_HOLD_LIMIT;
   walk_checked: boolean;
 
-  l1_hold: 0..L1_HOLD_LIMIT;
+  -- Cycles the request in L1 has been held, and whether a walk set took its turn meanwhile
+  l1_hold: 0..L1_TURN_HOLD_LIMIT;
+  l1_turn: boolean;
 
   -- Check result that a held request keeps, used only by FAULT_WALK_OVERTAKES
   l1_passed: boolean;
@@ -136,7 +159,17 @@ end;
 
 function Modelled(line: Line): boolean;
 begin
-  return line != LINE_OTHER;
+  return line = LINE_X | line = LINE_V;
+end;
+
+function SetOf(line: Line): SetName;
+begin
+  if Modelled(line) then
+    return SET_MODELLED;
+  elsif line = LINE_A then
+    return SET_A;
+  end;
+  return SET_B;
 end;
 
 function FreeEntries(): EntryCount;
@@ -178,6 +211,20 @@ begin
   return count;
 end;
 
+function ModelledPlaces(): PlaceCount;
+var count: PlaceCount;
+begin
+  count := 0;
+  for p: PlaceIndex do
+    if p < place_count then
+      if Modelled(places[p].request.line) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function WaitingCount(): PlaceCount;
 var count: PlaceCount;
 begin
@@ -204,17 +251,13 @@ end;
 
 function ModelledIn(stage: Stage): boolean;
 begin
-  return stage.valid & (stage.walk | Modelled(LineIn(stage)));
+  return stage.valid & stage.set = SET_MODELLED;
 end;
 
-function Readers(): 0..3;
-var count: 0..3;
+-- A lookup of this set that starts now is a follow of the lookup in L2
+function Follows(set: SetName): boolean;
 begin
-  count := 0;
-  if l2.valid then count := count + 1; end;
-  if l3.valid then count := count + 1; end;
-  if l4.valid then count := count + 1; end;
-  return count;
+  return l2.valid & l2.set = set & set != SET_WALKED;
 end;
 
 function RequestsAfterL1(): 0..4;
@@ -226,6 +269,31 @@ begin
   if RequestIn(l4) then count := count + 1; end;
   if RequestIn(l5) then count := count + 1; end;
   return count;
+end;
+
+function WalkWants(): boolean;
+begin
+  return slot_busy & walk = WALK_ACTIVE
+       & (walk_below > 0 | walk_modelled = WALK_SET_TODO | walk_above > 0);
+end;
+
+function WalkNextSet(): SetName;
+begin
+  if walk_below = 0 & walk_modelled = WALK_SET_TODO then
+    return SET_MODELLED;
+  end;
+  return SET_WALKED;
+end;
+
+function WalkInPipeline(): boolean;
+begin
+  return (l2.valid & l2.walk) | (l3.valid & l3.walk) | (l4.valid & l4.walk) | (l5.valid & l5.walk);
+end;
+
+function WalkFinished(): boolean;
+begin
+  return slot_busy & walk = WALK_ACTIVE & walk_modelled = WALK_SET_DONE & walk_below = 0
+       & walk_above = 0 & !WalkInPipeline();
 end;
 
 -- An older request to the line, in the pipeline or waiting
@@ -285,6 +353,8 @@ procedure ClearStage(var stage: Stage);
 begin
   stage.valid := false;
   undefine stage.walk;
+  undefine stage.follow;
+  undefine stage.set;
   undefine stage.place;
 end;
 
@@ -449,17 +519,24 @@ var
   modelled_write: boolean;
   newest: 0..BUFFER_ROWS;
   reads: boolean;
+  port_busy: boolean;
   pops: boolean;
-  room: boolean;
+  demand: RowDemand;
+  ready: boolean;
+  walk_room: boolean;
   down_room: boolean;
   l1_blocked: boolean;
   l1_cause: Cause;
+  l1_wants: boolean;
+  l1_follows: boolean;
   l1_moves: boolean;
   l1_parks: boolean;
+  walk_wants: boolean;
   walk_turn: boolean;
   walk_moves: boolean;
+  walk_set: SetName;
+  walk_follows: boolean;
   walk_starts: boolean;
-  walk_ready: boolean;
   frozen: boolean;
   l5_parks: boolean;
   completed: boolean;
@@ -481,9 +558,15 @@ begin
   undefine recalled;
   undefine result;
   undefine new_row;
-  if RequestIn(l4) & !Modelled(LineIn(l4)) then
-    writes := places[l4.place].request.op != EVICT;
-    result := RESULT_COMPLETE;
+  if l4.valid & !ModelledIn(l4) then
+    if l4.walk then
+      -- the walk's other sets are taken to hold lines of the page
+      writes := true;
+      result := RESULT_WALK_DONE;
+    else
+      writes := places[l4.place].request.op != EVICT;
+      result := RESULT_COMPLETE;
+    end;
   elsif l4.valid then
     assert l4_row = reference "lookup used a row older than the last update of its set";
     new_row := l4_row;
@@ -505,7 +588,8 @@ begin
   end;
   modelled_write := writes & ModelledIn(l4);
 
-  -- L3: forwarding into the L4 row register, newest first
+  -- L3: the L4 row register takes the row that L4 writes, else for a follow the row of L4, else the
+  -- youngest buffer row of the set, else the SRAM output
   undefine forwarded;
   if ModelledIn(l3) then
     newest := 0;
@@ -518,24 +602,37 @@ begin
     end;
     if modelled_write & FAULT != FAULT_NO_L4_FORWARD then
       forwarded := new_row;
+    elsif l3.follow & FAULT != FAULT_FOLLOW_STALE then
+      forwarded := l4_row;
     elsif newest > 0 then
       forwarded := buffer[newest - 1].row;
     else
-      assert !isundefined(sram_rdata[0].valid) "SRAM output used in a cycle after no read";
+      if FAULT = FAULT_FOLLOW_STALE then
+        assert !isundefined(sram_rdata[0].valid) "lookup took the SRAM output of another set";
+      else
+        assert !isundefined(sram_rdata[0].valid) "SRAM output used in a cycle after no read";
+      end;
       forwarded := sram_rdata;
     end;
   end;
 
-  -- SRAM port: the lookup in L2 reads, otherwise the write buffer writes its oldest row
-  reads := l2.valid;
-  pops := !reads & buffer_count > 0;
+  -- SRAM port: a lookup in L2 reads unless it is a follow, otherwise the buffer writes its oldest row
+  reads := l2.valid & !l2.follow;
+  port_busy := reads | (l2.valid & FAULT = FAULT_FOLLOW_NO_ROOM_WRITE);
+  pops := !port_busy & buffer_count > 0;
 
-  -- Write-buffer room for a lookup entering L2, and completion room for a request. The short
-  -- count leaves out the lookups in L2 and entering L2, whose reads keep the buffer from writing.
-  if ROOM_COUNTS_L2 then
-    room := buffer_count - (pops ? 1 : 0) + Readers() + 1 <= BUFFER_ROWS;
+  -- Buffer room: ready counts the rows left after this cycle's write and the lookups in L2 to L4.
+  -- walk_room leaves out L2 but keeps the spare rows free.
+  demand := buffer_count - (pops ? 1 : 0) + (l3.valid ? 1 : 0) + (l4.valid ? 1 : 0);
+  if FAULT = FAULT_UNPACED then
+    ready := demand <= BUFFER_ROWS;
   else
-    room := buffer_count - (pops ? 1 : 0) + (l3.valid ? 1 : 0) + (l4.valid ? 1 : 0) <= BUFFER_ROWS;
+    ready := demand + (l2.valid ? 1 : 0) <= BUFFER_ROWS;
+  end;
+  if FAULT = FAULT_WALK_NO_SPARE then
+    walk_room := demand <= BUFFER_ROWS;
+  else
+    walk_room := demand <= BUFFER_ROWS - SPARE_ROWS;
   end;
   down_room := !BACK_PRESSURE | down_free >= RequestsAfterL1() + 1;
 
@@ -555,25 +652,39 @@ begin
       l1_cause := CAUSE_ORDER;
     end;
   end;
-
-  -- A walk that has waited WALK_PATIENCE cycles takes the read slot
-  walk_ready := slot_busy & walk = WALK_READY;
-  walk_turn := walk_ready & walk_wait >= WALK_PATIENCE & FAULT != FAULT_WALK_NO_TURN;
   l1_parks := l1_blocked & (FAULT != FAULT_PLACE_AT_PARK | WaitingCount() < PLACES);
-  l1_moves := RequestIn(l1) & !l1_blocked & room & down_room & !walk_turn;
-  walk_moves := walk_ready & room & (walk_turn | !l1_moves);
+
+  -- Start: the request with room or as a follow, a walk set that has been overtaken 4 times with
+  -- room, or any other walk set that no request stops and that leaves the spare rows. A walk set
+  -- that waits for its turn stops follows.
+  walk_wants := WalkWants();
+  walk_turn := walk_wants & walk_overtaken = WALK_PATIENCE & FAULT != FAULT_WALK_NO_TURN;
+  l1_wants := RequestIn(l1) & !l1_blocked & down_room;
+  l1_follows := RequestIn(l1) & Follows(l1.set);
+  walk_moves := walk_wants & (walk_turn ? ready : walk_room) & (walk_turn | !l1_wants);
+  l1_moves := l1_wants & (ready | (l1_follows & !walk_turn)) & !walk_moves;
+  undefine walk_set;
+  walk_follows := false;
+  if walk_moves then
+    walk_set := WalkNextSet();
+    walk_follows := Follows(walk_set);
+  end;
   walk_starts := slot_busy & walk = WALK_START
                & (FAULT = FAULT_WALK_OVERTAKES | !PageRequestInPipeline(slot_page));
 
   -- Waits without a cause in the tracker, a slot or the downstream FIFO
-  if RequestIn(l1) & !l1_blocked & down_room & !l1_moves then
-    assert l1_hold < L1_HOLD_LIMIT "request held in L1 beyond the limit";
+  if l1_wants & !l1_moves then
+    if l1_turn | (walk_moves & walk_turn) then
+      assert l1_hold < L1_TURN_HOLD_LIMIT "request held in L1 beyond the limit with a walk set's turn";
+    else
+      assert l1_hold < L1_HOLD_LIMIT "request held in L1 beyond the limit";
+    end;
     l1_hold := l1_hold + 1;
   else
     l1_hold := 0;
   end;
-  if walk_ready & !walk_moves then
-    assert walk_wait < WALK_HOLD_LIMIT "walk set waited for a read slot beyond the limit";
+  if walk_wants & !walk_moves then
+    assert walk_wait < WALK_HOLD_LIMIT "walk set waited for a start beyond the limit";
   end;
 
   -- Head register for the next cycle: oldest eligible waiting request, else the FIFO
@@ -593,12 +704,12 @@ begin
   undefine completed_place;
   if l5.valid then
     if l5.walk then
-      if l5_result = RESULT_WALK_DONE then
-        walk := WALK_DONE;
-        undefine walk_wait;
-      else
-        walk := WALK_READY;
-        walk_wait := 0;
+      if l5.set = SET_MODELLED then
+        if l5_result = RESULT_WALK_DONE then
+          walk_modelled := WALK_SET_DONE;
+        else
+          walk_modelled := WALK_SET_TODO;
+        end;
       end;
     elsif l5_result = RESULT_COMPLETE then
       assert down_free > 0 "completion pushed into a full downstream FIFO";
@@ -627,10 +738,11 @@ begin
     end;
   end;
 
-  -- SRAM access and write buffer
+  -- SRAM access and write buffer. The SRAM output holds its last read, which only the stale follow
+  -- fault can use.
   if reads & ModelledIn(l2) then
     sram_rdata := sram;
-  else
+  elsif reads | FAULT != FAULT_FOLLOW_STALE then
     undefine sram_rdata;
   end;
   if pops then
@@ -664,37 +776,55 @@ begin
     undefine l5_result;
   end;
   l4 := l3;
+  undefine l4.follow;
   l4_row := forwarded;
   l3 := l2;
   if l1_moves then
     l2 := l1;
+    l2.follow := l1_follows;
   elsif walk_moves then
     l2.valid := true;
     l2.walk := true;
+    l2.follow := walk_follows;
+    l2.set := walk_set;
     undefine l2.place;
   else
     ClearStage(l2);
   end;
 
-  -- Walk steps that do not come from L5
+  -- Walk: the set taken, its wait in cycles and the request starts that overtake it
   if walk_moves then
-    walk := WALK_RUNNING;
-    undefine walk_wait;
-  elsif walk_starts then
-    walk := WALK_READY;
+    if walk_below > 0 then
+      walk_below := walk_below - 1;
+    elsif walk_modelled = WALK_SET_TODO then
+      walk_modelled := WALK_SET_RUNNING;
+    else
+      walk_above := walk_above - 1;
+    end;
     walk_wait := 0;
-  elsif walk_ready then
+    walk_overtaken := 0;
+  elsif walk_wants then
     walk_wait := walk_wait + 1;
+    if l1_moves & walk_overtaken < WALK_PATIENCE then
+      walk_overtaken := walk_overtaken + 1;
+    end;
+  elsif slot_busy then
+    walk_wait := 0;
+  end;
+  if walk_starts then
+    walk := WALK_ACTIVE;
   end;
 
   -- L1: park, hold or load
   ClearStage(next_l1);
   if RequestIn(l1) & !l1_moves & !l1_parks then
     next_l1 := l1;
+    l1_turn := l1_turn | (walk_moves & walk_turn);
     if FAULT = FAULT_WALK_OVERTAKES then
       l1_passed := !l1_blocked;
     end;
   else
+    l1_turn := false;
     l1_passed := false;
     if l1_parks then
       places[l1.place].waiting := true;
@@ -705,6 +835,7 @@ begin
       undefine places[replay_place].cause;
       next_l1.valid := true;
       next_l1.walk := false;
+      next_l1.set := SetOf(places[replay_place].request.line);
       next_l1.place := replay_place;
     elsif arrival & ((FAULT != FAULT_PLACE_AT_PARK & place_count - (completed ? 1 : 0) < PLACES)
                    | (FAULT = FAULT_PLACE_AT_PARK & WaitingCount() < PLACES)) then
@@ -713,6 +844,7 @@ begin
       undefine places[place_count].cause;
       next_l1.valid := true;
       next_l1.walk := false;
+      next_l1.set := SetOf(incoming.line);
       next_l1.place := place_count;
       place_count := place_count + 1;
     end;
@@ -751,9 +883,14 @@ begin
   slot_busy := false;
   undefine slot_page;
   undefine walk;
+  undefine walk_modelled;
+  undefine walk_below;
+  undefine walk_above;
+  undefine walk_overtaken;
   undefine walk_wait;
   walk_checked := false;
   l1_hold := 0;
+  l1_turn := false;
   l1_passed := false;
 end;
 
@@ -771,13 +908,17 @@ end;
 ruleset h: Host; op: Op; x: Line do
   rule "cycle, FIFO head"
     (SHARED_READS | op != READ_SHARED)
-    & ((Modelled(x) & MODELLED_REQUESTS) | (!Modelled(x) & OTHER_SETS & op = READ_OWN))
+    & ((Modelled(x) & ModelledPlaces() < MODELLED_PLACES)
+       | (x = LINE_A & OTHER_SETS >= 1 & op = READ_OWN) | (x = LINE_B & OTHER_SETS = 2 & op = READ_OWN))
   ==>
   var request: Request;
   begin
     request.host := h;
     request.op := op;
     request.line := x;
+    if !Modelled(x) then
+      undefine request.host;
+    end;
     Clock(true, request);
   end;
 end;
@@ -802,7 +943,8 @@ begin
   down_free := down_free + 1;
 end;
 
-ruleset p: Page do
+-- The modelled set lies anywhere among the sets that the walk visits
+ruleset p: Page; below: OtherSets do
   rule "slot takes command"
     !slot_busy
   ==>
@@ -810,6 +952,10 @@ ruleset p: Page do
     slot_busy := true;
     slot_page := p;
     walk := WALK_START;
+    walk_modelled := WALK_SET_TODO;
+    walk_below := below;
+    walk_above := WALK_OTHER_SETS - below;
+    walk_overtaken := 0;
     walk_wait := 0;
     walk_checked := false;
   end;
@@ -817,12 +963,16 @@ end;
 
 -- Fill, drain and commit follow once no snoop of the page is open
 rule "slot commits"
-  slot_busy & walk = WALK_DONE & !PageRecalled(slot_page)
+  WalkFinished() & !PageRecalled(slot_page)
 ==>
 begin
   slot_busy := false;
   undefine slot_page;
   undefine walk;
+  undefine walk_modelled;
+  undefine walk_below;
+  undefine walk_above;
+  undefine walk_overtaken;
   undefine walk_wait;
   walk_checked := false;
 end;
