@@ -181,25 +181,31 @@ bench:
 	done; test $$failed -eq 0
 
 # The bench on copies of the RTL, each with one fault of tests/cases/bench_*.sed, and the run
-# that must fail on it. Passes only when every such run ends in BENCH FAIL.
+# that must fail on it. Passes only when every such run ends in BENCH FAIL. A case marked ports
+# builds without the probe, as sign-off's bench does, so only a check at the ports can fail it.
 BENCH_BAD_DIR = $(BUILD)/bench_bad
 BENCH_BAD_CASES = clock_or_inverted:clock_or:reset_mclk reset_sync_unreset:reset_sync:reset_cfg \
   filter_bank_unchanged_write:filter_bank:errors filter_bank_sharer_dropped:filter_bank:order \
   filter_credit_wait_lost:filter:cached filter_head_idle:filter:cached tracker_entry_skipped:tracker:cached \
-  filter_bank_nru_every_lookup:filter_bank:collide ingest_replay_late:ingest:collide
+  filter_bank_nru_every_lookup:filter_bank:collide ingest_replay_late:ingest:collide \
+  filter_bank_no_follow:filter_bank:collide:ports filter_bank_unpaced:filter_bank:latency \
+  filter_bank_follow_stale:filter_bank:collide:ports filter_bank_room_no_l4:filter_bank:latency \
+  filter_follow_needs_room:filter:murphi filter_walk_turn_kept:filter:murphi
 
 .PHONY: bench-fails
 bench-fails:
 	for item in $(BENCH_BAD_CASES); do \
 	  case=$${item%%:*}; rest=$${item#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
+	  probes="$(BENCH_PROBES)"; probe=+lookup_probe; \
+	  case $$run in *:ports) run=$${run%:ports}; probes=; probe=;; esac; \
 	  dir=$(BENCH_BAD_DIR)/$$case; rm -rf $$dir; mkdir -p $$dir/rtl; \
 	  cp $(wildcard rtl/bime_*.sv) $$dir/rtl/ || exit 1; \
 	  sed -i -f tests/cases/bench_$$case.sed $$dir/rtl/bime_$$module.sv || exit 1; \
 	  if cmp -s rtl/bime_$$module.sv $$dir/rtl/bime_$$module.sv; then echo "$$case changes nothing"; exit 1; fi; \
 	  sources=$$(for file in $(BENCH_SOURCES); do case $$file in rtl/bime_*) echo $$dir/$$file;; *) echo $$file;; esac; done); \
-	  $(BENCH_VERILATE) $$dir/obj $$sources $(BENCH_PROBES) > $$dir/build.log 2>&1 || { echo "$$case: no build, see $$dir/build.log"; exit 1; }; \
+	  $(BENCH_VERILATE) $$dir/obj $$sources $$probes > $$dir/build.log 2>&1 || { echo "$$case: no build, see $$dir/build.log"; exit 1; }; \
 	  log=$$dir/$$run.log; \
-	  $$dir/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) +lookup_probe +period_ns=1.0 > $$log 2>&1; \
+	  $$dir/obj/bime_tb +test=$$run +seed=$(BENCH_SEED) $$probe +period_ns=1.0 > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log; then echo "$$case: $$run fails, as it must"; \
 	  else echo "$$case: $$run did not fail, see $$log"; exit 1; fi; \
 	done

@@ -1,0 +1,4 @@
+# No request starts as a follow, so one right behind a lookup of its own set waits for write-buffer
+# room like any other
+s/assign follow = start & l2_valid & (start_set == l2_set);/assign follow = 1'b0;/
+s/assign follow_ready = ~sweeping & l2_valid & (follow_set == l2_set);/assign follow_ready = 1'b0;/
