@@ -210,6 +210,40 @@ bench-fails:
 	  else echo "$$case: $$run did not fail, see $$log"; exit 1; fi; \
 	done
 
+# Lookup figures of the adopted start rules of the filter bank and of earlier ones. Each variant is
+# a copy of the RTL with the knobs of tests/lookup applied (frozen: the rules of RTL freeze), built
+# with the probe and run over LOOKUP_SEEDS. Every variant runs the testbench and probe of
+# LOOKUP_BENCH, the last commit before the new rules, since the checks of the new rules stop a run
+# of the older ones at its first hold. The summary goes to $(LOOKUP_DIR)/summary.txt.
+LOOKUP_DIR = $(BUILD)/lookup_sweep
+LOOKUP_BENCH = d4d01a8
+LOOKUP_SEEDS = 1 2 3 4 5 6 7 8
+LOOKUP_RUNS = workload collide random order latency murphi
+LOOKUP_VARIANTS = frozen:rows2,no_follow,unpaced,spare0 follow:rows2,unpaced,spare0 \
+  follow_rows:unpaced,spare0 follow_paced:rows2,spare1 adopted:
+LOOKUP_JOBS = 12
+
+.PHONY: lookup-sweep
+lookup-sweep:
+	for item in $(LOOKUP_VARIANTS); do \
+	  name=$${item%%:*}; knobs=$$(echo $${item#*:} | tr ',' ' '); \
+	  dir=$(LOOKUP_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/rtl $$dir/tb; \
+	  cp $(wildcard rtl/bime_*.sv) $$dir/rtl/ || exit 1; \
+	  for file in $(filter tb/%,$(BENCH_SOURCES) $(BENCH_PROBES)); do \
+	    mkdir -p $$dir/$$(dirname $$file); git show $(LOOKUP_BENCH):$$file > $$dir/$$file || exit 1; \
+	  done; \
+	  for knob in $$knobs; do \
+	    cp $$dir/rtl/bime_filter_bank.sv $$dir/before.sv; \
+	    sed -i -f tests/lookup/$$knob.sed $$dir/rtl/bime_filter_bank.sv || exit 1; \
+	    if cmp -s $$dir/before.sv $$dir/rtl/bime_filter_bank.sv; then echo "$$name: $$knob changes nothing"; exit 1; fi; \
+	  done; \
+	  sources=$$(for file in $(BENCH_SOURCES) $(BENCH_PROBES); do case $$file in rtl/bime_*|tb/*) echo $$dir/$$file;; *) echo $$file;; esac; done); \
+	  $(BENCH_VERILATE) $$dir/obj $$sources > $$dir/build.log 2>&1 || { echo "$$name: no build, see $$dir/build.log"; exit 1; }; \
+	done
+	python3 scripts/lookup_sweep.py --dir $(LOOKUP_DIR) --variants "$(LOOKUP_VARIANTS)" --runs "$(LOOKUP_RUNS)" \
+	  --seeds "$(LOOKUP_SEEDS)" --jobs $(LOOKUP_JOBS) > $(LOOKUP_DIR)/summary.txt
+	cat $(LOOKUP_DIR)/summary.txt
+
 bench-four-state:
 	mkdir -p $(BENCH_DIR)
 	failed=0; for run in $(BENCH_RUNS); do \

@@ -1,0 +1,2 @@
+# Write buffer of three rows
+s/localparam int ROWS = 4; /localparam int ROWS = 3; /
