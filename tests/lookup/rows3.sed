@@ -1,2 +1,0 @@
-# Write buffer of three rows
-s/localparam int ROWS = 4; /localparam int ROWS = 3; /
