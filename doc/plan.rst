@@ -33,7 +33,7 @@ Units
    * - bime_filter_bank
      - mclk
      - 256 sets by 8 ways in two 256x128 SRAMs (u_sram_lo ways 0 to 3, u_sram_hi ways 4 to 7), the
-       five-stage lookup, two-row write buffer, forwarding, local credit pool
+       five-stage lookup, four-row write buffer, forwarding and follows, local credit pool
    * - bime_tracker (u_tracker)
      - mclk
      - TRACKER_DEPTH snoop entries, line and page match, credit pools, dirty data routing
@@ -99,42 +99,58 @@ output registers are inside these five cycles.
      - Completion push into the downstream FIFO, entry into the wait queue, or the walk set's result
 
 Each bank makes one SRAM access a cycle. A lookup that changes the state or presence of its way
-places its new row in the bank's two-row write buffer, which writes it in the bank's next cycle
-without a read. NRU bits change only in such a row, so a lookup that changes neither state nor
-presence writes nothing and leaves NRU alone. Its write would take a port cycle from the next
-lookup. The write buffer and every row written after a lookup's SRAM read reach that lookup in L4
-through forwarding, so a same-set update always reaches the next lookup. A bank starts a lookup, a
-request from L1 or a walk set, only while the rows left in its write buffer after this cycle's write
-and the lookups in its L3 and L4 number at most two. The count leaves out the lookup in L2, and the
-Murphi pipeline model checks that the buffer cannot overflow with it. A request that L1 has marked
-writes nothing, but it still takes its bank's read slot and counts in this rule. With writing
-lookups to one bank every cycle, the rule holds a request in L1 for at most 2 cycles, and the bank
-runs at one writing lookup every two cycles.
+places its new row in the bank's four-row write buffer, which writes it in a later cycle without a
+read. NRU bits change only in such a row, so a lookup that changes neither state nor presence writes
+nothing and leaves NRU alone. Its write would take a port cycle from the next lookup. The write
+buffer and every row written after a lookup's SRAM read reach that lookup in L4 through
+forwarding, so a same-set update always reaches the next lookup.
 
-A page walk reads one set a cycle in each bank, in the read slots that requests leave free. While a
-walk set waits, its bank counts the requests that it starts ahead of the set, and after 4 of them
-the set takes the bank's next start. The count is of starts, not of cycles, so with write-buffer
-waits between the starts a walk set waits at most 10 cycles for its slot. A walk set that takes its
-turn can push a request past the next cycle with room, so a request that meets no wait cause stays
-in L1 for at most 3 cycles, and its lookup takes at most 8 cycles from FIFO read to completion push.
-The walk set then follows L3 to L5 like a request, frees the page's entry in the set and allocates
-one snoop for each holder.
+A request that starts in the cycle after a lookup of its own set in the same bank is a follow. It
+reads nothing, since the row it would read is the row of the lookup ahead, which is in L4 when the
+follow is in L3. L3 takes that lookup's new row if it writes and keeps its L4 row otherwise, and the
+bank's SRAM writes a buffer row in the cycle that the follow leaves free. A follow therefore needs
+no buffer room and starts whenever it reaches L1. Any other request starts only while the rows
+left in its write buffer after this cycle's write and the lookups in its L2, L3 and L4 number at
+most four. A request that L1 has marked writes nothing, but it still takes its bank's read slot and
+counts in this rule. With writing requests to other sets of one bank every cycle, the rule lets
+five start in consecutive cycles and then holds each of the next in L1 for 1 cycle, and the bank
+runs at one writing lookup every two cycles. Without the lookup in L2 in the count, the rule would
+let six start and then hold every second request for 2 cycles. The count is safe without it, since
+the cycle after a start writes unless another lookup starts, so the rule with it paces the run and
+the shorter hold is its purpose.
+
+A page walk reads one set a cycle in each bank, in starts that no request of the bank wants, and
+only while the bank's write buffer keeps two rows for requests (the rows left, L3 and L4 at most
+two). While a walk set waits, its bank counts the requests that it starts ahead of the set, and
+after 4 of them the set takes the next start for which a request would have room, and no follow
+starts in between. The count is of starts, not of cycles, so with write-buffer holds between the
+starts a walk set waits at most 10 cycles for its slot. A walk set that takes its turn can hold the
+request in L1 for its own start and for its row's write, so a request that meets no wait cause
+stays in L1 for at most 3 cycles, and its lookup takes at most 8 cycles from FIFO read to
+completion push. The walk set then follows L3 to L5 like a request, frees the page's entry in the
+set and allocates one snoop for each holder.
 
 Port bandwidth and the lookup bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request FIFO gives L1 one request a cycle, and in the worst case every one of them goes to the
 same bank. That bank has one SRAM access a cycle. A lookup that changes its row needs two, the read
-in L2 and the write of its new row, and a walk set needs a read of its own. Changing lookups to one
-bank at the FIFO's rate therefore ask for two port cycles in every cycle, twice what the bank has.
-The write buffer only moves writes into later cycles. Its two rows and the lookups in L3 and L4
-absorb the first four lookups of a run, after which the bank takes one changing lookup every two
-cycles and L1 holds the others. A walk set has no cycle of its own either, so when it takes its turn
-the request that would have started waits. With one port a bank cannot avoid either wait at this
-rate. A second port for writes would remove the first wait, but the second stays for as long as
-walk sets and requests share the bank's reads.
+in L2 and the write of its new row, and a walk set needs a read of its own. Changing lookups to
+other sets of one bank at the FIFO's rate therefore ask for two port cycles in every cycle, twice
+what the bank has. The write buffer only moves writes into later cycles, so its rows can absorb
+the start of such a run but not the run. With one port a bank cannot take more than one changing
+lookup every two cycles, and the requirement of five cycles cannot hold for every request of a
+longer run. A walk set has no cycle of its own either, so when it takes its turn a request waits for
+its read and for its write. A second port for writes would remove the first wait, but not the
+second, for as long as walk sets and requests share the bank's reads.
 
-The RTL bounds both waits as follows.
+What the bank can do is keep the waits short, and spend them only where the bandwidth runs out.
+Lookups to one set need not read: a follow takes its row from the lookup ahead and leaves its port
+cycle to the buffer, so a run to one set costs one port cycle a lookup and never waits. Four buffer
+rows absorb the first five lookups of a run to other sets, which covers the bursts of the workload.
+Counting the lookup in L2 spreads the bank's remaining shortfall over the run, one cycle for each
+request. Walk sets that keep two rows free leave the buffer's room to requests, and take a request's
+start only once they have waited. With these rules the waits are bounded as follows.
 
 .. list-table::
    :header-rows: 1
@@ -145,19 +161,23 @@ The RTL bounds both waits as follows.
      - Lookup, at most
      - When
    * - Write buffer room
-     - 2 cycles
-     - 7 cycles
-     - In a run of changing lookups to one bank in consecutive cycles, every second lookup from the
-       fifth on
+     - 1 cycle
+     - 6 cycles
+     - In a run of changing lookups to other sets of one bank in consecutive cycles, every lookup
+       from the sixth on
    * - Write buffer room and a walk set's turn
      - 3 cycles
      - 8 cycles
      - As above, when a walk set of the same bank takes the start after 4 request starts
 
-As an example, take requests R1 to R8 that each add a sharer to a line of bank 0, with the FIFO
-never empty. R1 to R4 start in consecutive cycles. The rows still to be written and the lookups in
-L3 and L4 then number three, so R5 waits in L1 for two cycles in which the bank writes. From then on
-the bank alternates two reads with two writes, one changing lookup every two cycles.
+An exhaustive search of one bank's start rules (every sequence of request arrivals, follow
+chances, writes and walk sets) gives these bounds, a walk set's longest wait of 10 cycles and no
+buffer overflow. The Murphi pipeline model and the testbench check them.
+
+As an example, take requests R1 to R8 that each add a sharer to a line of another set of bank 0,
+with the FIFO never empty. R1 to R5 start in consecutive cycles. The rows still to be written and
+the lookups in L2 to L4 then number five, so R6 waits in L1 for one cycle in which the bank
+writes, and so does every request after it.
 
 .. list-table::
    :header-rows: 1
@@ -168,39 +188,39 @@ the bank alternates two reads with two writes, one changing lookup every two cyc
      - Cycles in L1
      - Completion push
      - Lookup
-   * - R1 to R4
-     - 0 to 3
+   * - R1 to R5
+     - 0 to 4
      - 1 each
-     - 5 to 8
+     - 5 to 9
      - 5 cycles
-   * - R5
-     - 4
-     - 3 (5 to 7)
-     - 11
-     - 7 cycles
    * - R6
-     - 7
-     - 1
-     - 12
-     - 5 cycles
-   * - R7
-     - 8
-     - 3 (9 to 11)
-     - 15
-     - 7 cycles
-   * - R8
+     - 5
+     - 2 (6 and 7)
      - 11
-     - 1
-     - 16
-     - 5 cycles
+     - 6 cycles
+   * - R7
+     - 7
+     - 2 (8 and 9)
+     - 13
+     - 6 cycles
+   * - R8
+     - 9
+     - 2 (10 and 11)
+     - 15
+     - 6 cycles
+
+With the rules of RTL freeze (two rows, L2 left out of the count, walk sets in any free start) R5
+waited 2 cycles and every second request after it 2 more, so the lookup took 7 cycles, and 8 with a
+walk set's turn.
 
 The testbench's probe (make bench) measures every lookup on the RTL's signals, from the request
 FIFO read (u_ingest fifo_read) to the completion push (u_filter cpl_valid). A request that a
 recall, a busy slot or an older request to its line sends to the wait queue is counted apart as a
 functional wait, since its time follows the event it waits for. Credit waits, a completion that
 finds the downstream FIFO full and the downstream FIFO's admission rule stay in the lookup's time.
-The figures below come from ``make bench`` with seed 1 at commit 0b7418e (testbench of a62daf0,
-RTL of cb837c3, TRACKER_DEPTH 16).
+The probe also fails a run on a hold over the bounds above, on a follow held for room and on a
+push into a full write buffer. The figures below come from ``make bench`` with seed 1 at commit
+3da72ca (RTL of c711a84, TRACKER_DEPTH 16).
 
 .. list-table::
    :header-rows: 1
@@ -213,48 +233,99 @@ RTL of cb837c3, TRACKER_DEPTH 16).
      - Functional waits
      - What held the lookups over 5 (one lookup can meet several)
    * - workload
-     - 596
+     - 610
+     - 6
+     - 0.16%
+     - 130
+     - Write buffer room, 1
+   * - collide
+     - 928
      - 5
      - 0.00%
-     - 121 (120 recall, 1 line)
+     - 1,050
      -
-   * - collide
-     - 860
-     - 7
-     - 15.35%
-     - 1,002 (837 recall, 165 line)
-     - Write buffer room, all 132
    * - order
      - 1,423
-     - 7
-     - 4.50%
-     - 156
-     - Write buffer room, all 64
-   * - latency
-     - 2,546
      - 6
-     - 0.04%
+     - 4.78%
+     - 156
+     - Write buffer room, all 68
+   * - latency
+     - 2,690
+     - 6
+     - 3.46%
      - 0
-     - Write buffer room, 1
+     - Write buffer room, all 93
    * - random
-     - 3,243
-     - 207
-     - 3.64%
-     - 1,511
-     - Downstream FIFO room 81, write buffer room 28, credits 10, walk set 1, full FIFO at L5 1
+     - 3,502
+     - 472
+     - 6.85%
+     - 1,578
+     - Downstream FIFO room 228, credits 8, write buffer room 4
    * - murphi
-     - 1,107
-     - 217
-     - 24.30%
+     - 1,085
+     - 218
+     - 40.55%
      - 40
-     - Write buffer room 249, walk set 32, downstream FIFO room 4
+     - Write buffer room 420, walk set 32, downstream FIFO room 4
 
-The lookup is over five cycles in every run but workload. Where only the write buffer or a walk set
-held L1, no lookup took more than 8 cycles (random and murphi) or 7 (the other runs), as derived
-above. The longer lookups of random and murphi waited in L1 while lk_cpl was held back, or for
-credits, which the interface specification lists without a bound. The requirement of five cycles
-therefore holds only for lookups that meet none of these waits, and the block meets the
-specification's 8 cycles for the structural ones.
+Where only the write buffer held L1, no lookup took more than 6 cycles, and with a walk set's turn
+no more than 8 (murphi, which drives the pipeline model's worst cases). The longer lookups of
+random and murphi waited in L1 while lk_cpl was held back, or for credits, which the interface
+specification lists without a bound. The latency run has bursts of writing requests to other sets
+of one bank, and order and murphi drive such runs too, so their share over five is the paced rule
+at work: each request of a long run waits its one cycle.
+
+The requirement of five cycles is missed for runs of writing requests to other sets of one bank,
+and no start rule can meet it there with one SRAM port. Three designs of the start rules were
+built and measured, each with the same testbench, over eight seeds (``make lookup-sweep``, which
+applies knobs to copies of the RTL; the summary with the generator's commit is in runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Start rules
+     - workload
+     - collide
+     - order
+     - latency
+     - random
+     - murphi
+   * - RTL freeze: two rows, L2 not counted, walk sets in any free start
+     - 7, 0.54%
+     - 7, 14.89%
+     - 7, 4.51%
+     - 7, 0.06%
+     - 8, 4.94%
+     - 8, 24.21%
+   * - Follows added
+     - 7, 0.54%
+     - 5, 0.11%
+     - 7, 4.08%
+     - 7, 0.06%
+     - 7, 5.37%
+     - 8, 23.25%
+   * - Follows, four rows, paced starts, walk sets keeping two rows (adopted)
+     - 6, 0.11%
+     - 5, 0.11%
+     - 6, 4.79%
+     - 5, 0.00%
+     - 6, 5.41%
+     - 8, 40.78%
+
+Each entry gives the most cycles where only the write buffer or a walk set held L1, and the share of
+all lookups over five cycles, whatever held them (collide's 0.11% are credit and downstream waits).
+Two partial steps were measured as well: follows and four rows without pacing gave 7 cycles in
+order and random, and follows with pacing but two rows gave 3.02% over five in the workload. The
+adopted rules give the tightest bound, 6 cycles, in every run without a walk set's turn. Their cost
+is the larger share of 6-cycle lookups in runs that stay at the bank's limit (murphi), and 2,176
+flops of buffer rows with their muxes, about 11,000 cells.
+
+The workload run fails at seeds 12 to 15 on its check that STATUS shows four busy slots in the
+steady state, with the rules of RTL freeze and with the adopted ones alike (``make lookup-sweep``
+variants, run by hand at those seeds). The cause has not been found. Seed 1, which sign-off runs,
+passes.
 
 L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
 bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.
@@ -904,7 +975,10 @@ Sizes
 -----
 
 The planned size is 57,500 synthesized cells at TRACKER_DEPTH 16. The frozen netlist has 57,513
-cells and 14,894 flops besides the 20 macros. Placement takes it to 67,123 cells, and the clock
+cells and 14,894 flops besides the 20 macros. The start rules adopted after freeze for the lookup
+bound (section Port bandwidth and the lookup bound) give each bank two more write buffer rows, so
+the netlist now has 68,606 cells and 17,086 flops, inside the size check's 1.5 times the plan. The
+figures of the rest of this paragraph are those of the frozen netlist. Placement takes it to 67,123 cells, and the clock
 tree, hold repair and routing to 75,013 (run 021, taps, fill and decap not counted). The first
 estimate, made before any synthesis, was about 37,000 synthesized cells at TRACKER_DEPTH 32 and
 45,000 to 50,000 placed, against a target of about 50,000 placed instances. The block lies above
@@ -1018,6 +1092,10 @@ cells.
      - 14,899
      - about 32,000
      - 58,117
+
+With the four-row write buffers the trial netlist has 68,170 cells and 17,091 flops, and the filter
+33,240 cells and 6,824 flops, each bank 8,080 cells and 1,671 flops (``make size-by-unit`` at
+commit 3da72ca). The other units are unchanged. The table keeps the frozen netlist's counts.
 
 The flops came out close to the estimate, 15% over it in all. The difference is in the cells
 per flop, about 2.5 in the estimate and 3.9 in the netlist, and most of it has one cause that
