@@ -65,3 +65,7 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 047,cb837c3,signoff,all,SS+TT+FF,47.6,0.0,3.6,,,,,make signoff from a clean clone of 1b3bec1 (layout of run 042): SIGNOFF PASS (29 passed); make check-clocks failed (insertion aim; the uncorrected count hid 87.7 ps of skew); 126 min
 048,cb837c3,signoff,all,SS+TT+FF,44.5,0.0,2.6,,,,,make signoff from a clean clone of e21313f (layout of run 046 rebuilt bit for bit): SIGNOFF PASS (29 passed) and 11 of 11 project checks pass; power 161.18 mW; IR 1.57% and 1.59%; 109 min
 049,cb837c3,signoff,all,SS+TT+FF,44.5,0.0,2.6,,,,,signoff run --release on the result of run 048: SIGNOFF PASS (30 passed; record 35 of 35); release 1.0 not declared (lookup bound missed); 88 min
+050,c711a84,rtl,func,,,,,,,,,start rules of the filter bank for the lookup bound (follows; four rows; paced starts; walk sets keeping two rows): lookup at most 6 cycles for room and 8 with a walk set's turn; collide over five 14.89% -> 0.11% over eight seeds (make lookup-sweep)
+051,c711a84,route,all,SS+TT+FF,32.0,0.0,3.2,,,,,four-row write buffers: 68606 synthesized cells and 17086 registers; mclk capture insertion 331.5 ps misses the 330 ps aim (padded gate copies overtook the taps after routing)
+052,c711a84,route,capture,SS,,,,,,,,clock balance never pads past the latest branch: insertion 328.0 ps; skew 72.3 ps over the 70 ps aim
+053,c711a84,route,all,SS+TT+FF,58.6,0.0,4.0,,,,,padded register branches aim 6 ps under the latest branch: insertion 322.5 ps and skew 68.2 ps; SRAM hold at FF 15.0 ps; all project clock checks pass
