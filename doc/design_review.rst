@@ -6,7 +6,8 @@ concrete cases through it. Every fault below was shown by such a case, and the p
 before any design work. Rows R1 to R15 come from the first review and S1 to S6 from the second.
 Rows F1 to F7 are faults of the plan that the Murphi models found later (Sheathbill-BIME Murphi
 models, What the models found), and the specification was changed for each. Row V1 is a difference
-between the interface specification and the RTL that was open at RTL freeze.
+between the interface specification and the RTL that was open at RTL freeze. Row V2 is the
+requirements' lookup bound, which the block missed at RTL freeze and which was taken up after it.
 
 The last column names what covers each row as the project now stands. A run of the top-level
 testbench is named by its plusarg (+test=NAME). ``make bench`` runs every run at the default
@@ -64,7 +65,7 @@ checks are those that ``make signoff`` runs.
        one cycle, walks hold a bank for up to 32 cycles, and an L4 stall holds it too.
      - high
      - Two-row write buffer with reads first, walks in free read slots, per-bank credits with no L4
-       stall, waits listed with their worst cases (corrected by F1 and F2).
+       stall, waits listed with their worst cases (corrected by F1, F2 and V2).
      - Waits and same-set checks of the pipeline model, FAULT_NO_L4_FORWARD (P2); +test=latency,
        +test=murphi
    * - R6
@@ -190,9 +191,9 @@ checks are those that ``make signoff`` runs.
      - The specification gives the worst cases: 3 cycles in L1 and 8 cycles for the lookup. The RTL
        counts the requests started ahead of a walk set, not cycles, so a walk set waits up to 10
        cycles.
-     - Waits check of the pipeline model's load runs, FAULT_WALK_NO_TURN (P5); +test=murphi,
-       +test=latency. The model's walk counter counts cycles, so the 10-cycle bound is not
-       model-checked
+     - Waits check of the pipeline model's busy and starts runs, which count the turn in request
+       starts and bound a walk set's wait at 10 cycles, FAULT_WALK_NO_TURN (P5); +test=murphi,
+       +test=latency; the lookup probe's check of holds with a walk set's turn
    * - F2
      - With lk_cpl held back, a request that meets no other wait stays in L1 until the downstream
        FIFO has room for it, a wait that the interface specification did not list.
@@ -206,8 +207,11 @@ checks are those that ``make signoff`` runs.
        4 cycles.
      - low
      - The plan states the RTL's count: rows left after this cycle's write and the lookups in L3
-       and L4, at most two.
-     - Structure and waits checks of the pipeline model's short-count run (bime_pipeline_load_short)
+       and L4, at most two. As built after V2, the count also takes in the lookup in L2, and the
+       buffer has four rows.
+     - Structure and waits checks of the pipeline model's busy and starts runs (bime_pipeline_busy,
+       bime_pipeline_starts), FAULT_UNPACED; filter_bank_room_no_l4 and filter_bank_unpaced of
+       ``make bench-fails``
    * - F4
      - A request held in L1 that keeps the result of its first check follows the walk of its page
        through L2 to L4 and installs a line in the set the walk has just cleared.
@@ -249,6 +253,28 @@ checks are those that ``make signoff`` runs.
      - Reference model (NRU only in written rows); +test=collide (victims after a sharer's re-read
        and after a second sharer's read), which fails on the faulted copy
        filter_bank_nru_every_lookup of ``make bench-fails``
+   * - V2
+     - Writing requests to one bank in consecutive cycles fill its two-row write buffer, since the
+       bank has one SRAM port for reads and writes, and L1 holds the next request until a row is
+       written. A walk set that takes its turn holds it once more. At RTL freeze a lookup took up
+       to 7 cycles for room and 8 with a walk set's turn, where the requirements give five, and
+       15.4% of the lookups of +test=collide took over five.
+     - high
+     - A request of the set that its bank started in the previous cycle starts as a follow. It
+       reads nothing, takes the row of the lookup ahead and leaves its SRAM cycle to the write
+       buffer, so it needs no room. The write buffer has four rows, other requests count the lookup
+       in L2 when they check for room, and a walk set keeps two rows for requests until 4 requests
+       have started ahead of it. A lookup now takes at most 6 cycles for room and 8 with a walk
+       set's turn, and no lookup of +test=collide takes over five. The bound stays missed in a long
+       run of writing requests to other sets of one bank, because one SRAM port takes at most one
+       writing lookup every two cycles.
+     - The lookup probe's checks in ``make bench`` (a hold for room beyond 1 cycle, or beyond 3
+       with a walk set's turn, a request of the set in L2 held for room, a row pushed into four
+       full rows); the port bursts of +test=collide (one set) and +test=latency (one bank);
+       filter_bank_no_follow, filter_bank_follow_stale, filter_bank_unpaced,
+       filter_bank_room_no_l4, filter_follow_needs_room and filter_walk_turn_kept of ``make
+       bench-fails``; the pipeline model's busy and starts runs, FAULT_FOLLOW_STALE,
+       FAULT_FOLLOW_NO_ROOM_WRITE, FAULT_UNPACED and FAULT_WALK_NO_SPARE
 
 Testbench runs
 --------------
@@ -269,14 +295,16 @@ Testbench runs
    * - collide
      - Hot lines and an over-full set, a request right behind a lookup that picks its line as victim,
        evict and read own of one line behind a victim choice, the victims that NRU names after
-       lookups that change nothing, and six requests replayed one behind another on one line
+       lookups that change nothing, six requests replayed one behind another on one line, and in
+       each bank eight reads back to back to one set, each within the no-wait bound at the pins
    * - order
      - A snoop behind a completion that lk_cpl holds back, requests to a page in the cycle its
        command is taken, back-to-back recalls in two banks behind a full wait queue, and a walk
        that starts beside a sharer's own recall
    * - latency
      - Lookup latency at the pins of requests that meet no wait, against the interface
-       specification's 16 lclk cycles
+       specification's 16 lclk cycles, and in each bank eighteen reads to as many sets, six back to
+       back and then one every second cycle, each within one lclk cycle more
    * - errors
      - Bad opcodes, stray, duplicate and erroneous responses (a duplicate while its write-back waits
        for mc_wr), parity injection and the error registers, and lookups that change no field and
