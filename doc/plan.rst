@@ -567,17 +567,20 @@ into copies that share its enables, each at the middle of its part (the page buf
 become four). The gates are grouped by place, at most eight within 50 um, and each group hangs on
 a feeder buffer on the node that reaches it first. The tree builder makes the leaf trees, on
 each tap net and behind each gate, each within 30 ps of skew. Then every branch below the nodes
-(tap, gate or SRAM buffer) is measured at SS and brought up to the latest register branch of 32
-registers or more by delay buffers (BUFx2 in SLVT, LVT or RVT, about 22, 26 and 32 ps). A gate's
-pad goes ahead of the gate, and a tap's pad behind the tap buffer, where the slew is sharp. A
-branch that ends more than 5 ps past the target gets its last pad swapped to a faster Vt.
+(tap, gate or SRAM buffer) is measured at SS and brought up towards the latest register branch of
+32 registers or more by delay buffers (BUFx2 in SLVT, LVT or RVT, about 22, 26 and 32 ps). A gate's
+pad goes ahead of the gate, and a tap's pad behind the tap buffer, where the slew is sharp. Padded
+branches aim 6 ps under the latest branch and are never padded past that aim, since after routing
+they end 8 to 28 ps later than the estimate, and in run 051 copies padded 5 ps past the latest
+branch became the latest registers. A branch that ends past its aim gets its last pad swapped to a
+faster Vt.
 
 Each pair of SRAMs shares one BUFx8 in its channel, fed from a node like a tap. The balance
 pads it to 30 ps ahead of the register mean, and may leave it up to 10 ps later than that, since
 the smallest pad takes 22 ps. The SRAM views give 50 ps of hold, 55 ps with the 10% derate of a
 typical-only view, and the early clock meets most of it. After routing the register branches end
-about 18 ps later than the tree step estimates and the short SRAM branches about 14 ps, so the
-30 ps aimed at comes out at 38.8 ps at SS (run 046).
+later than the tree step estimates than the short SRAM branches do, so the 30 ps aimed at comes
+out at 41.8 ps at SS (run 053).
 
 In shift every flop runs on scan_clk, and the register port's tree, behind its clock mux, would
 end about 120 ps before the mclk registers at FF. Delay buffers behind that mux bring its
@@ -593,47 +596,48 @@ clock pin, against the budget that make check-clocks prints beside each figure:
 
    * - Segment (mclk)
      - Budget
-     - Run 046
+     - Run 053
      - Contents
    * - Controller, clock pin to the output mux
      - 75 ps
-     - 74.2 ps
+     - 71.5 ps
      - pulse gate, OR and mux
    * - Trunk, mux to root output
      - 40 ps
-     - 34.6 ps
+     - 33.3 ps
      - root, 43 um
    * - Taps, root output to the tap or gate output
      - 135 ps
-     - 177.4 ps
+     - 196.3 ps
      - node, gate feeder, pad, gate
    * - Leaf, tap output to the register
      - 80 ps
-     - 40.8 ps
+     - 21.3 ps
      - one or two levels
    * - Insertion
      - 330 ps
-     - 327.1 ps
+     - 322.5 ps
      - limit 350 ps
    * - SRAM branch, mux output to the SRAM pin
      - 215 ps
-     - 200.2 ps
+     - 196.9 ps
      - root, node, pads, BUFx8
 
-The latest register of run 046 hangs on a gate, so its taps segment holds the gate and its
-leaf segment is short. The two together are within their joint budget. lclk takes 67.4, 34.1, 98.2
-and 19.4 ps, 219.0 ps in all, against 70, 40, 70 and 60 ps (its latest register also hangs on a
-gate close to the root). In functional mode the controller costs about 32 ps less.
+The latest register of run 053 hangs on a gate, so its taps segment holds the gate and its pad,
+and its leaf segment is short. The two together take 217.6 ps against their joint 215 ps, and the
+controller and trunk leave the rest of the margin. lclk takes 64.2, 31.2, 60.8 and 49.3 ps, 205.5
+ps in all, against 70, 40, 70 and 60 ps. In functional mode the controller costs about 32 ps
+less.
 
 Skew is counted from the earliest sink to the latest, SRAM clock pins included, so the SRAM
 advance is part of it. The project keeps 20 ps of insertion and 10 ps of skew in hand at SS, so
-that an ECO or a derived outline does not reopen the tree: 330 and 70 ps. Run 046 has 327.1 ps in
-capture and 294.7 ps in functional mode, and 66.5 ps of skew, of which 39.1 ps among the registers.
-At TT and FF mclk takes 259.7 and 226.0 ps in capture, with 58.9 and 57.8 ps of skew
-(runs/clock_tree.csv). The latest branches still end 5 to 10 ps after the estimate that padded
-them, so the insertion keeps only 2.9 ps beyond the aim. The run records in runs/ give the
-attempts and what each changed, among them run 042's 87.7 ps of skew, which the check had printed
-as 66.5 ps before its count was corrected.
+that an ECO or a derived outline does not reopen the tree: 330 and 70 ps. Run 053, with the
+four-row write buffers, has 322.5 ps in capture and 290.3 ps in functional mode, and 68.2 ps of
+skew, of which 40.0 ps among the registers. At TT and FF mclk takes 256.5 and 223.8 ps in
+capture, with 64.2 and 66.0 ps of skew (runs/clock_tree.csv). The insertion keeps 7.5 ps beyond
+its aim and the skew 1.8 ps. The run records in runs/ give the attempts and what each changed,
+among them run 042's 87.7 ps of skew, which the check had printed as 66.5 ps before its count was
+corrected, and run 051's 331.5 ps, where padded branches overtook the taps after routing.
 
 Hold margin for typical-only pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,8 +647,8 @@ the registers that launch into an SRAM pin get faster, and the view does not. A 
 clock-to-output at FF is about 30% below TT, 6 to 8 ps on a 20 to 25 ps arc, and the SRAM's hold
 of 50 ps could shrink or grow by a similar share that the view does not tell. We therefore keep
 10 ps of hold slack at FF on every SRAM input pin, beyond the 10% derate. make check-sram-hold
-times func and capture at FF on the final layout and holds that margin. On the layout of run 042
-the worst is 11.3 ps, at an address pin of filter bank 0's upper SRAM, against 1.3 ps in run 021.
+times func and capture at FF on the final layout and holds that margin. On the layout of run 053
+the worst is 15.0 ps, at a write-data pin of filter bank 3's upper SRAM, against 1.3 ps in run 021.
 
 Modes and timing exceptions
 ---------------------------
