@@ -39,6 +39,7 @@ module bime_tb_regs
   command_t backlog [$];
   bit engine_on;
   int unsigned engine_limit;
+  int unsigned engine_slots;
   int unsigned popped;
   bit pop_uncertain;
   longint ack_cycles_max;
@@ -57,6 +58,7 @@ module bime_tb_regs
     ack_bound = 20000;
     engine_on = 0;
     engine_limit = 8;
+    engine_slots = 4;
     popped = 0;
     pop_uncertain = 0;
     ack_cycles_max = 0;
@@ -274,20 +276,24 @@ module bime_tb_regs
   endfunction
 
   // Commands in flight stay at eight or fewer, so a MIG_DST write waiting for queue space can never
-  // hold up the MIG_CPL reads that free that space.
+  // hold up the MIG_CPL reads that free that space. A command goes ahead of a completion read while
+  // the engine holds no more commands than slots. Three accesses a page leave the shared port little
+  // margin over the page rate, and other reads on it (STATUS) would otherwise let the slots run dry.
   initial begin
     command_t command;
     int unsigned serial;
     bit got;
+    bit ready;
     forever begin
       @(posedge cfg_clk);
       if (!engine_on || cfg_rst_n !== 1'b1)
         continue;
-      if (completed_sources.size() > 0) begin
-        pop_completion(got);
-      end else if (backlog.size() > 0 && engine_load() < engine_limit) begin
+      ready = backlog.size() > 0 && engine_load() < engine_limit;
+      if (ready && (completed_sources.size() == 0 || migrations.size() <= engine_slots)) begin
         command = backlog.pop_front();
         migrate(command.source, command.frame, serial);
+      end else if (completed_sources.size() > 0) begin
+        pop_completion(got);
       end
     end
   end
