@@ -220,7 +220,7 @@ functional wait, since its time follows the event it waits for. Credit waits, a 
 finds the downstream FIFO full and the downstream FIFO's admission rule stay in the lookup's time.
 The probe also fails a run on a hold over the bounds above, on a follow held for room and on a
 push into a full write buffer. The figures below come from ``make bench`` with seed 1 at commit
-3da72ca (RTL of c711a84, TRACKER_DEPTH 16).
+b6e92f9 (RTL of c711a84, TRACKER_DEPTH 16).
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +233,11 @@ push into a full write buffer. The figures below come from ``make bench`` with s
      - Functional waits
      - What held the lookups over 5 (one lookup can meet several)
    * - workload
-     - 610
-     - 6
-     - 0.16%
-     - 130
-     - Write buffer room, 1
+     - 598
+     - 5
+     - 0.00%
+     - 107
+     -
    * - collide
      - 928
      - 5
@@ -322,10 +322,13 @@ adopted rules give the tightest bound, 6 cycles, in every run without a walk set
 is the larger share of 6-cycle lookups in runs that stay at the bank's limit (murphi), and 2,176
 flops of buffer rows with their muxes, about 11,000 cells.
 
-The workload run fails at seeds 12 to 15 on its check that STATUS shows four busy slots in the
-steady state, with the rules of RTL freeze and with the adopted ones alike (``make lookup-sweep``
-variants, run by hand at those seeds). The cause has not been found. Seed 1, which sign-off runs,
-passes.
+The workload run failed at seeds 12 to 15 on its check that STATUS shows four busy slots in the
+steady state, with the rules of RTL freeze and with the adopted ones alike, and copied a page in
+173 cycles there. The testbench's register agent sent the next command only after reading the last
+completion, so no command waited behind the four slots, and the check's own STATUS reads then
+slowed the agent further. The agent now keeps a command queued (b6e92f9), and every seed from 1 to
+16 passes, with 128 cycles a page except 129 at seeds 8 and 9, where a host write-back delays the
+last remap of the measured span (pending row page-copy-seeds).
 
 L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
 bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.

@@ -66,13 +66,17 @@ freeze. The adopted rules hold every run to 6 cycles where no walk set takes a t
 8-cycle case only where a walk set's read and write fall on one request (murphi). The price is a
 larger share of 6-cycle lookups in runs that stay at the bank's limit, and about 11,000 cells.
 
-With the adopted RTL and the new testbench, ``make bench`` (seed 1, commit 3da72ca) gives:
+With the adopted RTL and the new testbench, ``make bench`` (seed 1, commit 3da72ca) gave:
 
 ::
 
     workload: lookup_count 610, lookup_cycles_max 6, lookup_over_5_percent 0.16
     collide:  lookup_count 928, lookup_cycles_max 5, lookup_over_5_percent 0.00
     lookup: L1 held a request at most 1 cycles for write-buffer room alone and 3 with a walk set's turn
+
+After the register agent's fix (b6e92f9, below) the host traffic at seed 1 differs, and the
+workload gives lookup_count 598, lookup_cycles_max 5, lookup_over_5_percent 0.00; the other runs'
+lookup figures are unchanged.
 
 The new checks were each seen to fail once (make bench-fails): no follows (caught at the ports in
 collide), the unpaced count (probe, latency), a follow that reads the SRAM (reference model), a room
@@ -84,6 +88,7 @@ Not met and not found:
 
 - The five-cycle bound stays missed for runs of writing requests to other sets of one bank: 6
   cycles, and 8 with a walk set's turn. It stands in signoff/pending as lookup-latency.
-- The workload run fails at seeds 12 to 15 on its check that STATUS shows four busy slots, with the
-  rules of RTL freeze and the adopted ones alike. Seeds 1 to 11 and 16 pass. The cause was not
-  looked for in this run.
+- The workload run failed at seeds 12 to 15 on its check that STATUS shows four busy slots, with
+  the rules of RTL freeze and the adopted ones alike (173 cycles a page). The cause was in the
+  testbench: its register agent let no command wait behind the four slots. Fixed in b6e92f9; seeds 1
+  to 16 pass, with 129 cycles a page at seeds 8 and 9 (pending row page-copy-seeds).
