@@ -1437,6 +1437,21 @@ module bime_tb;
     release_all();
   endtask
 
+  // Six reads that allocate in as many sets of one bank, back to back, then six more that allocate
+  // in the set of the sixth. The sixth waits one cycle for write-buffer room. Each of the rest
+  // starts right behind the lookup of its own set as a follow, which is never held for room, so it
+  // takes no longer than the sixth. Held instead, each would wait one cycle more than the one before.
+  task automatic follow_burst(int bank);
+    line_t lines [$];
+    int offsets [$];
+    for (int index = 0; index < 12; index++) begin
+      lines.push_back(set_line(bank, 8'h80 + 3 * (index < 6 ? index : 5), 24'hD00 + 32 * bank + index));
+      offsets.push_back(index);
+    end
+    timed_reads(lines, offsets, lookup_bound + 1, $sformatf("follows behind a writing burst in bank %0d", bank));
+    release_all();
+  endtask
+
   // lookup latency of requests that meet no recall, migration or older request (review R5)
   task automatic run_latency();
     longint mean_tenths;
@@ -1469,6 +1484,8 @@ module bime_tb;
 
     for (int bank = 0; bank < 4; bank++)
       bank_burst(bank);
+    for (int bank = 0; bank < 4; bank++)
+      follow_burst(bank);
   endtask
 
   // error cases and the error registers
@@ -1591,6 +1608,8 @@ module bime_tb;
 
     for (int bank = 0; bank < 4; bank++)
       unchanged_rows(bank);
+    for (int bank = 0; bank < 4; bank++)
+      repaired_row_follows(bank);
 
     // cfg_clk cycles from reg_req to reg_ack of the accesses answered on the mclk side
     $display("errors: %0d register accesses answered on the mclk side", u_regs.ack_cycles_count);
@@ -1627,6 +1646,37 @@ module bime_tb;
     expect_parity++;
     take_line(0, lines[injected], 0);
     check_counter(REG_ERR_PARITY, expect_parity, $sformatf("ERR_PARITY after a row write in bank %0d", bank));
+  endtask
+
+  // An evict that repairs an injected entry, then seven evicts of its set that change nothing, back
+  // to back. These follow, so each must take the parity flags of the repaired row from the lookup
+  // ahead. From the third on the buffer has already written the row to the SRAM, whose output still
+  // holds the row read before the repair, so flags taken from there count the injected error again.
+  task automatic repaired_row_follows(int bank);
+    line_t lines [8];
+    int injected;
+    int unsigned serials [$];
+    longint start;
+    injected = (5 * bank + 2) % 8;
+    for (int way = 0; way < 8; way++) begin
+      lines[way] = set_line(bank, 8'hC4 + bank, 24'hB00 + way);
+      take_line(0, lines[way], 0);
+    end
+    u_regs.write(REG_INJECT, 1);
+    take_line(1, lines[injected], 0);
+    u_regs.expect_read(REG_INJECT, 0, "INJECT after the filter write");
+
+    start = lclk_cycle + 2;
+    serials.push_back(host_evict(1, lines[injected]));
+    send_queue[send_queue.size() - 1].send_cycle = start;
+    for (int index = 1; index < 8; index++) begin
+      serials.push_back(host_evict(3, lines[(injected + index) % 8]));
+      send_queue[send_queue.size() - 1].send_cycle = start + index;
+    end
+    wait_requests(serials, $sformatf("evicts behind a repair in bank %0d", bank));
+    expect_parity++;
+    expect_flags[0] = 1;
+    check_counter(REG_ERR_PARITY, expect_parity, $sformatf("ERR_PARITY after evicts that follow a repair in bank %0d", bank));
   endtask
 
   // eviction data crossing a migration (review S1)
