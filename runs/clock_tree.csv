@@ -1,13 +1,13 @@
 clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,controller_ps,trunk_ps,taps_ps,leaf_ps,sram_branch_ps,verdict
-mclk,func,SS,12718,20,294.7,66.5,39.1,275.0,38.8,22.1,41.9,34.6,177.4,40.8,200.2,pass
-lclk,func,SS,1906,4,187.3,46.7,21.9,176.8,35.2,19.8,35.6,34.1,98.2,19.4,107.1,pass
-mclk,func,TT,12718,20,235.1,58.9,36.8,215.3,32.1,14.7,28.7,25.7,139.5,41.3,161.5,pass
-lclk,func,TT,1906,4,139.8,35.6,14.7,133.7,28.4,13.2,24.7,25.1,74.9,15.0,81.8,pass
-mclk,func,FF,12718,20,205.7,57.8,37.6,184.4,29.6,10.8,21.3,21.2,127.8,35.5,142.1,pass
-lclk,func,FF,1906,4,116.6,32.2,12.6,111.0,25.5,9.8,18.6,20.6,44.8,32.6,68.1,pass
-mclk,capture,SS,12718,20,327.1,66.5,39.1,307.3,38.8,22.1,74.2,34.6,177.4,40.8,200.2,pass
-lclk,capture,SS,1906,4,219.0,46.7,21.9,208.5,35.2,19.8,67.4,34.1,98.2,19.4,107.1,pass
-mclk,capture,TT,12718,20,259.7,58.9,36.8,239.9,32.1,14.7,53.2,25.7,139.5,41.3,161.5,pass
-lclk,capture,TT,1906,4,163.9,35.6,14.7,157.8,28.4,13.2,48.8,25.1,74.9,15.0,81.8,pass
-mclk,capture,FF,12718,20,226.0,57.8,37.6,204.7,29.6,10.8,41.6,21.2,127.8,35.5,142.1,pass
-lclk,capture,FF,1906,4,136.6,32.2,12.6,131.0,25.5,9.8,38.6,20.6,44.8,32.6,68.1,pass
+mclk,func,SS,14910,20,290.3,68.2,40.0,268.3,41.8,22.1,39.4,33.3,196.3,21.3,196.9,pass
+lclk,func,SS,1906,4,173.7,42.0,32.2,157.5,24.5,20.2,32.4,31.2,60.8,49.3,102.0,pass
+mclk,func,TT,14910,20,232.1,64.2,38.0,210.9,35.7,14.6,27.1,24.6,139.7,40.8,160.1,pass
+lclk,func,TT,1906,4,132.3,35.0,25.8,119.4,20.9,13.4,22.7,22.8,48.2,38.6,77.3,pass
+mclk,func,FF,14910,20,203.6,66.0,38.8,181.2,33.5,10.8,20.2,20.2,128.4,34.8,141.1,pass
+lclk,func,FF,1906,4,110.7,31.9,22.4,99.7,19.5,9.9,17.3,18.7,41.7,33.0,64.3,pass
+mclk,capture,SS,14910,20,322.5,68.2,40.0,300.4,41.8,22.1,71.5,33.3,196.3,21.3,196.9,pass
+lclk,capture,SS,1906,4,205.5,42.0,32.2,189.2,24.5,20.2,64.2,31.2,60.8,49.3,102.0,pass
+mclk,capture,TT,14910,20,256.5,64.2,38.0,235.3,35.7,14.6,51.5,24.6,139.7,40.8,160.1,pass
+lclk,capture,TT,1906,4,156.5,35.0,25.8,143.6,20.9,13.4,46.9,22.8,48.2,38.6,77.3,pass
+mclk,capture,FF,14910,20,223.8,66.0,38.8,201.4,33.5,10.8,40.4,20.2,128.4,34.8,141.1,pass
+lclk,capture,FF,1906,4,130.8,31.9,22.4,119.8,19.5,9.9,37.4,18.7,41.7,33.0,64.3,pass

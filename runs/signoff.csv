@@ -1,5 +1,5 @@
 name,figure,value
-bime,bench_cached_page_cycles_bank0_s32,1310
+bime,bench_cached_page_cycles_bank0_s32,1311
 bime,bench_cached_page_cycles_dirty_s64,2426
 bime,bench_cached_page_cycles_s128,4436
 bime,bench_cached_page_cycles_s32,1317
@@ -19,16 +19,16 @@ bime,bench_snoops_outstanding_max_s128,16
 bime,bench_snoops_outstanding_max_s32,16
 bime,bench_snoops_outstanding_max_s64,16
 bime,bench_uncached_page_cycles,248
-bime,cell_area_um2,11180.3
+bime,cell_area_um2,13045.4
 bime,core_area_um2,50117.9
 bime,die_area_um2,52124.1
-bime,excepted_endpoints,12124
+bime,excepted_endpoints,12168
 bime,exceptions,35
-bime,hold_slack_ns,0.002613
+bime,hold_slack_ns,0.003985
 bime,max_delays_ns,17
 bime,period_ns,1
-bime,power_mw,161.176
-bime,setup_slack_ns,0.044451
-bime,synth_cells,57513
-bime,timed_endpoints,111434
-bime,wire_length_um,617926
+bime,power_mw,164.833
+bime,setup_slack_ns,0.058618
+bime,synth_cells,68606
+bime,timed_endpoints,126652
+bime,wire_length_um,707447
