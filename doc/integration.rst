@@ -7,14 +7,14 @@ from the chip's bump array, and the south-east corner is left free for the die's
 thermal monitor. mclk and lclk come from the chip's PLLs at 1.0 GHz and each passes an on-chip
 clock controller before its tree. What is seen at the ports and registers is specified in the
 interface specification, and the test sequence is described in the test notes. Figures marked
-"run 046" are read from the routed layout of run 046 at the frozen outline. Figures marked
-"run 048" come from run 048, the whole sign-off by make signoff from a clean checkout, which
+"run 053" are read from the routed layout of run 053 at the frozen outline. Figures marked
+"run 054" come from run 054, the whole sign-off by make signoff from a clean checkout, which
 rebuilt exactly that layout.
 
 Outline and pins
 ----------------
 
-The die of run 046 is 287.28 x 181.44 um (52,124 um2), the frozen outline, and the core is inset
+The die of run 053 is 287.28 x 181.44 um (52,124 um2), the frozen outline, and the core is inset
 by 2.16 um on every side to 282.96 x 177.12 um. Positions are in um from the die's south-west
 corner, along the edge. Pins on M5 and M7 alternate along the south and north edges, and pins on
 M4 and M6 along the west edge. A pin shape is 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.070 um
@@ -27,7 +27,7 @@ on M6 and M7. The east edge carries no pins.
    * - Edge
      - Pins
      - Layers
-     - Position (run 046)
+     - Position (run 053)
      - Count
    * - south
      - mc_rd_data_ready, mc_rd_data_valid, mc_rd_req_*, mc_remap_*
@@ -81,11 +81,11 @@ on M6 and M7. The east edge carries no pins.
      -
      - 1,621
 
-The pin positions are read from the final DEF of run 046 (6_final.def), where every signal pin has
-the same layer, shape and place as in runs 038 and 042, and flow/pins.tcl places them. Every port
-bit has an input or output buffer between its pin and its logic, which sign-off's port buffer check
-confirmed in run 048. The clock pins mclk and lclk sit at the middle of their edges, each with its
-clock controller right behind it.
+The pin positions are read from the final DEF of run 053 (6_final.def), where every signal pin has
+the same layer, shape and place as in runs 038, 042 and 046, and flow/pins.tcl places them. Every
+port bit has an input or output buffer between its pin and its logic, which sign-off's port buffer
+check confirmed in run 054. The clock pins mclk and lclk sit at the middle of their edges, each with
+its clock controller right behind it.
 
 Supplies
 --------
@@ -100,7 +100,7 @@ the M9 straps are the supply pins of the abstract.
    * - Layer
      - Net
      - Straps
-     - Place (run 046)
+     - Place (run 053)
    * - M9
      - VDD
      - 34, vertical
@@ -122,11 +122,11 @@ the M9 straps are the supply pins of the abstract.
 The chip feeds the block from the bump array that the plan gives under Power grid and IR drop:
 VDD and VSS bumps on M9, each net on a 40 um grid of 7 by 4 bumps centred on the die, the VSS grid
 offset by 20 um in x and y, each bump a 16 um pad centred on an M9 strap of its own net. For the
-die of run 046 the VDD bump centres are at x = 13.64 + 40i and y = 20.72 + 40j, and the VSS bump
+die of run 053 the VDD bump centres are at x = 13.64 + 40i and y = 20.72 + 40j, and the VSS bump
 centres at x = 33.64 + 40i and y = 40.72 + 40j (i from 0 to 6, j from 0 to 3), as
 scripts/bump_sources.py gives them. Sign-off feeds each bump at 27 points on its strap.
 
-Every one of the 56 bumps sits on a strap of its own net in run 046, because the M9 mesh now
+Every one of the 56 bumps sits on a strap of its own net in run 053, because the M9 mesh now
 starts with a pair at x = 9.64 (VSS) and 13.64 (VDD), within 8 um of the core edge. That includes
 the west column of seven VDD bumps at x = 13.64, which had no strap under it in run 038, whose mesh
 started one pitch further east.
@@ -135,27 +135,28 @@ started one pitch further east.
    :header-rows: 1
    :widths: 50 30 20
 
-   * - Item (run 048)
+   * - Item (run 054)
      - Value
      - Source
    * - Power of the workload run, func, TT (estimate)
-     - 161.2 mW, of it 137.2 mW in the macros
+     - 164.8 mW, of it 137.1 mW in the macros
      - sign-off power
    * - Current per rail at 0.7 V (estimate)
-     - 230 mA
+     - 235 mA
      - from the power
    * - Average current per bump, 28 bumps a net (estimate)
-     - 8.2 mA
+     - 8.4 mA
      - from the power
    * - Static IR drop, VDD
-     - 1.57% (11.0 mV), at u_dirty1
+     - 1.58% (11.1 mV), at u_dirty1
      - sign-off ir
    * - Static IR drop, VSS
-     - 1.59% (11.1 mV), at u_dirty0
+     - 1.61% (11.3 mV), at a cell between filter bank 2's SRAMs (_075884_)
      - sign-off ir
 
-These power, current and IR figures come from the whole sign-off of run 048. Against run 021 the
-power is 2.4 mW higher, and the worst drop has moved from VDD to VSS.
+These power, current and IR figures come from the whole sign-off of run 054. Against run 048 the
+power is 3.6 mW higher, all of it outside the macros, and the worst drop is still on VSS, where it
+has moved from u_dirty0 into the filter bank logic.
 
 The block takes the whole 2% static drop budget of the specification, measured from ideal
 supplies at the bumps, so the chip's own drop up to the block's M9 must be allowed for on top of
@@ -165,7 +166,7 @@ Monitor keep-out
 ----------------
 
 A 30 x 30 um keep-out at the south-east corner of the die (x = 257.28 to 287.28, y = 0 to 30 in
-run 046) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
+run 053) is left to the die's voltage and thermal monitor. It holds no cells of the block, no pins
 lie along it, and the block routes no signal through it: a placement blockage and routing
 blockages on M1 to M7 cover it. Only the block's M8 and M9 supply straps cross it. The monitor may
 use M1 to M7 inside the keep-out, and its wires reach it across the die's south or east edge,
@@ -205,8 +206,8 @@ The three functional clocks are asynchronous to each other. Each controller has 
 PLL clock, scan_clk, scan_en and test_mode) and one output, the root of its tree. With test_mode
 low it passes the PLL clock through its output mux. Each controller is fenced into a box of
 12.96 x 4.32 um at the middle of its edge, right behind its clock pin (x = 137.16 to 150.12 um,
-at the south edge for u_occ_mclk and the north edge for u_occ_lclk). In run 046 the pin's wire to
-the controller is 11.9 um long for mclk and 13.0 um for lclk. It drives only the output mux, the
+at the south edge for u_occ_mclk and the north edge for u_occ_lclk). In run 053 the pin's wire to
+the controller is 13.8 um long for mclk and 13.7 um for lclk. It drives only the output mux, the
 pulse gate and a BUFx4f that clocks the controller's own flops. The test notes give the cells'
 positions. Below the controller each fast clock runs as a multi-tap H-tree: a trunk to a root,
 four nodes over the register quadrants (mclk only), taps at the register clusters and leaf trees
@@ -233,113 +234,117 @@ project aims at 330 ps and 70 ps at SS to keep 20 ps and 10 ps in hand for an EC
    * - mclk
      - func
      - SS
-     - 294.7
-     - 66.5
-     - 275.0
-     - 38.8
+     - 290.3
+     - 68.2
+     - 268.3
+     - 41.8
      - pass
    * - mclk
      - func
      - TT
-     - 235.1
-     - 58.9
-     - 215.3
-     - 32.1
+     - 232.1
+     - 64.2
+     - 210.9
+     - 35.7
      - pass
    * - mclk
      - func
      - FF
-     - 205.7
-     - 57.8
-     - 184.4
-     - 29.6
+     - 203.6
+     - 66.0
+     - 181.2
+     - 33.5
      - pass
    * - mclk
      - capture
      - SS
-     - 327.1
-     - 66.5
-     - 307.3
-     - 38.8
+     - 322.5
+     - 68.2
+     - 300.4
+     - 41.8
      - pass
    * - mclk
      - capture
      - TT
-     - 259.7
-     - 58.9
-     - 239.9
-     - 32.1
+     - 256.5
+     - 64.2
+     - 235.3
+     - 35.7
      - pass
    * - mclk
      - capture
      - FF
-     - 226.0
-     - 57.8
-     - 204.7
-     - 29.6
+     - 223.8
+     - 66.0
+     - 201.4
+     - 33.5
      - pass
    * - lclk
      - func
      - SS
-     - 187.3
-     - 46.7
-     - 176.8
-     - 35.2
+     - 173.7
+     - 42.0
+     - 157.5
+     - 24.5
      - pass
    * - lclk
      - func
      - TT
-     - 139.8
-     - 35.6
-     - 133.7
-     - 28.4
+     - 132.3
+     - 35.0
+     - 119.4
+     - 20.9
      - pass
    * - lclk
      - func
      - FF
-     - 116.6
-     - 32.2
-     - 111.0
-     - 25.5
+     - 110.7
+     - 31.9
+     - 99.7
+     - 19.5
      - pass
    * - lclk
      - capture
      - SS
-     - 219.0
-     - 46.7
-     - 208.5
-     - 35.2
+     - 205.5
+     - 42.0
+     - 189.2
+     - 24.5
      - pass
    * - lclk
      - capture
      - TT
-     - 163.9
-     - 35.6
-     - 157.8
-     - 28.4
+     - 156.5
+     - 35.0
+     - 143.6
+     - 20.9
      - pass
    * - lclk
      - capture
      - FF
-     - 136.6
-     - 32.2
-     - 131.0
-     - 25.5
+     - 130.8
+     - 31.9
+     - 119.8
+     - 19.5
      - pass
 
 These are the figures of the clock check (scripts/check_clocks.tcl, which make check-clocks runs) on
-the routed layout and extraction of run 046, kept in runs/clock_tree.csv with the delay of each tree
-segment. The mclk tree reaches 12,718 registers and 20 SRAM clock pins, the lclk tree 1,906
-registers and 4. In shift the PLL clocks reach only the controllers' own flops. Every figure is
-within the limits and the aims. mclk in capture at SS takes 327.1 ps, 2.9 ps below the 330 ps aim,
-with 66.5 ps of skew, of which 39.1 ps among the registers. Skew runs from the earliest sink to the
-latest, and in both trees the earliest sinks are SRAM clock pins, so the SRAM advance is part of it.
-The check of run 042 took the clock pin's arrival off the latest sink but not off the earliest, so
-it printed skew and SRAM advance about 21 ps short at SS. Counted the same way, run 042 had 87.7 ps
-of mclk skew and 46.8 ps of lclk skew at SS, where run 046 has 66.5 and 46.7 ps. Against run 042 the
-mclk insertion is 12.6 to 12.8 ps shorter at SS, 3.5 ps at TT and 0.7 ps at FF, and the lclk
-insertion is 1.1 to 1.4 ps longer. The controller takes about 32 ps more in capture than in func,
-since the capture path runs through the pulse gate and the OR.
+the routed layout and extraction of run 053, which run 054 keeps in runs/clock_tree.csv with the
+delay of each tree segment. The mclk tree reaches 14,910 registers and 20 SRAM clock pins, the lclk
+tree 1,906 registers and 4. In shift the PLL clocks reach only the controllers' own flops. Every
+figure is within the limits and the aims. mclk in capture at SS takes 322.5 ps, 7.5 ps below the
+330 ps aim, with 68.2 ps of skew, 1.8 ps below the 70 ps aim, of which 40.0 ps among the registers.
+Skew runs from the earliest sink to the latest, and in both trees the earliest sinks are SRAM clock
+pins, so the SRAM advance is part of it. The check of run 042 took the clock pin's arrival off the
+latest sink but not off the earliest, so it printed skew and SRAM advance about 21 ps short at SS.
+Counted the same way, run 042 had 87.7 ps of mclk skew and 46.8 ps of lclk skew at SS.
+
+Against run 046 the mclk tree has 2,192 more registers, those of the four-row write buffers, and the
+balance now pads register branches to 6 ps under the latest branch and never past it. The mclk
+insertion is 4.4 to 4.6 ps shorter at SS, 3.0 to 3.2 ps at TT and 2.1 to 2.2 ps at FF, and its skew
+is 1.7 ps larger at SS and 5.3 and 8.2 ps larger at TT and FF. The lclk insertion is 13.5 to 13.6 ps
+shorter at SS and its skew 4.7 ps smaller. The controller takes about 32 ps more in capture than in
+func, since the capture path runs through the pulse gate and the OR.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
@@ -387,8 +392,10 @@ Port timing
 -----------
 
 Each port is timed against one clock with an outside delay counted from the mean arrival of that
-clock at the block's registers. Port registers are held within 30 ps of that mean (at most 29.8 ps
-in run 048, on scan_clk in shift at SS, and 19.5 ps on mclk and lclk). Every input is driven by a
+clock at the block's registers. Port registers are held within 30 ps of that mean on mclk, lclk and
+cfg_clk (at most 19.6 ps in run 054, on mclk at FF). In shift every chain flop is a port register of
+scan_clk, and there they spread up to 45.8 ps at SS in run 054, the register port's flops behind the
+cfg_clk mux being the latest. Sign-off bounds that spread at 500 ps. Every input is driven by a
 BUFx2 (RVT) in the constraints and every output loads 4 fF.
 
 .. list-table::
@@ -426,7 +433,7 @@ Inside is the period less the outside delay and the setup uncertainty (30 ps on 
 the functional ports to 4 ns in shift, scan_in and scan_out to 1 ns in func and capture, and the
 register port to 2 ns in capture, none of them with a hold check. The reset pins are bounded to
 1 ns in every mode, also without a hold check, and test_mode is a static pin. Sign-off met setup
-and hold on every port path in every mode and corner of run 048.
+and hold on every port path in every mode and corner of run 054.
 
 The mean clock arrival at the block's registers, from the clock pin, is the reference of the
 outside delays. The chip balances its own launching and capturing registers against it.
@@ -442,45 +449,45 @@ outside delays. The chip balances its own launching and capturing registers agai
      - FF (ps)
    * - mclk
      - func
-     - 275.6
-     - 214.2
-     - 182.4
+     - 269.5
+     - 210.3
+     - 179.7
    * - lclk
      - func
-     - 179.6
-     - 134.7
-     - 111.2
+     - 161.3
+     - 121.4
+     - 100.6
    * - cfg_clk
      - func
-     - 241.3
-     - 170.7
-     - 132.0
+     - 249.7
+     - 176.2
+     - 135.0
    * - mclk
      - capture
-     - 305.3
-     - 236.7
-     - 200.9
+     - 299.1
+     - 232.7
+     - 198.2
    * - lclk
      - capture
-     - 208.8
-     - 156.9
-     - 129.5
+     - 190.5
+     - 143.5
+     - 118.9
    * - scan_clk
      - shift
-     - 370.9
-     - 290.3
-     - 247.9
+     - 385.7
+     - 300.6
+     - 255.6
    * - scan_clk
      - capture
-     - 399.6
-     - 298.7
-     - 243.8
+     - 430.8
+     - 319.5
+     - 258.2
 
-These are sign-off's clock arrival figures of run 048 (build/signoff/full/report.json, which make
+These are sign-off's clock arrival figures of run 054 (build/signoff/full/report.json, which make
 signoff writes), the mean over each clock's port registers. They are within 4 ps of the mean
-register arrival of the clock check. Against run 021 lclk arrives about 90 ps earlier, since its
-controller now sits at its pin, and cfg_clk about 60 ps later at SS, since the register port's tree
-now carries the delay buffers that bring it to the mclk registers in shift.
+register arrival of the clock check. Against run 021 lclk arrives about 90 to 110 ps earlier, since
+its controller now sits at its pin, and cfg_clk about 70 ps later at SS, since the register port's
+tree now carries the delay buffers that bring it to the mclk registers in shift.
 
 Resets
 ------
@@ -517,8 +524,8 @@ Scan
 ----
 
 Every flop of the block except the synchronizers, the reset synchronizers and the two controllers'
-own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0], 1,848 or 1,849 elements a
-chain in run 046. The chains are stitched by location after the first global placement and are
+own flops is on one of eight chains from scan_in[7:0] to scan_out[7:0], 2,122 or 2,123 elements a
+chain in run 053. The chains are stitched by location after the first global placement and are
 within 10% of each other in length. ASAP7's scan flop has only an inverted output, so a bit is
 inverted at every flop it passes, and a chain of odd length inverts. Flops with an asynchronous
 reset have a scan mux in front of a plain flop, because no ASAP7 scan flop has a reset pin. Where
@@ -526,9 +533,9 @@ a chain passes from one clock tree to another it goes through a lockup latch. Th
 simulation (make scan-sim) takes each chain's inversion from the stitched netlist, and the chain
 record of the layout gives each chain's order and length.
 
-Each of the 113 functional clock gates of the layout (the RTL's 45 and their copies) takes scan_en
-on its test enable through two BUFx2 (RVT) delay buffers placed beside it, 226 cells in run 046.
-They add about 30 ps at FF (27 to 39 ps in run 046) for the gates' hold check in shift. Nothing
+Each of the 86 functional clock gates of the layout (the RTL's 45 and their copies) takes scan_en
+on its test enable through two BUFx2 (RVT) delay buffers placed beside it, 172 cells in run 053.
+They add about 30 ps at FF (29 to 39 ps in run 053) for the gates' hold check in shift. Nothing
 changes at the pins, so the tester's scan_en timing is the one given under Port timing.
 
 Views and constraints for each mode
@@ -590,7 +597,7 @@ Figures that are estimates
   per-macro figures state.
 - IR drop, which rests on that power and on ideal supplies at the bumps.
 - SRAM timing at SS and FF, and with it the hold margin at FF into the filter SRAMs' write-data
-  pins (12.9 ps in run 046, by make check-sram-hold), which rests on typical-only views with the
+  pins (15.0 ps in run 053, by make check-sram-hold), which rests on typical-only views with the
   10% derate.
 - Every layout figure here (pin positions, straps, bump centres, controller placement, insertion
-  and skew). They are measured on run 046 and change with any later layout.
+  and skew). They are measured on run 053 and change with any later layout.
