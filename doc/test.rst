@@ -6,9 +6,9 @@ shifts on scan_clk, and two on-chip clock controllers, u_occ_mclk and u_occ_lclk
 bime_occ), turn the fall of scan_en into exactly two pulses of their PLL clock, one PLL period
 apart, so that each clock domain is captured at speed. The register port, which runs on cfg_clk in
 functional use, is switched to scan_clk by its own clock mux and captures on scan_clk. Layout
-figures here are from run 046. The netlist simulations and the sign-off timing quoted here are
-those of run 048, the whole sign-off of that layout (make signoff, which rebuilt it exactly), and
-only the fault runs of the controller testbench are still those of run 021.
+figures here are from run 053. The netlist simulations and the sign-off timing quoted here are
+those of run 054, the whole sign-off of that layout (make signoff, which rebuilt it exactly), and
+the fault runs of the controller testbench were made on the netlist of run 053.
 
 Clock controllers
 -----------------
@@ -42,7 +42,7 @@ hands the tree either that clock, scan_clk during shift, or the two capture puls
      - test_mode pin
    * - clk_out
      - out
-     - Root of the mclk tree (12,718 registers and 20 SRAM clock pins)
+     - Root of the mclk tree (14,910 registers and 20 SRAM clock pins)
      - Root of the lclk tree (1,906 registers and 4 SRAM write clocks)
 
 Inside, scan_en is synchronized to the PLL clock by two flops (u_scan_en_sync). A 4-bit counter
@@ -64,22 +64,22 @@ on a BUFx4f of their own (clock_controller_mclk, clock_controller_lclk) just out
    :widths: 16 30 54
 
    * - Instance
-     - Clock pin (run 046)
-     - Controller cells (run 046)
+     - Clock pin (run 053)
+     - Controller cells (run 053)
    * - u_occ_mclk
      - mclk, M7, x = 143.632 um on the south edge
-     - x = 145.04 to 150.12 um, y = 4.32 to 6.48 um, in the box x = 137.16 to 150.12 um,
-       y = 2.16 to 6.48 um, with 11.9 um of wire from the pin to the mux, the pulse gate and the
+     - x = 146.50 to 150.12 um, y = 4.05 to 6.48 um, in the box x = 137.16 to 150.12 um,
+       y = 2.16 to 6.48 um, with 13.8 um of wire from the pin to the mux, the pulse gate and the
        BUFx4f
    * - u_occ_lclk
      - lclk, M7, x = 143.632 um on the north edge
-     - x = 145.80 to 150.12 um, y = 175.23 to 178.47 um, in the box x = 137.16 to 150.12 um,
-       y = 174.96 to 179.28 um, with 13.0 um of wire from the pin to the mux, the pulse gate and
+     - x = 145.75 to 150.12 um, y = 174.96 to 176.85 um, in the box x = 137.16 to 150.12 um,
+       y = 174.96 to 179.28 um, with 13.7 um of wire from the pin to the mux, the pulse gate and
        the BUFx4f
 
 The test pins are on the west edge on M4 and M6: scan_en at y = 22.5 um, scan_in[7:0] from 23.1
 to 27.6 um, scan_out[7:0] from 28.3 to 32.8 um, test_mode at 33.4 um and scan_clk at 34.1 um
-(run 046, unchanged since run 038). Their wires to the controllers are timed as scan_clk paths.
+(run 053, unchanged since run 038). Their wires to the controllers are timed as scan_clk paths.
 
 Modes
 -----
@@ -117,9 +117,9 @@ test_mode is static through a whole test. scan_en then chooses between shift and
        rising scan_clk edge
 
 Every functional clock gate takes scan_en on its test enable, so in shift every gated register gets
-scan_clk. In capture the gates follow their functional enables. In the layout each of the 113 gates
+scan_clk. In capture the gates follow their functional enables. In the layout each of the 86 gates
 (the RTL's 45 and their copies) reads scan_en through two BUFx2 (RVT) delay buffers of its own
-placed beside it, 226 cells in run 046. They add about 30 ps at FF to scan_en at each gate, which
+placed beside it, 172 cells in run 053. They add about 30 ps at FF to scan_en at each gate, which
 the gate's hold check on its test enable needs in shift, because the gate's clock arrives late
 through the tree. The delay is inside the block only, so the tester's scan_en timing below is
 unchanged.
@@ -159,8 +159,8 @@ The shift timing that the constraints give the test pins is what the tester must
    * - Functional inputs
      - held steady, functional outputs ignored
 
-The outside delays count from the mean arrival of scan_clk at the block's scan registers (371 ps
-after the scan_clk pin at SS in run 048).
+The outside delays count from the mean arrival of scan_clk at the block's scan registers (386 ps
+after the scan_clk pin at SS in run 054).
 
 Capture
 -------
@@ -273,10 +273,11 @@ functional cycles. Its checks are these.
      - High and low for at least half a PLL period (500 ps)
 
 Seed 1 gives 44 captures with the first pulse on PLL edge 11 every time and no error, on the RTL and
-on both controllers of the run 046 netlist in run 048. ``make occ-sim-netlist-fails`` puts two
+on both controllers of the run 053 netlist in run 054. ``make occ-sim-netlist-fails`` puts two
 faults into copies of each netlist controller, the pulse gate opened by scan_en and the OR turned
-into an AND. On the netlist of run 021 they gave 4,444 errors (3,174 of them PLL pulses during
-shift) and 713 errors (625 of them missing scan pulses). Both runs fail, as they must.
+into an AND. On both controllers of the run 053 netlist they give 4,444 errors (3,174 of them PLL
+pulses during shift) and 713 errors (625 of them missing scan pulses), as on the netlist of run
+021. Every one of these runs fails, as it must.
 
 The simulation leaves out cell and wire delays (the netlist runs are in zero delay and the timing
 is left to the sign-off timing of each mode), metastability in the synchronizer, a PLL slower than
@@ -287,7 +288,7 @@ Scan chains
 
 Eight chains run from scan_in[7:0] to scan_out[7:0]. They are stitched by location after the first
 global placement and are within 10% of each other in length. Every element has an inverted output:
-ASAP7's scan flop (SDFH) has only QN, and each of the 1,332 chain flops with an asynchronous reset
+ASAP7's scan flop (SDFH) has only QN, and each of the 1,348 chain flops with an asynchronous reset
 is a plain DFFASRHQN behind a scan mux, because no ASAP7 scan flop has a reset pin. A chain of odd
 length therefore inverts. Where a chain passes from one clock tree to another it goes through a
 lockup latch (DLLx1, open while its clock is low) on the clock of the tree it leaves, which holds
@@ -305,31 +306,28 @@ the reset synchronizers and the controllers' flops (106 flops in all) are not on
      - scan_out
    * - 0
      - scan_in[0], scan_out[0]
-     - 1,848
-     - cfg_clk mux (237), lockup latch scan_lockup_0, lclk (1,611)
+     - 2,122
+     - cfg_clk mux (237), lockup latch scan_lockup_0, lclk (1,871), lockup latch scan_lockup_1,
+       mclk (14)
      - as shifted in
-   * - 1
-     - scan_in[1], scan_out[1]
-     - 1,849
-     - lclk (260), lockup latch scan_lockup_1, mclk (1,589)
-     - inverted
    * - 2, 4, 6
      - scan_in[k], scan_out[k]
-     - 1,848 each
+     - 2,122 each
      - mclk
      - as shifted in
-   * - 3, 5, 7
+   * - 1, 3, 5, 7
      - scan_in[k], scan_out[k]
-     - 1,849 each
+     - 2,123 each
      - mclk
      - inverted
 
-The figures are those of run 046, read from the stitch's chain record (scan_chains.tsv), which is
-the same as those of runs 038 and 042. A new layout stitches the chains again, so the lengths, the
-order and the inversion of each chain come from the chain record of the layout that is taped out.
-``make scan-sim-final`` shifts a pattern through every chain of the final netlist and checks each
-bit at scan_out, taking each chain's inversion from the record. In run 048 it checked 516 bits with
-none wrong.
+The figures are those of run 053, read from the stitch's chain record (scan_chains.tsv). The 2,192
+flops of the four-row write buffers lengthen every chain against run 046, and the stitch now puts
+every lclk flop of the chains into chain 0, so both lockup latches lie in it. A new layout stitches
+the chains again, so the lengths, the order and the inversion of each chain come from the chain
+record of the layout that is taped out. ``make scan-sim-final`` shifts a pattern through every
+chain of the final netlist and checks each bit at scan_out, taking each chain's inversion from the
+record. In run 054 it checked 516 bits with none wrong.
 
 Capture across clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
