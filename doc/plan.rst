@@ -819,7 +819,9 @@ and an output transition of up to 227 ps at the typical corner only. We budget 2
 clock-to-output and add the 10% derate, 250 ps.
 
 Sign-off counts port budgets from the mean clock arrival at the port registers, and holds those
-registers within 30 ps of the mean. Port registers sit within 16 um of their pins, each port bit
+registers within 5% of the period of the mean. We keep mclk, lclk and cfg_clk within 30 ps (at
+most 19.6 ps in run 054). In shift, where scan_clk runs at 10 ns, the register port's flops behind
+the cfg_clk mux end 45.8 ps after the mean at SS (run 054), against sign-off's 500 ps. Port registers sit within 16 um of their pins, each port bit
 with one input or output buffer.
 
 .. list-table::

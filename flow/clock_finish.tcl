@@ -10,7 +10,7 @@ set db [ord::get_db]
 # through the H-tree, and the gate's hold check there is a clock-gating check that this flow's
 # timer does not report in shift, so the repairs never see it. Sign-off found it 4.1 ps short
 # at FF on three gate copies (run 038). Every functional gate's test enable therefore gets two
-# RVT buffers of its own beside the gate, about 30 ps at FF (27 to 39 ps in run 046). scan_en
+# RVT buffers of its own beside the gate, about 30 ps at FF (29 to 39 ps in run 053). scan_en
 # has 6 ns of setup in shift and is held low in the other modes.
 set test_enable_buffers {}
 foreach inst [$block getInsts] {
