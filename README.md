@@ -127,7 +127,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, every run, with the lookup-latency probe |
-| `make bench-fails` | the testbench on fifteen faulted copies of the RTL, each of which must fail |
+| `make bench-fails` | the testbench on seventeen faulted copies of the RTL, each of which must fail (all did at dcc7f73) |
 | `make lookup-sweep` | the lookup figures of the adopted start rules and of earlier ones, over eight seeds (runs/lookup_sweep.txt) |
 | `make occ-sim`, `make occ-sim-netlist` | the clock controller testbench on the RTL, and on each controller copied out of the final netlist |
 | `make occ-figures` | the shift and capture figures of doc/test.rst, from the controller simulation |
