@@ -164,3 +164,75 @@ flow-route: flow-grt
 
 flow-final: flow-route
 	$(FLOW_ORFS) finish
+
+# ECO on the routed database
+# Each mode is timed at each corner on the final database and its extraction, one laypnr session
+# each, as sign-off times them. A mode with an endpoint under the ECO margins, or a slew,
+# capacitance or fanout violation, is repaired on the routed database by flow/eco_repair.tcl,
+# modes one after another. The result goes back as 6_1_fill.odb, from which the flow writes the
+# final database, DEF, extraction and GDS again, and the check runs once more and must pass.
+# With nothing under the margins the database is left as routed.
+FLOW_ECO_DIR = $(FLOW_DIR)/eco
+FLOW_ECO_SUMMARY = $(FLOW_ECO_DIR)/summary.txt
+FLOW_ECO_MODES = func shift capture
+FLOW_ECO_SETUP_MARGIN ?= 0
+FLOW_ECO_HOLD_MARGIN ?= 2
+FLOW_ECO_MARGINS = $(FLOW_DIR)/eco_margins
+
+# The margins in a file of their own, rewritten only when they change
+$(FLOW_ECO_MARGINS): FORCE
+	@mkdir -p $(@D)
+	@echo 'setup $(FLOW_ECO_SETUP_MARGIN) hold $(FLOW_ECO_HOLD_MARGIN)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+flow_eco_check = . $(FLOW_VARIABLES) && : > $(FLOW_ECO_DIR)/$(1).txt && \
+  for mode in $(FLOW_ECO_MODES); do for corner in slow fast; do \
+    case $$corner in slow) libs="$$SLOW_LIB_FILES";; fast) libs="$$FAST_LIB_FILES";; esac; \
+    log=$(FLOW_ECO_DIR)/$(1)_$${mode}_$$corner.log; \
+    SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_LIBS="$$libs" FLOW_ODB=$(FLOW_RESULTS)/6_final.odb \
+    FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+    FLOW_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+      $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_check.tcl > $$log 2>&1; \
+    grep -E '^(PASS|MISS) eco' $$log >> $(FLOW_ECO_DIR)/$(1).txt \
+      || { tail -20 $$log; echo "FAIL eco check $$mode $$corner, see $$log"; exit 1; }; \
+  done; done; cat $(FLOW_ECO_DIR)/$(1).txt
+
+.PHONY: flow-eco
+flow-eco: flow-final
+	$(MAKE) --no-print-directory $(FLOW_ECO_SUMMARY)
+
+# The repair's shell ends the recipe early when nothing is under the margins
+$(FLOW_ECO_SUMMARY): $(FLOW_RESULTS)/6_final.odb flow/eco_check.tcl flow/eco_repair.tcl $(FLOW_VARIABLES) \
+  $(FLOW_ECO_MARGINS)
+	rm -rf $(FLOW_ECO_DIR) && mkdir -p $(FLOW_ECO_DIR)
+	$(call flow_eco_check,before)
+	@if ! grep -q '^MISS' $(FLOW_ECO_DIR)/before.txt; then \
+	  { echo "eco: every mode and corner within the margins, database left as routed"; \
+	    cat $(FLOW_ECO_DIR)/before.txt; } > $@; cat $@; exit 0; fi; \
+	. $(FLOW_VARIABLES) && \
+	fill=$$($(FLOW_ORFS_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'); \
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_DIR)/eco.odb && \
+	for mode in $(FLOW_ECO_MODES); do \
+	  repairs=$$(sed -n "s/^MISS eco $$mode [a-z]*: .* to repair: //p" $(FLOW_ECO_DIR)/before.txt \
+	    | tr ', ' '\n\n' | sed '/^$$/d' | sort -u | tr '\n' ' '); \
+	  test -n "$$repairs" || continue; \
+	  echo "eco $$mode: repairs $$repairs"; \
+	  SIGNOFF_MODE=$$mode FLOW_ODB=$(FLOW_ECO_DIR)/eco.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_SLOW_LIBS="$$SLOW_LIB_FILES" FLOW_FAST_LIBS="$$FAST_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
+	  DONT_USE_CELLS="$$DONT_USE_CELLS" FILL_CELLS="$$fill" FLOW_ECO_REPAIRS="$$repairs" \
+	  FLOW_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	  FLOW_ECO_DRC=$(FLOW_ECO_DIR)/drc_$$mode.rpt BIME_ROUTE_THREADS=$(FLOW_THREADS) \
+	    $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_repair.tcl > $(FLOW_ECO_DIR)/repair_$$mode.log 2>&1; \
+	  grep -E '^eco ' $(FLOW_ECO_DIR)/repair_$$mode.log; \
+	  grep -q "^eco $$mode: done" $(FLOW_ECO_DIR)/repair_$$mode.log \
+	    || { tail -20 $(FLOW_ECO_DIR)/repair_$$mode.log; exit 1; }; \
+	done && \
+	cp $(FLOW_ECO_DIR)/eco.odb $(FLOW_RESULTS)/6_1_fill.odb && \
+	( $(FLOW_ORFS) finish ) > $(FLOW_ECO_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_ECO_DIR)/finish.log; exit 1; }; \
+	$(call flow_eco_check,after) || exit 1; \
+	if grep -q '^MISS' $(FLOW_ECO_DIR)/after.txt; then echo "eco: misses remain after the repair"; exit 1; fi; \
+	{ echo "eco: repaired, every mode and corner within the margins"; \
+	  cat $(FLOW_ECO_DIR)/before.txt $(FLOW_ECO_DIR)/after.txt; } > $@; cat $@
