@@ -309,9 +309,9 @@ x-sim-fails:
 	@echo "skid_buffer_unreset: the reset run fails, as it must"
 
 # Layout to GDS and the whole sign-off
-# Clock tree, routing, fill, the final DEF and the GDS are made by tools/flow.mk. make signoff
-# builds all of it from a clean checkout, runs the whole sign-off and then the project's own
-# checks, and fails when any of them fails.
+# Clock tree, routing, fill, the ECO on the routed database, the final DEF and the GDS are made
+# by tools/flow.mk. make signoff builds all of it from a clean checkout, runs the whole sign-off
+# and then the project's own checks, and fails when any of them fails.
 FINAL_DEF = $(FLOW_FINAL_DEF)
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 ROUTED_PICTURE = doc/figures/bime_routed.png
@@ -325,7 +325,7 @@ SIGNOFF_SCRIPTS = scan-sim-final x-sim occ-sim occ-sim-netlist check-clocks chec
 
 route: flow-route
 
-gds: flow-final
+gds: flow-eco
 
 # Hold at the SRAM input pins at FF against the margin for typical-only views, and its bad case:
 # the constraints with a hold uncertainty of 60 ps on mclk and lclk
@@ -338,10 +338,10 @@ sram_hold_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/sram_hold && failed=0
   done; test $$failed -eq 0
 
 .PHONY: check-sram-hold check-sram-hold-fails
-check-sram-hold: flow-final $(FLOW_VARIABLES)
+check-sram-hold: flow-eco $(FLOW_VARIABLES)
 	$(call sram_hold_check,constraints/bime.sdc,final)
 
-check-sram-hold-fails: flow-final $(FLOW_VARIABLES)
+check-sram-hold-fails: flow-eco $(FLOW_VARIABLES)
 	mkdir -p $(BUILD)/sram_hold
 	sed -f tests/cases/sram_hold_bad.sed constraints/bime.sdc > $(BUILD)/sram_hold/bad.sdc
 	! ( $(call sram_hold_check,$(BUILD)/sram_hold/bad.sdc,bad) )
@@ -359,7 +359,7 @@ clock_check = . $(FLOW_VARIABLES) && mkdir -p $(BUILD)/clocks && \
     grep -E '^(PASS|MISS)' $$log || { echo "FAIL $$mode $$corner, see $$log"; failed=1; }; \
   done; done; test $$failed -eq 0
 
-check-clocks: flow-final $(FLOW_VARIABLES)
+check-clocks: flow-eco $(FLOW_VARIABLES)
 	$(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(CLOCK_TABLE),final,func capture,SS TT FF)
 
 # The check must fail on the placed design, whose clock nets have no tree yet
@@ -371,13 +371,13 @@ check-clocks-fails: flow-placed-def $(FLOW_VARIABLES)
 # out of the skew, as the check did up to run 045, passes this case.
 CLOCK_SKEW_BAD = tests/cases/clock_sram_early.sed
 
-check-clocks-skew-fails: flow-final $(FLOW_VARIABLES)
+check-clocks-skew-fails: flow-eco $(FLOW_VARIABLES)
 	mkdir -p $(BUILD)/clocks
 	sed -f $(CLOCK_SKEW_BAD) constraints/bime.sdc > $(BUILD)/clocks/sram_early.sdc
 	! ( $(call clock_check,$(FINAL_DEF),$(FINAL_SPEF),$(BUILD)/clocks/sram_early.csv,sram_early,func,SS,$(BUILD)/clocks/sram_early.sdc) )
 
 # SLVT share of the routed cells, and its small bad case
-check-slvt: flow-final
+check-slvt: flow-eco
 	python3 scripts/check_slvt.py $(FINAL_DEF)
 
 check-slvt-fails:
@@ -397,7 +397,7 @@ feed-points-fails: $(FLOW_VARIABLES)
 feed-points-write: $(FLOW_VARIABLES)
 	. $(FLOW_VARIABLES) && set -- $$DIE_AREA && python3 scripts/bump_sources.py --die $$3 $$4 signoff/bime.toml
 
-routed-picture: flow-final
+routed-picture: flow-eco
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	. $(FLOW_VARIABLES) && PICTURE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE_FILE=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/routed_picture.tcl
@@ -411,7 +411,7 @@ SIGNOFF_SCRIPTS_DIR = $(BUILD)/signoff_scripts
 SIGNOFF_RECORD ?=
 
 signoff:
-	$(MAKE) flow-final
+	$(MAKE) flow-eco
 	mkdir -p $(SIGNOFF_SCRIPTS_DIR)
 	status=0; \
 	$(MAKE) -j 3 -k views > $(SIGNOFF_SCRIPTS_DIR)/views.log 2>&1 || { echo "FAIL views, see $(SIGNOFF_SCRIPTS_DIR)/views.log"; status=1; }; \
