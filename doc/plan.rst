@@ -653,6 +653,25 @@ of 50 ps could shrink or grow by a similar share that the view does not tell. We
 times func and capture at FF on the final layout and holds that margin. On the layout of run 053
 the worst is 15.0 ps, at a write-data pin of filter bank 3's upper SRAM, against 1.3 ps in run 021.
 
+ECO on the routed database
+--------------------------
+
+The flow ends with an ECO stage (make flow-eco). It times func, shift and capture at the slow and
+the fast corner, one session each, on the final database and the flow's own extraction. A mode
+with an endpoint under the ECO margins, or with a slew, capacitance or fanout violation, is
+repaired on the routed database. The fillers come out, the repair adds or resizes cells while every
+other cell stays where it is, the nets on those cells lose their wires and are routed again
+incrementally, and the fillers go back. The flow then writes the final database, DEF, extraction and
+GDS again, and the check must pass a second time.
+
+The margins are 0 ps for setup and 2 ps for hold in the flow's timing. On the layout of run 054 the
+flow reads hold at FF 1.0 to 1.3 ps above sign-off (func 6.1 against 4.8 ps, shift 5.0 against
+4.0 ps), so 2 ps in the flow keeps sign-off's hold at least about 0.7 ps above zero. Setup at SS
+reads 10.5 ps below sign-off (48.1 against 58.6 ps), so a margin of 0 is on the safe side. Nothing on
+that layout is under the margins, and the stage leaves it as routed. With the hold margin at 8 ps,
+the stage added 3,176 hold buffers on a copy of it, routed them clean and brought the flow's hold at
+FF to +10.7 ps or more (runs/056-eco-stage.rst).
+
 Modes and timing exceptions
 ---------------------------
 

@@ -70,3 +70,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 052,c711a84,route,capture,SS,,,,,,,,clock balance never pads past the latest branch: insertion 328.0 ps; skew 72.3 ps over the 70 ps aim
 053,c711a84,route,all,SS+TT+FF,58.6,0.0,4.0,,,,,padded register branches aim 6 ps under the latest branch: insertion 322.5 ps and skew 68.2 ps; SRAM hold at FF 15.0 ps; all project clock checks pass
 054,c711a84,signoff,all,SS+TT+FF,58.6,0.0,4.0,,,,,make signoff from a clean clone of e0ce29b (layout of run 053 rebuilt bit for bit): SIGNOFF PASS (29 passed) and 11 of 11 project checks pass; power 164.83 mW; IR 1.58% and 1.61%; mutants 96 and 98 survive; 151 min
+056,c711a84,eco,all,SS+FF,48.1,0.0,5.0,,0,,,ECO stage (make flow-eco) on a copy of run 054: nothing under the margins (setup 0 and hold 2 ps in the flow) and the database left as routed; at a hold margin of 8 ps it added 3176 hold buffers and routed them clean (flow hold at FF 13.9/14.0/10.7 ps); 7.8 min
