@@ -70,4 +70,7 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 052,c711a84,route,capture,SS,,,,,,,,clock balance never pads past the latest branch: insertion 328.0 ps; skew 72.3 ps over the 70 ps aim
 053,c711a84,route,all,SS+TT+FF,58.6,0.0,4.0,,,,,padded register branches aim 6 ps under the latest branch: insertion 322.5 ps and skew 68.2 ps; SRAM hold at FF 15.0 ps; all project clock checks pass
 054,c711a84,signoff,all,SS+TT+FF,58.6,0.0,4.0,,,,,make signoff from a clean clone of e0ce29b (layout of run 053 rebuilt bit for bit): SIGNOFF PASS (29 passed) and 11 of 11 project checks pass; power 164.83 mW; IR 1.58% and 1.61%; mutants 96 and 98 survive; 151 min
+055,c711a84,signoff,all,SS+TT+FF,,,,,,,,release run (--release) on run 054's result in its clean clone; the machine was shut down after 19 checks had passed and before the verdict; no result kept
 056,c711a84,eco,all,SS+FF,48.1,0.0,5.0,,0,,,ECO stage (make flow-eco) on a copy of run 054: nothing under the margins (setup 0 and hold 2 ps in the flow) and the database left as routed; at a hold margin of 8 ps it added 3176 hold buffers and routed them clean (flow hold at FF 13.9/14.0/10.7 ps); 7.8 min
+057,c711a84,signoff,all,SS+TT+FF,,,,,,,,make signoff SIGNOFF_RECORD=--release from a clean clone of 64e1eb2; the flow rebuilt run 054's final DEF bit for bit and four project checks had passed when the machine was shut down; no verdict
+058,c711a84,signoff,all,SS+TT+FF,58.6,0.0,4.0,,,,,make signoff SIGNOFF_RECORD=--release from a clean clone of 0c36c26 (run 054's layout rebuilt; ECO stage left it as routed): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; release run of release 1.0; 103 min
