@@ -883,7 +883,15 @@ Figures for verification
    * - Page copy, uncached, steady state
      - 128 mclk cycles
      - Four slots busy, commands queued, mc readies high, read data at one line a cycle within 256
-       cycles of the request
+       cycles of the request. Write-backs of other recalls do not slow it
+   * - Write-back, dirty buffer to mc_wr
+     - at most 24 mclk cycles
+     - Measured from the copy unit's take of the line (u_copy dirty_valid and dirty_ready) to its
+       mc_wr transfer, with mc_wr_ready high. The line leaves in a cycle that no drain write
+       takes. A drain lets a waiting fill use the page buffer after every 8 reads, which gives
+       such a cycle at least once in 9. After 16 cycles without one the drain stops reading until
+       the line has left, so under back-pressure at most 5 other lines leave on mc_wr before it
+       once 20 cycles have passed
    * - Cached page
      - one snoop round trip per TRACKER_DEPTH snoops
      -

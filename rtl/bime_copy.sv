@@ -2,8 +2,9 @@
 // the dirty buffer. Each cycle the page buffer takes one merge write, drain read or fill
 // write, in that order of priority, so the oldest page leaves first and with four slots
 // in flight the buffer does 64 fill writes and 64 drain reads per page. Drain reads run
-// at one a cycle and are read again when mc_wr stalls. Dirty lines of other recalls
-// leave on mc_wr with mc_wr_phys low.
+// at one a cycle, with a waiting fill let in after every eight, and are read again when
+// mc_wr stalls. Dirty lines of other recalls leave on mc_wr with mc_wr_phys low, in the
+// cycles that the drain leaves free.
 module bime_copy (
   input  logic          clk,
   input  logic          rst_n,
@@ -60,6 +61,7 @@ module bime_copy (
   logic take_fill;
   logic take_drain;
   logic wb_go;
+  logic wb_block;
 
   // Read request generator
   logic        gen_active;
@@ -311,6 +313,9 @@ module bime_copy (
   // A drain read is issued while fewer than five lines are in the read pipeline, pb_q and
   // the mc_wr skid buffer, which lets drains run at one line a cycle while mc_wr takes one
   // a cycle. Only a stall of mc_wr can then leave a read with no place in pb_q.
+  // After eight drain reads in a row a waiting fill takes one cycle, so while fills wait
+  // mc_wr gets a free cycle at least once in nine. A write-back goes out in such a cycle and
+  // costs the page copy nothing.
   logic       s1_drain;
   logic       s2_drain;
   logic       pbq_valid;
@@ -320,14 +325,26 @@ module bime_copy (
   logic       want_fill;
   logic       want_drain;
   logic       resp_merged;
+  logic [3:0] drain_run;
+  logic       drain_yield;
 
   assign drain_load = {2'b00, s1_drain} + {2'b00, s2_drain} + {2'b00, pbq_valid} + {1'b0, wr_count};
   assign credit_ok = drain_load < 3'd5;
   assign want_fill = rd_head_valid;
-  assign want_drain = dn_active & ~dn_issued & credit_ok & ~wb_hold;
+  assign want_drain = dn_active & ~dn_issued & credit_ok & ~wb_block;
+  assign drain_yield = want_fill & drain_run[3];
   assign take_merge = want_merge;
-  assign take_drain = want_drain & ~want_merge;
-  assign take_fill = want_fill & ~want_merge & ~want_drain;
+  assign take_drain = want_drain & ~want_merge & ~drain_yield;
+  assign take_fill = want_fill & ~want_merge & (~want_drain | drain_yield);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drain_run <= 4'd0;
+    else if (!take_drain)
+      drain_run <= 4'd0;
+    else if (!drain_run[3])
+      drain_run <= drain_run + 4'd1;
+  end
 
   // Merged rows
   // A merged row keeps its dirty data: the fill still spends the buffer cycle but
@@ -577,7 +594,12 @@ module bime_copy (
   end
 
   // Write port
+  // A write-back enters the skid buffer in a cycle in which pb_q offers no drain line. One
+  // that finds no such cycle in 16 (no fill waits, or mc_wr stalls) holds drain reads until
+  // it has entered, which bounds its wait.
   logic               wb_request;
+  logic [4:0]         wb_wait;
+  logic               wb_late;
   logic               wr_in_valid;
   logic [WrWidth-1:0] wr_in_data;
   logic [WrWidth-1:0] wr_out_data;
@@ -586,8 +608,20 @@ module bime_copy (
   logic [5:0]         drain_side;
   logic [5:0]         wb_side;
 
-  assign wb_request = wb_hold & ~s1_drain & ~s2_drain & ~pbq_valid;
+  assign wb_request = wb_hold & ~pbq_valid;
   assign wb_go = wb_request & wr_in_ready;
+  assign wb_late = wb_wait[4];
+  assign wb_block = wb_hold & wb_late & ~wb_go;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      wb_wait <= 5'd0;
+    else if (!wb_hold)
+      wb_wait <= 5'd0;
+    else if (!wb_late)
+      wb_wait <= wb_wait + 5'd1;
+  end
+
   assign wr_in_valid = pbq_valid | wb_request;
   assign drain_side = {pbq_meta[0], 3'b000, pbq_meta[2:1]};
   assign wb_side = {1'b0, dr_tag};

@@ -1,6 +1,6 @@
 // Unit bench for bime_copy: random fill, merge, drain and write-back traffic
-// against a memory model, then a sustained four-slot run for the page rate with the
-// longest read latency that the page rate must stand.
+// against a memory model, then a sustained four-slot run with write-backs for the page
+// rate with the longest read latency that the page rate must stand.
 `timescale 1ps/1ps
 module bime_copy_tb;
 
@@ -151,6 +151,18 @@ module bime_copy_tb;
   int           pages_done = 0;
   int           writebacks_done = 0;
 
+  // Write-back timing
+  // A write-back reaches mc_wr within WbLatency cycles of its dirty-port handshake while
+  // mc_wr_ready stays high. Under back-pressure, once WbWaitOut cycles have passed, at most
+  // WbAhead other lines leave on mc_wr before it.
+  localparam int WbLatency = 24;
+  localparam int WbWaitOut = 20;
+  localparam int WbAhead = 5;
+  longint wb_taken_cycle [32];
+  int     wb_passed [32];
+  bit     wr_always_ready = 1'b0;
+  longint wb_latency_max = 0;
+
   // mc_wr_ready comes in bursts as well, so that the whole write path fills up
   int wr_stall_left = 0;
   int wr_stall_pct = 4;
@@ -186,8 +198,23 @@ module bime_copy_tb;
           if (expect_wb_data[found] !== mc_wr_data)
             fail($sformatf("write-back to %h has wrong data", mc_wr_addr));
           wb_written[found] = 1'b1;
+          if (wr_always_ready) begin
+            if (cycle - wb_taken_cycle[found] > wb_latency_max)
+              wb_latency_max = cycle - wb_taken_cycle[found];
+            if (cycle - wb_taken_cycle[found] > WbLatency)
+              fail($sformatf("write-back to %h left %0d cycles after the dirty port took it, bound %0d",
+                             mc_wr_addr, cycle - wb_taken_cycle[found], WbLatency));
+          end
         end
       end
+      for (int t = 0; t < 32; t++)
+        if (wb_outstanding[t] && !wb_written[t] && wb_taken_cycle[t] >= 0 &&
+            cycle >= wb_taken_cycle[t] + WbWaitOut) begin
+          wb_passed[t]++;
+          if (wb_passed[t] == WbAhead + 1)
+            fail($sformatf("write-back to %h still waits after %0d other lines left on mc_wr",
+                           expect_wb_addr[t], wb_passed[t]));
+        end
     end
   end
 
@@ -233,6 +260,10 @@ module bime_copy_tb;
   end
 
   always @(posedge clk) begin
+    if (rst_n && dirty_valid && dirty_ready && dirty_writeback) begin
+      wb_taken_cycle[dirty_tag] = cycle;
+      wb_passed[dirty_tag] = 0;
+    end
     if (!rst_n)
       dirty_valid <= 1'b0;
     else begin
@@ -284,6 +315,7 @@ module bime_copy_tb;
     if (writeback) begin
       wb_outstanding[t] = 1'b1;
       wb_written[t] = 1'b0;
+      wb_taken_cycle[t] = -1;
       expect_wb_addr[t] = addr;
       expect_wb_data[t] = data;
     end else
@@ -391,9 +423,9 @@ module bime_copy_tb;
     end
   endtask
 
-  task automatic writeback_loop(input int count);
+  task automatic writeback_loop(input int count, input int gap);
     for (int n = 0; n < count; n++) begin
-      repeat ($urandom_range(40)) @(posedge clk);
+      repeat ($urandom_range(gap)) @(posedge clk);
       add_dirty(1'b1, 0, {$urandom, 2'b01}, random_line());
     end
   endtask
@@ -416,7 +448,7 @@ module bime_copy_tb;
       slot_process(2, 6, 0);
       slot_process(3, 6, 60);
     join_none
-    writeback_loop(60);
+    writeback_loop(60, 40);
     wait (loops_done == 4);
   endtask
 
@@ -428,6 +460,7 @@ module bime_copy_tb;
       slot_process(2, 12, 0);
       slot_process(3, 12, 0);
     join_none
+    writeback_loop(60, 200);
     wait (loops_done == 4);
   endtask
 
@@ -446,19 +479,30 @@ module bime_copy_tb;
     if (pages_done != 24)
       fail("pages missing");
 
-    // Sustained uncached pages with an always-ready controller
+    // Sustained uncached pages and write-backs with an always-ready controller
     rd_req_ready_pct = 100;
     rd_data_valid_pct = 100;
     wr_ready_pct = 100;
     wr_stall_pct = 0;
     rd_latency = 256;
     slot_overhead = 32;
+    repeat (20) @(posedge clk);
+    wr_always_ready = 1'b1;
     drain_done_cycle.delete();
     sustained_traffic();
+    while (writebacks_done != 120)
+      @(posedge clk);
     span = drain_done_cycle[47] - drain_done_cycle[15];
-    $display("steady page rate: %0d cycles per page", span / 32);
-    if (span > 32 * 130)
+    $display("steady page rate: %0d cycles for 32 pages, %0d write-backs, at most %0d cycles each",
+             span, writebacks_done - 60, wb_latency_max);
+    if (span > 32 * 128)
       fail($sformatf("steady page rate %0d cycles per 32 pages", span));
+
+    // a write-back must not hold back the page that is draining
+    for (int k = 16; k < 48; k++)
+      if (drain_done_cycle[k] - drain_done_cycle[k - 1] > 128)
+        fail($sformatf("page %0d drained %0d cycles after the one before", k,
+                       drain_done_cycle[k] - drain_done_cycle[k - 1]));
 
     if (errors == 0)
       $display("PASS bime_copy_tb");
