@@ -883,7 +883,9 @@ Figures for verification
    * - Page copy, uncached, steady state
      - 128 mclk cycles
      - Four slots busy, commands queued, mc readies high, read data at one line a cycle within 256
-       cycles of the request. Write-backs of other recalls do not slow it
+       cycles of the request. A write-back of another recall goes out in a cycle that a waiting
+       fill leaves free, so it does not slow the copy while fills wait. With no fill waiting (the
+       last pages of a run) it holds the drain for a few cycles once it has waited 16
    * - Write-back, dirty buffer to mc_wr
      - at most 24 mclk cycles
      - Measured from the copy unit's take of the line (u_copy dirty_valid and dirty_ready) to its
