@@ -20,6 +20,10 @@ set aim_below $::env(BIME_CLOCK_BALANCE_AIM_BELOW)
 set pad_cells {BUFx2_ASAP7_75t_SL 22.0 BUFx2_ASAP7_75t_L 26.0 BUFx2_ASAP7_75t_R 33.0}
 set faster_cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
+# SRAM buffer cells by Vt, with their delay at SS into a macro pair as routed in run 060
+set sram_cells {BUFx8_ASAP7_75t_SL 61.0 BUFx8_ASAP7_75t_L 76.0 BUFx8_ASAP7_75t_R 100.0}
+set slower_sram_cell {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R}
+
 proc is_tree_cell {inst} {
   regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]
 }
@@ -180,6 +184,22 @@ foreach clock {mclk lclk} {
           set cell $name
         }
       }
+
+      # An early SRAM branch that no pad fits takes its buffer in the next slower Vt, when that
+      # brings it nearer its aim. Without it a pair up to 12 ps early kept its place, and in run
+      # 060 such a pair became the earliest sink, 7.6 ps ahead of the next.
+      set buffer_cell [[$inst getMaster] getName]
+      if {$sram && $cell eq "" && [dict exists $slower_sram_cell $buffer_cell]} {
+        set slower [dict get $slower_sram_cell $buffer_cell]
+        if {$need > ([dict get $sram_cells $slower] - [dict get $sram_cells $buffer_cell]) / 2} {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [$db findMaster $slower]
+          $inst setDoNotTouch $kept
+          incr swapped
+          continue
+        }
+      }
       if {$cell eq "" || $need < $tolerance} {
         continue
       }
@@ -188,7 +208,7 @@ foreach clock {mclk lclk} {
       lappend pads [list $name $cell [$inst getName]]
       incr added
     }
-    puts [format "clock_balance: %s round %d, latest register branch %.1f ps, SRAM aim %.1f ps, %d pads added, %d made faster" \
+    puts [format "clock_balance: %s round %d, latest register branch %.1f ps, SRAM aim %.1f ps, %d pads added, %d Vt swaps" \
       $clock $round $target $sram_target $added $swapped]
     if {$added == 0 && $swapped == 0} {
       break

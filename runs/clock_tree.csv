@@ -1,13 +1,13 @@
 clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,controller_ps,trunk_ps,taps_ps,leaf_ps,sram_branch_ps,verdict
-mclk,func,SS,14910,20,290.3,68.2,40.0,268.3,41.8,22.1,39.4,33.3,196.3,21.3,196.9,pass
-lclk,func,SS,1906,4,173.7,42.0,32.2,157.5,24.5,20.2,32.4,31.2,60.8,49.3,102.0,pass
-mclk,func,TT,14910,20,232.1,64.2,38.0,210.9,35.7,14.6,27.1,24.6,139.7,40.8,160.1,pass
-lclk,func,TT,1906,4,132.3,35.0,25.8,119.4,20.9,13.4,22.7,22.8,48.2,38.6,77.3,pass
-mclk,func,FF,14910,20,203.6,66.0,38.8,181.2,33.5,10.8,20.2,20.2,128.4,34.8,141.1,pass
-lclk,func,FF,1906,4,110.7,31.9,22.4,99.7,19.5,9.9,17.3,18.7,41.7,33.0,64.3,pass
-mclk,capture,SS,14910,20,322.5,68.2,40.0,300.4,41.8,22.1,71.5,33.3,196.3,21.3,196.9,pass
-lclk,capture,SS,1906,4,205.5,42.0,32.2,189.2,24.5,20.2,64.2,31.2,60.8,49.3,102.0,pass
-mclk,capture,TT,14910,20,256.5,64.2,38.0,235.3,35.7,14.6,51.5,24.6,139.7,40.8,160.1,pass
-lclk,capture,TT,1906,4,156.5,35.0,25.8,143.6,20.9,13.4,46.9,22.8,48.2,38.6,77.3,pass
-mclk,capture,FF,14910,20,223.8,66.0,38.8,201.4,33.5,10.8,40.4,20.2,128.4,34.8,141.1,pass
-lclk,capture,FF,1906,4,130.8,31.9,22.4,119.8,19.5,9.9,37.4,18.7,41.7,33.0,64.3,pass
+mclk,func,SS,14919,20,295.4,64.7,43.8,270.7,30.7,21.5,40.1,33.7,168.5,53.0,210.7,pass
+lclk,func,SS,1906,4,179.4,42.8,22.9,169.5,30.1,20.2,35.9,33.1,59.8,50.6,106.5,pass
+mclk,func,TT,14919,20,237.6,60.5,42.2,213.3,27.1,14.3,27.5,25.0,143.5,41.7,172.0,pass
+lclk,func,TT,1906,4,135.5,35.4,17.3,128.8,25.8,13.5,24.9,24.3,47.1,39.2,81.4,pass
+mclk,func,FF,14919,20,207.7,59.3,41.6,183.4,26.5,10.6,20.5,20.5,130.9,35.7,151.5,pass
+lclk,func,FF,1906,4,112.8,32.5,14.8,107.6,24.3,10.0,18.8,19.9,28.1,46.1,67.8,pass
+mclk,capture,SS,14919,20,327.2,64.7,43.8,302.5,30.7,21.5,71.9,33.7,168.5,53.0,210.7,pass
+lclk,capture,SS,1906,4,211.2,42.8,22.9,201.2,30.1,20.2,67.7,33.1,59.8,50.6,106.5,pass
+mclk,capture,TT,14919,20,261.8,60.5,42.2,237.4,27.1,14.3,51.7,25.0,143.5,41.7,172.0,pass
+lclk,capture,TT,1906,4,159.6,35.4,17.3,152.9,25.8,13.5,49.0,24.3,47.1,39.2,81.4,pass
+mclk,capture,FF,14919,20,227.6,59.3,41.6,203.4,26.5,10.6,40.5,20.5,130.9,35.7,151.5,pass
+lclk,capture,FF,1906,4,132.7,32.5,14.8,127.6,24.3,10.0,38.8,19.9,28.1,46.1,67.8,pass
