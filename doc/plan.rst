@@ -580,10 +580,12 @@ faster Vt.
 
 Each pair of SRAMs shares one BUFx8 in its channel, fed from a node like a tap. The balance
 pads it to 30 ps ahead of the register mean, and may leave it up to 10 ps later than that, since
-the smallest pad takes 22 ps. The SRAM views give 50 ps of hold, 55 ps with the 10% derate of a
-typical-only view, and the early clock meets most of it. After routing the register branches end
-later than the tree step estimates than the short SRAM branches do, so the 30 ps aimed at comes
-out at 41.8 ps at SS (run 053).
+the smallest pad takes 22 ps. A pair that no pad fits and that is early by more than half a Vt
+step takes its BUFx8 in LVT (about 15 ps later at SS), so that the tree step leaves no pair more
+than about 8 ps early. In run 060 a pair left 12 ps early had become the earliest sink. The SRAM
+views give 50 ps of hold, 55 ps with the 10% derate of a typical-only view, and the early clock
+meets most of it. After routing the register branches end later than the tree step estimates
+than the short SRAM branches do, so the 30 ps aimed at comes out at 41.8 ps at SS (run 053).
 
 In shift every flop runs on scan_clk, and the register port's tree, behind its clock mux, would
 end about 120 ps before the mclk registers at FF. Delay buffers behind that mux bring its
