@@ -327,8 +327,9 @@ steady state, with the rules of RTL freeze and with the adopted ones alike, and 
 173 cycles there. The testbench's register agent sent the next command only after reading the last
 completion, so no command waited behind the four slots, and the check's own STATUS reads then
 slowed the agent further. The agent now keeps a command queued (b6e92f9), and every seed from 1 to
-16 passes, with 128 cycles a page except 129 at seeds 8 and 9, where a host write-back delays the
-last remap of the measured span (pending row page-copy-seeds).
+16 passes. At seeds 8 and 9 a page then took 129 cycles, because a host write-back held the drain
+reads and delayed the last remap of the measured span. Since a12da02 the write-back goes out in a
+cycle that a waiting fill leaves free, and every seed gives 128 (run 059).
 
 L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
 bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.
