@@ -9,7 +9,9 @@ clock controller before its tree. What is seen at the ports and registers is spe
 interface specification, and the test sequence is described in the test notes. Figures marked
 "run 053" are read from the routed layout of run 053 at the frozen outline. Figures marked
 "run 054" come from run 054, the whole sign-off by make signoff from a clean checkout, which
-rebuilt exactly that layout.
+rebuilt exactly that layout. That layout is release 1.0 (commit 0c36c26, release run 058). The
+layout after it (run 061) keeps the outline, pins, grid and keep-out, and its clock figures are
+given at the end of the clock section.
 
 Outline and pins
 ----------------
@@ -345,6 +347,13 @@ insertion is 4.4 to 4.6 ps shorter at SS, 3.0 to 3.2 ps at TT and 2.1 to 2.2 ps 
 is 1.7 ps larger at SS and 5.3 and 8.2 ps larger at TT and FF. The lclk insertion is 13.5 to 13.6 ps
 shorter at SS and its skew 4.7 ps smaller. The controller takes about 32 ps more in capture than in
 func, since the capture path runs through the pulse gate and the OR.
+
+After release 1.0 the copy unit gained 9 flops and the clock balance gives an SRAM branch that no
+pad fits a slower buffer. In run 061 the mclk tree reaches 14,919 registers. Its insertion at SS is
+295.4 ps in func and 327.2 ps in capture (237.6 and 261.8 ps at TT, 207.7 and 227.6 ps at FF), with
+64.7, 60.5 and 59.3 ps of skew at SS, TT and FF, and the SRAM clock pins 30.7 ps ahead of the
+register mean at SS. lclk takes 179.4 ps in func and 211.2 ps in capture at SS, with 42.8 ps of skew
+(runs/clock_tree.csv). The timing models in views/ are those of run 061.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode

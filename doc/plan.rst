@@ -641,7 +641,10 @@ that an ECO or a derived outline does not reopen the tree: 330 and 70 ps. Run 05
 four-row write buffers, has 322.5 ps in capture and 290.3 ps in functional mode, and 68.2 ps of
 skew, of which 40.0 ps among the registers. At TT and FF mclk takes 256.5 and 223.8 ps in
 capture, with 64.2 and 66.0 ps of skew (runs/clock_tree.csv). The insertion keeps 7.5 ps beyond
-its aim and the skew 1.8 ps. The run records in runs/ give the attempts and what each changed,
+its aim and the skew 1.8 ps. Run 061, with the copy unit's 9 more flops and the SRAM buffers'
+Vt rule, has 327.2 ps in capture, 295.4 ps in functional mode and 64.7 ps of skew, of which 43.8 ps
+among the registers, so the insertion keeps 2.8 ps beyond its aim and the skew 5.3 ps. The run
+records in runs/ give the attempts and what each changed,
 among them run 042's 87.7 ps of skew, which the check had printed as 66.5 ps before its count was
 corrected, and run 051's 331.5 ps, where padded branches overtook the taps after routing.
 

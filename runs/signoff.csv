@@ -19,16 +19,16 @@ bime,bench_snoops_outstanding_max_s128,16
 bime,bench_snoops_outstanding_max_s32,16
 bime,bench_snoops_outstanding_max_s64,16
 bime,bench_uncached_page_cycles,248
-bime,cell_area_um2,13045.4
+bime,cell_area_um2,13066.9
 bime,core_area_um2,50117.9
 bime,die_area_um2,52124.1
-bime,excepted_endpoints,12168
+bime,excepted_endpoints,12204
 bime,exceptions,35
-bime,hold_slack_ns,0.003985
+bime,hold_slack_ns,0.008994
 bime,max_delays_ns,17
 bime,period_ns,1
-bime,power_mw,164.833
-bime,setup_slack_ns,0.058618
-bime,synth_cells,68606
-bime,timed_endpoints,126652
-bime,wire_length_um,707447
+bime,power_mw,165.127
+bime,setup_slack_ns,0.052533
+bime,synth_cells,68682
+bime,timed_endpoints,126708
+bime,wire_length_um,722432
