@@ -65,7 +65,7 @@ runs/clock_tree.csv hold run 061's figures; at 0c36c26 they hold run 054's.
 | Scan | 8 chains within 10%, a pattern through each | 2,122 to 2,123 flops a chain; every chain checked on the final netlist, no bit wrong | 2,123 to 2,124 flops a chain; no bit wrong | make check-floorplan, make scan-sim-final |
 | Controller simulation | two pulses per capture, none in shift | passes on the RTL and on both controllers of the final netlist | passes | make occ-sim, make occ-sim-netlist |
 | No unknown control output after reset | four-state run | passes | passes | make x-sim |
-| Coverage and mutants | 90% of lines and branches; mutant bars | passed; survivor 105 (judged equivalent, in the filter bank's evict effect) | passed; 105 set aside by sign-off's rule and redrawn, no survivor | sign-off coverage and mutants |
+| Coverage and mutants | 90% of lines and branches; mutant bars | passed; survivor 105, a change for a bad opcode that writes nothing, judged equivalent (runs/054-clean-signoff.rst) | passed; 105 set aside by sign-off's rule and redrawn, no survivor | sign-off coverage and mutants |
 | Timing models | every port path within 5 ps of flat timing | worst difference 3.3 ps | worst difference 2.3 ps | make check-model |
 | Uncached page copy | at most 128 mclk cycles | 128 at seed 1 (sign-off's); 129 at seeds 8 and 9 of 16 | 128 at every seed from 1 to 16 (run 059) | sign-off bench and goals, +test=workload |
 | Lookup, FIFO read to result | 5 mclk cycles | **5 in workload and collide (0% over five); 6 in order and latency (4.78% and 4.02% over five); 8 where a walk set takes its turn (murphi, make lookup-sweep)** | **the same in workload, collide, order and latency**; the walk set's turn not measured again | make bench (seed 1); pending row lookup-latency |
