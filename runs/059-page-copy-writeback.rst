@@ -18,7 +18,7 @@ copy unit at seed 8 (cycles of the copy unit's own count) shows it:
     workload: 48 pages, remaps 8 to 45 took 4740 mclk cycles
     FIGURE page_cycles 129
 
-Attempt 1 (e955a6d)
+Attempt 1 (a12da02)
 -------------------
 
 The first attempt makes free mc_wr cycles inside a drain instead of stopping it. After eight drain

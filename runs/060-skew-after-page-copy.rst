@@ -1,7 +1,7 @@
 Run 060: mclk skew after the page-copy write-backs
 ==================================================
 
-The page-copy write-backs (e8928c7) add nine flops to u_copy and leave the outline and the flow as
+The page-copy write-backs (a12da02) add nine flops to u_copy and leave the outline and the flow as
 they were. The layout of that RTL (make flow-eco, then make check-clocks) gave 71.8 ps of mclk skew
 at SS in func and capture, over the 70 ps aim, where the layout before the change had 68.2 ps:
 
@@ -44,7 +44,7 @@ pairs were within reach of their aim and kept SLVT.
 Results
 -------
 
-make check-clocks on the RTL of e8928c7, before and after the change (insertion, skew, register
+make check-clocks on the RTL of a12da02, before and after the change (insertion, skew, register
 spread and SRAM advance, in ps):
 
 .. list-table::
