@@ -124,8 +124,9 @@ Open:
   The SRAM buffer's Vt rule does not weigh hold at the SRAM pins: on the layout of 0c36c26 it left
   the SRAM hold at FF 0.8 ps above the 10 ps margin (run 060).
 - Hold at FF keeps 9.0 ps at the head and 4.0 ps in release 1.0 against a flow margin of 2 ps.
-  A margin of 8 ps in the ECO stage added 3,176 buffers on run 054's layout and routed them clean
-  (run 056), and is not used.
+  In run 061 the flow read hold up to 2.2 ps above sign-off, so that margin is thin (the plan, ECO
+  on the routed database). A margin of 8 ps in the ECO stage added 3,176 buffers on run 054's
+  layout and routed them clean (run 056), and is not used.
 - DRC ran on 111 of the die's 551 windows, as sign-off draws them.
 - Sign-off's lef check belongs to the drawn kinds and does not run on a block (on ASAP7 it stops
   with "asap7 has no deck for drawn layouts"); make check-lef stands in for it on the abstract.
