@@ -680,9 +680,9 @@ FF to +10.7 ps or more (runs/056-eco-stage.rst).
 
 On the layout of run 061 the stage had work: shift read +1.6 ps at FF and was repaired with 451
 hold buffers, after which the flow read +12.5, +12.5 and +11.2 ps at FF in func, shift and capture.
-Sign-off read +11.6, +11.6 and +9.0 ps, so the flow now reads up to 2.2 ps above sign-off, on an
-input port path (mc_rd_data to the read data skid), and a mode left at exactly 2 ps in the flow
-could end just under zero in sign-off. The margin stays at 2 ps for the layout signed off here,
+Sign-off read +11.6, +11.6 and +9.0 ps, its worst in capture on an input port path (mc_rd_data to
+the read data skid), so the flow now reads up to 2.2 ps above sign-off, and a mode left at exactly
+2 ps in the flow could end just under zero in sign-off. The margin stays at 2 ps for the layout signed off here,
 and a wider one is listed as open.
 
 Modes and timing exceptions
