@@ -180,6 +180,21 @@ bench:
 	  if $(BENCH_CHECK); then echo "PASS $$run"; else echo "FAIL $$run, see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0
 
+# The reset runs over many seeds, on the bench that make bench builds. Each run's phases of reset
+# against the clocks follow its seed. Lists every run that does not end in BENCH PASS with its first
+# error, and fails if there is one.
+SEEDS_RUNS = reset_mclk reset_lclk reset_cfg
+SEEDS_LIST = $(shell seq 1 300)
+SEEDS_JOBS = 12
+SEEDS_DIR = $(BUILD)/bench_seeds
+
+.PHONY: bench-seeds
+bench-seeds: bench
+	rm -rf $(SEEDS_DIR); mkdir -p $(SEEDS_DIR)
+	for seed in $(SEEDS_LIST); do for run in $(SEEDS_RUNS); do echo "$$run $$seed"; done; done | \
+	  xargs -P $(SEEDS_JOBS) -n 2 sh -c '$(BENCH_DIR)/obj/bime_tb +test=$$0 +seed=$$1 +lookup_probe +period_ns=1.0 > $(SEEDS_DIR)/$$0_$$1.log 2>&1; true'
+	python3 scripts/bench_seeds.py --dir $(SEEDS_DIR) --runs "$(SEEDS_RUNS)" --seeds "$(SEEDS_LIST)" | tee $(SEEDS_DIR)/summary.txt
+
 # The bench on copies of the RTL, each with one fault of tests/cases/bench_*.sed, and the run
 # that must fail on it. Passes only when every such run ends in BENCH FAIL. A case marked ports
 # builds without the probe, as sign-off's bench does, so only a check at the ports can fail it.
@@ -192,7 +207,7 @@ BENCH_BAD_CASES = clock_or_inverted:clock_or:reset_mclk reset_sync_unreset:reset
   filter_bank_follow_stale:filter_bank:collide:ports filter_bank_room_no_l4:filter_bank:latency \
   filter_follow_needs_room:filter:murphi filter_walk_turn_kept:filter:murphi \
   filter_bank_follow_odd_lost:filter_bank:errors:ports filter_bank_follow_held:filter_bank:latency:ports \
-  copy_writeback_beside_drain:copy:workload:ports
+  copy_writeback_beside_drain:copy:workload:ports sync_one_stage:sync:reset_lclk
 
 .PHONY: bench-fails
 bench-fails:

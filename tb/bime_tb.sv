@@ -350,8 +350,16 @@ module bime_tb;
     request_open_ns = -1.0;
   endtask
 
+  // A random delay that ends off every clock edge
+  // The asynchronous inputs set after a random delay never change at the time of an mclk, lclk or
+  // cfg_clk edge: there the compiled simulator may run the change ahead of a process that waits for
+  // the edge and drop that process's trigger. At seed 8 of reset_lclk, lclk_rst_n rose at an lclk
+  // rising edge; the design's synchronizer took that edge and the host monitor never saw it, so that
+  // its count of edges after the release was one short. The monitors now check their counts.
   task automatic random_delay();
     #(real'(1 + random_below(999)) * period_ns / 1000.0);
+    while (at_clock_edge())
+      #0.001;
   endtask
 
   task automatic wait_sweep();
@@ -2524,11 +2532,14 @@ module bime_tb;
     lookup_wanted = $test$plusargs("lookup_probe");
     seed_random(seed);
     lclk_period_ns = period_ns * real'(1000000 + lclk_ppm) / 1000000.0;
+    mclk_half_ps = longint'(period_ns * 500.0);
+    lclk_half_ps = longint'(lclk_period_ns * 500.0);
 
     fork
       forever #(period_ns / 2.0) mclk = ~mclk;
       begin
         #(real'(1 + random_below(999)) * period_ns / 1000.0);
+        lclk_start_ps = now_ps();
         forever #(lclk_period_ns / 2.0) lclk = ~lclk;
       end
       forever #(2.5) cfg_clk = ~cfg_clk;

@@ -125,6 +125,7 @@ module bime_tb_hosts
     request_t request;
 
     lclk_cycle++;
+    check_edge_count("lclk", lclk_cycle, lclk_start_ps, lclk_half_ps);
     if (lclk_rst_n !== 1'b1) begin
       low_edges++;
       high_edges = 0;

@@ -66,6 +66,7 @@ module bime_tb_memory
     read_return_t item;
 
     mclk_cycle++;
+    check_edge_count("mclk", mclk_cycle, 0, mclk_half_ps);
     if (mclk_rst_n !== 1'b1)
       quiet_edges = 0;
     else

@@ -213,6 +213,31 @@ package bime_tb_pkg;
   longint lclk_cycle;
   longint mclk_cycle;
   longint cfg_cycle;
+  // Clock edge times in ps: mclk and cfg_clk start at time 0, lclk at lclk_start_ps; every half
+  // period is rounded to the time precision of 1 ps, as the clock generators' delays are.
+  longint mclk_half_ps = 500;
+  longint lclk_half_ps = 503;
+  longint cfg_half_ps = 2500;
+  longint lclk_start_ps = -1;
+  bit edge_count_broken;
+
+  // Through a real variable: the compiled simulator truncated $realtime to whole ns in
+  // longint'($realtime * 1000.0).
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // The number of rising edges up to now of a clock that starts low at start_ps
+  function automatic longint rising_edges(longint start_ps, longint half_ps);
+    return (now_ps() - start_ps + half_ps) / (2 * half_ps);
+  endfunction
+
+  function automatic bit at_clock_edge();
+    return now_ps() % mclk_half_ps == 0 || now_ps() % cfg_half_ps == 0 ||
+           (lclk_start_ps >= 0 && now_ps() >= lclk_start_ps && (now_ps() - lclk_start_ps) % lclk_half_ps == 0);
+  endfunction
   bit mclk_reset_active;
   longint mclk_release_cycle = -1;
   real mclk_release_ns;
@@ -952,6 +977,15 @@ package bime_tb_pkg;
 
   function automatic void fail(string message);
     scoreboard::fail(message);
+  endfunction
+
+  // A monitor's edge count must follow its clock: a missed edge would shift every count after it.
+  function automatic void check_edge_count(string clock, longint counted, longint start_ps, longint half_ps);
+    if (!edge_count_broken && counted != rising_edges(start_ps, half_ps)) begin
+      edge_count_broken = 1;
+      fail($sformatf("bench error: the %s monitor counted %0d rising edges where the clock has had %0d",
+                     clock, counted, rising_edges(start_ps, half_ps)));
+    end
   endfunction
 
   function automatic void note(string message);

@@ -32,7 +32,13 @@ module bime_tb_regs
   bit job_aborted [int unsigned];
   int unsigned next_ticket;
 
+  // busy: an access is queued, under way, or finished but not yet taken by its caller. The caller
+  // takes the result up to one cfg_clk edge after the handshake ends, and acts on it then (a MIG_CPL
+  // read retires its completion): at seed 31 of reset_mclk, busy fell when the handshake ended and
+  // the mclk reset, which waits for it, cleared the expected completions before the read's caller
+  // compared its page with them.
   bit busy;
+  int unsigned accesses_open;
   bit cut_by_reset;
   bit ack_seen;
   longint ack_bound;
@@ -69,6 +75,7 @@ module bime_tb_regs
   // four-phase handshake checks
   always @(posedge cfg_clk) begin
     cfg_cycle++;
+    check_edge_count("cfg_clk", cfg_cycle, 0, cfg_half_ps);
     if (outputs_checked && $isunknown(reg_ack))
       fail("reg_ack is unknown");
     if (cfg_rst_n !== 1'b1) begin
@@ -101,6 +108,7 @@ module bime_tb_regs
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] data,
                         output bit [31:0] rdata, output bit ok, output bit cut);
     job_t job;
+    accesses_open++;
     busy = 1;
     next_ticket++;
     job.write = write;
@@ -116,6 +124,8 @@ module bime_tb_regs
     job_data.delete(job.ticket);
     job_ok.delete(job.ticket);
     job_aborted.delete(job.ticket);
+    accesses_open--;
+    busy = accesses_open > 0;
   endtask
 
   initial begin
@@ -129,7 +139,6 @@ module bime_tb_regs
       if (jobs.size() == 0)
         continue;
       job = jobs.pop_front();
-      busy = 1;
       ok = 0;
       cut = 0;
       rdata = 0;
@@ -179,7 +188,6 @@ module bime_tb_regs
       job_data[job.ticket] = rdata;
       job_aborted[job.ticket] = cut;
       job_ok[job.ticket] = ok;
-      busy = jobs.size() > 0;
     end
   end
 
