@@ -193,7 +193,8 @@ bench-seeds: bench
 	rm -rf $(SEEDS_DIR); mkdir -p $(SEEDS_DIR)
 	for seed in $(SEEDS_LIST); do for run in $(SEEDS_RUNS); do echo "$$run $$seed"; done; done | \
 	  xargs -P $(SEEDS_JOBS) -n 2 sh -c '$(BENCH_DIR)/obj/bime_tb +test=$$0 +seed=$$1 +lookup_probe +period_ns=1.0 > $(SEEDS_DIR)/$$0_$$1.log 2>&1; true'
-	python3 scripts/bench_seeds.py --dir $(SEEDS_DIR) --runs "$(SEEDS_RUNS)" --seeds "$(SEEDS_LIST)" | tee $(SEEDS_DIR)/summary.txt
+	status=0; python3 scripts/bench_seeds.py --dir $(SEEDS_DIR) --runs "$(SEEDS_RUNS)" --seeds "$(SEEDS_LIST)" \
+	  > $(SEEDS_DIR)/summary.txt || status=1; cat $(SEEDS_DIR)/summary.txt; exit $$status
 
 # The bench on copies of the RTL, each with one fault of tests/cases/bench_*.sed, and the run
 # that must fail on it. Passes only when every such run ends in BENCH FAIL. A case marked ports
