@@ -13,6 +13,23 @@ module bime_tb;
   logic lclk_rst_n = 0;
   logic cfg_rst_n = 0;
 
+  // Clock edges for the tasks
+  // Tasks wait for these events, which static processes raise at the edges, and never for a clock
+  // edge itself. When a task that a delay resumes begins to wait for @(negedge lclk) in the time
+  // step in which lclk has just risen, the compiled simulator takes lclk's new level as its
+  // previous one and so drops that rising edge for every always @(posedge lclk) process, the
+  // design's included. At seeds 228 and 273 of reset_mclk the host monitor missed an lclk edge so.
+  event lclk_fall;
+  event mclk_fall;
+  event cfg_rise;
+  event cfg_fall;
+  event scan_fall;
+  always @(negedge lclk) -> lclk_fall;
+  always @(negedge mclk) -> mclk_fall;
+  always @(posedge cfg_clk) -> cfg_rise;
+  always @(negedge cfg_clk) -> cfg_fall;
+  always @(negedge scan_clk) -> scan_fall;
+
   // south ports
   logic mc_rd_req_valid;
   logic mc_rd_req_ready;
@@ -207,18 +224,18 @@ module bime_tb;
 
   // waits
   task automatic wait_lclk(int cycles);
-    repeat (cycles) @(negedge lclk);
+    repeat (cycles) @(lclk_fall);
   endtask
 
   task automatic wait_mclk(int cycles);
-    repeat (cycles) @(negedge mclk);
+    repeat (cycles) @(mclk_fall);
   endtask
 
   task automatic wait_request(int unsigned serial, string what);
     longint start;
     start = lclk_cycle;
     while (serial != 0 && !request_done.exists(serial)) begin
-      @(negedge lclk);
+      @(lclk_fall);
       if (lclk_cycle - start > request_bound) begin
         fail($sformatf("%s: request has not completed after %0d lclk cycles", what, lclk_cycle - start));
         return;
@@ -236,7 +253,7 @@ module bime_tb;
     longint start;
     start = mclk_cycle;
     while (serial != 0 && migration_pending(serial)) begin
-      @(negedge mclk);
+      @(mclk_fall);
       if (mclk_cycle - start > migration_bound) begin
         fail($sformatf("%s: migration has not completed after %0d mclk cycles", what, mclk_cycle - start));
         return;
@@ -248,7 +265,7 @@ module bime_tb;
     longint start;
     start = lclk_cycle;
     while (snoops_outstanding < count) begin
-      @(negedge lclk);
+      @(lclk_fall);
       if (lclk_cycle - start > request_bound) begin
         fail($sformatf("%s: %0d of %0d snoops outstanding after %0d lclk cycles", what, snoops_outstanding,
                        count, lclk_cycle - start));
@@ -275,7 +292,7 @@ module bime_tb;
       keys.push_back(key);
     foreach (keys[index]) begin
       while (!host_can_issue(keys[index][35:34], 32))
-        @(negedge lclk);
+        @(lclk_fall);
       if (state_of(keys[index][35:34], keys[index][33:0]) != INVALID &&
           reads_pending(keys[index][35:34], keys[index][33:0]) == 0)
         serials.push_back(host_evict(keys[index][35:34], keys[index][33:0]));
@@ -379,7 +396,7 @@ module bime_tb;
       fail($sformatf("STATUS shows the filter sweep done %0d mclk cycles after release",
                      mclk_cycle - mclk_release_cycle));
     while (request_open_ns < 0.0)
-      @(negedge lclk);
+      @(lclk_fall);
     $display("lk_req_ready rose %0.3f ns after mclk_rst_n", request_open_ns - mclk_release_ns);
   endtask
 
@@ -387,7 +404,7 @@ module bime_tb;
     mclk_rst_n = 0;
     lclk_rst_n = 0;
     cfg_rst_n = 0;
-    repeat (10) @(posedge cfg_clk);
+    repeat (10) @(cfg_rise);
     outputs_checked = 1;
     random_delay();
     cfg_rst_n = 1;
@@ -408,7 +425,7 @@ module bime_tb;
     traffic_on = 0;
     start = lclk_cycle;
     forever begin
-      @(negedge lclk);
+      @(lclk_fall);
       live = 0;
       foreach (migrations[index])
         if (!migrations[index].maybe)
@@ -714,7 +731,7 @@ module bime_tb;
   // lclk cycles until the first snoop of the watched line, at most the given number
   task automatic wait_watched(int cycles);
     for (int cycle = 0; cycle < cycles && watched_snoops == 0; cycle++)
-      @(negedge lclk);
+      @(lclk_fall);
   endtask
 
   // A walk of a page whose lines host 3 holds presents a snoop for every entry, and host 3 answers
@@ -753,7 +770,7 @@ module bime_tb;
     if (!answer_now(free_tag))
       fail($sformatf("no held answer carries snoop tag %0d", free_tag));
     for (int cycle = 0; cycle < 100 && responses_taken == taken; cycle++)
-      @(negedge lclk);
+      @(lclk_fall);
     cpl_hold = 1;
     for (int index = 0; index < 18; index++)
       serials.push_back(host_read(1, make_line(page + 1 + index / 16, 4 * (index % 16) + (bank + 1) % 4), 0));
@@ -1165,7 +1182,7 @@ module bime_tb;
     take_line(reader, line, 0);
     wait_watched(300);
     for (int cycle = 0; cycle < 1000 && snoops_outstanding != 0; cycle++)
-      @(negedge lclk);
+      @(lclk_fall);
     for (int way = 0; way < 8; way++)
       if ((state_of(filler, lines[way]) != INVALID) != held[way]) begin
         if (held[way])
@@ -1342,7 +1359,7 @@ module bime_tb;
       u_regs.migrate(page, new_frame(), serial);
       begin
         while (find_migration_source(page) < 0)
-          @(negedge lclk);
+          @(lclk_fall);
         wait_lclk(round * 3);
         for (int step = 0; step < 80; step++) begin
           int host;
@@ -1354,7 +1371,7 @@ module bime_tb;
           line = make_line(page, step % 16);
           if (state_of(0, line) >= EXCLUSIVE)
             host_write(0, line);
-          @(negedge lclk);
+          @(lclk_fall);
         end
       end
     join
@@ -1526,7 +1543,7 @@ module bime_tb;
         inject_stray(tag, tag % 16 == 13, line_data(line, 32'h3FFF_0000 + tag));
       end
     while (responses.size() > 0 || response_in_progress)
-      @(negedge lclk);
+      @(lclk_fall);
     snp_hold = 0;
     wait_mclk(25);
     check_counter(REG_ERR_STRAY, expect_stray, "ERR_STRAY after stray responses");
@@ -1536,16 +1553,16 @@ module bime_tb;
     take_line(2, line, 0);
     serial = host_read(3, line, 1);
     while (snoops_outstanding == 0)
-      @(negedge lclk);
+      @(lclk_fall);
     snp_hold = 1;
     for (int tag = 0; tag < 32; tag++)
       if (snoops[tag].active) begin
         while (snoops[tag].active)
-          @(negedge lclk);
+          @(lclk_fall);
         inject_stray(tag, 0, '0);
       end
     while (responses.size() > 0 || response_in_progress)
-      @(negedge lclk);
+      @(lclk_fall);
     snp_hold = 0;
     wait_request(serial, "read own after a duplicate clean response");
 
@@ -1557,7 +1574,7 @@ module bime_tb;
     earlier = expect_stray;
     serial = host_read(1, line, 1);
     while (expect_stray == earlier)
-      @(negedge lclk);
+      @(lclk_fall);
     wait_lclk(100);
     wr_hold = 0;
     wait_request(serial, "read own after a duplicate dirty response");
@@ -1699,7 +1716,7 @@ module bime_tb;
       u_regs.migrate(page, new_frame(), serial);
       begin
         while (find_migration_source(page) < 0)
-          @(negedge lclk);
+          @(lclk_fall);
         wait_lclk(round * 4);
         for (int index = 0; index < 8; index++) begin
           serials.push_back(host_evict(index % HOSTS, make_line(page, index * 8 + round)));
@@ -1915,12 +1932,12 @@ module bime_tb;
       wait_lclk(1500 + random_below(1000));
       u_regs.engine_on = 0;
       while (u_regs.busy)
-        @(negedge cfg_clk);
+        @(cfg_fall);
       random_delay();
       assert_mclk_reset();
 
       // ID and STATUS answer during the reset, once the STATUS snapshot has caught up
-      repeat (8) @(posedge cfg_clk);
+      repeat (8) @(cfg_rise);
       u_regs.expect_read(REG_STATUS, 32'h1, "STATUS during mclk reset");
       u_regs.expect_read(REG_ID, ID_VALUE, "ID during mclk reset");
       if (round == 1) begin
@@ -1971,7 +1988,7 @@ module bime_tb;
     longint start;
     start = lclk_cycle;
     forever begin
-      @(negedge lclk);
+      @(lclk_fall);
       #(lclk_period_ns * 0.05);
       if (which ? (lk_snp_valid === 1'b1 && lk_snp_ready) : (lk_cpl_valid === 1'b1 && lk_cpl_ready))
         break;
@@ -1988,7 +2005,7 @@ module bime_tb;
   task automatic test_mode_reset();
     quiesce("before test mode");
     while (lk_req_ready !== 1'b1)
-      @(negedge lclk);
+      @(lclk_fall);
     test_mode = 1;
     wait_lclk(8);
     if (lk_req_ready !== 1'b1)
@@ -2015,7 +2032,7 @@ module bime_tb;
     int rises;
     quiesce("before capture");
     while (lk_req_ready !== 1'b1)
-      @(negedge lclk);
+      @(lclk_fall);
     test_mode = 1;
     lclk_pulses_only = 1;
     wait_lclk(8);
@@ -2024,7 +2041,7 @@ module bime_tb;
     if (lk_req_ready !== 1'b1 || lk_rsp_ready !== 1'b1)
       fail("in test mode lclk_rst_n closed the north ports with no capture pulse");
 
-    @(negedge scan_clk);
+    @(scan_fall);
     #(0.5);
     scan_en = 1;
     #(3.0);
@@ -2072,7 +2089,7 @@ module bime_tb;
           // between the two beats of a dirty response
           beat_gap = 12;
           while (!response_between_beats)
-            @(negedge lclk);
+            @(lclk_fall);
           #(lclk_period_ns * 0.3);
         end
         1:
@@ -2125,13 +2142,13 @@ module bime_tb;
           u_regs.read(REG_ERR_FLAGS, status);
         begin
           while (!(reg_req && (round % 2 == 1 || reg_addr == REG_MIG_DST)))
-            @(posedge cfg_clk);
-          repeat (random_below(4)) @(posedge cfg_clk);
+            @(cfg_rise);
+          repeat (random_below(4)) @(cfg_rise);
           random_delay();
           cfg_rst_n = 0;
         end
       join
-      repeat (4 + random_below(6)) @(posedge cfg_clk);
+      repeat (4 + random_below(6)) @(cfg_rise);
       random_delay();
       cfg_rst_n = 1;
       release_cycle = cfg_cycle;
@@ -2277,7 +2294,7 @@ module bime_tb;
     evict_on_snoop[1] = 1;
     take_line(0, line_c, 0);
     while (evict_on_snoop[1] || read_after_answer.size() != 0 || outstanding.size() != 0 || send_queue.size() != 0)
-      @(negedge lclk);
+      @(lclk_fall);
     snoop_delay_min[1] = 10;
     snoop_delay_max[1] = 30;
 
@@ -2445,7 +2462,7 @@ module bime_tb;
     join_none
     start = lclk_cycle;
     while (serial == 0 || migration_pending(serial)) begin
-      @(negedge lclk);
+      @(lclk_fall);
       if (send_queue.size() < 2) begin
         line = stream[next];
         host = next % HOSTS;

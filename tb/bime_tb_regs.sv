@@ -39,6 +39,11 @@ module bime_tb_regs
   // compared its page with them.
   bit busy;
   int unsigned accesses_open;
+  // The tasks wait for these events, never for a cfg_clk edge itself (as in bime_tb).
+  event cfg_rise;
+  event cfg_fall;
+  always @(posedge cfg_clk) -> cfg_rise;
+  always @(negedge cfg_clk) -> cfg_fall;
   bit cut_by_reset;
   bit ack_seen;
   longint ack_bound;
@@ -117,7 +122,7 @@ module bime_tb_regs
     job.ticket = next_ticket;
     jobs.push_back(job);
     while (!job_ok.exists(job.ticket))
-      @(posedge cfg_clk);
+      @(cfg_rise);
     rdata = job_data[job.ticket];
     ok = job_ok[job.ticket];
     cut = job_aborted[job.ticket];
@@ -131,11 +136,12 @@ module bime_tb_regs
   initial begin
     job_t job;
     longint start;
+    longint waited;
     bit ok;
     bit cut;
     bit [31:0] rdata;
     forever begin
-      @(negedge cfg_clk);
+      @(cfg_fall);
       if (jobs.size() == 0)
         continue;
       job = jobs.pop_front();
@@ -150,9 +156,11 @@ module bime_tb_regs
         reg_write = job.write;
         reg_addr = job.address;
         reg_wdata = job.data;
-        start = cfg_cycle;
+        // The wait counts the rising edges before the one that shows reg_ack, in this process, so
+        // that it does not depend on whether the cfg_clk monitor has counted that edge yet.
+        waited = 0;
         forever begin
-          @(posedge cfg_clk);
+          @(cfg_rise);
           if (cut_by_reset) begin
             cut = 1;
             break;
@@ -162,23 +170,24 @@ module bime_tb_regs
             ok = 1;
             if (job.address != REG_MIG_DST && job.address[7:2] > 1) begin
               ack_cycles_count++;
-              if (cfg_cycle - start > ack_cycles_max)
-                ack_cycles_max = cfg_cycle - start;
+              if (waited > ack_cycles_max)
+                ack_cycles_max = waited;
             end
             break;
           end
-          if (cfg_cycle - start > ack_bound) begin
+          waited++;
+          if (waited > ack_bound) begin
             fail($sformatf("register %s of address %h has had no acknowledge for %0d cfg_clk cycles",
-                           job.write ? "write" : "read", job.address, cfg_cycle - start));
+                           job.write ? "write" : "read", job.address, waited));
             break;
           end
         end
-        @(negedge cfg_clk);
+        @(cfg_fall);
         reg_req = 0;
         reg_wdata = 32'(random_word());
         start = cfg_cycle;
         while (ok && !cut_by_reset && reg_ack === 1'b1) begin
-          @(posedge cfg_clk);
+          @(cfg_rise);
           if (cfg_cycle - start > 64) begin
             fail($sformatf("reg_ack stays high after reg_req fell (address %h)", job.address));
             break;
@@ -293,7 +302,7 @@ module bime_tb_regs
     bit got;
     bit ready;
     forever begin
-      @(posedge cfg_clk);
+      @(cfg_rise);
       if (!engine_on || cfg_rst_n !== 1'b1)
         continue;
       ready = backlog.size() > 0 && engine_load() < engine_limit;
