@@ -175,7 +175,8 @@ checks are those that ``make signoff`` runs.
      - high
      - Assertion and release of lclk_rst_n are synchronized, and the level clears the north port
        control flops synchronously.
-     - +test=reset_lclk over many reset phases; sign-off's clock-domain crossing check
+     - +test=reset_lclk over many reset phases (``make bench-seeds``, seeds 1 to 300); sign-off's
+       clock-domain crossing check
    * - S6
      - Idle banks keep their four credits, so a page whose 32 snoops fall in one bank gets only 20
        at a time at depth 32, and 4 at a time at depth 16.

@@ -77,3 +77,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 059,a12da02,route,all,SS+FF,23.7,0.0,3.0,,,,,page copy write-backs take cycles that a waiting fill frees: workload 128 cycles a page at seeds 1 to 16 (129 at seeds 8 and 9 before); layout with the flow of 0c36c26: mclk skew 71.8 ps at SS misses the 70 ps aim; SRAM hold at FF 11.3 ps; flow timer figures
 060,a12da02,route,all,SS+FF,43.2,0.0,11.2,,,,,an SRAM branch that no pad fits takes its BUFx8 in LVT: mclk skew 71.8 to 64.7 ps and capture insertion 327.2 ps at SS; SRAM hold at FF 14.9 ps; the ECO stage repaired shift hold at FF (+1.6 ps) with 451 buffers; flow timer figures
 061,a12da02,signoff,all,SS+TT+FF,52.5,0.0,9.0,,,,,make signoff SIGNOFF_RECORD=--record from a clean clone of 4cc8bc5 (layout of run 060 rebuilt): SIGNOFF PASS (29 passed) and 11 of 11 project checks; power 165.13 mW; IR 1.59% and 1.60%; no surviving mutant; 97 min
+062,a12da02,signoff,all,SS+TT+FF,52.5,0.0,9.0,,,,,make signoff SIGNOFF_RECORD=--release from a clean clone of 3bf2806 (run 061's layout rebuilt; testbench of bef1715 and 3bf2806): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; power 165.10 mW; release run of release 1.1; 79 min
