@@ -8,7 +8,7 @@ rebuilt run 061's layout, the ECO stage again repaired shift hold at FF, make vi
 view, and ``signoff run signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8
 --release`` and the eleven project checks ran to the end. make signoff exited 0 after 79 minutes
 of wall time on 15 cores (4,727 s), against 97 minutes for run 061. An
-earlier start of the same run, at bef1715, was stopped after 30 minutes when the second testbench
+earlier start of the same run, at bef1715, was stopped after about 20 minutes when the second testbench
 change was found, and gave no verdict.
 
 ::
