@@ -10,8 +10,8 @@ interface specification, and the test sequence is described in the test notes. F
 "run 053" are read from the routed layout of run 053 at the frozen outline. Figures marked
 "run 054" come from run 054, the whole sign-off by make signoff from a clean checkout, which
 rebuilt exactly that layout. That layout is release 1.0 (commit 0c36c26, release run 058). The
-layout after it (run 061) keeps the outline, pins, grid and keep-out, and its clock figures are
-given at the end of the clock section.
+layout of release 1.1 (run 061, rebuilt by release run 062 at commit 3bf2806) keeps the outline,
+pins, grid and keep-out, and its clock figures are given at the end of the clock section.
 
 Outline and pins
 ----------------
@@ -353,7 +353,8 @@ pad fits a slower buffer. In run 061 the mclk tree reaches 14,919 registers. Its
 295.4 ps in func and 327.2 ps in capture (237.6 and 261.8 ps at TT, 207.7 and 227.6 ps at FF), with
 64.7, 60.5 and 59.3 ps of skew at SS, TT and FF, and the SRAM clock pins 30.7 ps ahead of the
 register mean at SS. lclk takes 179.4 ps in func and 211.2 ps in capture at SS, with 42.8 ps of skew
-(runs/clock_tree.csv). The timing models in views/ are those of run 061.
+(runs/clock_tree.csv). The timing models in views/ are those of run 061, which release 1.1's run 062
+rebuilt unchanged.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode

@@ -9,8 +9,8 @@ SystemVerilog on ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
 ![Routed layout, run 061](doc/figures/bime_routed.png)
 
-The picture is the routed layout of run 061 (commit 4cc8bc5, RTL of a12da02, TRACKER_DEPTH 16) on
-the outline fixed at RTL freeze: filter SRAMs along the north edge, page buffer SRAMs above the
+The picture is the routed layout of run 061 (commit 4cc8bc5, RTL of a12da02, TRACKER_DEPTH 16),
+which release 1.1's run 062 rebuilt unchanged, on the outline fixed at RTL freeze: filter SRAMs along the north edge, page buffer SRAMs above the
 memory-controller band in the south, the dirty buffer between the filter pairs, the clock
 controllers at the middle of the south (mclk) and north (lclk) edges, and the monitor keep-out at
 the south-east corner. Release 1.0's layout (run 054) has the same floorplan, and its picture is
@@ -18,36 +18,36 @@ the one committed at 0c36c26.
 
 ## Status
 
-**Released as 1.0; not signed off.** Release 1.0 is commit 0c36c26, the layout of run 054 (RTL
-of c711a84). Its release run, run 058, `make signoff SIGNOFF_RECORD=--release` in a clean clone of
-0c36c26, ended SIGNOFF PASS with the release bars (30 checks passed, the record check comparing all
-35 figures; frozen, antenna, levels and faults not applicable) and all eleven of the project's
-checks passing, in 103 minutes (runs/058-release.rst). The block is not signed off, because two
-targets that sign-off does not judge stood in signoff/pending at 0c36c26. The lookup bound is
-missed after three designs of the filter bank's start rules, which the requirements let the
-release go past. The page copy took 129 cycles at seeds 8 and 9 of 16. Its one attempt at a fix
-meets 128 cycles at every seed but came after the release run, so release 1.0 goes past that miss
-without the three missed attempts that the requirements ask for.
+**Released as 1.1; not signed off.** Release 1.1 is commit 3bf2806: the RTL of a12da02, the layout
+of run 061 and two testbench changes. Its release run, run 062, `make signoff
+SIGNOFF_RECORD=--release` in a clean clone of 3bf2806, ended SIGNOFF PASS with the release bars (30
+checks passed, the record check comparing all 35 figures; frozen, antenna, levels and faults not
+applicable) and all eleven of the project's checks passing, in 79 minutes
+(runs/062-release-1.1.rst). The block is not signed off, because the lookup bound, a target that
+sign-off does not judge, stands in signoff/pending. It is missed after three designs of the filter
+bank's start rules, which the requirements let the release go past.
 
-After the release the RTL changed once more, at a12da02, for the page copy (requirements,
-Function): a host write-back now leaves on mc_wr in a cycle that a waiting fill frees inside the
-drain, instead of holding the drain (run 059). Its new placement left the mclk skew at 71.8 ps against the
-70 ps aim, and the clock balance now gives an SRAM branch that no pad fits a slower buffer
-(5ae384f, run 060). Run 061, `make signoff SIGNOFF_RECORD=--record` in a clean clone of 4cc8bc5,
-ended SIGNOFF PASS (29 checks passed) with all eleven project checks in 97 minutes, and renewed
-runs/signoff.csv. The head is not signed off either, since lookup-latency still stands in
-signoff/pending, and it has no release run yet.
+Release 1.1 follows release 1.0 (commit 0c36c26, release run 058) with three changes. The page copy
+meets 128 cycles at every seed from 1 to 16, since a host write-back now leaves on mc_wr in a cycle
+that a waiting fill frees inside the drain (a12da02, run 059; requirements, Function). The clock
+balance gives an SRAM branch that no pad fits a slower buffer, which brought mclk's skew back under
+the project's aim (5ae384f, run 060). And the testbench no longer fails the reset runs at a few
+seeds: those failures came from the testbench's own races, one of them a compiled-simulator fault
+that drops a clock edge for the monitors (bef1715, 3bf2806; run 062's record). Run 061, `make
+signoff SIGNOFF_RECORD=--record` in a clean clone of 4cc8bc5, renewed runs/signoff.csv for the new
+layout, and run 062 rebuilt that layout exactly.
 
 RTL freeze was declared at cb837c3. The RTL changed twice since: at c711a84 for the lookup bound
 (requirements, Known risks; runs/050-lookup-start-rules.rst) and at a12da02 for the
 page copy.
 
 The table gives each target with the figures of release 1.0 (run 058, whose report equals run
-054's but for the workload power) and of the head (run 061). The report lines are in
-runs/058-release.rst and runs/061-signoff-after-page-copy.rst. runs/signoff.csv and
+054's but for the workload power) and of release 1.1 (run 062, whose layout, timing, clock, IR and
+size figures equal run 061's). The report lines are in runs/058-release.rst,
+runs/061-signoff-after-page-copy.rst and runs/062-release-1.1.rst. runs/signoff.csv and
 runs/clock_tree.csv hold run 061's figures; at 0c36c26 they hold run 054's.
 
-| Target (requirements) | Limit | Release 1.0 (run 058) | Head (run 061) | Check |
+| Target (requirements) | Limit | Release 1.0 (run 058) | Release 1.1 (runs 061 and 062) | Check |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 | worst +58.6 ps (func and capture at SS), +185.7 ps in shift; 66 of 66 items pass | worst +52.5 ps (func and capture at SS), +62.9 ps in shift; 66 of 66 items pass | sign-off slack |
 | Hold at SS, TT and FF, every mode | slack >= 0 | worst at FF: +4.8 ps func, +4.0 ps shift, +4.8 ps capture | worst at FF: +11.6 ps func, +11.6 ps shift, +9.0 ps capture | sign-off slack |
@@ -60,20 +60,20 @@ runs/clock_tree.csv hold run 061's figures; at 0c36c26 they hold run 054's.
 | Keep-out at the south-east corner | 30 x 30 um clear | clear of cells, pins and M1 to M7 | clear | make check-floorplan |
 | Signal layers | M1 to M7, M8 and M9 supply only | routing check passed | passed | sign-off routing |
 | Static IR drop per rail | 2% | VDD 1.58% (11.1 mV), VSS 1.61% (11.3 mV), with the specification's bump array as feed points (756 a net) and the specification's macro powers | VDD 1.59% (11.1 mV), VSS 1.60% (11.2 mV) | sign-off ir |
-| Power, workload at TT | (an estimate, no limit) | 164.70 mW | 165.13 mW | sign-off power |
+| Power, workload at TT | (an estimate, no limit) | 164.70 mW | 165.10 mW (run 062) | sign-off power |
 | DRC and LVS | no error beyond a stock block's | passed (LVS traced without device extraction, as the kit has no deck) | passed | sign-off drc and lvs |
 | Scan | 8 chains within 10%, a pattern through each | 2,122 to 2,123 flops a chain; every chain checked on the final netlist, no bit wrong | 2,123 to 2,124 flops a chain; no bit wrong | make check-floorplan, make scan-sim-final |
 | Controller simulation | two pulses per capture, none in shift | passes on the RTL and on both controllers of the final netlist | passes | make occ-sim, make occ-sim-netlist |
 | No unknown control output after reset | four-state run | passes | passes | make x-sim |
-| Coverage and mutants | 90% of lines and branches; mutant bars | passed; survivor 105, a change for a bad opcode that writes nothing, judged equivalent (runs/054-clean-signoff.rst) | passed; 105 set aside by sign-off's rule and redrawn, no survivor | sign-off coverage and mutants |
+| Coverage and mutants | 90% of lines and branches; mutant bars | passed; survivor 105, a change for a bad opcode that writes nothing, judged equivalent (runs/054-clean-signoff.rst) | passed; 10, 11 and 105 set aside by sign-off's rule and redrawn, no survivor (run 062) | sign-off coverage and mutants |
 | Timing models | every port path within 5 ps of flat timing | worst difference 3.3 ps | worst difference 2.3 ps | make check-model |
 | Uncached page copy | at most 128 mclk cycles | 128 at seed 1 (sign-off's); 129 at seeds 8 and 9 of 16 | 128 at every seed from 1 to 16 (run 059) | sign-off bench and goals, +test=workload |
-| Lookup, FIFO read to result | 5 mclk cycles | **5 in workload and collide (0% over five); 6 in order and latency (4.78% and 4.02% over five); 8 where a walk set takes its turn (murphi, make lookup-sweep)** | **the same in workload, collide, order and latency**; the walk set's turn not measured again | make bench (seed 1); pending row lookup-latency |
+| Lookup, FIFO read to result | 5 mclk cycles | **5 in workload and collide (0% over five); 6 in order and latency (4.78% and 4.02% over five); 8 where a walk set takes its turn (murphi, make lookup-sweep)** | **5 in workload and collide (0%); 6 in order and latency (4.85% and 3.98%) on the testbench of 3bf2806**; the walk set's turn not measured again | make bench (seed 1); pending row lookup-latency |
 | Size | planned 57,500 synthesized cells (the locked limits) | 68,606 synthesized (57,513 at RTL freeze), 77,549 placed, 86,765 routed (taps, fill and decap not counted) | 68,682 synthesized, 77,752 placed, 87,232 routed | sign-off size; cell counts of the placed and final DEF |
 | Hold buffers | (no limit) | 5,484 after the tree, 1,024 after global routing, 1,608 in the shift and capture repairs, none in the ECO stage | 5,208, 1,201, 1,522, and 451 in the ECO stage (shift at FF was +1.6 ps against the 2 ps margin) | flow logs |
 
-signoff/pending holds the misses that sign-off does not judge, each with its figure and cause. At
-the head it holds one row:
+signoff/pending holds the misses that sign-off does not judge, each with its figure and cause. In
+release 1.1 it holds one row:
 
 - lookup-latency: one SRAM port takes at most one writing lookup every two cycles, so a run of
   writing requests to other sets of one bank is held in L1 for 1 cycle a request (lookup 6
@@ -89,9 +89,17 @@ At 0c36c26, and so in release 1.0, a second row stood:
   drain and delayed the last remap of the measured span by 4 cycles. The change of a12da02 gives
   128 at every seed from 1 to 16 (run 059), and the row was removed at b6b9366.
 
-Closed in this round (runs 055 to 061):
+Closed in this round (runs 055 to 062):
 
-- The release run of release 1.0 (run 058), from a clean clone, with every check and bar passing.
+- The release runs of release 1.0 (run 058) and release 1.1 (run 062), each from a clean clone,
+  with every check and bar passing.
+- The reset runs' failures at a few seeds (run 062's record). At 3bf2806 reset_mclk, reset_lclk and
+  reset_cfg pass at every seed from 1 to 300 (`make bench-seeds`), against 290, 298 and 300 before.
+  The causes were the testbench's own: a reset change at the time of a clock edge, a register
+  requester that reported idle before its caller had the result, and a compiled-simulator fault
+  in which a task that starts to wait for a falling clock edge just after the clock rose makes
+  every `always @(posedge)` monitor miss that rising edge. Tasks now wait for events raised at
+  the clock edges, and each clock monitor checks its edge count against the clock's period.
 - The page copy at 128 cycles at all sixteen workload seeds (run 059). A write-back now leaves on
   mc_wr in a cycle that a waiting fill frees inside the drain, and waits at most 24 cycles, which
   the interface specification now states. The unit bench checks each page's drain against the one
@@ -107,23 +115,23 @@ Open:
 
 - The lookup-latency row above.
 - Release 1.0 goes past the page copy miss of 0c36c26 with one attempt at a fix, which came after
-  its release run, not after three missed attempts as the requirements ask.
-- The head has no release run yet. It needs `make signoff SIGNOFF_RECORD=--release` from a clean
-  clone, about 100 minutes, before it can be released.
+  its release run, not after three missed attempts as the requirements ask. Release 1.1 carries
+  the fix.
 - The page copy change's weak points (run 059): a write-back gets a free cycle only while a fill
   waits, and otherwise holds the drain for a few cycles after waiting 16, which was seen only on
   the last page of a run; the workload has no write-back at four of sixteen seeds; the unit bench's
   span check has 7 cycles of slack; the new bench-fails case fails the top-level run only on a
   liveness time-out, while the unit bench catches it at once.
-- The testbench's reset_lclk run fails at some seeds ("north port transfer at lclk edge 3 after
-  lclk_rst_n rose"): at seed 8 after a12da02, and at seeds 166, 169 and 257 of 1 to 300 before it.
-  lclk_rst_n rises on an lclk edge to the picosecond and the testbench counts that edge as still in
-  reset. The testbench is unchanged; sign-off runs seed 1, which passes.
-- Clock margins at the head: capture insertion is 2.8 ps under the 330 ps aim, the taps and leaf
+- The reset runs are checked at seeds 1 to 300 and the other runs at seeds 1 to 16 only. The
+  testbench's tasks still wait on signals other than clocks, and such a wait could lose an edge of
+  a static process in the same way as the clock waits did; none was seen to.
+- Seed 1's traffic changed with the testbench (run 062): the uncached page takes 247 cycles (248),
+  and the lookup shares over five cycles moved by up to 0.07 points.
+- Clock margins in release 1.1: capture insertion is 2.8 ps under the 330 ps aim, the taps and leaf
   segments take 221.5 ps against their joint budget of 215 ps, and the register spread is 43.8 ps.
   The SRAM buffer's Vt rule does not weigh hold at the SRAM pins: on the layout of 0c36c26 it left
   the SRAM hold at FF 0.8 ps above the 10 ps margin (run 060).
-- Hold at FF keeps 9.0 ps at the head and 4.0 ps in release 1.0 against a flow margin of 2 ps.
+- Hold at FF keeps 9.0 ps in release 1.1 and 4.0 ps in release 1.0 against a flow margin of 2 ps.
   In run 061 the flow read hold up to 2.2 ps above sign-off, so that margin is thin (the plan, ECO
   on the routed database). A margin of 8 ps in the ECO stage added 3,176 buffers on run 054's
   layout and routed them clean (run 056), and is not used.
@@ -159,7 +167,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, every run, with the lookup-latency probe |
-| `make bench-fails` | the testbench on eighteen faulted copies of the RTL, each of which must fail (all did at a12da02) |
+| `make bench-fails` | the testbench on nineteen faulted copies of the RTL, each of which must fail (all did at 3bf2806) |
+| `make bench-seeds` | the three reset runs at seeds 1 to 300, listing every run that does not pass (none at 3bf2806) |
 | `make lookup-sweep` | the lookup figures of the adopted start rules and of earlier ones, over eight seeds (runs/lookup_sweep.txt) |
 | `make occ-sim`, `make occ-sim-netlist` | the clock controller testbench on the RTL, and on each controller copied out of the final netlist |
 | `make occ-figures` | the shift and capture figures of doc/test.rst, from the controller simulation |
@@ -179,11 +188,25 @@ versions and which tool runs each step.
 ## Hand-off
 
 `make views` builds every view from the routed database. The LEF abstract and the nine timing
-models committed in views/ are those of run 060's layout, which run 061 rebuilt, and sign-off's
-rebuilt check compares them with each fresh build. Release 1.0's are the ones committed at
-0c36c26 (from run 053). doc/integration.rst gives the pins, supplies, clocks, resets, modes and
-which view goes with each, with release 1.0's figures and the head's clock figures; doc/test.rst
-describes both clock controllers for test integration.
+models committed in views/ are those of run 060's layout, which runs 061 and 062 rebuilt, and
+sign-off's rebuilt check compares them with each fresh build; they are release 1.1's. Release
+1.0's are the ones committed at 0c36c26 (from run 053). doc/integration.rst gives the pins,
+supplies, clocks, resets, modes and which view goes with each, with release 1.0's figures and
+release 1.1's clock figures; doc/test.rst describes both clock controllers for test integration.
+
+## Release 1.1
+
+Release 1.1 is commit 3bf2806: the RTL of a12da02, the layout of run 061, the views that `make
+views` builds from it and the LEF abstract and timing models committed in views/, which are the
+same. Its release run is run 062 (runs/062-release-1.1.rst): `make signoff
+SIGNOFF_RECORD=--release` in a clean clone of 3bf2806 rebuilt the layout, ran `signoff run
+signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8 --release` and the eleven
+project checks, and ended SIGNOFF PASS with 30 checks passed, the record check within bounds on all
+35 figures, and every project check passing, in 79 minutes. The commits after 3bf2806 change only
+documents and run records.
+
+Release 1.1 is not signed off. It carries one listed miss, the lookup bound (lookup-latency, after
+three designs).
 
 ## Release 1.0
 
@@ -197,8 +220,7 @@ in 103 minutes.
 
 Release 1.0 is not signed off. It carries two listed misses: the lookup bound (lookup-latency,
 after three designs) and the page copy at seeds 8 and 9 (page-copy-seeds, 129 cycles against 128).
-The page copy is fixed at the head (run 059) and signed off there by run 061, which is not a
-release run. Two earlier starts of release 1.0's run, runs 055 and 057, were lost with their
+The page copy is fixed in release 1.1 (run 059), whose release run is run 062. Two earlier starts of release 1.0's run, runs 055 and 057, were lost with their
 machine and gave no verdict.
 
 ## Where things are
