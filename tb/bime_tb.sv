@@ -168,6 +168,7 @@ module bime_tb;
   bime_tb_memory u_memory (
     .mclk(mclk),
     .mclk_rst_n(mclk_rst_n),
+    .test_mode(test_mode),
     .mc_rd_req_valid(mc_rd_req_valid),
     .mc_rd_req_ready(mc_rd_req_ready),
     .mc_rd_req_addr(mc_rd_req_addr),
@@ -713,8 +714,10 @@ module bime_tb;
     tracker_high_tags_walk();
     recalls_across_walk();
     walk_with_recalls();
+    merges_beside_writebacks();
     for (int bank = 0; bank < 4; bank++)
       credit_pools(bank);
+    credit_wait_places(1);
   endtask
 
   // A held answer of the given tag, or the oldest held one for a negative tag, is given now.
@@ -809,6 +812,65 @@ module bime_tb;
     release_all();
   endtask
 
+  // The request of credit_pools that needs two snoops with one entry free, now behind none to seven
+  // requests that wait for a busy slot, so that it waits in every place of the wait queue in turn.
+  // Each time its snoops may leave only once its bank's pool holds four credits again.
+  task automatic credit_wait_places(int bank);
+    int unsigned serials [$];
+    int unsigned parked [$];
+    int unsigned serial;
+    int unsigned walk;
+    int unsigned taken;
+    int released;
+    page_t page;
+    line_t line;
+    for (int waiting = 0; waiting < 8; waiting++) begin
+      page = DIRECTED_PAGE + 28'h6000 + waiting;
+      line = set_line(bank, 8'hC0 + waiting, 24'hE80 + waiting);
+      for (int index = 0; index < tracker_depth; index++)
+        serials.push_back(host_read(3, make_line(page, index), 0));
+      serials.push_back(host_read(1, line, 0));
+      serials.push_back(host_read(2, line, 0));
+      wait_requests(serials, "credit wait places setup");
+      wait_lclk(50);
+      snoop_delay_min[3] = 15000;
+      snoop_delay_max[3] = 15000;
+      u_regs.migrate(page, new_frame(), walk);
+      wait_snoops(tracker_depth, "walk holding every snoop entry");
+
+      // requests to the walked page wait for its slot
+      for (int index = 0; index < waiting; index++)
+        parked.push_back(host_read(index % 3, make_line(page, 32 + 4 * index + (bank + 1) % 4), 0));
+      wait_lclk(100);
+      taken = responses_taken;
+      void'(answer_now(-1));
+      for (int cycle = 0; cycle < 100 && responses_taken == taken; cycle++)
+        @(lclk_fall);
+      wait_lclk(50);
+
+      watched_line = line;
+      watched_snoops = 0;
+      serial = host_read(0, line, 1);
+      wait_watched(100);
+      released = 0;
+      while (watched_snoops == 0 && released < 5) begin
+        void'(answer_now(-1));
+        released++;
+        wait_watched(100);
+      end
+      if (released != 3)
+        fail($sformatf("a request of bank %0d short of credits behind %0d waiting requests sent its snoops after %0d freed entries, expected 3 (a full pool of 4)",
+                       bank, waiting, released));
+      snoop_delay_min[3] = 10;
+      snoop_delay_max[3] = 30;
+      while (answer_now(-1));
+      wait_request(serial, "read own short of credits");
+      wait_migration(walk, "walk holding every snoop entry");
+      wait_requests(parked, "requests behind the walked page's slot");
+    end
+    release_all();
+  endtask
+
   // request recalls in every bank, one after another, for as long as a cached page is walked
   task automatic walk_with_recalls();
     int unsigned serials [$];
@@ -847,6 +909,60 @@ module bime_tb;
       for (int index = 0; index < 8; index++)
         host_write(owner[index], lines[index]);
     end
+    set_snoop_delay(10, 30);
+    release_all();
+  endtask
+
+  // Dirty request recalls in every bank while dirty pages are walked, with mc_wr_ready low in some
+  // cycles, so that write-backs finish at mc_wr in the cycles in which walk answers are merged, at
+  // many snoop tags. Every requester must still get its completion once its write-back has been
+  // accepted.
+  task automatic merges_beside_writebacks();
+    int unsigned serials [$];
+    int unsigned serial;
+    int unsigned writebacks;
+    int owner [8];
+    page_t page;
+    line_t lines [8];
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = make_line(DIRECTED_PAGE + 28'h7100, 5 * index);
+      owner[index] = 0;
+      serials.push_back(host_read(0, lines[index], 1));
+    end
+    wait_requests(serials, "merges beside write-backs setup");
+    for (int index = 0; index < 8; index++)
+      host_write(0, lines[index]);
+    writebacks = writebacks_seen;
+    for (int round = 0; round < 12; round++) begin
+      page = DIRECTED_PAGE + 28'h7000 + round;
+      for (int index = 0; index < 64; index++)
+        serials.push_back(host_read(2 + index % 2, make_line(page, index), 1));
+      wait_requests(serials, "dirty page for a walk");
+      for (int index = 0; index < 64; index++)
+        host_write(2 + index % 2, make_line(page, index));
+      snoop_delay_min[0] = 3;
+      snoop_delay_max[0] = 8;
+      snoop_delay_min[1] = 3;
+      snoop_delay_max[1] = 8;
+      snoop_delay_min[2] = 20 + 5 * round;
+      snoop_delay_max[2] = 120;
+      snoop_delay_min[3] = 20;
+      snoop_delay_max[3] = 120 - 5 * round;
+      wr_ready_percent = 50 - 3 * round;
+      u_regs.migrate(page, new_frame(), serial);
+      while (find_migration_source(page) >= 0) begin
+        for (int index = 0; index < 8; index++) begin
+          owner[index] = 1 - owner[index];
+          serials.push_back(host_read(owner[index], lines[index], 1));
+        end
+        wait_requests(serials, "request recalls beside a dirty walk");
+        for (int index = 0; index < 8; index++)
+          host_write(owner[index], lines[index]);
+      end
+      wait_migration(serial, "dirty walk beside request recalls");
+    end
+    $display("merges beside write-backs: %0d write-backs", writebacks_seen - writebacks);
+    wr_ready_percent = 100;
     set_snoop_delay(10, 30);
     release_all();
   endtask
@@ -1980,6 +2096,7 @@ module bime_tb;
     wait_lclk(1500);
     test_mode_reset();
     capture_clear();
+    capture_sweep();
   endtask
 
   // wait for a transfer about to happen on lk_snp (which 1) or lk_cpl (which 0), then return the
@@ -2068,6 +2185,57 @@ module bime_tb;
 
     // leave test mode as at power-up
     assert_mclk_reset();
+    cfg_rst_n = 0;
+    test_mode = 0;
+    lclk_pulses_only = 0;
+    wait_lclk(20);
+    startup();
+  endtask
+
+  // In test mode mclk reaches the block only as the controller's capture pulses, two for each fall
+  // of scan_en, so the 256-cycle filter sweep after an mclk reset takes 128 captures. lk_req_ready
+  // stays low until the sweep has ended, then rises once the release has passed the lclk
+  // synchronizer on lclk's own capture pulses. We allow 8 captures for that. The scan_en pulses sit
+  // inside low phases of scan_clk, as in capture_clear, so no shift edge reaches the flops.
+  task automatic capture_sweep();
+    int captures;
+    quiesce("before the capture sweep");
+    @(mclk_fall);
+    test_mode = 1;
+    lclk_pulses_only = 1;
+    wait_lclk(8);
+    random_delay();
+    assert_mclk_reset();
+    wait_lclk(8);
+    random_delay();
+    release_mclk_reset();
+    wait_lclk(8);
+    if (lk_req_ready !== 1'b0)
+      fail("lk_req_ready rose in test mode after mclk_rst_n with no capture pulse");
+
+    captures = 0;
+    while (lk_req_ready !== 1'b1 && captures < 136) begin
+      @(scan_fall);
+      #(0.5);
+      scan_en = 1;
+      #(3.0);
+      scan_en = 0;
+      wait_mclk(16);
+      wait_lclk(16);
+      captures++;
+    end
+    if (lk_req_ready !== 1'b1)
+      fail($sformatf("lk_req_ready still low after %0d captures in test mode, well past the 256 mclk pulses of the filter sweep",
+                     captures));
+    else if (captures < 128)
+      fail($sformatf("lk_req_ready rose after %0d captures in test mode, before 256 mclk pulses could sweep the filter",
+                     captures));
+    else
+      $display("lk_req_ready rose after %0d captures in test mode", captures);
+
+    // leave test mode as at power-up
+    assert_mclk_reset();
+    lclk_rst_n = 0;
     cfg_rst_n = 0;
     test_mode = 0;
     lclk_pulses_only = 0;
@@ -2336,6 +2504,80 @@ module bime_tb;
     snoop_delay_max[1] = 30;
   endtask
 
+  // M6 with the recall of A in a different snoop entry each time. A walk of another page, whose
+  // host holds its answers, keeps from none to twelve entries of banks 1 to 3 busy first. The fill
+  // must still wait for the write-back of A, whichever entry its recall holds.
+  task automatic murphi_m6_entries();
+    int unsigned serials [$];
+    int unsigned serial;
+    int unsigned walk;
+    int index;
+    int recall_tag;
+    string tags;
+    page_t page;
+    page_t held_page;
+    line_t line_a;
+    line_t line_c;
+    tags = "";
+    for (int held = 0; held <= 12; held++) begin
+      page = DIRECTED_PAGE + 28'h5000 + held;
+      held_page = DIRECTED_PAGE + 28'h5100 + held;
+      walk = 0;
+      if (held > 0) begin
+        for (int line = 1; serials.size() < held; line++)
+          if (line % 4 != 0)
+            serials.push_back(host_read(3, make_line(held_page, line), 0));
+        wait_requests(serials, "M6 entries walk setup");
+        snoop_delay_min[3] = 15000;
+        snoop_delay_max[3] = 15000;
+        u_regs.migrate(held_page, new_frame(), walk);
+        wait_snoops(held, "M6 entries walk holding its answers");
+      end
+
+      line_a = make_line(page, 0);
+      dirty_line(1, line_a);
+      for (int way = 1; way < 8; way++)
+        serials.push_back(host_read(2, {page + 28'h10 * way, 6'd0}, 0));
+      wait_requests(serials, "M6 entries set fill");
+      line_c = {page + 28'h80, 6'd0};
+      snoop_delay_min[1] = 300;
+      snoop_delay_max[1] = 300;
+      writeback_ns = -1.0;
+      watched_line = line_a;
+      watched_snoops = 0;
+      take_line(0, line_c, 0);
+      wait_watched(300);
+      recall_tag = -1;
+      foreach (snoops[tag])
+        if (snoops[tag].active && snoops[tag].line == line_a)
+          recall_tag = tag;
+      if (recall_tag < 0)
+        fail($sformatf("M6 entries: no recall of line %h outstanding after the read of its victim set", line_a));
+      tags = $sformatf("%s %0d", tags, recall_tag);
+
+      u_regs.migrate(page, new_frame(), serial);
+      index = find_migration_source(page);
+      while (index >= 0 && migrations[index].first_fill_ns < 0.0) begin
+        wait_mclk(4);
+        index = find_migration_source(page);
+      end
+      if (index >= 0 && writeback_line == line_a)
+        expect_before(writeback_ns, migrations[index].first_fill_ns,
+                      $sformatf("M6 write-back of A in snoop entry %0d before the fill", recall_tag));
+      else if (index >= 0)
+        fail($sformatf("M6 entries: the fill of page %h began before the write-back of A, recalled in snoop entry %0d",
+                       page, recall_tag));
+      wait_migration(serial, "M6 entries fill behind a victim recall");
+      snoop_delay_min[1] = 10;
+      snoop_delay_max[1] = 30;
+      snoop_delay_min[3] = 10;
+      snoop_delay_max[3] = 30;
+      while (answer_now(-1));
+      wait_migration(walk, "M6 entries walk");
+    end
+    $display("M6 entries: recalls of A in snoop entries%s", tags);
+  endtask
+
   // M7: a request of the page waits for the slot and never holds the walk
   task automatic murphi_m7();
     page_t page;
@@ -2502,6 +2744,7 @@ module bime_tb;
     murphi_m4(1);
     murphi_m5();
     murphi_m6();
+    murphi_m6_entries();
     murphi_m7();
     murphi_p1();
     murphi_p2(0);

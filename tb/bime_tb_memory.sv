@@ -6,6 +6,7 @@ module bime_tb_memory
 (
   input  logic mclk,
   input  logic mclk_rst_n,
+  input  logic test_mode,
   input  logic mc_rd_req_valid,
   output logic mc_rd_req_ready,
   input  logic [33:0] mc_rd_req_addr,
@@ -32,6 +33,7 @@ module bime_tb_memory
   longint last_ready;
   bit presenting;
   int unsigned quiet_edges;
+  int unsigned release_edges;
   bit rd_waiting;
   bit [33:0] rd_waiting_addr;
   bit wr_waiting;
@@ -49,6 +51,7 @@ module bime_tb_memory
     last_ready = 0;
     presenting = 0;
     quiet_edges = 0;
+    release_edges = 0;
     rd_waiting = 0;
     rd_waiting_addr = 0;
     wr_waiting = 0;
@@ -71,6 +74,10 @@ module bime_tb_memory
       quiet_edges = 0;
     else
       quiet_edges++;
+    if (mclk_rst_n !== 1'b1)
+      release_edges = 0;
+    else if (release_edges < 4)
+      release_edges++;
 
     rd_fire = mc_rd_req_valid === 1'b1 && mc_rd_req_ready;
     data_fire = mc_rd_data_valid && mc_rd_data_ready === 1'b1;
@@ -85,6 +92,13 @@ module bime_tb_memory
     if (mclk_rst_n !== 1'b1 && (mc_rd_req_valid === 1'b1 || mc_rd_data_ready === 1'b1 ||
                                 mc_wr_valid === 1'b1 || mc_remap_valid === 1'b1))
       fail("south port shows a valid or ready while mclk is in reset");
+
+    // The release passes the two flops of the reset synchronizer, so the port flops are still low at
+    // the third mclk edge after mclk_rst_n rises and can rise only there. In test mode the pin acts
+    // directly.
+    if (!test_mode && release_edges >= 1 && release_edges <= 3 &&
+        (mc_rd_req_valid === 1'b1 || mc_rd_data_ready === 1'b1 || mc_wr_valid === 1'b1 || mc_remap_valid === 1'b1))
+      fail($sformatf("south port shows a valid or ready at mclk edge %0d after mclk_rst_n rose", release_edges));
 
     // outputs hold until accepted
     if (rd_waiting && quiet_edges > 1 && (mc_rd_req_valid !== 1'b1 || mc_rd_req_addr !== rd_waiting_addr))
@@ -137,6 +151,10 @@ module bime_tb_memory
         end
     end
   end
+
+  // a reset pulse between two edges restarts the count too
+  always @(negedge mclk_rst_n)
+    release_edges = 0;
 
   always @(negedge mclk) begin
     if (memory_flush) begin
