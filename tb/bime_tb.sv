@@ -2744,7 +2744,6 @@ module bime_tb;
     murphi_m4(1);
     murphi_m5();
     murphi_m6();
-    murphi_m6_entries();
     murphi_m7();
     murphi_p1();
     murphi_p2(0);
@@ -2754,6 +2753,9 @@ module bime_tb;
     murphi_p4();
     murphi_p5(1);
     murphi_p5(0);
+
+    // last, so that the cases above keep the traffic they had without it
+    murphi_m6_entries();
   endtask
 
   task automatic run_test(string name);
