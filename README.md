@@ -89,7 +89,7 @@ At 0c36c26, and so in release 1.0, a second row stood:
   drain and delayed the last remap of the measured span by 4 cycles. The change of a12da02 gives
   128 at every seed from 1 to 16 (run 059), and the row was removed at b6b9366.
 
-Closed in this round (runs 055 to 062):
+Closed in this round (runs 055 to 063):
 
 - The release runs of release 1.0 (run 058) and release 1.1 (run 062), each from a clean clone,
   with every check and bar passing.
@@ -100,6 +100,11 @@ Closed in this round (runs 055 to 062):
   in which a task that starts to wait for a falling clock edge just after the clock rose makes
   every `always @(posedge)` monitor miss that rising edge. Tasks now wait for events raised at
   the clock edges, and each clock monitor checks its edge count against the clock's period.
+- Four survivors of a second draw of mutants (sign-off with `--seed 2`, run 063), which had left
+  25 of 30 caught on release 1.1's testbench, under the 85% bar. New checks after the release
+  (aafde35, 129e144) catch them: the south ports after an mclk release, a capture sweep in test
+  mode, merges beside write-backs with a slow mc_wr, and a request short of credits in each place
+  of the wait queue. The draw now catches 28 of 30.
 - The page copy at 128 cycles at all sixteen workload seeds (run 059). A write-back now leaves on
   mc_wr in a cycle that a waiting fill frees inside the drain, and waits at most 24 cycles, which
   the interface specification now states. The unit bench checks each page's drain against the one
@@ -135,7 +140,18 @@ Open:
   In run 061 the flow read hold up to 2.2 ps above sign-off, so that margin is thin (the plan, ECO
   on the routed database). A margin of 8 ps in the ECO stage added 3,176 buffers on run 054's
   layout and routed them clean (run 056), and is not used.
-- DRC ran on 111 of the die's 551 windows, as sign-off draws them.
+- DRC ran on 111 of the die's 551 windows in each of three draws (release run and seeds 2 and 3,
+  run 063), all passing; how far the draws overlap was not worked out.
+- Mutant 30 of the seed-2 draw (a snoop entry's page match inverted, entry 3) survives at the
+  head. A repeat of M6 that moves A's recall through the snoop entries caught it while it ran
+  right after M6, but there it changed the traffic of the later murphi cases so that the
+  bench-fails case filter_follow_needs_room passed; at the end of the run it no longer reaches
+  entry 3 (run 063).
+- Three mutants of the seed-2 draw survive and get no check, because by our reading of the RTL they
+  change nothing at the ports (run 063): a skid buffer's valid and a filter bank's SRAM write
+  strobe without reset, and the command's destination register loaded every cycle. None was
+  proved equivalent, and a third draw was not run. Release 1.1's testbench (3bf2806) does not hold
+  the new checks; they are on the head.
 - Sign-off's lef check belongs to the drawn kinds and does not run on a block (on ASAP7 it stops
   with "asap7 has no deck for drawn layouts"); make check-lef stands in for it on the abstract.
 - The views' clock-to-output arcs carry no derate, about 20 ps optimistic at SS unless the chip
@@ -202,8 +218,9 @@ same. Its release run is run 062 (runs/062-release-1.1.rst): `make signoff
 SIGNOFF_RECORD=--release` in a clean clone of 3bf2806 rebuilt the layout, ran `signoff run
 signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8 --release` and the eleven
 project checks, and ended SIGNOFF PASS with 30 checks passed, the record check within bounds on all
-35 figures, and every project check passing, in 79 minutes. The commits after 3bf2806 change only
-documents and run records.
+35 figures, and every project check passing, in 79 minutes. After 3bf2806 the testbench gained
+the checks of run 063 (aafde35, 129e144), and the rest are documents and run records. The design, flow and
+views at the head are release 1.1's, and the head has had no release run of its own.
 
 Release 1.1 is not signed off. It carries one listed miss, the lookup bound (lookup-latency, after
 three designs).
