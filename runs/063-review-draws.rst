@@ -110,7 +110,8 @@ After 129e144, on a clean clone:
      - 19 of 19 fail as they must
      - 19 of 19 fail as they must
 
-The recorded bench figures at seed 1 are unchanged. The cached run now ends at 60 us and murphi
+CI (.ci/run with an empty HOME) passed at 129e144 in 956 s. The recorded bench figures at seed 1
+are unchanged. The cached run now ends at 60 us and murphi
 at 22 us of simulated time. The new checks were first tried on hand-planted copies of each
 mutant in the RTL, and then in sign-off's own draw.
 

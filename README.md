@@ -220,7 +220,8 @@ signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8 --release` an
 project checks, and ended SIGNOFF PASS with 30 checks passed, the record check within bounds on all
 35 figures, and every project check passing, in 79 minutes. After 3bf2806 the testbench gained
 the checks of run 063 (aafde35, 129e144), and the rest are documents and run records. The design, flow and
-views at the head are release 1.1's, and the head has had no release run of its own.
+views at the head are release 1.1's, and the head has had no release run of its own. CI (.ci/run
+with an empty HOME) passed at 3bf2806 in 796 s and at 129e144 in 956 s.
 
 Release 1.1 is not signed off. It carries one listed miss, the lookup bound (lookup-latency, after
 three designs).
