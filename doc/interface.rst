@@ -421,7 +421,8 @@ ERR_FLAGS[0], for each entry whose state is not 0 and whose parity is wrong. The
 as read, and its parity is made good when the row is next written. A request that waits because of a
 match at L1 (see `Figures for verification`_) counts nothing on that pass. A lookup that is replayed
 after L4 (a recall met there, too few credits, or a full downstream FIFO) counts again on its
-replay, and so does a walk set that is read again for credits, so a testbench checks exact counts
+replay, and so does a walk set that is read again because its bank's last recall record still
+waits, so a testbench checks exact counts
 only where none of these can happen. Software treats a parity error as cause for a device reset.
 While INJECT[0] is set, the next row write by a request lookup that leaves its accessed way valid
 writes that entry with inverted parity and clears INJECT[0].
@@ -481,9 +482,15 @@ Page migration
 --------------
 
 Software writes the source host page to MIG_SRC and then the destination frame to MIG_DST. The
-MIG_DST write posts the command ``{MIG_SRC, MIG_DST}`` to an 8-entry command queue. Its reg_ack
-does not wait for the queue, only for the command before it to have entered the queue, so at most
-one acknowledged command waits outside a full queue. The block has four page slots. The
+MIG_DST write posts the command ``{MIG_SRC, MIG_DST}`` to an 8-entry command queue through a
+holding register. Its reg_ack does not wait for the queue, only for the command before it to have
+entered the queue, which takes a few cfg_clk cycles while the queue has room. While the command
+before it waits outside a full queue, the write is acknowledged at once and refused instead: it
+posts nothing, and MIG_DST reads [31] = 1 until the next MIG_DST write posts its command. The queue
+only drains as slots commit, and a slot commits only once a MIG_CPL read has freed a completion
+queue place, so the write must not wait for it. With no completion read, the block therefore holds
+at most 21 commands (8 completed, 4 in slots, 8 queued and 1 held), and software posts a refused
+command again later. The block has four page slots. The
 lowest-numbered free slot takes the head of the queue unless the head's source page equals the
 source page of a busy slot, or its destination frame equals the destination frame of a busy slot.
 The head then waits, and the commands behind it wait too.
@@ -541,8 +548,10 @@ acknowledged. Bits that a field does not cover read 0 and ignore writes.
    * - 0x0C
      - MIG_DST
      - RW
-     - [27:0] destination frame. A write posts ``{MIG_SRC, MIG_DST}`` to the command queue, and its
-       ack waits while the command before it has not yet entered the queue
+     - [31] refused, [27:0] destination frame. A write posts ``{MIG_SRC, MIG_DST}`` to the command
+       queue, and its ack waits while the command before it is entering the queue. A write that
+       finds the command before it waiting outside a full queue posts nothing and sets [31], and a
+       write that posts clears it (see `Page migration`_)
    * - 0x10
      - MIG_CPL
      - RO, a read pops
@@ -575,8 +584,9 @@ acknowledged. Bits that a field does not cover read 0 and ignore writes.
 
 ID and STATUS are answered on the cfg_clk side at any time. MIG_SRC, MIG_DST and MIG_CPL are
 answered on the cfg_clk side as well, and every other address, unmapped ones included, from the
-mclk side. None of these gets an ack while mclk is in reset or sweeping. MIG_SRC and MIG_DST hold
-what was last written and are cleared by cfg_rst_n. The error registers, INJECT and the queues are
+mclk side. None of these gets an ack while mclk is in reset or sweeping: the cfg_clk side stops
+answering them at the first cfg_clk edge after mclk_rst_n falls. MIG_SRC and MIG_DST hold what was
+last written, and they and MIG_DST[31] are cleared by cfg_rst_n. The error registers, INJECT and the queues are
 cleared by mclk_rst_n.
 
 The register port keeps a copy of the completion queue head on the cfg_clk side. A MIG_CPL read
@@ -588,10 +598,9 @@ mc_remap transfer) returns that completion.
 STATUS bits [5:2], [9:6] and [13:10] are a snapshot of the mclk side that is refreshed continually.
 A read sees state at most 6 cfg_clk cycles old when reg_ack rises. A posted command counts in [9:6]
 from when it enters the command queue, and a completion read from MIG_CPL leaves [13:10] when its
-pop reaches the queue. Bit [0] is the mclk domain's own level of being in reset or sweeping, and
-bit [1] is lclk_rst_n, each through two cfg_clk synchronizer flops. Bit [0] is set as soon as
-mclk_rst_n falls and is cleared when the sweep ends, so a read whose reg_req rises one cfg_clk
-period or more after mclk_rst_n falls has [0] set. While [0] is set, [5:2], [9:6], [13:10] and [14]
+pop reaches the queue. Bit [0] is set as mclk_rst_n falls and is cleared two cfg_clk cycles after
+the sweep ends, so a read whose reg_ack rises after mclk_rst_n has fallen has [0] set. Bit [1] is
+lclk_rst_n through two cfg_clk synchronizer flops. While [0] is set, [5:2], [9:6], [13:10] and [14]
 read 0.
 
 An error event and a clear of its register in the same mclk cycle leave the count at 0 or 1, and
@@ -754,13 +763,12 @@ Register port and each reset
    * - Reset
      - Register port
    * - mclk_rst_n
-     - ID and STATUS answer as usual (STATUS [0] set, mclk fields 0). Any other access waits without
-       ack until mclk has left reset and the 256-cycle sweep has ended, and is then performed. An access
-       in flight when mclk reset falls is performed after release, against the cleared state. A
-       posted command that has not yet entered the queue is discarded with the queue, and so is the
-       copy of the completion queue head. The cfg_clk side sees the reset through two synchronizer
-       flops, so a MIG_SRC, MIG_DST or MIG_CPL access acknowledged up to two cfg_clk cycles after
-       the fall is answered from the state before it.
+     - ID and STATUS answer as usual (STATUS [0] set, mclk fields 0). Any other access gets no ack
+       at a cfg_clk edge after the fall. It waits until mclk has left reset and the 256-cycle sweep
+       has ended, and is then performed against the cleared state. This holds for an access in
+       flight when mclk reset falls too, and an access that the mclk side had already carried out
+       but not yet answered is carried out again. A posted command that has not yet entered the
+       queue is discarded with the queue, and so is the copy of the completion queue head.
    * - lclk_rst_n
      - No effect on the register port. STATUS [1] is set while it is low.
    * - cfg_rst_n
@@ -769,19 +777,24 @@ Register port and each reset
        one cut before that may or may not. Any other access that had reached mclk completes there
        and its ack is lost. MIG_SRC and MIG_DST read 0 afterwards. The first access after release is
        served normally, except that a MIG_DST write waits until a command still on its way has
-       entered the queue.
+       entered the queue, or is refused while that command waits outside a full queue.
 
 Credits and round trips
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All recalls share TRACKER_DEPTH snoop entries. Each bank holds up to four of them as credits. A
-bank that has had no lookup, no walk set to do and no waiting request short of its credits for 4
-mclk cycles gives its unused credits back, so one busy bank can use every entry that the other
-banks are not using. A request short of credits keeps its bank active, so its pool fills as
-entries are freed and the request cannot starve. With no other
+All recalls share TRACKER_DEPTH snoop entries. Each bank holds up to four of them as credits, and
+free entries are added one a cycle to the banks that are active. A request's lookup takes a credit
+for each of its snoops and cannot record them while its bank holds too few. A walk set takes no
+credit in its lookup. Its recall record takes its bank's credits when the tracker grants it, as
+many as the bank holds up to its number of holders, and waits for more credits for the holders
+left. A bank is active while it has a request in L1 to L4, a recall record waiting or a waiting
+request short of its credits. A bank that has been inactive for 4 mclk cycles gives its unused
+credits back, so a bank that only walks sets without holders holds none, and a bank whose walk
+record waits can use every entry that no other bank holds. A request short of credits keeps its
+bank active, so its pool fills as entries are freed and the request cannot starve. With no other
 snoop outstanding and no other traffic, a walk that needs N snoops presents min(N, TRACKER_DEPTH)
-of them before it needs any answer, whichever banks its lines fall in. A cached page costs one
-snoop round trip per TRACKER_DEPTH snoops.
+of them before it needs any answer, whichever banks its lines fall in and however many holders each
+line has. A cached page costs one snoop round trip per TRACKER_DEPTH snoops.
 
 Resets at the ports
 -------------------

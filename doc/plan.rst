@@ -92,7 +92,7 @@ output registers are inside these five cycles.
        rows written since this lookup's read) is computed here from registered addresses
    * - L4
      - Tag compare, hit or victim way, new row with NRU and fresh parity on all eight entries, snoop
-       count against the bank's own credit pool, and the repeated tracker line match against the
+       count of a request against the bank's own credit pool, and the repeated tracker line match against the
        recall records that the bank made in the three cycles since the lookup left L1. At the end of
        L4 a new row enters the write buffer and a recall record goes to the tracker
    * - L5
@@ -331,11 +331,13 @@ slowed the agent further. The agent now keeps a command queued (b6e92f9), and ev
 reads and delayed the last remap of the measured span. Since a12da02 the write-back goes out in a
 cycle that a waiting fill leaves free, and every seed gives 128 (run 059).
 
-L4 never stalls. A lookup that needs more snoops than its bank's pool holds, needs snoops while the
-bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing.
-A request then goes to the wait queue, while a walk set is tried again. No lookup or walk set needs
-more than four snoops: a hit recalls at most three other holders, a victim has at most four, and
-each set holds at most one line of a page.
+L4 never stalls. A request that needs more snoops than its bank's pool holds, needs snoops while the
+bank's last recall record still waits for the tracker, or meets a line under recall, writes nothing
+and goes to the wait queue. A walk set that needs snoops while the bank's last recall record still
+waits writes nothing and is tried again. A walk set needs no credits in L4, since its record takes
+them from the pool when the tracker grants it. No lookup or walk set needs more than four snoops: a
+hit recalls at most three other holders, a victim has at most four, and each set holds at most one
+line of a page.
 
 Wait queue and request order
 ----------------------------
@@ -370,12 +372,23 @@ is still held (slot_recall_pending) and whether any other entry lies in s's page
 (slot_other_pending).
 
 Each bank keeps a local pool of up to four credits, which the tracker tops up from its free entries
-for banks that are busy. A bank with no lookup in L1 to L4, no walk set pending and no queued
-request waiting for its credits for 4 cycles returns its unused credits, so one busy bank can draw
-up to TRACKER_DEPTH less the credits held by the other active banks. The queued request counts
-because its bank would otherwise return every credit while the request waits for them, and the
-request would never be replayed. A page whose cached lines all fall in one bank therefore costs one snoop
-round trip per TRACKER_DEPTH snoops, as a page spread over the banks does.
+for banks that are busy, one entry a cycle. A request's lookup takes its credits in L4, so the
+tracker grants its record at once from the pool. A walk set's record takes no credit in L4. The
+tracker grants it while the bank's pool holds any credit, gives it as many of the pool's entries as
+it has holders, lowest hosts first, and leaves the other holders in the record until more credits
+arrive. A line with three holders and one credit left therefore sends one snoop at once, and a walk
+uses every entry before it waits for an answer. A bank with a walk record waiting passes the top-up
+turn on after each credit, because its record takes each credit as it arrives and its pool need not
+fill.
+
+A bank with no request in L1 to L4, no recall record waiting and no queued request waiting for its
+credits for 4 cycles returns its unused credits. Walk sets do not keep a bank busy, so banks whose
+walk sets find no holders hold no credits, and one busy bank can draw up to TRACKER_DEPTH less the
+credits held by the banks that serve requests. The queued request counts because its bank would
+otherwise return every credit while the request waits for them, and the request would never be
+replayed. A walk of N snoops with no other traffic therefore presents min(N, TRACKER_DEPTH) of them
+before any answer, whichever banks its lines fall in and however many holders each line has, and a
+cached page costs one snoop round trip per TRACKER_DEPTH snoops.
 
 Completions and snoops enter one 16-entry downstream FIFO in issue order. A completion push has no
 ready, so L1 admits a request only while the FIFO's registered free count is larger than the number
@@ -455,15 +468,22 @@ Register port
 ID, STATUS, MIG_SRC and MIG_DST live on the cfg_clk side, and cfg_rst_n clears the last two. The
 cfg_clk side also answers MIG_DST writes and MIG_CPL reads, and a page's three accesses (MIG_SRC,
 MIG_DST, MIG_CPL) therefore never wait for a crossing. The cfg_clk side takes the mclk domain's
-readiness from one level, mclk_ready, through two synchronizer flops. The level falls at once with
-the mclk reset and rises only after the sweep, which makes even a reset pulse shorter than a cfg_clk
-cycle visible. A MIG_SRC, MIG_DST or MIG_CPL access waits while it is low.
+readiness from one level, mclk_ready, which rises only after the sweep, through two synchronizer
+flops. A reset synchronizer of mclk_rst_n on cfg_clk (u_cfg_mreset_sync) clears those flops as the
+reset is asserted, so the cfg_clk side stops answering at its next edge, even for a reset pulse
+shorter than a cfg_clk cycle. The release meets mclk_ready low and cannot upset them. A MIG_SRC,
+MIG_DST or MIG_CPL access waits while the level is low, and so does the answer of an access that
+crosses into mclk.
 
 A MIG_DST write leaves its command in a holding register, which enters the command queue through
 its own four-phase handshake with two synchronizer flops each way. mclk copies the command when it
-sees the request and acknowledges once the queue has taken it. The write is answered only when the
+sees the request and acknowledges once the queue has taken it. The write is answered when the
 holding register is free and its request can rise with reg_ack. mclk has then seen the request
-before the requester can see the ack, and a cfg_clk reset after that cannot lose the command.
+before the requester can see the ack, and a cfg_clk reset after that cannot lose the command. The
+queue drains only as slots commit, and a slot commits only into a free completion queue place, which
+only a MIG_CPL read on the same port can make. A write that finds the held command waiting outside a
+full queue (mclk's push_held, through two synchronizer flops) is therefore answered at once without
+posting, and sets MIG_DST[31]. Otherwise it waits at most the few cycles of the handshake.
 
 A copy of the completion queue head sits on the cfg_clk side. A MIG_CPL read answers from it, and a
 third handshake carries the pop to mclk, which pops, waits a cycle for the new head and sends it

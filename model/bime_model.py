@@ -168,6 +168,7 @@ class Slot:
         self.destination = destination
         self.step = "walk"
         self.walked = [0] * BANKS
+        self.pending = [None] * BANKS
         self.merged = {}
         self.drained = 0
 
@@ -185,6 +186,7 @@ class Bime:
         self.lclk_in_reset = False
         self.mig_source = 0
         self.mig_destination = 0
+        self.mig_refused = False
         self.events = []
         self.clear_mclk_state()
 
@@ -201,6 +203,7 @@ class Bime:
         self.next_age = 0
         self.write_queue = deque()
         self.commands = deque()
+        self.held_command = None
         self.slots = [None] * SLOTS
         self.completions = deque()
         self.counts = {"parity": 0, "stray": 0, "opcode": 0, "proto": 0}
@@ -223,6 +226,7 @@ class Bime:
     def cfg_reset(self):
         self.mig_source = 0
         self.mig_destination = 0
+        self.mig_refused = False
 
     # Ports
 
@@ -275,7 +279,7 @@ class Bime:
         if address == REG_MIG_SRC:
             return self.mig_source
         if address == REG_MIG_DST:
-            return self.mig_destination
+            return int(self.mig_refused) << 31 | self.mig_destination
         if address == REG_MIG_CPL:
             if not self.completions:
                 return 0
@@ -305,10 +309,14 @@ class Bime:
         if address == REG_MIG_SRC:
             self.mig_source = value & 0xFFFFFFF
         elif address == REG_MIG_DST:
-            if len(self.commands) >= QUEUE_DEPTH:
-                return False
+            # One command may wait outside a full queue, and a write behind it is refused
             self.mig_destination = value & 0xFFFFFFF
-            self.commands.append((self.mig_source, self.mig_destination))
+            command = (self.mig_source, self.mig_destination)
+            self.mig_refused = self.held_command is not None
+            if not self.mig_refused and len(self.commands) < QUEUE_DEPTH:
+                self.commands.append(command)
+            elif not self.mig_refused:
+                self.held_command = command
         elif address == REG_ERR_FLAGS:
             self.flags &= ~value & 0xF
         elif address == REG_ERR_PARITY:
@@ -401,7 +409,7 @@ class Bime:
 
     def bank_active(self, bank):
         for slot in self.slots:
-            if slot is not None and slot.step == "walk" and slot.walked[bank] < SETS_PER_PAGE:
+            if slot is not None and slot.step == "walk" and slot.pending[bank]:
                 return True
         for request in self.inflight:
             if request.op != BAD_OPCODE and bank_of(request.line) == bank and self.request_ready(request):
@@ -557,6 +565,9 @@ class Bime:
                 break
             self.commands.popleft()
             self.slots[self.slots.index(None)] = Slot(source, destination)
+            if self.held_command is not None:
+                self.commands.append(self.held_command)
+                self.held_command = None
             progress = True
         return progress
 
@@ -567,7 +578,17 @@ class Bime:
                 continue
             tag = slot.source >> 4
             for bank in range(BANKS):
-                while slot.walked[bank] < SETS_PER_PAGE:
+                # A walk record takes the credits its bank holds, lowest hosts first, and keeps
+                # the other holders until more credits come
+                if slot.pending[bank]:
+                    line, holders = slot.pending[bank]
+                    while holders and self.pools[bank] > 0:
+                        self.allocate_snoop(bank, holders.pop(0), line, number)
+                        progress = True
+                    if holders:
+                        continue
+                    slot.pending[bank] = None
+                while slot.walked[bank] < SETS_PER_PAGE and not slot.pending[bank]:
                     set_index = (slot.source & 0xF) << 4 | slot.walked[bank]
                     row = self.filter[bank][set_index]
                     holders = []
@@ -578,19 +599,20 @@ class Bime:
                             found = way
                             holders = hosts_in(presence)
                             break
-                    if len(holders) > self.pools[bank]:
-                        break
                     self.check_parity(row)
                     if found is not None:
                         new_row = list(row)
                         new_row[found] = 0
                         self.filter[bank][set_index] = [with_good_parity(entry) for entry in new_row]
                         line = line_of(tag, set_index, bank)
-                        for host in holders:
-                            self.allocate_snoop(bank, host, line, number)
+                        holders = sorted(holders)
+                        while holders and self.pools[bank] > 0:
+                            self.allocate_snoop(bank, holders.pop(0), line, number)
+                        if holders:
+                            slot.pending[bank] = (line, holders)
                     slot.walked[bank] += 1
                     progress = True
-            if all(count == SETS_PER_PAGE for count in slot.walked):
+            if all(count == SETS_PER_PAGE for count in slot.walked) and not any(slot.pending):
                 slot.step = "wait"
                 progress = True
         return progress

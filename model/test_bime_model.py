@@ -640,6 +640,66 @@ def idle_banks_return_credits():
     assert len(snoops(model.take_events())) == 32
 
 
+def walk_holders(depth, holders_per_line, lines):
+    model = Bime(tracker_depth=depth)
+    source = 0x0000670
+    for line in lines:
+        for host in range(holders_per_line):
+            hold(model, host, READ_SHARED, page_line(source, line))
+    model.migrate(source, 0x0000D10)
+    model.run()
+    return model
+
+
+@case
+def walk_uses_every_entry():
+    # 17 holders in bank 0, the last line with two: 16 snoops before any answer
+    model = Bime(tracker_depth=16)
+    source = 0x0000670
+    for line in range(0, 64, 4):
+        hold(model, 0, READ_SHARED, page_line(source, line))
+    hold(model, 1, READ_SHARED, page_line(source, 60))
+    model.migrate(source, 0x0000D10)
+    model.run()
+    assert len(model.outstanding) == 16
+    # three holders on each line of bank 0 until 32: two rounds of 16
+    for depth in (16, 32):
+        model = walk_holders(depth, 3, range(0, 64, 4))
+        batches = []
+        while model.outstanding:
+            batches.append(len(model.outstanding))
+            for tag in sorted(model.outstanding):
+                model.respond_clean(tag)
+            model.run()
+        assert batches == ([16, 16, 16] if depth == 16 else [32, 16]), batches
+        assert model.take_events()[-1][0] == "remap"
+
+
+@case
+def mig_dst_refused_behind_held_command():
+    model = Bime()
+    posted = []
+    for number in range(22):
+        model.reg_write(REG_MIG_SRC, 0x3000 + number)
+        assert model.reg_write(REG_MIG_DST, 0x4000 + number)
+        if not model.reg_read(REG_MIG_DST) >> 31:
+            posted.append(0x3000 + number)
+        model.run()
+    assert len(posted) == 21 and 0x3000 + 21 not in posted
+    assert model.reg_read(REG_MIG_DST) == 1 << 31 | 0x4000 + 21
+    popped = []
+    for _ in range(30):
+        value = model.reg_read(REG_MIG_CPL)
+        if value:
+            popped.append(value & 0xFFFFFFF)
+        model.run()
+    assert sorted(popped) == sorted(posted)
+    model.reg_write(REG_MIG_DST, 0x4000 + 21)
+    assert model.reg_read(REG_MIG_DST) == 0x4000 + 21
+    model.cfg_reset()
+    assert model.reg_read(REG_MIG_DST) == 0
+
+
 @case
 def request_short_of_credits_is_served():
     model = walk_one_bank(16)

@@ -95,6 +95,7 @@ module bime #(
   logic mclk_rst_sync_n;
   logic lclk_mrst_n;
   logic cfg_rst_sync_n;
+  logic cfg_mrst_n;
   logic lclk_rst_seen_n;
   logic lclk_rst_level_n;
   logic lclk_port_clear;
@@ -119,6 +120,13 @@ module bime #(
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_sync_n)
+  );
+
+  bime_reset_sync u_cfg_mreset_sync (
+    .clk       (cfg_clk_core),
+    .rst_in_n  (mclk_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_mrst_n)
   );
 
   bime_sync #(
@@ -190,6 +198,7 @@ module bime #(
   logic [3:0]        rec_page;
   logic [3:0][1:0]   rec_slot;
   logic [3:0]        rec_grant;
+  logic [3:0]        rec_left;
   logic [3:0]        bank_active;
   logic [3:0]        credit_add;
   logic              inject_arm;
@@ -269,6 +278,7 @@ module bime #(
     .rec_page           (rec_page),
     .rec_slot           (rec_slot),
     .rec_grant          (rec_grant),
+    .rec_left           (rec_left),
     .bank_active        (bank_active),
     .credit_add         (credit_add),
     .inject_arm         (inject_arm),
@@ -312,6 +322,7 @@ module bime #(
     .rec_page            (rec_page),
     .rec_slot            (rec_slot),
     .rec_grant           (rec_grant),
+    .rec_left            (rec_left),
     .bank_active         (bank_active),
     .credit_add          (credit_add),
     .snp_valid           (snp_valid),
@@ -555,6 +566,7 @@ module bime #(
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .lclk_rst_n      (lclk_rst_n),
+    .cfg_mclk_rst_n  (cfg_mrst_n),
     .mclk            (mclk_core),
     .mclk_rst_sync_n (mclk_rst_sync_n),
     .cmd_valid       (cmd_valid),

@@ -50,6 +50,7 @@ module bime_filter (
   output logic [3:0]        rec_page,
   output logic [3:0][1:0]   rec_slot,
   input  logic [3:0]        rec_grant,
+  input  logic [3:0]        rec_left,
   output logic [3:0]        bank_active,
   input  logic [3:0]        credit_add,
 
@@ -66,7 +67,7 @@ module bime_filter (
   logic [3:0]       bank_walk_room;
   logic [3:0]       request_go;
   logic [3:0]       bank_start;
-  logic [3:0]       bank_lookup_busy;
+  logic [3:0]       bank_request_busy;
   logic [3:0]       bank_walk_busy;
   logic [3:0]       bank_done_valid;
   logic [3:0][2:0]  bank_done_place;
@@ -101,6 +102,8 @@ module bime_filter (
   logic [3:0]       request_here;
 
   // Idle time of each bank for credit return
+  // Walk sets need no credits to start or to record, so a bank that only walks gives its credits
+  // back, and they can go to a bank whose walk record waits for more.
   logic [3:0][2:0]  bank_idle;
   logic [3:0]       bank_busy_now;
 
@@ -174,7 +177,8 @@ module bime_filter (
     .rec_page          (rec_page[0]),
     .rec_slot          (rec_slot[0]),
     .rec_grant         (rec_grant[0]),
-    .lookup_busy       (bank_lookup_busy[0]),
+    .rec_left          (rec_left),
+    .request_busy      (bank_request_busy[0]),
     .walk_busy         (bank_walk_busy[0]),
     .done_valid        (bank_done_valid[0]),
     .done_place        (bank_done_place[0]),
@@ -217,7 +221,8 @@ module bime_filter (
     .rec_page          (rec_page[1]),
     .rec_slot          (rec_slot[1]),
     .rec_grant         (rec_grant[1]),
-    .lookup_busy       (bank_lookup_busy[1]),
+    .rec_left          (rec_left),
+    .request_busy      (bank_request_busy[1]),
     .walk_busy         (bank_walk_busy[1]),
     .done_valid        (bank_done_valid[1]),
     .done_place        (bank_done_place[1]),
@@ -260,7 +265,8 @@ module bime_filter (
     .rec_page          (rec_page[2]),
     .rec_slot          (rec_slot[2]),
     .rec_grant         (rec_grant[2]),
-    .lookup_busy       (bank_lookup_busy[2]),
+    .rec_left          (rec_left),
+    .request_busy      (bank_request_busy[2]),
     .walk_busy         (bank_walk_busy[2]),
     .done_valid        (bank_done_valid[2]),
     .done_place        (bank_done_place[2]),
@@ -303,7 +309,8 @@ module bime_filter (
     .rec_page          (rec_page[3]),
     .rec_slot          (rec_slot[3]),
     .rec_grant         (rec_grant[3]),
-    .lookup_busy       (bank_lookup_busy[3]),
+    .rec_left          (rec_left),
+    .request_busy      (bank_request_busy[3]),
     .walk_busy         (bank_walk_busy[3]),
     .done_valid        (bank_done_valid[3]),
     .done_place        (bank_done_place[3]),
@@ -351,8 +358,9 @@ module bime_filter (
   assign result_wait_track = done_track;
   assign result_wait_credit = done_credit;
 
-  // Injection goes to one lookup, whichever bank writes first
-  assign inject_open = inject_arm & ~inject_used & ~inject_taken;
+  // Injection goes to one lookup, whichever bank writes first. A bank reports its use one cycle
+  // after L4, when a request of another bank can already be in L4, so that report closes it too.
+  assign inject_open = inject_arm & ~inject_used & ~(|bank_inject_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -387,8 +395,8 @@ module bime_filter (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_active
-    assign bank_busy_now[b] = (head_valid & (head_bank == 2'(b))) | bank_lookup_busy[b] | bank_walk_busy[b] |
-                              walk_want[b] | rec_valid[b] | credit_wait[b];
+    assign bank_busy_now[b] = (head_valid & (head_bank == 2'(b))) | bank_request_busy[b] | rec_valid[b] |
+                              credit_wait[b];
     assign bank_active[b] = bank_idle[b] != 3'd4;
   end
 

@@ -43,9 +43,10 @@ module bime_filter_bank (
   output logic         rec_page,
   output logic [1:0]   rec_slot,
   input  logic         rec_grant,
+  input  logic [3:0]   rec_left,
 
   // Occupancy
-  output logic         lookup_busy,
+  output logic         request_busy,
   output logic         walk_busy,
 
   // L5 results
@@ -189,6 +190,20 @@ module bime_filter_bank (
 
   assign hit = |way_match;
 
+  // Record register
+  // A walk record takes its entries from the pool when the tracker grants it, as many as the pool
+  // holds, and keeps the hosts left. A request record takes its credits here in L4, so it must not
+  // pass a walk record granted in this cycle, whose entries still count in credits.
+  logic       rec_done;
+  logic       walk_blocked;
+  logic       request_blocked;
+  logic [2:0] rec_taken;
+
+  assign rec_done = rec_grant & (rec_left == 4'b0000);
+  assign walk_blocked = rec_valid & ~rec_done;
+  assign request_blocked = rec_valid & (rec_page | ~rec_done);
+  assign rec_taken = (rec_grant & rec_page) ? 3'($countones(rec_hosts & ~rec_left)) : 3'd0;
+
   // Effect on each way as if it were the hit way
   logic [3:0] hit_presence [8];
   logic [1:0] hit_state [8];
@@ -247,7 +262,8 @@ module bime_filter_bank (
     assign hit_state[w] = state;
     assign hit_change[w] = {state, presence} != {way_state[w], way_presence[w]};
     assign hit_stays[w] = state != 2'd0;
-    assign hit_short[w] = ($countones(recall) > credits) | ((recall != 4'b0000) & rec_valid & ~rec_grant);
+    assign hit_short[w] = l4_walk ? ((recall != 4'b0000) & walk_blocked)
+                                  : (($countones(recall) > credits) | ((recall != 4'b0000) & request_blocked));
     assign hit_credits_left[w] = credits - 3'($countones(recall));
   end
 
@@ -293,7 +309,7 @@ module bime_filter_bank (
     victim_hosts = victim_hosts & {4{set_full}};
   end
 
-  assign victim_short = ($countones(victim_hosts) > credits) | ((victim_hosts != 4'b0000) & rec_valid & ~rec_grant);
+  assign victim_short = ($countones(victim_hosts) > credits) | ((victim_hosts != 4'b0000) & request_blocked);
   assign victim_credits_left = credits - 3'($countones(victim_hosts));
   assign allocate = l4_request & l4_read & ~hit;
 
@@ -367,7 +383,7 @@ module bime_filter_bank (
         credits_left = credits_left | (hit_credits_left[w] & {3{way_match[w]}});
       end
     end
-    if (!record) begin
+    if (!record || l4_walk) begin
       credits_left = credits;
     end
   end
@@ -607,9 +623,9 @@ module bime_filter_bank (
       if (!active) begin
         credits <= 3'd0;
       end else begin
-        credits <= credits_left + {2'b0, credit_add};
+        credits <= credits_left + {2'b0, credit_add} - rec_taken;
       end
-      rec_valid <= record | (rec_valid & ~rec_grant);
+      rec_valid <= record | (rec_valid & ~rec_done);
       history_valid <= {history_valid[1:0], record};
     end
   end
@@ -621,6 +637,8 @@ module bime_filter_bank (
       rec_hosts <= recall_hosts;
       rec_page <= l4_walk;
       rec_slot <= l4_slot;
+    end else if (rec_grant) begin
+      rec_hosts <= rec_left;
     end
     history_set[0] <= l4_set;
     history_tag[0] <= hit ? l4_tag : victim_tag;
@@ -664,7 +682,7 @@ module bime_filter_bank (
   assign pool_full = credits == 3'd4;
   assign done_valid = l5_request;
   assign walk_result = l5_walk;
-  assign lookup_busy = l2_valid | l3_valid | l4_valid;
+  assign request_busy = (l2_valid & ~l2_walk) | (l3_valid & ~l3_walk) | (l4_valid & ~l4_walk);
   assign walk_busy = (l2_valid & l2_walk) | (l3_valid & l3_walk) | (l4_valid & l4_walk) | l5_walk;
 
 endmodule

@@ -21,8 +21,9 @@ module bime_occ (
   logic       test_clk;
 
   // scan_en into the PLL domain
-  // These flops have no reset pin. They are cleared synchronously outside capture, so they
-  // only need the PLL clock running for two cycles before the first capture.
+  // These flops have no reset pin. They are cleared synchronously while test_mode is low or a
+  // shift runs, so after power-up straight into test mode they may give pulses, or keep the
+  // pulse gate open, until the first shift.
   bime_sync u_scan_en_sync (
     .clk   (pll_clk),
     .rst_n (1'b1),
@@ -33,8 +34,8 @@ module bime_occ (
   assign clear = ~test_mode | scan_en_sync;
 
   // Capture sequence
-  // armed is set by a shift and dropped after the two pulses, so test mode entered without a
-  // shift gives no pulse.
+  // armed is set by a shift and dropped after the two pulses, so test mode entered from
+  // functional mode gives no pulse until a shift.
   always_ff @(posedge pll_clk) begin
     if (!test_mode) begin
       armed <= 1'b0;

@@ -1,10 +1,10 @@
 // Register port and register file.
 // The cfg_clk side registers the port and answers ID, STATUS, MIG_SRC, MIG_DST and MIG_CPL itself,
 // the last three once it sees the mclk domain out of reset and its sweep. A MIG_DST write leaves its
-// command in a holding register that enters the command queue by a handshake of its own, and a copy
-// of the completion queue head lets a MIG_CPL read answer at once and pop afterwards. The error
-// registers and INJECT are reached through a third handshake, and a toggle handshake keeps a
-// STATUS snapshot fresh.
+// command in a holding register that enters the command queue by a handshake of its own, or is
+// refused while the command before it waits outside a full queue. A copy of the completion queue
+// head lets a MIG_CPL read answer at once and pop afterwards. The error registers and INJECT are
+// reached through a third handshake, and a toggle handshake keeps a STATUS snapshot fresh.
 module bime_regs (
   input  logic        cfg_clk,
   input  logic        cfg_rst_sync_n,
@@ -15,6 +15,7 @@ module bime_regs (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        lclk_rst_n,
+  input  logic        cfg_mclk_rst_n,
 
   input  logic        mclk,
   input  logic        mclk_rst_sync_n,
@@ -58,6 +59,7 @@ module bime_regs (
 
   // Crossing signals, mclk to cfg_clk
   logic        mclk_ready;
+  logic        push_held;
   logic        access_idle;
   logic        access_ack;
   logic        push_idle;
@@ -89,6 +91,7 @@ module bime_regs (
   logic        access_ack_cfg;
   logic        push_idle_cfg;
   logic        push_ack_cfg;
+  logic        push_held_cfg;
   logic        fetch_ack_cfg;
   logic        status_toggle_cfg;
   logic [11:0] status_cfg;
@@ -96,6 +99,7 @@ module bime_regs (
   logic [29:0] read_data;
   logic [27:0] mig_src;
   logic [27:0] mig_dst;
+  logic        dst_refused;
   logic        head_fresh;
   logic        head_valid;
   logic [27:0] head_src;
@@ -103,6 +107,7 @@ module bime_regs (
   logic        local_access;
   logic        command_access;
   logic        push_free;
+  logic        push_blocked;
   logic        fetch_free;
   logic        head_ready;
   logic        command_ready;
@@ -137,14 +142,23 @@ module bime_regs (
     .q     (lclk_up_cfg)
   );
 
+  // mclk readiness
+  // The mclk reset, synchronized to cfg_clk, clears this synchronizer as it is asserted, so no
+  // access that depends on mclk is answered at a cfg_clk edge after the reset. mclk_ready stays low
+  // through the 256-cycle sweep, so the release meets a low input and cannot upset the flops.
+  bime_sync u_mclk_ready_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_mclk_rst_n),
+    .d     (mclk_ready),
+    .q     (mclk_ready_cfg)
+  );
+
   // Levels from mclk
-  // mclk_ready falls as soon as the mclk reset is asserted and rises only after the sweep, so this
-  // one level tells the cfg_clk side both, even for a reset pulse shorter than a cfg_clk cycle.
   bime_sync #(.WIDTH(7)) u_mclk_sync (
     .clk   (cfg_clk),
     .rst_n (cfg_rst_sync_n),
-    .d     ({mclk_ready, status_toggle, fetch_ack, push_idle, push_ack, access_idle, access_ack}),
-    .q     ({mclk_ready_cfg, status_toggle_cfg, fetch_ack_cfg, push_idle_cfg, push_ack_cfg,
+    .d     ({push_held, status_toggle, fetch_ack, push_idle, push_ack, access_idle, access_ack}),
+    .q     ({push_held_cfg, status_toggle_cfg, fetch_ack_cfg, push_idle_cfg, push_ack_cfg,
              access_idle_cfg, access_ack_cfg})
   );
 
@@ -172,21 +186,24 @@ module bime_regs (
   end
 
   // Access control
-  // A MIG_DST write is answered only when its command can go to mclk at once, and a MIG_CPL read
-  // that pops only when its pop can. The request then rises with reg_ack, and mclk has seen it
-  // before the requester can see reg_ack, so a cfg_clk reset after that cannot lose the push or
-  // the pop.
+  // A MIG_DST write is answered when its command can go to mclk at once, and a MIG_CPL read that
+  // pops only when its pop can. The request then rises with reg_ack, and mclk has seen it before the
+  // requester can see reg_ack, so a cfg_clk reset after that cannot lose the push or the pop. The
+  // command queue only drains as completions are read, so a MIG_DST write that finds the command
+  // before it held outside a full queue is answered at once and refused, as waiting could hang the
+  // port. push_ack_cfg can arrive a cycle after push_held_cfg has fallen, so it vetoes the refusal.
   assign port_idle = ~access_request & ~reg_ack;
   assign local_access = (port_addr == ADDR_ID) | (port_addr == ADDR_STATUS);
   assign command_access = (port_addr == ADDR_MIG_SRC) | (port_addr == ADDR_MIG_DST)
                         | (port_addr == ADDR_MIG_CPL);
   assign push_free = ~push_request & push_idle_cfg & ~push_ack_cfg;
+  assign push_blocked = push_held_cfg & ~push_ack_cfg;
   assign fetch_free = ~fetch_request & ~fetch_ack_cfg;
   assign head_ready = head_fresh & (~head_valid | fetch_free);
 
   always_comb begin
     case (port_addr)
-      ADDR_MIG_DST: command_ready = ~port_write | push_free;
+      ADDR_MIG_DST: command_ready = ~port_write | push_free | push_blocked;
       ADDR_MIG_CPL: command_ready = port_write | head_ready;
       default:      command_ready = 1'b1;
     endcase
@@ -194,11 +211,11 @@ module bime_regs (
 
   assign answer_here = port_idle & port_req
                      & (local_access | (command_access & mclk_ready_cfg & command_ready));
-  assign take_push = answer_here & port_write & (port_addr == ADDR_MIG_DST);
+  assign take_push = answer_here & port_write & (port_addr == ADDR_MIG_DST) & push_free;
   assign take_head = answer_here & ~port_write & (port_addr == ADDR_MIG_CPL) & head_valid;
   assign start_cross = port_idle & port_req & ~local_access & ~command_access
                      & access_idle_cfg & ~access_ack_cfg;
-  assign finish_cross = access_request & access_ack_cfg;
+  assign finish_cross = access_request & access_ack_cfg & mclk_ready_cfg;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
     if (!cfg_rst_sync_n) begin
@@ -235,7 +252,7 @@ module bime_regs (
         ADDR_ID:      read_data <= {ID_VALUE[31:30], ID_VALUE[27:0]};
         ADDR_STATUS:  read_data <= {2'b0, status_value[27:0]};
         ADDR_MIG_SRC: read_data <= {2'b0, mig_src};
-        ADDR_MIG_DST: read_data <= {2'b0, mig_dst};
+        ADDR_MIG_DST: read_data <= {dst_refused, 1'b0, mig_dst};
         default:      read_data <= {head_valid, 1'b0, head_src};
       endcase
     end else if (finish_cross) begin
@@ -250,12 +267,14 @@ module bime_regs (
     if (!cfg_rst_sync_n) begin
       mig_src <= '0;
       mig_dst <= '0;
+      dst_refused <= 1'b0;
     end else if (answer_here && port_write) begin
       if (port_addr == ADDR_MIG_SRC) begin
         mig_src <= port_wdata;
       end
       if (port_addr == ADDR_MIG_DST) begin
         mig_dst <= port_wdata;
+        dst_refused <= ~push_free;
       end
     end
   end
@@ -375,8 +394,10 @@ module bime_regs (
     if (!mclk_rst_sync_n) begin
       push_idle <= 1'b1;
       push_ack <= 1'b0;
+      push_held <= 1'b0;
       cmd_valid <= 1'b0;
     end else begin
+      push_held <= cmd_valid & ~cmd_ready;
       if (start_push) begin
         push_idle <= 1'b0;
         cmd_valid <= 1'b1;

@@ -1,8 +1,10 @@
 // Snoop tracker: one entry per outstanding BISnp, indexed by its tag. Free entries reach the banks
-// as credits (each bank holds up to four, in a list of entry numbers); a bank's recall record then
-// takes as many entries from its list as it has hosts, and a snoop register sends them one per cycle
-// in ascending host order. A clean answer frees its entry; a dirty one is handed to the copy unit,
-// and its entry is freed when the copy unit reports the merge or the mc_wr handshake done.
+// as credits (each bank holds up to four, in a list of entry numbers). A request's recall record
+// takes as many entries from its bank's list as it has hosts. A walk's record takes what the list
+// holds, up to its hosts in ascending order, and waits for more credits for the rest. A snoop
+// register sends the granted snoops one per cycle in ascending host order. A clean answer frees its
+// entry; a dirty one is handed to the copy unit, and its entry is freed when the copy unit reports
+// the merge or the mc_wr handshake done.
 module bime_tracker #(
   parameter int TRACKER_DEPTH = 32
 ) (
@@ -21,6 +23,7 @@ module bime_tracker #(
   input  logic [3:0]        rec_page,
   input  logic [3:0][1:0]   rec_slot,
   output logic [3:0]        rec_grant,
+  output logic [3:0]        rec_left,
 
   // Credits
   input  logic [3:0]        bank_active,
@@ -101,22 +104,32 @@ module bime_tracker #(
   assign probe_match = |entry_match | record_match;
 
   // ---------------------------------------------------------------------------------------------
-  // Grant of one recall record, when the snoop register is empty
+  // Grant of one recall record, when the snoop register is empty. A walk record is granted while its
+  // bank's list holds any credit, a request record's list always covers it.
   // ---------------------------------------------------------------------------------------------
 
   logic       grant_any;
   logic [1:0] grant_bank;
+  logic [3:0] rec_ready;
+  logic [3:0] record_hosts;
+  logic [2:0] record_count;
+  logic [2:0] pool_count;
   logic [3:0] grant_hosts;
   logic [2:0] grant_count;
   logic [33:0] grant_line;
   logic [3:0][4:0] grant_tags;
+  logic [3:0][1:0] host_rank;
   logic [Depth-1:0] grant_write;
+
+  for (genvar b = 0; b < 4; b++) begin : g_ready
+    assign rec_ready[b] = rec_valid[b] & (~rec_page[b] | (pool_length[b] != 3'd0));
+  end
 
   always_comb begin
     grant_any = 1'b0;
     grant_bank = 2'd0;
     for (int i = 3; i >= 0; i--) begin
-      if (rec_valid[2'(grant_turn + 2'(i))]) begin
+      if (rec_ready[2'(grant_turn + 2'(i))]) begin
         grant_any = 1'b1;
         grant_bank = 2'(grant_turn + 2'(i));
       end
@@ -125,16 +138,22 @@ module bime_tracker #(
   end
 
   assign rec_grant = grant_any ? (4'b0001 << grant_bank) : 4'b0000;
-  assign grant_hosts = rec_hosts[grant_bank];
-  assign grant_count = 3'($countones(grant_hosts));
+  assign record_hosts = rec_hosts[grant_bank];
+  assign record_count = 3'($countones(record_hosts));
+  assign pool_count = pool_length[grant_bank];
+  assign grant_count = (rec_page[grant_bank] && pool_count < record_count) ? pool_count : record_count;
   assign grant_line = {rec_tag[grant_bank], rec_set[grant_bank], grant_bank};
 
   // Host h takes the list position given by the hosts below it
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      grant_tags[h] = pool_list[grant_bank][$countones(grant_hosts & ((4'b0001 << h) - 4'b0001))];
+      host_rank[h] = 2'($countones(record_hosts & ((4'b0001 << h) - 4'b0001)));
+      grant_hosts[h] = record_hosts[h] & ({1'b0, host_rank[h]} < grant_count);
+      grant_tags[h] = pool_list[grant_bank][host_rank[h]];
     end
   end
+
+  assign rec_left = record_hosts & ~grant_hosts;
 
   always_comb begin
     grant_write = '0;
@@ -150,6 +169,8 @@ module bime_tracker #(
   // this cycle's grant leaves. The top-up stays with one bank until its list is full, also while that
   // bank's record waits for its grant. Entries dealt to the banks in turn could leave every bank one
   // short of a two-host record with none free, and those entries then sat unused until the next answer.
+  // A bank with a walk record waiting passes the turn on after each credit, since its record takes
+  // every credit as it comes and its list need not fill.
   // ---------------------------------------------------------------------------------------------
 
   logic [Depth-1:0] entry_free;
@@ -358,7 +379,8 @@ module bime_tracker #(
     end else begin
       credit_add <= topup_any ? (4'b0001 << topup_bank) : 4'b0000;
       if (topup_any) begin
-        topup_turn <= (length_after_grant[topup_bank] == 3'd3) ? topup_bank + 2'd1 : topup_bank;
+        topup_turn <= (length_after_grant[topup_bank] == 3'd3 || (rec_valid[topup_bank] && rec_page[topup_bank])) ?
+                      topup_bank + 2'd1 : topup_bank;
       end
       if (grant_any) begin
         grant_turn <= grant_bank + 2'd1;

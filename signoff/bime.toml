@@ -73,9 +73,9 @@ reason = "the register port's logic runs on scan_clk in test mode, and the teste
 [[crossing]]
 scheme = "reset"
 from = ["mclk_rst_n"]
-to = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.release_stage", "u_lclk_mreset_sync.first_stage", "u_lclk_mreset_sync.release_stage"]
+to = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.release_stage", "u_lclk_mreset_sync.first_stage", "u_lclk_mreset_sync.release_stage", "u_cfg_mreset_sync.first_stage", "u_cfg_mreset_sync.release_stage"]
 modes = ["func"]
-reason = "asynchronous device reset, released through a reset synchronizer on mclk and one on lclk for the FIFOs' lclk halves and the link"
+reason = "asynchronous device reset, released through a reset synchronizer on mclk, one on lclk for the FIFOs' lclk halves and the link, and one on cfg_clk that clears the register port's view of mclk readiness as the reset is asserted"
 
 [[crossing]]
 scheme = "reset"
@@ -119,9 +119,15 @@ reason = "request levels of the access, command and head fetch handshakes and th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.mclk_ready", "u_regs.status_toggle", "u_regs.fetch_ack", "u_regs.push_idle", "u_regs.push_ack", "u_regs.access_idle", "u_regs.access_ack"]
+from = ["u_regs.push_held", "u_regs.status_toggle", "u_regs.fetch_ack", "u_regs.push_idle", "u_regs.push_ack", "u_regs.access_idle", "u_regs.access_ack"]
 to = ["u_regs.u_mclk_sync.first_stage"]
-reason = "mclk readiness, acknowledge and idle levels of the three handshakes and the STATUS toggle, into the cfg_clk bime_sync"
+reason = "acknowledge and idle levels of the three handshakes, the level of a command held outside a full queue and the STATUS toggle, into the cfg_clk bime_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.mclk_ready"]
+to = ["u_regs.u_mclk_ready_sync.first_stage"]
+reason = "mclk readiness into a cfg_clk bime_sync that the mclk reset clears through its cfg_clk reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
