@@ -507,8 +507,8 @@ walk`_). The slot then goes through these steps:
    may proceed.
 
 Reads of different slots may interleave on mc_rd_req, and drain writes of different slots and
-write-backs may interleave on mc_wr. mc_remap transfers come in the order the slots finish, and
-MIG_CPL returns pages in mc_remap order.
+write-backs may interleave on mc_wr. mc_remap transfers of different slots may come in any order,
+and MIG_CPL returns pages in mc_remap order.
 
 Registers
 ---------
