@@ -850,16 +850,17 @@ Figures for verification
      - Value
      - Note
    * - Request FIFO (lclk to mclk)
-     - 16
-     - lk_req_ready falls when it and its skid buffer are full
+     - 16 entries and an output register
+     - With the lk_req skid buffer, lk_req_ready falls once 19 requests are held that have not been
+       read
    * - Requests held from FIFO read to completion
      - 8
      - Also the wait queue depth
    * - Downstream FIFO (completions and snoops)
-     - 16
+     - 16 entries and an output register
      -
    * - Response FIFO (lclk to mclk)
-     - 8
+     - 8 entries and an output register
      - Carries stray and protocol events too, so none is lost
    * - Command queue, completion queue
      - 8, 8

@@ -22,6 +22,8 @@ BANK_CREDITS = 4
 SLOTS = 4
 QUEUE_DEPTH = 8
 REQUEST_FIFO_DEPTH = 16
+# lk_req takes this many unread requests: the FIFO, its output register and the port's skid buffer
+UNREAD_REQUESTS = REQUEST_FIFO_DEPTH + 1 + 2
 COUNTER_MAX = 0xFFFF
 LINE_MASK = (1 << 512) - 1
 BEAT_MASK = (1 << 256) - 1
@@ -229,7 +231,7 @@ class Bime:
     def request(self, host, op, ident, line):
         if self.mclk_in_reset or self.lclk_in_reset:
             return False
-        if len(self.fifo) >= REQUEST_FIFO_DEPTH:
+        if len(self.fifo) >= UNREAD_REQUESTS:
             return False
         self.fifo.append(Request(host, op, ident, line))
         return True
