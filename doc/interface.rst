@@ -1018,4 +1018,6 @@ The block is correct only if its neighbours keep these rules.
   later read of a location after a write to it that it has accepted, and applies a remap to every
   read and write that it accepts after the mc_remap transfer. mc_wr with mc_wr_phys high is not
   translated.
+- The memory controller is reset with mclk_rst_n and returns no read data for a request made before
+  it.
 - Hosts treat mclk_rst_n as a device reset and drop their cached lines of the device.
