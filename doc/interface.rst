@@ -431,9 +431,10 @@ Snoops and responses
 
 Every BISnp is an invalidate. The host drops the line and answers with one BIRsp on lk_rsp. A clean
 answer is one beat with lk_rsp_dirty low (lk_rsp_last is not checked and the data is ignored). A
-dirty answer is two consecutive beats with lk_rsp_dirty high on both, beat 0 first, and
-lk_rsp_last high on the second only. The block takes the tag of a dirty answer from its first beat
-and does not check the second beat's tag and dirty fields.
+dirty answer is two beats with no other beat between them. Idle cycles between them are allowed.
+lk_rsp_dirty is high on both, beat 0 comes first, and lk_rsp_last is high on the second only. The
+block takes the tag of a dirty answer from its first beat and does not check the second beat's tag
+and dirty fields.
 
 A tag is outstanding from the lk_snp transfer that carries it until its response's last beat. The
 block handles a first beat as follows.
@@ -1007,8 +1008,9 @@ The block is correct only if its neighbours keep these rules.
   sends the evict's lk_req, and before it sends a clean BIRsp for that line.
 - The link delivers lk_cpl and lk_snp to each host in the order the block's ports accepted them.
 - The link holds a started response across its own reset and sends the second beat of a dirty
-  response after release. The two beats of a dirty response are consecutive on lk_rsp, and the
-  second carries the same tag with dirty and last high.
+  response after release. The two beats of a dirty response reach lk_rsp with no other beat between
+  them (idle cycles between them are allowed), and the second carries the same tag with dirty and
+  last high.
 - A host answers every BISnp once, and only after it has been taken on lk_snp.
 - Hosts and the link accept lk_cpl and lk_snp without waiting for their own requests to complete.
 - A host reads a line's data only after it has taken the line's completion on lk_cpl. The block
