@@ -406,14 +406,15 @@ lowest-numbered way whose NRU bit is set, or way 0 if no NRU bit is set. That li
 get a BISnp (a victim recall), the new entry is written in the same row write, and the request
 completes without waiting for the victim's answers.
 
-A lookup writes its row only when it changes the state or presence of its accessed way (the hit
-way, or the way that a new entry takes), and NRU bits change only in such a write. If the accessed
-way stays valid, the write clears its NRU bit, and if no other valid way of the set has NRU set,
-every other valid way gets NRU set. A write that frees the way (by an evict, a recall or a page
-walk) leaves the other NRU bits as they were. A lookup that changes no state or presence, for
-example a read shared by a host that already shares the line, writes nothing and leaves every NRU
-bit as it was. Each bank has one single-port SRAM pair, and a write for every lookup would take
-its port from the next lookup. Every row write makes the parity of all eight entries good.
+A lookup writes its row only when it changes the state or presence of its accessed way (the hit way,
+or the way that a new entry takes), and NRU bits change only in such a write. A walk set writes its
+row only where it frees an entry. If the accessed way stays valid, the write clears its NRU bit, and
+if no other valid way of the set has NRU set, every other valid way gets NRU set. A write that frees
+the way (by an evict, a recall or a page walk) leaves the other NRU bits as they were. A lookup that
+changes no state or presence, for example a read shared by a host that already shares the line,
+writes nothing and leaves every NRU bit as it was. Each bank has one single-port SRAM pair, and a
+write for every lookup would take its port from the next lookup. Every row write makes the parity of
+all eight entries good.
 
 Every lookup of a read shared, read own or evict (a request or a replay) and every set of a page
 walk checks the parity of the row's entries. It counts one error in ERR_PARITY, and sets
