@@ -881,8 +881,9 @@ Figures for verification
      - Measured from the request FIFO read (u_ingest fifo_read) to the completion push (u_filter
        cpl_valid) of a request with no wait. The waits are listed below
    * - Request to completion at the pins, no wait
-     - at most 16 lclk cycles
-     - Estimate with both clocks at 1.0 GHz, to be replaced by the measured figure
+     - 16 lclk cycles
+     - Measured from the lk_req transfer to the lk_cpl transfer, with lk_cpl_ready high and both
+       clocks at 1.0 GHz
    * - Page copy, uncached, steady state
      - 128 mclk cycles
      - Four slots busy, commands queued, mc readies high, read data at one line a cycle within 256
@@ -897,6 +898,10 @@ Figures for verification
        such a cycle at least once in 9. After 16 cycles without one the drain stops reading until
        the line has left, so under back-pressure at most 5 other lines leave on mc_wr before it
        once 20 cycles have passed
+   * - Write-back at the pins
+     - 33 ns, longest measured
+     - From the last beat of the dirty answer on lk_rsp to the line's mc_wr transfer, with
+       mc_wr_ready high and both clocks at 1.0 GHz
    * - Cached page
      - one snoop round trip per TRACKER_DEPTH snoops
      -
