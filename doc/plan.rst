@@ -539,8 +539,8 @@ clock. With test_mode high it passes the OR of two latch-based gates, scan_clk g
 the PLL clock gated by pulse_en, and the two are never open together. After the synchronized scan_en
 falls, the OCC waits 8 more PLL cycles (8 ns, more than the 5.7 ns that shift timing leaves the
 scan_en tree), opens pulse_en for two PLL cycles, and stays closed until scan_en has risen and fallen
-again. Its own flops run on the PLL clock, are not scanned, and are cleared synchronously while
-test_mode is low or the synchronized scan_en is high, so they need no reset pin. The controller
+again. Its own flops run on the PLL clock, are not scanned, have no reset pin and are cleared
+synchronously while test_mode is low or the synchronized scan_en is high. The controller
 testbench checks two pulses at the PLL period per capture, none in shift, and no pulse narrower than
 half a period.
 

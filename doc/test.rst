@@ -226,7 +226,11 @@ The tester keeps these rules for each capture.
      - static. Its mux is not a glitch-free switch, so it changes only while the PLL clocks and
        scan_clk are low or stopped
 
-A controller put into test mode without a shift gives no pulse, since only a shift arms it.
+A controller put into test mode from functional mode, with its PLL clock running, gives no pulse
+until a shift arms it. After power-up straight into test mode its flops start at arbitrary values,
+so before the first shift it may give up to four PLL pulses, or pass the PLL clock without a stop.
+The first shift clears them. The last such pulse comes on the third PLL rising edge after scan_en
+rises, or on the fourth if the rise falls in the synchronizer's setup window.
 
 Glitch-free switching
 ~~~~~~~~~~~~~~~~~~~~~
