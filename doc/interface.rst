@@ -406,14 +406,15 @@ lowest-numbered way whose NRU bit is set, or way 0 if no NRU bit is set. That li
 get a BISnp (a victim recall), the new entry is written in the same row write, and the request
 completes without waiting for the victim's answers.
 
-A lookup writes its row only when it changes the state or presence of its accessed way (the hit
-way, or the way that a new entry takes), and NRU bits change only in such a write. If the accessed
-way stays valid, the write clears its NRU bit, and if no other valid way of the set has NRU set,
-every other valid way gets NRU set. A write that frees the way (by an evict, a recall or a page
-walk) leaves the other NRU bits as they were. A lookup that changes no state or presence, for
-example a read shared by a host that already shares the line, writes nothing and leaves every NRU
-bit as it was. Each bank has one single-port SRAM pair, and a write for every lookup would take
-its port from the next lookup. Every row write makes the parity of all eight entries good.
+A lookup writes its row only when it changes the state or presence of its accessed way (the hit way,
+or the way that a new entry takes), and NRU bits change only in such a write. A walk set writes its
+row only where it frees an entry. If the accessed way stays valid, the write clears its NRU bit, and
+if no other valid way of the set has NRU set, every other valid way gets NRU set. A write that frees
+the way (by an evict, a recall or a page walk) leaves the other NRU bits as they were. A lookup that
+changes no state or presence, for example a read shared by a host that already shares the line,
+writes nothing and leaves every NRU bit as it was. Each bank has one single-port SRAM pair, and a
+write for every lookup would take its port from the next lookup. Every row write makes the parity of
+all eight entries good.
 
 Every lookup of a read shared, read own or evict (a request or a replay) and every set of a page
 walk checks the parity of the row's entries. It counts one error in ERR_PARITY, and sets
@@ -432,9 +433,10 @@ Snoops and responses
 
 Every BISnp is an invalidate. The host drops the line and answers with one BIRsp on lk_rsp. A clean
 answer is one beat with lk_rsp_dirty low (lk_rsp_last is not checked and the data is ignored). A
-dirty answer is two consecutive beats with lk_rsp_dirty high on both, beat 0 first, and
-lk_rsp_last high on the second only. The block takes the tag of a dirty answer from its first beat
-and does not check the second beat's tag and dirty fields.
+dirty answer is two beats with no other beat between them. Idle cycles between them are allowed.
+lk_rsp_dirty is high on both, beat 0 comes first, and lk_rsp_last is high on the second only. The
+block takes the tag of a dirty answer from its first beat and does not check the second beat's tag
+and dirty fields.
 
 A tag is outstanding from the lk_snp transfer that carries it until its response's last beat. The
 block handles a first beat as follows.
@@ -514,8 +516,8 @@ walk`_). The slot then goes through these steps:
    may proceed.
 
 Reads of different slots may interleave on mc_rd_req, and drain writes of different slots and
-write-backs may interleave on mc_wr. mc_remap transfers come in the order the slots finish, and
-MIG_CPL returns pages in mc_remap order.
+write-backs may interleave on mc_wr. mc_remap transfers of different slots may come in any order,
+and MIG_CPL returns pages in mc_remap order.
 
 Registers
 ---------
@@ -863,16 +865,17 @@ Figures for verification
      - Value
      - Note
    * - Request FIFO (lclk to mclk)
-     - 16
-     - lk_req_ready falls when it and its skid buffer are full
+     - 16 entries and an output register
+     - With the lk_req skid buffer, lk_req_ready falls once 19 requests are held that have not been
+       read
    * - Requests held from FIFO read to completion
      - 8
      - Also the wait queue depth
    * - Downstream FIFO (completions and snoops)
-     - 16
+     - 16 entries and an output register
      -
    * - Response FIFO (lclk to mclk)
-     - 8
+     - 8 entries and an output register
      - Carries stray and protocol events too, so none is lost
    * - Command queue, completion queue
      - 8, 8
@@ -891,8 +894,9 @@ Figures for verification
      - Measured from the request FIFO read (u_ingest fifo_read) to the completion push (u_filter
        cpl_valid) of a request with no wait. The waits are listed below
    * - Request to completion at the pins, no wait
-     - at most 16 lclk cycles
-     - Estimate with both clocks at 1.0 GHz, to be replaced by the measured figure
+     - 16 lclk cycles
+     - Measured from the lk_req transfer to the lk_cpl transfer, with lk_cpl_ready high and both
+       clocks at 1.0 GHz
    * - Page copy, uncached, steady state
      - 128 mclk cycles
      - Four slots busy, commands queued, mc readies high, read data at one line a cycle within 256
@@ -907,6 +911,10 @@ Figures for verification
        such a cycle at least once in 9. After 16 cycles without one the drain stops reading until
        the line has left, so under back-pressure at most 5 other lines leave on mc_wr before it
        once 20 cycles have passed
+   * - Write-back at the pins
+     - 33 ns, longest measured
+     - From the last beat of the dirty answer on lk_rsp to the line's mc_wr transfer, with
+       mc_wr_ready high and both clocks at 1.0 GHz
    * - Cached page
      - one snoop round trip per TRACKER_DEPTH snoops
      -
@@ -1019,8 +1027,9 @@ The block is correct only if its neighbours keep these rules.
   sends the evict's lk_req, and before it sends a clean BIRsp for that line.
 - The link delivers lk_cpl and lk_snp to each host in the order the block's ports accepted them.
 - The link holds a started response across its own reset and sends the second beat of a dirty
-  response after release. The two beats of a dirty response are consecutive on lk_rsp, and the
-  second carries the same tag with dirty and last high.
+  response after release. The two beats of a dirty response reach lk_rsp with no other beat between
+  them (idle cycles between them are allowed), and the second carries the same tag with dirty and
+  last high.
 - A host answers every BISnp once, and only after it has been taken on lk_snp.
 - Hosts and the link accept lk_cpl and lk_snp without waiting for their own requests to complete.
 - A host reads a line's data only after it has taken the line's completion on lk_cpl. The block
@@ -1030,4 +1039,6 @@ The block is correct only if its neighbours keep these rules.
   later read of a location after a write to it that it has accepted, and applies a remap to every
   read and write that it accepts after the mc_remap transfer. mc_wr with mc_wr_phys high is not
   translated.
+- The memory controller is reset with mclk_rst_n and returns no read data for a request made before
+  it.
 - Hosts treat mclk_rst_n as a device reset and drop their cached lines of the device.
