@@ -186,6 +186,9 @@ What the models leave out
 - The copy engine's steps. The fill is one step and the drain with the remap is another.
 - Page Q's migration, a second slot, the command queue and the completion queue.
 - The banks' credit pools. Free tracker entries stand for the pool of the one bank.
+- A walk record granted in part. The model's walk set is tried again until the free entries cover
+  all its holders, where the RTL's record takes the credits its bank holds and keeps the rest of
+  the holders, with the line still matched as under recall, until more credits come.
 - In the pipeline model, the other banks, NRU (the one way is the victim) and the snoops' share of
   the downstream FIFO.
 - A request that meets an L1 check parks without using its bank. In the RTL it still starts, is
