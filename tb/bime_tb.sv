@@ -718,6 +718,7 @@ module bime_tb;
     for (int bank = 0; bank < 4; bank++)
       credit_pools(bank);
     credit_wait_places(1);
+    walk_round_trips();
   endtask
 
   // A held answer of the given tag, or the oldest held one for a negative tag, is given now.
@@ -869,6 +870,124 @@ module bime_tb;
       wait_requests(parked, "requests behind the walked page's slot");
     end
     release_all();
+  endtask
+
+  // Holders of page P for walk_batches, each {host, line index}. Lines of one bank are P's indices
+  // bank, bank + 4 and so on. Round robin puts one holder on every line before a line gets its
+  // next one, starting at the bank's sixth line so that the first line with an extra holder lies
+  // inside the walk rather than at its start. Otherwise each line takes per_line hosts in turn.
+  function automatic void walk_holders(int count, int bank, int per_line, bit round_robin,
+                                       ref bit [7:0] holders [$]);
+    int line;
+    int host;
+    holders.delete();
+    for (int holder = 0; holder < count; holder++) begin
+      if (round_robin) begin
+        line = (5 + holder) % 16;
+        host = (holder / 16 + line) % HOSTS;
+      end else begin
+        line = holder / per_line;
+        host = (line + holder % per_line) % HOSTS;
+      end
+      if (bank >= 0)
+        line = 4 * line + bank;
+      holders.push_back({host[1:0], line[5:0]});
+    end
+  endfunction
+
+  // The hosts hold every BISnp of a walk until none has come for 3 us, then answer them all, so
+  // each batch is what the walk can present without an answer. Every batch but the last must hold
+  // exactly TRACKER_DEPTH snoops, whichever banks the lines fall in.
+  task automatic walk_batches(string name, page_t page, bit [7:0] holders [$]);
+    int unsigned serials [$];
+    int unsigned batches [$];
+    int unsigned expected;
+    int unsigned serial;
+    int unsigned first;
+    int unsigned seen;
+    int unsigned batch_start;
+    longint start;
+    real quiet_since;
+    string sizes;
+    bit got;
+    foreach (holders[index])
+      serials.push_back(host_read(holders[index][7:6], make_line(page, holders[index][5:0]), 0));
+    wait_requests(serials, name);
+    wait_lclk(50);
+
+    set_snoop_delay(1000000, 1000000);
+    first = snoops_total;
+    u_regs.migrate(page, new_frame(), serial);
+    seen = snoops_total;
+    batch_start = snoops_total;
+    quiet_since = $realtime;
+    start = mclk_cycle;
+    while (migration_pending(serial) && mclk_cycle - start < migration_bound) begin
+      @(lclk_fall);
+      if (snoops_total != seen) begin
+        seen = snoops_total;
+        quiet_since = $realtime;
+      end else if (snoops_total != batch_start && $realtime - quiet_since >= 3000.0) begin
+        batches.push_back(snoops_total - batch_start);
+        batch_start = snoops_total;
+        foreach (responses[index])
+          if (!responses[index].stray && responses[index].ready_cycle > lclk_cycle)
+            responses[index].ready_cycle = lclk_cycle;
+      end
+    end
+    set_snoop_delay(10, 30);
+    if (migration_pending(serial)) begin
+      fail($sformatf("%s: the walk of page %h has not ended after %0d mclk cycles", name, page, migration_bound));
+      return;
+    end
+    u_regs.pop_completion(got);
+
+    sizes = "";
+    foreach (batches[index])
+      sizes = {sizes, $sformatf(" %0d", batches[index])};
+    $display("%s: %0d BISnp in %0d batches:%s", name, snoops_total - first, batches.size(), sizes);
+    if (snoops_total - first != holders.size())
+      fail($sformatf("%s: %0d BISnp for %0d holders", name, snoops_total - first, holders.size()));
+    if (batches.size() != (holders.size() + tracker_depth - 1) / tracker_depth)
+      fail($sformatf("%s: %0d holders took %0d round trips (batches%s), TRACKER_DEPTH %0d allows %0d",
+                     name, holders.size(), batches.size(), sizes, tracker_depth,
+                     (holders.size() + tracker_depth - 1) / tracker_depth));
+    foreach (batches[index]) begin
+      expected = holders.size() - index * tracker_depth;
+      if (expected > tracker_depth)
+        expected = tracker_depth;
+      if (batches[index] != expected) begin
+        fail($sformatf("%s: batch %0d has %0d BISnp before any answer, expected %0d (%0d holders, TRACKER_DEPTH %0d)",
+                       name, index + 1, batches[index], expected, holders.size(), tracker_depth));
+        break;
+      end
+    end
+  endtask
+
+  // Walks of one bank and of all four with one more holder than the tracker has entries, with
+  // twice as many, and with 48. Lines hold three hosts each, except that twice 32 in one bank
+  // needs all four.
+  task automatic walk_round_trips();
+    bit [7:0] holders [$];
+    page_t page;
+    bit was_on;
+    was_on = u_regs.engine_on;
+    u_regs.engine_on = 0;
+    while (u_regs.busy)
+      @(cfg_fall);
+    quiesce("before the walk batches");
+    set_ready_percent(100);
+    page = DIRECTED_PAGE + 28'h6100;
+
+    walk_holders(tracker_depth + 1, 1, 0, 1, holders);
+    walk_batches($sformatf("bank1_%0d", holders.size()), page, holders);
+    walk_holders(tracker_depth * 2, 2, tracker_depth * 2 > 48 ? 4 : 3, 0, holders);
+    walk_batches($sformatf("bank2_%0d", holders.size()), page + 1, holders);
+    walk_holders(tracker_depth * 2, -1, 3, 0, holders);
+    walk_batches($sformatf("four_banks_%0d", holders.size()), page + 2, holders);
+    walk_holders(48, 3, 3, 0, holders);
+    walk_batches($sformatf("bank3_%0d", holders.size()), page + 3, holders);
+    u_regs.engine_on = was_on;
   endtask
 
   // request recalls in every bank, one after another, for as long as a cached page is walked
@@ -1756,6 +1875,9 @@ module bime_tb;
     $display("errors: %0d register accesses answered on the mclk side", u_regs.ack_cycles_count);
     $display("FIGURE reg_ack_cycles_max %0d", u_regs.ack_cycles_max);
 
+    for (int variant = 0; variant < 3; variant++)
+      for (int round = 0; round < 10; round++)
+        inject_used_once(variant, round);
   endtask
 
   // A lookup that changes no field writes nothing, so an entry that INJECT left with bad parity is
@@ -1818,6 +1940,65 @@ module bime_tb;
     expect_parity++;
     expect_flags[0] = 1;
     check_counter(REG_ERR_PARITY, expect_parity, $sformatf("ERR_PARITY after evicts that follow a repair in bank %0d", bank));
+  endtask
+
+  // INJECT arms one inverted entry. Host 1's reads of x and y reach the filter in consecutive
+  // cycles and both write their rows, x first, so only x's entry may take the bad parity. Host 0's
+  // reads afterwards write nothing and count what the rows hold. With y in x's set (variant 2) the
+  // write for y makes the whole row good again, and neither read counts.
+  task automatic inject_used_once(int variant, int round);
+    int unsigned serials [$];
+    int unsigned expected;
+    longint start;
+    line_t x;
+    line_t y;
+    bit [31:0] count;
+    int bank;
+    bank = round % 4;
+    case (variant)
+      0: begin
+        x = set_line(bank, 8'h90 + round, 24'hC00 + 2 * round);
+        y = set_line(bank, 8'hA0 + round, 24'hC01 + 2 * round);
+      end
+      1: begin
+        x = set_line(bank, 8'hB0 + round, 24'hC40 + 2 * round);
+        y = set_line((bank + 1 + round / 4) % 4, 8'hB0 + round, 24'hC41 + 2 * round);
+      end
+      default: begin
+        x = set_line(bank, 8'h70 + round, 24'hC80 + 2 * round);
+        y = set_line(bank, 8'h70 + round, 24'hC81 + 2 * round);
+      end
+    endcase
+
+    u_regs.write(REG_ERR_PARITY, 0);
+    u_regs.write(REG_ERR_FLAGS, 32'hF);
+    expect_parity = 0;
+    expect_flags = 0;
+    take_line(0, x, 0);
+    take_line(0, y, 0);
+    u_regs.write(REG_INJECT, 1);
+
+    start = lclk_cycle + 2;
+    serials.push_back(host_read(1, x, 0));
+    send_queue[send_queue.size() - 1].send_cycle = start;
+    serials.push_back(host_read(1, y, 0));
+    send_queue[send_queue.size() - 1].send_cycle = start + 1;
+    wait_requests(serials, "reads of x and y with INJECT armed");
+    u_regs.expect_read(REG_INJECT, 0, "INJECT after two row writes");
+
+    expected = variant == 2 ? 0 : 1;
+    take_line(0, x, 0);
+    u_regs.read(REG_ERR_PARITY, count);
+    if (count != expected)
+      fail($sformatf("INJECT round %0d of variant %0d: ERR_PARITY reads %0d after the read of x (line %h), expected %0d",
+                     round, variant, count, x, expected));
+    take_line(0, y, 0);
+    u_regs.read(REG_ERR_PARITY, count);
+    if (count != expected)
+      fail($sformatf("INJECT round %0d of variant %0d: ERR_PARITY reads %0d after the read of y (line %h), expected %0d",
+                     round, variant, count, y, expected));
+    expect_parity = expected;
+    expect_flags[0] = expected != 0;
   endtask
 
   // eviction data crossing a migration (review S1)
@@ -1926,6 +2107,7 @@ module bime_tb;
     quiesce("held writes");
     for (int held = 0; held < 4; held++)
       completion_queue_full(held);
+    refused_commands();
   endtask
 
   // With seven completions unread, a slot still commits into the last free place, and while its
@@ -1999,6 +2181,130 @@ module bime_tb;
     snoop_delay_min[3] = 10;
     snoop_delay_max[3] = 30;
     u_regs.engine_on = 1;
+  endtask
+
+  // Twenty-two commands and no MIG_CPL read. The block holds at most 21 of them (8 completions,
+  // 4 slots, 8 queued and 1 waiting outside the queue), so a MIG_DST write must be refused with
+  // MIG_DST[31] set instead of being left without an ack. Every access has 2 us for its ack. Once
+  // the completions are read, exactly the taken pages must have moved, and the refused ones run
+  // when posted again.
+  task automatic refused_commands();
+    page_t sources [$];
+    page_t frames [$];
+    int unsigned serials [$];
+    bit refused [$];
+    page_t popped [$];
+    page_t page;
+    int unsigned serial;
+    int unsigned taken;
+    int unsigned seen;
+    bit [31:0] value;
+    bit ok;
+    bit cut;
+    bit got;
+    bit pending;
+    longint start;
+    bit was_on;
+    was_on = u_regs.engine_on;
+    u_regs.engine_on = 0;
+    while (u_regs.busy)
+      @(cfg_fall);
+    quiesce("before the refused commands");
+    u_regs.ack_bound = 400;
+
+    for (int command = 0; command < 22; command++) begin
+      sources.push_back(DIRECTED_PAGE + 28'h280 + command);
+      frames.push_back(new_frame());
+      u_regs.access(1, REG_MIG_SRC, {4'h0, sources[command]}, value, ok, cut);
+      if (!ok) begin
+        fail($sformatf("MIG_SRC write %0d of 22 had no reg_ack within 2 us", command + 1));
+        return;
+      end
+      serial = add_migration(sources[command], frames[command], mclk_cycle);
+      serials.push_back(serial);
+      u_regs.access(1, REG_MIG_DST, {4'h0, frames[command]}, value, ok, cut);
+      if (!ok) begin
+        fail($sformatf("MIG_DST write %0d of 22 (page %h to frame %h) had no reg_ack within 2 us, with %0d completions unread",
+                       command + 1, sources[command], frames[command], completed_sources.size()));
+        return;
+      end
+      u_regs.access(0, REG_MIG_DST, 0, value, ok, cut);
+      if (!ok) begin
+        fail($sformatf("MIG_DST read after write %0d of 22 had no reg_ack within 2 us", command + 1));
+        return;
+      end
+      if (value[30:0] != {3'h0, frames[command]})
+        fail($sformatf("MIG_DST reads %h after write %0d of frame %h", value, command + 1, frames[command]));
+      refused.push_back(value[31]);
+      if (value[31]) begin
+        foreach (migrations[index])
+          if (migrations[index].serial == serial) begin
+            migrations.delete(index);
+            break;
+          end
+      end else begin
+        migration_acked(serial, 1, mclk_cycle);
+      end
+    end
+    u_regs.ack_bound = 20000;
+
+    taken = 0;
+    foreach (refused[command])
+      if (!refused[command])
+        taken++;
+    $display("refused commands: %0d of 22 MIG_DST writes taken with no MIG_CPL read", taken);
+    if (taken == 22)
+      fail("all 22 MIG_DST writes were taken with no MIG_CPL read, but the block holds at most 21 commands");
+
+    // completions of the taken commands
+    start = cfg_cycle;
+    forever begin
+      pending = 0;
+      foreach (serials[command])
+        if (!refused[command] && migration_pending(serials[command]))
+          pending = 1;
+      if (!pending && completed_sources.size() == 0)
+        break;
+      if (cfg_cycle - start > 4000) begin
+        fail($sformatf("refused commands: the taken commands have not all completed 20 us after the first MIG_CPL read (%0d migrations left)",
+                       migrations.size()));
+        return;
+      end
+      page = completed_sources.size() > 0 ? completed_sources[0] : 0;
+      u_regs.pop_completion(got);
+      if (got)
+        popped.push_back(page);
+    end
+    foreach (sources[command]) begin
+      seen = 0;
+      foreach (popped[index])
+        if (popped[index] == sources[command])
+          seen++;
+      if (refused[command] && (seen != 0 || remap_time.exists(sources[command])))
+        fail($sformatf("page %h of the refused MIG_DST write %0d was remapped", sources[command], command + 1));
+      if (!refused[command] && seen != 1)
+        fail($sformatf("page %h of the taken MIG_DST write %0d completed %0d times in MIG_CPL, expected once",
+                       sources[command], command + 1, seen));
+    end
+    if (popped.size() != taken)
+      fail($sformatf("MIG_CPL returned %0d pages for %0d taken commands", popped.size(), taken));
+
+    // the refused commands posted again
+    foreach (sources[command])
+      if (refused[command]) begin
+        u_regs.migrate(sources[command], frames[command], serial);
+        u_regs.read(REG_MIG_DST, value);
+        if (value[31])
+          fail($sformatf("MIG_DST reads %h after posting page %h again into an empty queue", value, sources[command]));
+        wait_migration(serial, "refused command posted again");
+        start = cfg_cycle;
+        got = 0;
+        while (!got && cfg_cycle - start < 200)
+          u_regs.pop_completion(got);
+        if (!got)
+          fail($sformatf("MIG_CPL did not return page %h posted again", sources[command]));
+      end
+    u_regs.engine_on = was_on;
   endtask
 
   // mixed random traffic with migrations of the pages in use
@@ -2097,6 +2403,7 @@ module bime_tb;
     test_mode_reset();
     capture_clear();
     capture_sweep();
+    accesses_across_mclk_reset();
   endtask
 
   // wait for a transfer about to happen on lk_snp (which 1) or lk_cpl (which 0), then return the
@@ -2241,6 +2548,171 @@ module bime_tb;
     lclk_pulses_only = 0;
     wait_lclk(20);
     startup();
+  endtask
+
+  // reg_ack against mclk_rst_n, for access_across_mclk_reset
+  bit reset_ack_watch;
+  string reset_ack_access;
+  longint reset_ack_mclk;
+  always @(posedge reg_ack)
+    reset_ack_mclk = mclk_cycle;
+  always @(reg_ack or mclk_rst_n)
+    if (reset_ack_watch && reg_ack === 1'b1 && mclk_rst_n === 1'b0) begin
+      fail($sformatf("reg_ack high while mclk_rst_n is low, for a %s the reset fell", reset_ack_access));
+      reset_ack_watch = 0;
+    end
+
+  // An access whose reg_req is up when mclk_rst_n falls, 0 to 5 ns after it rose, with the command
+  // queue empty and two completions queued. The reset is held for 40 ns. The access must get no
+  // ack while mclk_rst_n is low, and is then performed after the sweep against the cleared state.
+  // A case whose reg_ack has already risen when the reset is due is not counted.
+  task automatic access_across_mclk_reset(int number, ref int unsigned counted [6]);
+    int kind;
+    bit write;
+    bit [7:0] address;
+    bit [31:0] data;
+    bit [31:0] rdata;
+    string what;
+    page_t source;
+    int unsigned serials [$];
+    int unsigned serial;
+    int index;
+    real raised_ns;
+    real fall_ns;
+    bit ok;
+    bit cut;
+    bit got;
+    bit early;
+    longint start;
+    kind = number % 6;
+    for (int count = 0; count < 2; count++) begin
+      u_regs.migrate(RESET_PAGE + 28'h100 + 2 * number + count, new_frame(), serial);
+      serials.push_back(serial);
+    end
+    foreach (serials[position])
+      wait_migration(serials[position], "completions before the mclk reset");
+    source = RESET_PAGE + 28'h200 + number;
+    u_regs.write(REG_MIG_SRC, {4'h0, source});
+
+    write = 0;
+    data = 0;
+    serial = 0;
+    case (kind)
+      0: begin
+        write = 1;
+        address = REG_MIG_DST;
+        data = {4'h0, new_frame()};
+        what = "MIG_DST write";
+        serial = add_migration(source, data[27:0], mclk_cycle);
+      end
+      1: begin
+        write = 1;
+        address = REG_MIG_SRC;
+        data = {4'h0, RESET_PAGE + 28'h300 + number};
+        what = "MIG_SRC write";
+      end
+      2: begin
+        address = REG_MIG_SRC;
+        what = "MIG_SRC read";
+      end
+      3: begin
+        address = REG_MIG_CPL;
+        what = "MIG_CPL read";
+      end
+      4: begin
+        address = REG_ERR_FLAGS;
+        what = "ERR_FLAGS read";
+      end
+      default: begin
+        address = REG_ERR_PARITY;
+        what = "ERR_PARITY read";
+      end
+    endcase
+
+    fork
+      u_regs.access(write, address, data, rdata, ok, cut);
+      begin
+        do begin
+          @(cfg_fall);
+          #0.01;
+        end while (reg_req !== 1'b1);
+        raised_ns = $realtime - 0.01;
+        #(real'(random_below(4990)) / 1000.0);
+        while (at_clock_edge())
+          #0.001;
+        early = reg_ack === 1'b1;
+        fall_ns = $realtime - raised_ns;
+        reset_ack_access = $sformatf("%s raised %0.3f ns before", what, fall_ns);
+        reset_ack_watch = !early;
+        assert_mclk_reset();
+        #40.0;
+        while (at_clock_edge())
+          #0.001;
+        release_mclk_reset();
+      end
+    join
+    reset_ack_watch = 0;
+    if (!ok) begin
+      fail($sformatf("the %s raised before the mclk reset did not complete", what));
+      return;
+    end
+    if (early) begin
+      note($sformatf("the %s was acknowledged before mclk_rst_n was due to fall, case not counted", what));
+      if (kind == 0) begin
+        index = find_migration_source(source);
+        if (index >= 0)
+          migrations.delete(index);
+      end
+    end else begin
+      counted[kind]++;
+      if (reset_ack_mclk - mclk_release_cycle < 256)
+        fail($sformatf("the %s raised %0.3f ns before mclk_rst_n fell is acknowledged %0d mclk cycles after release, before the sweep has ended",
+                       what, fall_ns, reset_ack_mclk - mclk_release_cycle));
+    end
+    wait_sweep();
+
+    case (kind)
+      0: if (!early) begin
+        index = find_migration_source(source);
+        if (index >= 0) begin
+          migrations[index].maybe = 0;
+          migration_acked(serial, 1, mclk_cycle);
+        end
+        wait_migration(serial, "MIG_DST write held across the mclk reset");
+        start = cfg_cycle;
+        got = 0;
+        while (!got && cfg_cycle - start < 200)
+          u_regs.pop_completion(got);
+        if (!got)
+          fail($sformatf("MIG_CPL did not return page %h, whose MIG_DST write was held across the mclk reset", source));
+      end
+      1: u_regs.expect_read(REG_MIG_SRC, data, "MIG_SRC written across the mclk reset");
+      2: if (rdata != {4'h0, source})
+        fail($sformatf("MIG_SRC read across the mclk reset returns %h, expected %h", rdata, source));
+      3: if (!early && rdata != 0)
+        fail($sformatf("MIG_CPL read across the mclk reset returns %h, expected 0 from the cleared queue", rdata));
+      default: if (rdata != 0)
+        fail($sformatf("%s across the mclk reset returns %h, expected 0", what, rdata));
+    endcase
+  endtask
+
+  task automatic accesses_across_mclk_reset();
+    int unsigned counted [6];
+    bit was_on;
+    was_on = u_regs.engine_on;
+    u_regs.engine_on = 0;
+    while (u_regs.busy)
+      @(cfg_fall);
+    quiesce("before accesses across the mclk reset");
+    counted = '{default: 0};
+    for (int number = 0; number < 30; number++)
+      access_across_mclk_reset(number, counted);
+    $display("accesses across the mclk reset: %p cases of MIG_DST write, MIG_SRC write and read, MIG_CPL, ERR_FLAGS and ERR_PARITY read",
+             counted);
+    foreach (counted[kind])
+      if (counted[kind] == 0)
+        fail($sformatf("accesses across the mclk reset: no case of kind %0d had reg_ack low when the reset fell", kind));
+    u_regs.engine_on = was_on;
   endtask
 
   // lclk reset alone, in mid-traffic (review R6, R8 and S5)
