@@ -362,6 +362,79 @@ pulses, so a pattern that uses a reset must change it only while no clock pulse 
 example between the last shift edge and the fall of scan_en, and keep it steady through the
 capture. The controllers have no reset pin and need none.
 
+Top-level testbench checks of the port rules
+--------------------------------------------
+
+The top-level testbench (tb/bime_tb.sv, ``make bench``) checks the block at its ports, one run for
+each +test=NAME. Four of its checks cover rules of the interface specification that the RTL of
+this commit breaks, so the runs that hold them fail until the RTL is mended. Each check is a task
+at the end of its run, which leaves the traffic of the cases ahead of it unchanged, and reports
+every miss through the testbench's error count. The clocks are the usual ones (mclk and lclk at
+1.0 GHz, cfg_clk at 200 MHz), every mc_* ready is high and no other traffic runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - Run
+     - Task
+     - Case
+     - Pass condition
+   * - review
+     - refused_commands
+     - MIG_SRC and MIG_DST written for 22 uncached pages and free frames, back to back, with a
+       MIG_DST read after each write and no MIG_CPL read
+     - Every access acknowledged within 2 us. At least one write refused (MIG_DST[31] = 1), since
+       the block holds at most 21 commands (8 completions, 4 slots, 8 queued and 1 waiting
+       outside the queue). MIG_CPL, read until every taken command has completed, returns the
+       taken pages once each, no refused page is copied or reaches mc_remap, and the refused
+       commands complete when posted again
+   * - reset_mclk
+     - accesses_across_mclk_reset
+     - 30 accesses, five each of a MIG_DST write, a MIG_SRC write and read, and a MIG_CPL,
+       ERR_FLAGS and ERR_PARITY read, with the command queue empty and two completions queued.
+       mclk_rst_n falls 0 to 5 ns after reg_req rises and stays low for 40 ns
+     - No reg_ack while mclk_rst_n is low, and the ack comes after the sweep. The MIG_DST write
+       then runs its migration once, MIG_SRC holds the value written or read before, and
+       MIG_CPL and the error registers read 0
+   * - errors
+     - inject_used_once
+     - Host 0 holds lines x and y. INJECT is armed, and host 1's reads of x and y reach the
+       filter in consecutive cycles. Ten rounds each with y in another set of x's bank, in
+       another bank, and in x's set
+     - Only x's entry takes bad parity, and INJECT reads 0. Host 0's reads of x and then y leave
+       ERR_PARITY at 1 and 1, or at 0 and 0 when y is in x's set, since y's row write repairs it
+   * - cached
+     - walk_round_trips
+     - Walks of four pages whose lines have TRACKER_DEPTH + 1 holders in one bank, twice
+       TRACKER_DEPTH in one bank and over the four banks, and 48 in one bank. The hosts answer no
+       BISnp until none has come for 3 us, then answer all of them
+     - Each batch of BISnp before an answer holds exactly TRACKER_DEPTH, except the last, which
+       holds the rest, so a walk of N snoops takes N / TRACKER_DEPTH round trips, rounded up
+
+An access of accesses_across_mclk_reset whose reg_ack has already risen when the reset is due is
+not counted, and every kind of access must have at least one counted case. In walk_round_trips
+the holders of one bank are spread one to a line before any line takes another, and elsewhere
+each line takes three hosts. At TRACKER_DEPTH 32 (``make bench-depth32``) the walks have 33, 64,
+64 and 48 holders, and the 64 in one bank need all four hosts on every line.
+
+The four runs stop at these first misses on the RTL of this commit (seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - First miss
+   * - review
+     - MIG_DST write 22 gets no ack, with 8 completions unread
+   * - reset_mclk
+     - reg_ack rises while mclk_rst_n is low, for a MIG_DST write raised 3.2 ns before the fall
+   * - errors
+     - ERR_PARITY reads 2 after the read of y, with y in another set of x's bank
+   * - cached
+     - 15 BISnp before the first answer for 17 holders in bank 1 (30 for 33 at TRACKER_DEPTH 32)
+
 What is not covered
 -------------------
 
