@@ -8,6 +8,8 @@ Rows F1 to F7 are faults of the plan that the Murphi models found later (Sheathb
 models, What the models found), and the specification was changed for each. Row V1 is a difference
 between the interface specification and the RTL that was open at RTL freeze. Row V2 is the
 requirements' lookup bound, which the block missed at RTL freeze and which was taken up after it.
+Rows B1 to B4 are defects of release 1.1's RTL, each shown by a case at the ports, which were
+mended together after that release.
 
 The last column names what covers each row as the project now stands. A run of the top-level
 testbench is named by its plusarg (+test=NAME). ``make bench`` runs every run at the default
@@ -182,7 +184,7 @@ checks are those that ``make signoff`` runs.
        at a time at depth 32, and 4 at a time at depth 16.
      - medium
      - A bank idle for 4 cycles returns unused credits, so a busy bank can use every entry the
-       others do not hold.
+       others do not hold. This held only for lines with one holder until the change of row B4.
      - Reference model; +test=cached at depths 16 and 32
    * - F1
      - A walk set that takes its turn in a bank with writing lookups in every cycle pushes a request
@@ -276,6 +278,45 @@ checks are those that ``make signoff`` runs.
        filter_bank_room_no_l4, filter_follow_needs_room and filter_walk_turn_kept of ``make
        bench-fails``; the pipeline model's busy and starts runs, FAULT_FOLLOW_STALE,
        FAULT_FOLLOW_NO_ROOM_WRITE, FAULT_UNPACED and FAULT_WALK_NO_SPARE
+   * - B1
+     - Software posts 22 commands and reads no MIG_CPL. 8 completions fill the completion queue, 4
+       slots wait to commit, 8 commands fill the command queue and the 21st waits outside it. The
+       22nd MIG_DST write waits for the 21st to enter the queue, which drains only as slots commit
+       into places that only a MIG_CPL read on the same port frees, so the port hangs until
+       cfg_rst_n.
+     - high
+     - A MIG_DST write that finds the command before it waiting outside a full queue is answered at
+       once without posting, and MIG_DST[31] shows the refusal. The block holds at most 21 commands
+       with no completion read.
+     - +test=review (refused_commands); reference model (mig_dst_refused_behind_held_command)
+   * - B2
+     - A MIG_SRC, MIG_DST or MIG_CPL access whose reg_req rises just before mclk_rst_n falls is
+       acknowledged 5 to 9 ns after the fall, while mclk is in reset, because the cfg_clk side
+       learned of the reset through two synchronizer flops. The reset then discards the posted
+       command, and the read pops a queue that the reset has cleared.
+     - medium
+     - A reset synchronizer of mclk_rst_n on cfg_clk clears the cfg_clk side's view of mclk
+       readiness as the reset is asserted, and the answer of an access that crossed into mclk
+       waits for that view too. The access is carried out after the sweep against the cleared
+       state.
+     - +test=reset_mclk (accesses_across_mclk_reset); sign-off's clock-domain crossing check
+   * - B3
+     - INJECT is set and two request lookups that write their rows reach L4 in consecutive cycles,
+       in one bank or two. Both entries are written with inverted parity, because injection closed
+       only two cycles after the lookup that used it.
+     - low
+     - The banks' registered report of the use closes injection from the next cycle.
+     - +test=errors (inject_used_once)
+   * - B4
+     - A walk's line with several holders waits until its bank's pool covers all of them, and banks
+       that only walk keep their credits. A walk of 17 snoops in one bank presents 13 to 15 of 16
+       entries before an answer, and 32 snoops on three-host lines take three round trips at
+       depth 16.
+     - medium
+     - A walk set takes no credit in L4. Its record takes the credits its bank holds, lowest hosts
+       first, and keeps the other holders until more come. Walk activity does not keep a bank
+       active, and a bank with a walk record waiting passes the top-up turn on after each credit.
+     - +test=cached (walk_round_trips) at depths 16 and 32; reference model (walk_uses_every_entry)
 
 Testbench runs
 --------------
