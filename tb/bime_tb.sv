@@ -915,11 +915,13 @@ module bime_tb;
     wait_requests(serials, name);
     wait_lclk(50);
 
+    // The walk can send its first BISnp before the MIG_DST write is acknowledged, so the first
+    // batch counts from before the command. Its quiet time still starts after the command.
     set_snoop_delay(1000000, 1000000);
     first = snoops_total;
     u_regs.migrate(page, new_frame(), serial);
-    seen = snoops_total;
-    batch_start = snoops_total;
+    seen = first;
+    batch_start = first;
     quiet_since = $realtime;
     start = mclk_cycle;
     while (migration_pending(serial) && mclk_cycle - start < migration_bound) begin
@@ -1945,7 +1947,9 @@ module bime_tb;
   // INJECT arms one inverted entry. Host 1's reads of x and y reach the filter in consecutive
   // cycles and both write their rows, x first, so only x's entry may take the bad parity. Host 0's
   // reads afterwards write nothing and count what the rows hold. With y in x's set (variant 2) the
-  // write for y makes the whole row good again, and neither read counts.
+  // lookup of y follows x's and takes the row that x's lookup wrote, so it counts x's entry once.
+  // The write for y then makes the whole row good again, and host 0's reads count nothing more.
+  // If y's entry also took bad parity, these reads would find 2 and then 3.
   task automatic inject_used_once(int variant, int round);
     int unsigned serials [$];
     int unsigned expected;
@@ -1986,7 +1990,14 @@ module bime_tb;
     wait_requests(serials, "reads of x and y with INJECT armed");
     u_regs.expect_read(REG_INJECT, 0, "INJECT after two row writes");
 
-    expected = variant == 2 ? 0 : 1;
+    // only the follow of variant 2 has counted so far
+    expected = variant == 2 ? 1 : 0;
+    u_regs.read(REG_ERR_PARITY, count);
+    if (count != expected)
+      fail($sformatf("INJECT round %0d of variant %0d: ERR_PARITY reads %0d after host 1's reads, expected %0d",
+                     round, variant, count, expected));
+
+    expected = 1;
     take_line(0, x, 0);
     u_regs.read(REG_ERR_PARITY, count);
     if (count != expected)
@@ -1997,8 +2008,22 @@ module bime_tb;
     if (count != expected)
       fail($sformatf("INJECT round %0d of variant %0d: ERR_PARITY reads %0d after the read of y (line %h), expected %0d",
                      round, variant, count, y, expected));
+
+    // Release the lines here, because an entry still bad at the end of the run would be counted
+    // again there. In variants 0 and 1 host 1's evict of x counts x's entry and its write repairs it.
+    wait_request(host_evict(1, x), "evict of x by host 1");
+    expected = variant == 2 ? 1 : 2;
+    u_regs.read(REG_ERR_PARITY, count);
+    if (count != expected)
+      fail($sformatf("INJECT round %0d of variant %0d: ERR_PARITY reads %0d after host 1's evict of x, expected %0d",
+                     round, variant, count, expected));
+    serials.delete();
+    serials.push_back(host_evict(1, y));
+    serials.push_back(host_evict(0, x));
+    serials.push_back(host_evict(0, y));
+    wait_requests(serials, "evicts of x and y");
     expect_parity = expected;
-    expect_flags[0] = expected != 0;
+    expect_flags[0] = 1;
   endtask
 
   // eviction data crossing a migration (review S1)
