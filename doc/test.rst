@@ -370,11 +370,12 @@ Top-level testbench checks of the port rules
 --------------------------------------------
 
 The top-level testbench (tb/bime_tb.sv, ``make bench``) checks the block at its ports, one run for
-each +test=NAME. Four of its checks cover rules of the interface specification that the RTL of
-this commit breaks, so the runs that hold them fail until the RTL is mended. Each check is a task
-at the end of its run, which leaves the traffic of the cases ahead of it unchanged, and reports
-every miss through the testbench's error count. The clocks are the usual ones (mclk and lclk at
-1.0 GHz, cfg_clk at 200 MHz), every mc_* ready is high and no other traffic runs.
+each +test=NAME. Four of its checks cover rules of the interface specification on refused migration
+commands, register accesses across an mclk reset, the single use of INJECT and the snoop batches of
+a page walk. Each check is a task at the end of its run, which leaves the traffic of the cases ahead
+of it unchanged, and reports every miss through the testbench's error count. The clocks are the
+usual ones (mclk and lclk at 1.0 GHz, cfg_clk at 200 MHz), every mc_* ready is high and no other
+traffic runs.
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +405,11 @@ every miss through the testbench's error count. The clocks are the usual ones (m
    * - errors
      - inject_used_once
      - Host 0 holds lines x and y. INJECT is armed, and host 1's reads of x and y reach the
-       filter in consecutive cycles. Ten rounds each with y in another set of x's bank, in
-       another bank, and in x's set
-     - Only x's entry takes bad parity, and INJECT reads 0. Host 0's reads of x and then y leave
-       ERR_PARITY at 1 and 1, or at 0 and 0 when y is in x's set, since y's row write repairs it
+       filter in consecutive cycles. Host 0 then reads x and y again, and host 1 evicts x. Ten
+       rounds each with y in another set of x's bank, in another bank, and in x's set
+     - Only x's entry takes bad parity, and INJECT reads 0. ERR_PARITY reads exactly 0, 1, 1
+       and 2 after host 1's reads, host 0's read of x, host 0's read of y and host 1's evict of x.
+       With y in x's set it reads 1 at all four points
    * - cached
      - walk_round_trips
      - Walks of four pages whose lines have TRACKER_DEPTH + 1 holders in one bank, twice
@@ -417,27 +419,21 @@ every miss through the testbench's error count. The clocks are the usual ones (m
        holds the rest, so a walk of N snoops takes N / TRACKER_DEPTH round trips, rounded up
 
 An access of accesses_across_mclk_reset whose reg_ack has already risen when the reset is due is
-not counted, and every kind of access must have at least one counted case. In walk_round_trips
-the holders of one bank are spread one to a line before any line takes another, and elsewhere
-each line takes three hosts. At TRACKER_DEPTH 32 (``make bench-depth32``) the walks have 33, 64,
-64 and 48 holders, and the 64 in one bank need all four hosts on every line.
+not counted, and every kind of access must have at least one counted case.
 
-The four runs stop at these first misses on the RTL of this commit (seed 1).
+In inject_used_once with y in x's set, the lookup of y follows the lookup of x. It takes the row
+that x's lookup wrote, counts x's bad entry there, and its own row write makes all eight entries
+good, so host 0's reads find nothing more. If y's entry took bad parity as well, host 0's reads
+would leave ERR_PARITY at 2 and 3. In the other two cases x's entry stays bad until host 1's evict
+of x writes its row. Every round evicts its lines before the next one, because an entry left bad
+would be counted again when the run releases its lines.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Run
-     - First miss
-   * - review
-     - MIG_DST write 22 gets no ack, with 8 completions unread
-   * - reset_mclk
-     - reg_ack rises while mclk_rst_n is low, for a MIG_DST write raised 3.2 ns before the fall
-   * - errors
-     - ERR_PARITY reads 2 after the read of y, with y in another set of x's bank
-   * - cached
-     - 15 BISnp before the first answer for 17 holders in bank 1 (30 for 33 at TRACKER_DEPTH 32)
+In walk_round_trips the holders of one bank are spread one to a line before any line takes
+another, and elsewhere each line takes three hosts. The first batch is counted from before the
+MIG_SRC write, since the walk can send its first BISnp a few cfg_clk cycles before the MIG_DST
+write is acknowledged. Its 3 us of quiet still start after that acknowledge. At TRACKER_DEPTH 32
+(``make bench-depth32``) the walks have 33, 64, 64 and 48 holders, and the 64 in one bank need all
+four hosts on every line.
 
 What is not covered
 -------------------
