@@ -1,9 +1,9 @@
 name,figure,value
-bime,bench_cached_page_cycles_bank0_s32,1311
-bime,bench_cached_page_cycles_dirty_s64,2426
-bime,bench_cached_page_cycles_s128,4436
-bime,bench_cached_page_cycles_s32,1317
-bime,bench_cached_page_cycles_s64,2367
+bime,bench_cached_page_cycles_bank0_s32,1294
+bime,bench_cached_page_cycles_dirty_s64,2413
+bime,bench_cached_page_cycles_s128,4416
+bime,bench_cached_page_cycles_s32,1300
+bime,bench_cached_page_cycles_s64,2337
 bime,bench_page_cycles,128
 bime,bench_reg_ack_cycles_max,5
 bime,bench_request_cycles_max,16
@@ -18,17 +18,17 @@ bime,bench_snoops_outstanding_max_dirty_s64,16
 bime,bench_snoops_outstanding_max_s128,16
 bime,bench_snoops_outstanding_max_s32,16
 bime,bench_snoops_outstanding_max_s64,16
-bime,bench_uncached_page_cycles,248
-bime,cell_area_um2,13066.9
+bime,bench_uncached_page_cycles,247
+bime,cell_area_um2,13171.5
 bime,core_area_um2,50117.9
 bime,die_area_um2,52124.1
-bime,excepted_endpoints,12204
+bime,excepted_endpoints,12240
 bime,exceptions,35
-bime,hold_slack_ns,0.008994
+bime,hold_slack_ns,0.004376
 bime,max_delays_ns,17
 bime,period_ns,1
-bime,power_mw,165.127
-bime,setup_slack_ns,0.052533
-bime,synth_cells,68682
-bime,timed_endpoints,126708
-bime,wire_length_um,722432
+bime,power_mw,165.176
+bime,setup_slack_ns,0.041951
+bime,synth_cells,69374
+bime,timed_endpoints,126748
+bime,wire_length_um,730584

@@ -79,3 +79,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 061,a12da02,signoff,all,SS+TT+FF,52.5,0.0,9.0,,,,,make signoff SIGNOFF_RECORD=--record from a clean clone of 4cc8bc5 (layout of run 060 rebuilt): SIGNOFF PASS (29 passed) and 11 of 11 project checks; power 165.13 mW; IR 1.59% and 1.60%; no surviving mutant; 97 min
 062,a12da02,signoff,all,SS+TT+FF,52.5,0.0,9.0,,,,,make signoff SIGNOFF_RECORD=--release from a clean clone of 3bf2806 (run 061's layout rebuilt; testbench of bef1715 and 3bf2806): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; power 165.10 mW; release run of release 1.1; 79 min
 063,a12da02,review,,,,,,,,,,signoff --only drc with --seed 2 and 3 on run 062's build: both pass (111 windows each); --only mutants --seed 2: 25 of 30 caught (83.3% against 85) on the testbench of 3bf2806 and 28 of 30 at 129e144 (29 at aafde35); survivors 4 and 100 and 104 judged without effect at the ports; 30 open
+064,5a63017,signoff,all,SS+TT+FF,42.0,0.0,4.4,,,,,make signoff SIGNOFF_RECORD=--record from a clean clone of bc57e9e (four mends of release 1.1): SIGNOFF PASS (29 passed); 9 of 11 project checks (check-floorplan 60.2% placed over 60.0%; occ-sim-netlist extraction stops at the scan_en port buffer); power 165.18 mW; IR 1.61%; no ECO repair; 64 min

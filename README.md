@@ -7,16 +7,33 @@ back-invalidate snoops, merges the dirty data that comes back, copies the page t
 buffer and commits the remap to the memory controller. It is one flat block, `bime`, in
 SystemVerilog on ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout, run 061](doc/figures/bime_routed.png)
+![Routed layout, run 064](doc/figures/bime_routed.png)
 
-The picture is the routed layout of run 061 (commit 4cc8bc5, RTL of a12da02, TRACKER_DEPTH 16),
-which release 1.1's run 062 rebuilt unchanged, on the outline fixed at RTL freeze: filter SRAMs along the north edge, page buffer SRAMs above the
+The picture is the routed layout of run 064 (commit bc57e9e, RTL of 5a63017, TRACKER_DEPTH 16), on the outline fixed at RTL freeze: filter SRAMs along the north edge, page buffer SRAMs above the
 memory-controller band in the south, the dirty buffer between the filter pairs, the clock
 controllers at the middle of the south (mclk) and north (lclk) edges, and the monitor keep-out at
 the south-east corner. Release 1.0's layout (run 054) has the same floorplan, and its picture is
 the one committed at 0c36c26.
 
 ## Status
+
+**Head: four RTL mends after release 1.1, laid out and run through sign-off (run 064); not signed
+off, and two project checks fail.** The RTL of 5a63017 refuses a MIG_DST write behind a command
+held outside a full command queue (MIG_DST[31]) instead of hanging the register port, gives no
+register ack while mclk is in reset, closes INJECT in the cycle after its use, and grants a walk's
+recall records in part so that a walk presents min(N, TRACKER_DEPTH) snoops before any answer
+(doc/design_review.rst rows B1 to B4; interface specification, Page migration, Registers,
+Register port and each reset, Credits and round trips). Run 064 (runs/064-four-mends-signoff.rst),
+`make signoff SIGNOFF_RECORD=--record` in a clean clone of bc57e9e, ended SIGNOFF PASS (29 passed)
+with worst setup +42.0 ps and hold +4.4 ps, and renewed runs/signoff.csv and runs/clock_tree.csv,
+but two project checks failed: check-floorplan (60.2% placed against the project's 60.0% bound,
+which also fails CI's placement check) and occ-sim-netlist (the controller extraction stops at a
+scan_en port buffer). Both stand in signoff/pending and were not worked on. The layout picture
+above is run 064's. The ECO stage (flow/eco_check.tcl, flow/eco_repair.tcl) stays in the flow;
+on this layout it repaired nothing, and its repair last ran at 3bf2806 (run 062). The table and
+release sections below still give release 1.1's figures; run 064's are in its record. Release
+1.1 carries the four defects that the head mends.
+## Release 1.1 status
 
 **Released as 1.1; not signed off.** Release 1.1 is commit 3bf2806: the RTL of a12da02, the layout
 of run 061 and two testbench changes. Its release run, run 062, `make signoff
