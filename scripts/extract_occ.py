@@ -222,17 +222,27 @@ def extract(netlist, prefix, models):
         raise ExtractError("two ports share a net: %s, clk_out %s" % (anchors, clock_out))
 
     # Buffer trees of the input ports
-    # A net whose non-inverting buffer chain leads back to the root of a port's anchor carries the
-    # same signal as the port.
+    # A net whose chain of non-inverting buffers, or of inverter pairs, leads back to the root of a
+    # port's anchor carries the same signal as the port. Timing repair puts such pairs on the
+    # scan_en tree. The chain lists only the nets of the port's polarity, so the net between the
+    # two inverters of a pair is never merged into the port.
     def chain(net):
         nets = [net]
-        while nets[-1] in driver:
+        while nets[-1] in driver and len(nets) <= 1000:
             instance, _ = driver[nets[-1]]
-            if instance.name.startswith(prefix) or kind_of(instance.cell, models) != "buffer":
+            source = instance.pins.get("A")
+            if instance.name.startswith(prefix) or source is None or CONSTANT.match(source):
                 break
-            if instance.pins.get("A") is None or CONSTANT.match(instance.pins["A"]) or len(nets) > 1000:
+            kind = kind_of(instance.cell, models)
+            if kind == "inverter" and source in driver:
+                first, _ = driver[source]
+                source = first.pins.get("A")
+                if (first.name.startswith(prefix) or kind_of(first.cell, models) != "inverter"
+                        or source is None or CONSTANT.match(source)):
+                    break
+            elif kind != "buffer":
                 break
-            nets.append(instance.pins["A"])
+            nets.append(source)
         return nets
 
     port_of_root = {}
