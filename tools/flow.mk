@@ -177,12 +177,14 @@ FLOW_ECO_SUMMARY = $(FLOW_ECO_DIR)/summary.txt
 FLOW_ECO_MODES = func shift capture
 FLOW_ECO_SETUP_MARGIN ?= 0
 FLOW_ECO_HOLD_MARGIN ?= 2
+# Added to the hold margin at the SRAM inputs: the project's margin for typical-only timing views
+FLOW_ECO_SRAM_HOLD_MARGIN ?= 10
 FLOW_ECO_MARGINS = $(FLOW_DIR)/eco_margins
 
 # The margins in a file of their own, rewritten only when they change
 $(FLOW_ECO_MARGINS): FORCE
 	@mkdir -p $(@D)
-	@echo 'setup $(FLOW_ECO_SETUP_MARGIN) hold $(FLOW_ECO_HOLD_MARGIN)' > $@.new
+	@echo 'setup $(FLOW_ECO_SETUP_MARGIN) hold $(FLOW_ECO_HOLD_MARGIN) sram $(FLOW_ECO_SRAM_HOLD_MARGIN)' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
@@ -195,6 +197,7 @@ flow_eco_check = . $(FLOW_VARIABLES) && : > $(FLOW_ECO_DIR)/$(1).txt && \
     SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_LIBS="$$libs" FLOW_ODB=$(FLOW_RESULTS)/6_final.odb \
     FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
     FLOW_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+    FLOW_ECO_SRAM_HOLD_MARGIN=$(FLOW_ECO_SRAM_HOLD_MARGIN) \
       $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_check.tcl > $$log 2>&1; \
     grep -E '^(PASS|MISS) eco' $$log >> $(FLOW_ECO_DIR)/$(1).txt \
       || { tail -20 $$log; echo "FAIL eco check $$mode $$corner, see $$log"; exit 1; }; \
@@ -224,6 +227,7 @@ $(FLOW_ECO_SUMMARY): $(FLOW_RESULTS)/6_final.odb flow/eco_check.tcl flow/eco_rep
 	  FLOW_SLOW_LIBS="$$SLOW_LIB_FILES" FLOW_FAST_LIBS="$$FAST_LIB_FILES" FLOW_PLATFORM=$$PLATFORM_DIR \
 	  DONT_USE_CELLS="$$DONT_USE_CELLS" FILL_CELLS="$$fill" FLOW_ECO_REPAIRS="$$repairs" \
 	  FLOW_ECO_SETUP_MARGIN=$(FLOW_ECO_SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+    FLOW_ECO_SRAM_HOLD_MARGIN=$(FLOW_ECO_SRAM_HOLD_MARGIN) \
 	  FLOW_ECO_DRC=$(FLOW_ECO_DIR)/drc_$$mode.rpt BIME_ROUTE_THREADS=$(FLOW_THREADS) \
 	    $(FLOW_LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_repair.tcl > $(FLOW_ECO_DIR)/repair_$$mode.log 2>&1; \
 	  grep -E '^eco ' $(FLOW_ECO_DIR)/repair_$$mode.log; \

@@ -26,7 +26,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # The wrappers' clock gates stay as written, also one whose enable synthesis finds constant.
 set_dont_touch [get_cells -quiet {*u_icg}]
 
-synthesize -stages $::env(SYNTH_STAGES)
+# High effort, as synthesis advises where its estimate misses the clock: a smaller netlist with
+# a shorter estimated miss, which keeps the placed design under the project's utilization bound
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 # Reports and netlist
 report_results
