@@ -45,7 +45,25 @@ if {"electrical" in $repairs} {
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 }
-if {"hold" in $repairs} {
+# The SRAMs' clock pins get the project's SRAM hold margin on top of the constraints' hold
+# uncertainty, which the slack of an SRAM input with and without a pin uncertainty of 0 gives, so
+# that the hold repair reaches the margin at the SRAM inputs and the ECO margin elsewhere
+if {"sram_hold" in $repairs} {
+  set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+  set sram_clocks [lsearch -all -inline -regexp [lmap pin $sram_clocks {get_full_name $pin}] {/(clk|wclk|rclk)$}]
+  set probe [lindex [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name =~ wd_in*"] 0]
+  set before [get_property $probe slack_min]
+  set_clock_uncertainty -hold 0 [get_pins $sram_clocks]
+  set uncertainty [expr {[get_property $probe slack_min] - $before}]
+  if {[llength $sram_clocks] < 20 || $uncertainty < 0} {
+    puts "eco $mode: cannot set the SRAM hold margin ([llength $sram_clocks] clock pins, uncertainty $uncertainty ps)"
+    exit 1
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::env(FLOW_ECO_SRAM_HOLD_MARGIN)}] [get_pins $sram_clocks]
+  puts [format "eco %s: hold uncertainty of %d SRAM clock pins %.1f + %s ps" $mode [llength $sram_clocks] \
+    $uncertainty $::env(FLOW_ECO_SRAM_HOLD_MARGIN)]
+}
+if {"hold" in $repairs || "sram_hold" in $repairs} {
   repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 }
 

@@ -141,8 +141,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $listing
 
 # Buffer trees by location
-# Loads are split in halves across their longer side until a group fits one buffer, and each
-# level of buffers is grouped again until one buffer drives the rest from the root net.
+# A group of loads is split across its longer side into two parts, each with a share of the
+# buffers that the group needs at the given fanout, until a group fits one buffer. Each level of
+# buffers is grouped again until one buffer drives the rest from the root net.
 proc buffer_tree {block root_net loads master prefix fanout} {
   set level 0
   while {[llength $loads] > 1} {
@@ -161,7 +162,8 @@ proc buffer_tree {block root_net loads master prefix fanout} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
       set keyed [lmap load $group {list [lindex [center [$load getInst]] $axis] $load}]
       set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-      set half [expr {[llength $sorted] / 2}]
+      set count [expr {([llength $sorted] + $fanout - 1) / $fanout}]
+      set half [expr {round(double([llength $sorted]) * ($count / 2) / $count)}]
       lappend groups [lrange $sorted 0 $half-1] [lrange $sorted $half end]
     }
     set next {}
