@@ -696,7 +696,11 @@ flow reads hold at FF 1.0 to 1.3 ps above sign-off (func 6.1 against 4.8 ps, shi
 reads 10.5 ps below sign-off (48.1 against 58.6 ps), so a margin of 0 is on the safe side. Nothing on
 that layout is under the margins, and the stage leaves it as routed. With the hold margin at 8 ps,
 the stage added 3,176 hold buffers on a copy of it, routed them clean and brought the flow's hold at
-FF to +10.7 ps or more (runs/056-eco-stage.rst).
+FF to +10.7 ps or more (run 056).
+
+The stage also holds the SRAM inputs to the project's 10 ps hold margin for typical-only timing
+views (section Clocking), on top of the 2 ps: a mode with an SRAM input under 12 ps at either corner
+is repaired with the SRAMs' clock pins given 10 ps more hold uncertainty than the constraints give.
 
 On the layout of run 061 the stage had work: shift read +1.6 ps at FF and was repaired with 451
 hold buffers, after which the flow read +12.5, +12.5 and +11.2 ps at FF in func, shift and capture.
@@ -1028,7 +1032,7 @@ Eight chains run from scan_in[7:0] to scan_out[7:0], each within 10% of the mean
 scan flop (SDFH) has only QN, so the chains invert. Flops are swapped after the floorplan and
 stitched by location after the first global placement by the project's own database script. A chain
 passes from one clock tree to another through a lockup latch, and no chain ends on a synchronizer.
-scan_en gets its own buffer tree. Synchronizer, reset-synchronizer and OCC flops stay off the
+scan_en gets its own buffer tree, built by location with at most 32 loads a buffer. Synchronizer, reset-synchronizer and OCC flops stay off the
 chains. With about 13,700 flops a chain holds about 1,700 (estimate), so 1,540 to 1,880 passes the
 10% rule, and a shift load takes about 17 us at 100 MHz.
 
