@@ -1,13 +1,13 @@
 clock,mode,corner,registers,srams,insertion_ps,skew_ps,register_skew_ps,register_mean_ps,sram_advance_ps,pin_arrival_ps,controller_ps,trunk_ps,taps_ps,leaf_ps,sram_branch_ps,verdict
-mclk,func,SS,14920,20,298.1,67.1,40.2,279.4,36.8,21.8,39.8,34.1,181.0,43.3,223.4,pass
-lclk,func,SS,1906,4,201.4,47.1,28.1,189.2,33.3,20.2,34.8,33.0,35.0,98.6,122.7,pass
-mclk,func,TT,14920,20,239.7,65.5,38.7,219.5,32.7,14.4,27.4,25.1,153.5,33.7,178.0,pass
-lclk,func,TT,1906,4,154.7,40.8,23.2,142.8,27.3,13.5,24.2,24.0,29.8,76.6,92.9,pass
-mclk,func,FF,14920,20,210.1,66.6,39.1,188.4,31.8,10.6,20.4,20.6,140.3,28.7,153.2,pass
-lclk,func,FF,1906,4,130.7,38.6,23.4,118.6,24.9,10.0,18.4,19.6,24.7,68.0,77.0,pass
-mclk,capture,SS,14920,20,329.9,67.1,40.2,311.2,36.8,21.8,71.6,34.1,181.0,43.3,223.4,pass
-lclk,capture,SS,1906,4,232.7,47.1,28.1,220.5,33.3,20.2,66.1,33.0,35.0,98.6,122.7,pass
-mclk,capture,TT,14920,20,263.8,65.5,38.7,243.6,32.7,14.4,51.5,25.1,153.5,33.7,178.0,pass
-lclk,capture,TT,1906,4,178.5,40.8,23.2,166.6,27.3,13.5,48.0,24.0,29.8,76.6,92.9,pass
-mclk,capture,FF,14920,20,230.0,66.6,39.1,208.3,31.8,10.6,40.4,20.6,140.3,28.7,153.2,pass
-lclk,capture,FF,1906,4,150.4,38.6,23.4,138.3,24.9,10.0,38.1,19.6,24.7,68.0,77.0,pass
+mclk,func,SS,14920,20,294.8,58.0,30.4,279.4,32.3,21.0,41.2,34.6,134.4,84.5,213.4,pass
+lclk,func,SS,1906,4,184.2,48.3,30.7,166.9,29.0,17.8,33.7,33.5,38.2,78.7,106.4,pass
+mclk,func,TT,14920,20,235.5,57.0,33.8,219.5,27.9,14.0,28.2,25.6,115.7,65.9,174.3,pass
+lclk,func,TT,1906,4,142.6,43.0,27.0,126.6,24.9,11.9,23.5,24.3,32.8,62.1,80.4,pass
+mclk,func,FF,14920,20,205.4,57.9,38.0,188.5,26.7,10.3,21.0,21.2,106.2,56.9,153.8,pass
+lclk,func,FF,1906,4,122.0,41.8,26.2,105.7,23.6,8.8,18.0,19.7,30.1,54.2,66.5,pass
+mclk,capture,SS,14920,20,327.0,58.0,30.4,311.5,32.3,21.0,73.4,34.6,134.4,84.5,213.4,pass
+lclk,capture,SS,1906,4,216.0,48.3,30.7,198.7,29.0,17.8,65.5,33.5,38.2,78.7,106.4,pass
+mclk,capture,TT,14920,20,259.9,57.0,33.8,243.9,27.9,14.0,52.7,25.6,115.7,65.9,174.3,pass
+lclk,capture,TT,1906,4,166.8,43.0,27.0,150.7,24.9,11.9,47.7,24.3,32.8,62.1,80.4,pass
+mclk,capture,FF,14920,20,225.5,57.9,38.0,208.7,26.7,10.3,41.2,21.2,106.2,56.9,153.8,pass
+lclk,capture,FF,1906,4,142.0,41.8,26.2,125.7,23.6,8.8,37.9,19.7,30.1,54.2,66.5,pass

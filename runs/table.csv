@@ -80,3 +80,6 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 062,a12da02,signoff,all,SS+TT+FF,52.5,0.0,9.0,,,,,make signoff SIGNOFF_RECORD=--release from a clean clone of 3bf2806 (run 061's layout rebuilt; testbench of bef1715 and 3bf2806): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; power 165.10 mW; release run of release 1.1; 79 min
 063,a12da02,review,,,,,,,,,,signoff --only drc with --seed 2 and 3 on run 062's build: both pass (111 windows each); --only mutants --seed 2: 25 of 30 caught (83.3% against 85) on the testbench of 3bf2806 and 28 of 30 at 129e144 (29 at aafde35); survivors 4 and 100 and 104 judged without effect at the ports; 30 open
 064,5a63017,signoff,all,SS+TT+FF,42.0,0.0,4.4,,,,,make signoff SIGNOFF_RECORD=--record from a clean clone of bc57e9e (four mends of release 1.1): SIGNOFF PASS (29 passed); 9 of 11 project checks (check-floorplan 60.2% placed over 60.0%; occ-sim-netlist extraction stops at the scan_en port buffer); power 165.18 mW; IR 1.61%; no ECO repair; 64 min
+065,5a63017,route,all,SS+FF,13.3,0.0,4.6,,,30088,60.03,scan enable trees built at their fanout of 32 (549 buffers against 1057): placed 60.03% is still over the project's 60.0%; mclk skew 78.3 ps and capture insertion 334.9 ps at SS miss the 70 and 330 ps aims; flow timing; not kept alone
+066,5a63017,eco,all,SS+TT+FF,29.3,0.0,12.4,,0,30047,59.95,065 with synthesis at high effort: placed 59.95%; mclk skew 58.0 ps and capture insertion 327.0 ps at SS; SRAM hold at FF 4.4 ps under the 10 ps margin until the ECO stage held the SRAM inputs to it (24.2 ps after); signoff --only slack and electrical pass (setup +29.3 ps and hold +12.4 ps)
+067,5a63017,signoff,all,SS+TT+FF,29.3,0.0,12.4,,0,30047,59.95,make signoff SIGNOFF_RECORD=--record from a clean clone of 7ee81a8 (run 066's layout rebuilt): SIGNOFF PASS (29 passed) and 11 of 11 project checks; power 165.26 mW; IR 1.63%; SRAM hold at FF 24.2 ps; mutant 16 (a reset bypass's select inverter) survives; 71 min
