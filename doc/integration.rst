@@ -10,8 +10,9 @@ interface specification, and the test sequence is described in the test notes. F
 "run 053" are read from the routed layout of run 053 at the frozen outline. Figures marked
 "run 054" come from run 054, the whole sign-off by make signoff from a clean checkout, which
 rebuilt exactly that layout. That layout is release 1.0 (commit 0c36c26, release run 058). The
-layout of release 1.1 (run 061, rebuilt by release run 062 at commit 3bf2806) keeps the outline,
-pins, grid and keep-out, and its clock figures are given at the end of the clock section.
+layouts of release 1.1 (run 061, rebuilt by release run 062 at commit 3bf2806) and of the head
+(run 066, rebuilt by run 067 at commit 7ee81a8) keep the outline, pins, grid and keep-out, and
+their clock figures are given at the end of the clock section.
 
 Outline and pins
 ----------------
@@ -353,8 +354,15 @@ pad fits a slower buffer. In run 061 the mclk tree reaches 14,919 registers. Its
 295.4 ps in func and 327.2 ps in capture (237.6 and 261.8 ps at TT, 207.7 and 227.6 ps at FF), with
 64.7, 60.5 and 59.3 ps of skew at SS, TT and FF, and the SRAM clock pins 30.7 ps ahead of the
 register mean at SS. lclk takes 179.4 ps in func and 211.2 ps in capture at SS, with 42.8 ps of skew
-(runs/clock_tree.csv). The timing models in views/ are those of run 061, which release 1.1's run 062
-rebuilt unchanged.
+(run 061).
+
+The head's layout (run 066, rebuilt by run 067 at commit 7ee81a8) carries the four RTL mends after
+release 1.1, synthesis at high effort and the scan enable trees at their fanout. Its mclk tree
+reaches 14,920 registers. Insertion at SS is 294.8 ps in func and 327.0 ps in capture (235.5 and
+259.9 ps at TT, 205.4 and 225.5 ps at FF), with 58.0, 57.0 and 57.9 ps of skew at SS, TT and FF,
+and the SRAM clock pins 32.3 ps ahead of the register mean at SS. lclk takes 184.2 ps in func and
+216.0 ps in capture at SS, with 48.3 ps of skew (runs/clock_tree.csv). The timing models in views/
+are those of run 066, which run 067 rebuilt unchanged.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode
@@ -607,7 +615,7 @@ Figures that are estimates
   per-macro figures state.
 - IR drop, which rests on that power and on ideal supplies at the bumps.
 - SRAM timing at SS and FF, and with it the hold margin at FF into the filter SRAMs' write-data
-  pins (15.0 ps in run 053, by make check-sram-hold), which rests on typical-only views with the
-  10% derate.
+  pins (15.0 ps in run 053 and 24.2 ps at the head after the ECO stage, by make
+  check-sram-hold), which rests on typical-only views with the 10% derate.
 - Every layout figure here (pin positions, straps, bump centres, controller placement, insertion
   and skew). They are measured on run 053 and change with any later layout.
