@@ -64,7 +64,7 @@ records of runs 061, 062 and 067. Release 1.0's figures are in the README at 0c3
 | No unknown control output after reset | four-state run | passes | passes | make x-sim |
 | Coverage and mutants | 90% of lines and branches; mutant bars | passed; 10, 11 and 105 set aside by sign-off's rule and redrawn, no survivor (run 062) | passed: 99.69% of lines, 98.81% of branches, 29 of 30 mutants and 20 of 20 control mutants caught; survivor 16, a reset bypass's select inverter, judged unobservable but not proved (run 067) | sign-off coverage and mutants |
 | Timing models | every port path within 5 ps of flat timing | worst difference 2.3 ps | worst difference 1.98 ps | make check-model |
-| Uncached page copy | at most 128 mclk cycles | 128 at every seed from 1 to 16 (run 059) | 128 at every seed from 1 to 16, each run passing (the bench of 880a7ed, build/bench/obj/bime_tb +test=workload +seed=N) | sign-off bench and goals, +test=workload |
+| Uncached page copy | at most 128 mclk cycles | 128 at every seed from 1 to 16 (run 059) | 128 at every seed from 1 to 16, each run passing (the bench of 880a7ed, the workload run of make bench with +seed=N) | sign-off bench and goals, +test=workload |
 | Lookup, FIFO read to result | 5 mclk cycles | **5 in workload and collide (0%); 6 in order and latency (4.85% and 3.98%) on the testbench of 3bf2806**; the walk set's turn not measured again | **5 in workload and collide (0%); 6 in order and latency (4.78% and 3.98%)** at seed 1 on the RTL of 5a63017 | make bench (seed 1); pending row lookup-latency |
 | Size | planned 57,500 synthesized cells (the locked limits) | 68,682 synthesized, 77,752 placed, 87,232 routed (taps, fill and decap not counted) | 69,023 synthesized, 77,774 placed, 89,490 routed | sign-off size; cell counts of the placed and final DEF |
 | Hold buffers | (no limit) | 5,208 after the tree, 1,201 after global routing, 1,522 in the shift and capture repairs, 451 in the ECO stage | 1,461, 251 and 266 cells added or resized by the ECO stage's SRAM hold repair in func, shift and capture; the earlier stages were not tallied | flow logs |
