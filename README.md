@@ -18,9 +18,9 @@ committed at 0c36c26 and 3bf2806.
 
 ## Status
 
-**Head: the four RTL mends after release 1.1, laid out once and run through sign-off (run 067):
-SIGNOFF PASS and all eleven project checks pass. Not signed off: the lookup bound stands in
-signoff/pending.** The RTL of 5a63017 refuses a MIG_DST write behind a command held outside a
+**Release 1.2 (commit f349f0b): the four RTL mends after release 1.1, laid out once and run
+through sign-off (run 067) and a release run (run 068): SIGNOFF PASS with the release bars and all
+eleven project checks pass. Not signed off: the lookup bound stands in signoff/pending.** The RTL of 5a63017 refuses a MIG_DST write behind a command held outside a
 full command queue (MIG_DST[31]) instead of hanging the register port, gives no register ack while
 mclk is in reset, closes INJECT in the cycle after its use, and grants a walk's recall records in
 part so that a walk presents min(N, TRACKER_DEPTH) snoops before any answer (design review, rows
@@ -33,7 +33,7 @@ project's 60.0% bound, and its controller extraction stopped at an inverter pair
 Three changes followed (run 065 and 066 records): the scan enable trees are built at their fanout
 of 32 (549 buffers, 1,057 before), synthesis runs at high effort, and the ECO stage holds the SRAM
 inputs to the project's 10 ps hold margin; the controller extraction follows inverter pairs.
-Run 067, `make signoff SIGNOFF_RECORD=--record` in a clean clone of 7ee81a8, rebuilt that layout
+Run 067, `make signoff SIGNOFF_RECORD=--record` in a clean clone of 7ee81a8, built that layout
 and ended SIGNOFF PASS (29 passed) with worst setup +29.3 ps and hold +12.4 ps, and all eleven
 project checks passing; it renewed runs/signoff.csv and runs/clock_tree.csv. The ECO stage
 (flow/eco_check.tcl, flow/eco_repair.tcl) repairs this layout: it added or resized 1,461, 251 and
@@ -181,6 +181,25 @@ rebuilt check compares them with each fresh build. Release 1.1's are the ones co
 and release 1.0's those at 0c36c26. doc/integration.rst gives the pins, supplies, clocks, resets,
 modes and which view goes with each, with release 1.0's figures and the head's clock figures;
 doc/test.rst describes both clock controllers for test integration.
+
+## Release 1.2
+
+Release 1.2 is commit f349f0b: the RTL of 5a63017, the testbench of 083e328, the layout of run
+066, the views that `make views` builds from it and the LEF abstract and timing models committed
+in views/, which are the same. Its release run is run 068: `make signoff SIGNOFF_RECORD=--release`
+in a clean clone of f349f0b rebuilt the layout, ran `signoff run signoff/bime.toml -D
+flow=build/flow --out build/signoff/full -j 8 --release` and the eleven project checks, and ended
+SIGNOFF PASS with 30 checks passed, the record check within bounds on all 35 figures, and every
+project check passing, in 78 minutes. Its figures are run 067's, in the table above. After
+f349f0b come documents and run records only. CI (.ci/run with an empty HOME) passed at 7ee81a8,
+whose design, flow and views are release 1.2's, in 1,001 s.
+
+Release 1.2 mends four defects of release 1.1 (design review, rows B1 to B4): a register port that
+hung when completions were not popped, register acks during an mclk reset, INJECT used by two row
+writes, and walk snoops left unused. A MIG_DST write behind a command held outside a full command
+queue is now refused and MIG_DST[31] says so (interface specification, sections Page migration and
+Registers). It is not signed off, and carries one listed miss, the lookup bound (lookup-latency,
+after three designs).
 
 ## Release 1.1
 
