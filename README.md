@@ -41,10 +41,10 @@ project checks passing; it renewed runs/signoff.csv and runs/clock_tree.csv. The
 the head mends.
 
 The table gives each target with the figures of release 1.1 (run 062, whose layout, timing, clock,
-IR and size figures equal run 061's) and of the head (run 067). The report lines are in the
-records of runs 061, 062 and 067. Release 1.0's figures are in the README at 0c36c26.
+IR and size figures equal run 061's) and of release 1.2 (run 067, which release run 068 repeated figure for figure). The report lines are in the
+records of runs 061, 062, 067 and 068. Release 1.0's figures are in the README at 0c36c26.
 
-| Target (requirements) | Limit | Release 1.1 (runs 061 and 062) | Head (run 067) | Check |
+| Target (requirements) | Limit | Release 1.1 (runs 061 and 062) | Release 1.2 (runs 067 and 068) | Check |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 | worst +52.5 ps (func and capture at SS), +62.9 ps in shift; 66 of 66 items pass | worst +29.3 ps (func and capture at SS), +206.8 ps in shift; 66 of 66 items pass | sign-off slack |
 | Hold at SS, TT and FF, every mode | slack >= 0 | worst at FF: +11.6 ps func, +11.6 ps shift, +9.0 ps capture | worst at FF: +12.4 ps in every mode | sign-off slack |
