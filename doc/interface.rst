@@ -781,6 +781,15 @@ Register port and each reset
        served normally, except that a MIG_DST write waits until a command still on its way has
        entered the queue, or is refused while that command waits outside a full queue.
 
+INJECT and its use
+~~~~~~~~~~~~~~~~~~
+
+A write of INJECT and a row write that uses injection are put in one order, whatever their timing.
+A write that comes after the use leaves INJECT at the value written, so a 1 arms injection again
+for the next row write. A write that comes before the use is cleared by it. Either way INJECT
+reads 1 only while injection is armed, and no row write after the use takes inverted parity
+until INJECT is written again.
+
 Credits and round trips
 ~~~~~~~~~~~~~~~~~~~~~~~
 

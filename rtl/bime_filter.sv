@@ -79,7 +79,6 @@ module bime_filter (
   logic [3:0][3:0]  bank_walk_result_index;
   logic [3:0]       bank_walk_result_retry;
   logic [3:0]       bank_inject_taken;
-  logic             inject_used;
   logic             inject_open;
 
   // Walk state
@@ -359,21 +358,17 @@ module bime_filter (
   assign result_wait_credit = done_credit;
 
   // Injection goes to one lookup, whichever bank writes first. A bank reports its use one cycle
-  // after L4, when a request of another bank can already be in L4, so that report closes it too.
-  assign inject_open = inject_arm & ~inject_used & ~(|bank_inject_taken);
+  // after L4, when a request of another bank can already be in L4, so that report closes it too,
+  // and inject_taken closes it in the next cycle, at whose end the register file clears INJECT.
+  // From then on INJECT alone opens it: a write of INJECT at that same edge wins over the clear,
+  // so a 1 written there leaves injection open to the next writing lookup.
+  assign inject_open = inject_arm & ~inject_taken & ~(|bank_inject_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inject_used <= 1'b0;
       inject_taken <= 1'b0;
     end else begin
-      inject_taken <= 1'b0;
-      if (|bank_inject_taken) begin
-        inject_taken <= 1'b1;
-        inject_used <= 1'b1;
-      end else if (!inject_arm) begin
-        inject_used <= 1'b0;
-      end
+      inject_taken <= |bank_inject_taken;
     end
   end
 

@@ -537,7 +537,7 @@ module bime_regs (
     end
   end
 
-  // Injection arm
+  // Injection arm. A write in the cycle of inject_taken is ordered after that use and wins.
   always_ff @(posedge mclk or negedge mclk_rst_sync_n) begin
     if (!mclk_rst_sync_n) begin
       inject_arm <= 1'b0;
