@@ -208,7 +208,8 @@ BENCH_BAD_CASES = clock_or_inverted:clock_or:reset_mclk reset_sync_unreset:reset
   filter_bank_follow_stale:filter_bank:collide:ports filter_bank_room_no_l4:filter_bank:latency \
   filter_follow_needs_room:filter:murphi filter_walk_turn_kept:filter:murphi \
   filter_bank_follow_odd_lost:filter_bank:errors:ports filter_bank_follow_held:filter_bank:latency:ports \
-  copy_writeback_beside_drain:copy:workload:ports sync_one_stage:sync:reset_lclk
+  copy_writeback_beside_drain:copy:workload:ports sync_one_stage:sync:reset_lclk \
+  filter_inject_rewrite_closed:filter:errors
 
 .PHONY: bench-fails
 bench-fails:

@@ -370,12 +370,12 @@ Top-level testbench checks of the port rules
 --------------------------------------------
 
 The top-level testbench (tb/bime_tb.sv, ``make bench``) checks the block at its ports, one run for
-each +test=NAME. Four of its checks cover rules of the interface specification on refused migration
-commands, register accesses across an mclk reset, the single use of INJECT and the snoop batches of
-a page walk. Each check is a task at the end of its run, which leaves the traffic of the cases ahead
-of it unchanged, and reports every miss through the testbench's error count. The clocks are the
-usual ones (mclk and lclk at 1.0 GHz, cfg_clk at 200 MHz), every mc_* ready is high and no other
-traffic runs.
+each +test=NAME. Five of its checks cover rules of the interface specification on refused migration
+commands, register accesses across an mclk reset, the single use of INJECT, a write of INJECT
+during that use and the snoop batches of a page walk. Each check is a task at the end of its run,
+which leaves the traffic of the cases ahead of it unchanged, and reports every miss through the
+testbench's error count. The clocks are the usual ones (mclk and lclk at 1.0 GHz, cfg_clk at
+200 MHz), every mc_* ready is high and no other traffic runs.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +410,16 @@ traffic runs.
      - Only x's entry takes bad parity, and INJECT reads 0. ERR_PARITY reads exactly 0, 1, 1
        and 2 after host 1's reads, host 0's read of x, host 0's read of y and host 1's evict of x.
        With y in x's set it reads 1 at all four points
+   * - errors
+     - inject_rewritten_during_use
+     - Host 0 holds lines x and y, which lie in two banks, and INJECT is armed. A second write of
+       INJECT = 1 starts while host 1's read shared of x uses the arming, with reg_req rising from
+       2 ns after to 2 ns before the read's lk_req transfer in 1 ns steps. Host 1 then reads y,
+       host 2 reads x and y, and host 3 reads x, one at a time, with a read of INJECT after each
+     - INJECT reads 0 after all four reads. If it read 1 after the race, host 1's read of y
+       takes bad parity and ERR_PARITY reads 1 after host 2's read of x and 2 after host 2's
+       read of y, otherwise 1 at both. The evicts of x and y add nothing. The window has steps
+       with each of the two readings
    * - cached
      - walk_round_trips
      - Walks of four pages whose lines have TRACKER_DEPTH + 1 holders in one bank, twice
@@ -427,6 +437,14 @@ good, so host 0's reads find nothing more. If y's entry took bad parity as well,
 would leave ERR_PARITY at 2 and 3. In the other two cases x's entry stays bad until host 1's evict
 of x writes its row. Every round evicts its lines before the next one, because an entry left bad
 would be counted again when the run releases its lines.
+
+In inject_rewritten_during_use the write reaches mclk in the same cycle as the filter's report of
+the use at the 0 ns step. The write then wins over the clear, so INJECT reads 1 and the next row
+write must take injection. filter_inject_rewrite_closed of ``make bench-fails`` keeps injection
+closed there and fails the run at that step. Each step waits until lclk rises 0.4 to 0.5 ns after
+mclk before it plans the read, because lclk drifts against mclk and 1 ns steps at a free phase can
+skip that cycle or hit it twice. Each step starts with ERR_PARITY and INJECT written to 0 and
+evicts its lines at the end.
 
 In walk_round_trips the holders of one bank are spread one to a line before any line takes
 another, and elsewhere each line takes three hosts. The first batch is counted from before the

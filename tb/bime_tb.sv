@@ -1880,6 +1880,7 @@ module bime_tb;
     for (int variant = 0; variant < 3; variant++)
       for (int round = 0; round < 10; round++)
         inject_used_once(variant, round);
+    inject_rewritten_during_use();
   endtask
 
   // A lookup that changes no field writes nothing, so an entry that INJECT left with bad parity is
@@ -2022,6 +2023,115 @@ module bime_tb;
     serials.push_back(host_evict(0, x));
     serials.push_back(host_evict(0, y));
     wait_requests(serials, "evicts of x and y");
+    expect_parity = expected;
+    expect_flags[0] = 1;
+  endtask
+
+  // window of inject_rewritten_during_use, in ns from reg_req to lk_req
+  localparam int INJECT_RACE_FIRST = -2;
+  localparam int INJECT_RACE_LAST = 2;
+
+  // A second write of INJECT = 1 while host 1's read of x takes the first arming. The filter may
+  // order the write before or after that use, and INJECT must read 1 afterwards only if injection
+  // is armed again. The window is centred on the offset at which the write reaches mclk in the
+  // cycle of the filter's report of the use, 0 ns at the phase set below, and must show both orders.
+  task automatic inject_rewritten_during_use();
+    int unsigned armed;
+    int unsigned cleared;
+    bit rearmed;
+    armed = 0;
+    cleared = 0;
+    for (int offset = INJECT_RACE_FIRST; offset <= INJECT_RACE_LAST; offset++) begin
+      inject_rewrite_race(offset - INJECT_RACE_FIRST, offset, rearmed);
+      if (rearmed)
+        armed++;
+      else
+        cleared++;
+    end
+    $display("inject_rewritten_during_use: INJECT armed again at %0d offsets, cleared at %0d", armed, cleared);
+    if (armed == 0 || cleared == 0)
+      fail($sformatf("INJECT race: offsets %0d to %0d ns left INJECT at 1 %0d times and at 0 %0d times, expected both",
+                     INJECT_RACE_FIRST, INJECT_RACE_LAST, armed, cleared));
+  endtask
+
+  // reg_req of the second write rises offset ns before host 1's read of x is transferred. x and y
+  // lie in two banks, and every read adds a sharer, so every read writes its row.
+  task automatic inject_rewrite_race(int step, int offset, output bit rearmed);
+    int unsigned serial;
+    int unsigned serials [$];
+    int unsigned expected;
+    longint phase;
+    longint rise_ps;
+    longint transfer_cycle;
+    line_t x;
+    line_t y;
+    bit [31:0] value;
+    string what;
+    x = set_line(1, 8'hD0 + step, 24'hD00 + step);
+    y = set_line(2, 8'hD0 + step, 24'hD40 + step);
+    what = $sformatf("INJECT race at %0d ns", offset);
+
+    u_regs.write(REG_ERR_PARITY, 0);
+    u_regs.write(REG_INJECT, 0);
+    expect_parity = 0;
+    take_line(0, x, 0);
+    take_line(0, y, 0);
+    u_regs.write(REG_INJECT, 1);
+    u_regs.expect_read(REG_INJECT, 1, $sformatf("%s: INJECT armed", what));
+
+    // Wait until lclk rises 0.4 to 0.5 ns after mclk, which takes at most one turn of 167 lclk
+    // cycles. lclk drifts against mclk, so at a free phase a step of 1 ns could move the read's
+    // arrival by zero or two mclk cycles and skip the race.
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(lclk_fall);
+      phase = (now_ps() + lclk_half_ps - mclk_half_ps) % (2 * mclk_half_ps);
+      if (phase >= 400 && phase < 500)
+        break;
+    end
+
+    // second write and host 1's read of x
+    @(cfg_rise);
+    rise_ps = now_ps() + 3 * cfg_half_ps;
+    transfer_cycle = (rise_ps + offset * 1000 - lclk_start_ps + 2 * lclk_half_ps) / (2 * lclk_half_ps);
+    serial = host_read(1, x, 0);
+    send_queue[send_queue.size() - 1].send_cycle = transfer_cycle - 1;
+    fork
+      begin
+        @(cfg_rise);
+        u_regs.write(REG_INJECT, 1);
+      end
+      begin
+        while (send_queue.size() > 0)
+          @(lclk_fall);
+        if (lclk_cycle != transfer_cycle)
+          fail($sformatf("bench error: %s: host 1's read went out at lclk edge %0d, planned for %0d",
+                         what, lclk_cycle, transfer_cycle));
+        wait_request(serial, what);
+      end
+    join
+    u_regs.read(REG_INJECT, value);
+    rearmed = value[0];
+
+    // host 1's read of y takes the second arming, if there is one
+    take_line(1, y, 0);
+    u_regs.expect_read(REG_INJECT, 0, $sformatf("%s: INJECT after host 1's read of y", what));
+    take_line(2, x, 0);
+    u_regs.expect_read(REG_INJECT, 0, $sformatf("%s: INJECT after host 2's read of x", what));
+    check_counter(REG_ERR_PARITY, 1, $sformatf("%s: ERR_PARITY after host 2's read of x", what));
+    take_line(2, y, 0);
+    u_regs.expect_read(REG_INJECT, 0, $sformatf("%s: INJECT after host 2's read of y", what));
+    expected = 1 + rearmed;
+    check_counter(REG_ERR_PARITY, expected, $sformatf("%s: ERR_PARITY after host 2's read of y", what));
+    take_line(3, x, 0);
+    u_regs.expect_read(REG_INJECT, 0, $sformatf("%s: INJECT after host 3's read of x", what));
+
+    // Both rows are good again, so the evicts count nothing unless a later read took bad parity.
+    for (int host = 0; host < 4; host++)
+      serials.push_back(host_evict(host, x));
+    for (int host = 0; host < 3; host++)
+      serials.push_back(host_evict(host, y));
+    wait_requests(serials, $sformatf("%s: evicts of x and y", what));
+    check_counter(REG_ERR_PARITY, expected, $sformatf("%s: ERR_PARITY after the evicts", what));
     expect_parity = expected;
     expect_flags[0] = 1;
   endtask
