@@ -579,7 +579,7 @@ estimation), as before.
 Each controller is fenced by the floorplan script into a box of 12.96 x 4.32 um at the middle of
 its edge, behind its clock pin. Its own flops hang on a BUFx4f of their own, so the pin drives
 only the output mux and the pulse gate. The trunk runs from the output mux to the root, which
-stands halfway between the controller and the middle of the nodes, at (146.7, 49.0) um for mclk.
+stands halfway between the controller and the middle of the nodes, at (149.0, 49.0) um for mclk.
 The root feeds four nodes, one over each quadrant of the registers, and each node four taps, each
 at the centroid of about 500 registers. lclk has a root and four taps over the north centre. The
 top cells are SLVT BUFx16f, and trunk, node and feeder nets have double width and spacing and
@@ -589,14 +589,19 @@ The RTL has 45 functional clock gates next to their registers. They sit at tap l
 taps. A gate of more than 128 registers, or of registers spread over more than 80 um, is split
 into copies that share its enables, each at the middle of its part (the page buffer's 512-bit gates
 become four). The gates are grouped by place, at most eight within 50 um, and each group hangs on
-a feeder buffer on the node that reaches it first. The tree builder makes the leaf trees, on
+a feeder buffer on the node that reaches it first. Groups that no node reaches within 90 um, such
+as the page buffer's gates along the south edge, hang instead on gate nodes of their own, BUFx16f
+on the root at the middle of each cluster of them no wider than 100 um (three for mclk). Hung on
+nodes up to 150 um away, their feeder wires loaded the node nets and came out 10 to 20 ps later
+after routing than the tree step's estimate, and one of them set a capture insertion of 335.2 ps
+(run 069). The tree builder makes the leaf trees, on
 each tap net and behind each gate, each within 30 ps of skew. Then every branch below the nodes
 (tap, gate or SRAM buffer) is measured at SS and brought up towards the latest register branch of
 32 registers or more by delay buffers (BUFx2 in SLVT, LVT or RVT, about 22, 26 and 32 ps). A gate's
 pad goes ahead of the gate, and a tap's pad behind the tap buffer, where the slew is sharp. Padded
-branches aim 6 ps under the latest branch and are never padded past that aim, since after routing
-they end 8 to 28 ps later than the estimate, and in run 051 copies padded 5 ps past the latest
-branch became the latest registers. A branch that ends past its aim gets its last pad swapped to a
+branches aim 10 ps under the latest branch and are never padded past that aim, since after routing
+they end 8 to 28 ps later than the estimate, against 8 to 16 ps for the latest taps, and in run
+051 copies padded 5 ps past the latest branch became the latest registers. A branch that ends past its aim gets its last pad swapped to a
 faster Vt.
 
 Each pair of SRAMs shares one BUFx8 in its channel, fed from a node like a tap. The balance

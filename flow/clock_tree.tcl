@@ -435,12 +435,63 @@ foreach clock {mclk lclk} {
       lappend done $group
     }
   }
-  set gate_feeders {}
-  set feeder_index 0
+  # Gate nodes
+  # Groups that no node reaches within BIME_GATE_NODE_REACH get nodes of their own on the root,
+  # one for each cluster of them no wider than 100 um. Hung on a node up to 150 um away, their
+  # feeder wires loaded that node's net and ended 10 to 20 ps later after routing than the
+  # estimate, and set the insertion delay.
+  set reach [expr {$::env(BIME_GATE_NODE_REACH) * $dbu}]
+  set drivers {}
+  set near {}
+  set far {}
   foreach group $done {
     lassign [centroid $group] x y
+    set nearest 1e12
+    foreach item $candidates {
+      lassign [center_of [[lindex $item 0] findITerm Y]] node_x node_y
+      set nearest [expr {min($nearest, abs($node_x - $x) + abs($node_y - $y))}]
+    }
+    if {[llength $level_cells] > 2 && $nearest > $reach} {
+      lappend far [list $x $y 1.0 $group]
+    } else {
+      lappend near $group
+      lappend drivers [earliest_cell $candidates $x $y]
+    }
+  }
+  set clusters {}
+  set work [expr {[llength $far] ? [list $far] : {}}]
+  while {[llength $work]} {
+    set work [lassign $work cluster]
+    if {[llength $cluster] > 1 && [span $cluster] > 100 * $dbu} {
+      set xs [lmap point $cluster {lindex $point 0}]
+      set ys [lmap point $cluster {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      lappend work {*}[split_half $cluster $axis]
+    } else {
+      lappend clusters $cluster
+    }
+  }
+  set done $near
+  set gate_nodes 0
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    set node [new_buffer clock_node_${clock}_gate_$gate_nodes $::tree_master $x $y]
+    [$node findITerm A] connect [output_net $root]
+    lappend ::clock_top_cells $node
+    lappend ::clock_top_nets [output_net $node]
+    foreach point $cluster {
+      lappend done [lindex $point 3]
+      lappend drivers $node
+    }
+    incr gate_nodes
+  }
+
+  set gate_feeders {}
+  set feeder_index 0
+  foreach group $done driver $drivers {
+    lassign [centroid $group] x y
     set buffer [new_buffer clock_gate_feeder_${clock}_$feeder_index $::tree_master $x $y]
-    [$buffer findITerm A] connect [output_net [earliest_cell $candidates $x $y]]
+    [$buffer findITerm A] connect [output_net $driver]
     foreach member $group {
       set iterm [lindex $member 3]
       $iterm disconnect
@@ -486,7 +537,7 @@ foreach clock {mclk lclk} {
     lappend ::clock_top_cells $buffer
     incr sram_index
   }
-  puts [format "clock_tree: %s trunk of %d buffers to (%.1f, %.1f) um, %d taps, %d clock gates, %d SRAM buffers" \
+  puts [format "clock_tree: %s trunk of %d buffers to (%.1f, %.1f) um, %d taps, %d clock gates, %d gate nodes, %d SRAM buffers" \
     $clock [llength $trunk_cells] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
-    [llength $tap_cells] [llength $gates] $sram_index]
+    [llength $tap_cells] [llength $gates] $gate_nodes $sram_index]
 }

@@ -94,12 +94,15 @@ export BIME_SDC = $(BIME_ROOT)/constraints/bime.sdc
 export BIME_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export BIME_SRAM_CLOCK_ADVANCE = 30
 # A register branch is padded to at most BIME_CLOCK_BALANCE_AIM_BELOW (ps) under the latest branch
-# of 32 registers or more, and never past that aim (tolerance 0). Padded branches ended 8 to 28 ps
-# later after routing than estimated, and those padded up to 5 ps past the latest branch set the
-# insertion, 331.5 ps in capture at SS (run 051); with these settings it was 322.5 ps (run 053).
+# of 32 registers or more, and never past that aim (tolerance 0). Padded branches end 8 to 28 ps
+# later after routing than estimated, against 8 to 16 ps for the latest taps, so the aim stays
+# under the latest branch by about the difference (runs 051 and 070).
 export BIME_CLOCK_BALANCE_TOLERANCE ?= 0
-export BIME_CLOCK_BALANCE_AIM_BELOW ?= 6
+export BIME_CLOCK_BALANCE_AIM_BELOW ?= 10
 export BIME_CLOCK_SHAPE ?= mclk {4 4} lclk {4}
+# Clock gates that no node reaches within BIME_GATE_NODE_REACH (um) get nodes of their own on the
+# root. The nodes' own taps lie within 70 um of them.
+export BIME_GATE_NODE_REACH ?= 90
 
 # Repair
 # Setup is judged at SS and hold at SS and FF, in one session with both corners. The hold
