@@ -84,3 +84,5 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 066,5a63017,eco,all,SS+TT+FF,29.3,0.0,12.4,,0,30047,59.95,065 with synthesis at high effort: placed 59.95%; mclk skew 58.0 ps and capture insertion 327.0 ps at SS; SRAM hold at FF 4.4 ps under the 10 ps margin until the ECO stage held the SRAM inputs to it (24.2 ps after); signoff --only slack and electrical pass (setup +29.3 ps and hold +12.4 ps)
 067,5a63017,signoff,all,SS+TT+FF,29.3,0.0,12.4,,0,30047,59.95,make signoff SIGNOFF_RECORD=--record from a clean clone of 7ee81a8 (run 066's layout rebuilt): SIGNOFF PASS (29 passed) and 11 of 11 project checks; power 165.26 mW; IR 1.63%; SRAM hold at FF 24.2 ps; mutant 16 (a reset bypass's select inverter) survives; 71 min
 068,5a63017,signoff,all,SS+TT+FF,29.3,0.0,12.4,,0,30047,59.95,release run of release 1.2: make signoff SIGNOFF_RECORD=--release from a clean clone of f349f0b (run 066's layout rebuilt): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; figures equal run 067's; 78 min
+069,1f2fde7,eco,all,SS+FF,18.5,0.0,13.7,,,30043,59.94,INJECT mend with the flow of f98a17d: 69090 synthesized cells; mclk capture insertion 335.2 ps at SS over the project's 330 ps (page buffer gates fed from nodes up to 150 um away); flow timing; not kept
+070,1f2fde7,eco,all,SS+FF,41.7,0.0,13.4,,,30043,59.94,069 with gate nodes on the root for gates beyond 90 um of every node and padded branches aimed 10 ps under the latest: mclk capture insertion 325.4 ps and skew 62.0 ps at SS; aim of 6 ps gave 326.6 ps and setup +16.7 ps; flow timing
