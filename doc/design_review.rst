@@ -9,7 +9,8 @@ models, What the models found), and the specification was changed for each. Row 
 between the interface specification and the RTL that was open at RTL freeze. Row V2 is the
 requirements' lookup bound, which the block missed at RTL freeze and which was taken up after it.
 Rows B1 to B4 are defects of release 1.1's RTL, each shown by a case at the ports, which were
-mended together after that release.
+mended together after that release. Row B5 is a defect of release 1.2's RTL, shown and mended in
+the same way.
 
 The last column names what covers each row as the project now stands. A run of the top-level
 testbench is named by its plusarg (+test=NAME). ``make bench`` runs every run at the default
@@ -317,6 +318,17 @@ checks are those that ``make signoff`` runs.
        first, and keeps the other holders until more come. Walk activity does not keep a bank
        active, and a bank with a walk record waiting passes the top-up turn on after each credit.
      - +test=cached (walk_round_trips) at depths 16 and 32; reference model (walk_uses_every_entry)
+   * - B5
+     - INJECT is set and a second write of INJECT = 1 reaches mclk in the cycle in which the filter
+       reports a bank's use of the first. The write wins over the clear, so INJECT reads 1, but the
+       filter's flag of the use cleared only while INJECT was 0, so no later lookup took injection
+       until INJECT was written 0 or mclk reset.
+     - low
+     - The filter closes injection only in the two cycles before the register file clears INJECT,
+       and from then on INJECT alone opens it (interface specification, Where requests meet,
+       INJECT and its use).
+     - +test=errors (inject_rewritten_during_use); filter_inject_rewrite_closed of ``make
+       bench-fails``
 
 Testbench runs
 --------------
