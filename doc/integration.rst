@@ -10,9 +10,10 @@ interface specification, and the test sequence is described in the test notes. F
 "run 053" are read from the routed layout of run 053 at the frozen outline. Figures marked
 "run 054" come from run 054, the whole sign-off by make signoff from a clean checkout, which
 rebuilt exactly that layout. That layout is release 1.0 (commit 0c36c26, release run 058). The
-layouts of release 1.1 (run 061, rebuilt by release run 062 at commit 3bf2806) and of the head
-(run 066, rebuilt by run 067 at commit 7ee81a8) keep the outline, pins, grid and keep-out, and
-their clock figures are given at the end of the clock section.
+layouts of release 1.1 (run 061, rebuilt by release run 062 at commit 3bf2806), of release 1.2
+(run 066, rebuilt by run 067 at commit 7ee81a8) and of the head (run 070, rebuilt by run 071 at
+commit 9b55ca0) keep the outline, pins, grid and keep-out, and their clock figures are given at
+the end of the clock section.
 
 Outline and pins
 ----------------
@@ -356,13 +357,20 @@ pad fits a slower buffer. In run 061 the mclk tree reaches 14,919 registers. Its
 register mean at SS. lclk takes 179.4 ps in func and 211.2 ps in capture at SS, with 42.8 ps of skew
 (run 061).
 
-The head's layout (run 066, rebuilt by run 067 at commit 7ee81a8) carries the four RTL mends after
-release 1.1, synthesis at high effort and the scan enable trees at their fanout. Its mclk tree
-reaches 14,920 registers. Insertion at SS is 294.8 ps in func and 327.0 ps in capture (235.5 and
-259.9 ps at TT, 205.4 and 225.5 ps at FF), with 58.0, 57.0 and 57.9 ps of skew at SS, TT and FF,
-and the SRAM clock pins 32.3 ps ahead of the register mean at SS. lclk takes 184.2 ps in func and
-216.0 ps in capture at SS, with 48.3 ps of skew (runs/clock_tree.csv). The timing models in views/
-are those of run 066, which run 067 rebuilt unchanged.
+Release 1.2's layout (run 066, rebuilt by run 067 at commit 7ee81a8) carries the four RTL mends
+after release 1.1, synthesis at high effort and the scan enable trees at their fanout. Its mclk
+tree reaches 14,920 registers. Insertion at SS is 294.8 ps in func and 327.0 ps in capture (235.5
+and 259.9 ps at TT, 205.4 and 225.5 ps at FF), with 58.0, 57.0 and 57.9 ps of skew at SS, TT and
+FF, and the SRAM clock pins 32.3 ps ahead of the register mean at SS. lclk takes 184.2 ps in func
+and 216.0 ps in capture at SS, with 48.3 ps of skew.
+
+The head's layout (run 070, rebuilt by run 071 at commit 9b55ca0) carries the INJECT mend, and its
+mclk tree has three gate nodes on the root for the clock gates that no node reaches within 90 um.
+Insertion at SS is 293.2 ps in func and 325.4 ps in capture (232.5 and 256.9 ps at TT, 201.0 and
+221.2 ps at FF), with 62.0, 57.9 and 57.0 ps of skew at SS, TT and FF, and the SRAM clock pins
+33.3 ps ahead of the register mean at SS. lclk takes 181.6 ps in func and 213.0 ps in capture at
+SS, with 48.0 ps of skew (runs/clock_tree.csv). The timing models in views/ are those of run 070,
+which run 071 rebuilt unchanged.
 
 test_mode selects the output mux and must stay static for the whole test. It is not a glitch-free
 select, so it should change only while the PLL clock and scan_clk are stopped or low. In test mode

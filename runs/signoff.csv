@@ -19,16 +19,16 @@ bime,bench_snoops_outstanding_max_s128,16
 bime,bench_snoops_outstanding_max_s32,16
 bime,bench_snoops_outstanding_max_s64,16
 bime,bench_uncached_page_cycles,247
-bime,cell_area_um2,13233.3
+bime,cell_area_um2,13246.5
 bime,core_area_um2,50117.9
 bime,die_area_um2,52124.1
-bime,excepted_endpoints,12238
+bime,excepted_endpoints,12232
 bime,exceptions,35
-bime,hold_slack_ns,0.012394
+bime,hold_slack_ns,0.010721
 bime,max_delays_ns,17
 bime,period_ns,1
-bime,power_mw,165.263
-bime,setup_slack_ns,0.029324
-bime,synth_cells,69023
-bime,timed_endpoints,126768
-bime,wire_length_um,725012
+bime,power_mw,165.71
+bime,setup_slack_ns,0.051369
+bime,synth_cells,69070
+bime,timed_endpoints,126750
+bime,wire_length_um,730817
