@@ -56,7 +56,11 @@ Against run 067 (release 1.2):
      - 165.71 mW, 1.62%
 
 Hold at FF fell by 1.7 ps and stays over the flow's 2 ps margin. Setup rose by 22 ps with the
-new tree and placement, and its worst path was not traced. The surviving mutant is the same as in run 067 (u_cfg_mreset_sync's select inverter), judged
-unobservable by reading and not proved. Not run here: bench-seeds and the bench at other seeds
-than 1, except the workload at seeds 1 to 16 (128 cycles a page at each) and the errors run at
-seeds 1 to 24, on the head's RTL.
+new tree and placement, and its worst path was not traced. The surviving mutant is the same as in
+run 067 (u_cfg_mreset_sync's select inverter), judged unobservable by reading and not proved.
+
+Beside the run, on the head's RTL and testbench: make bench passes all twelve runs at seed 1, the
+workload gives 128 cycles a page at seeds 1 to 16, the errors run passes at seeds 1 to 24,
+make bench-seeds passes 900 of 900, make bench-fails fails all twenty faulted copies as it must,
+and make equivalence proves the placed netlist equal to the RTL. The other runs were not run at
+other seeds.

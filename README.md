@@ -106,9 +106,9 @@ Open:
   assumes +period_ns=1.0. An RTL change that moves the INJECT write or the lookup by more than two
   cycles makes the check fail on purpose (its window must show both outcomes), and the window must
   then be centred again.
-- At the head the bench's twelve runs pass at seed 1 (sign-off's), the workload at seeds 1 to 16
-  and the errors run at seeds 1 to 24; bench-seeds (the reset runs at seeds 1 to 300) was last run
-  on release 1.2's RTL (900 of 900), and the other runs were not run at other seeds.
+- At the head the bench's twelve runs pass at seed 1 (sign-off's), the workload at seeds 1 to 16,
+  the errors run at seeds 1 to 24 and the reset runs at seeds 1 to 300 (900 of 900); the other
+  runs were not run at other seeds.
 - The page copy change's weak points (run 059): a write-back gets a free cycle only while a fill
   waits, and otherwise holds the drain for a few cycles after waiting 16, which was seen only on
   the last page of a run; the workload has no write-back at four of sixteen seeds; the unit bench's
@@ -158,7 +158,7 @@ Other targets:
 |---|---|
 | `make bench` | the top-level testbench, every run, with the lookup-latency probe |
 | `make bench-fails` | the testbench on twenty faulted copies of the RTL, each of which must fail (all twenty did at 30328b7) |
-| `make bench-seeds` | the three reset runs at seeds 1 to 300, listing every run that does not pass (none at 3bf2806) |
+| `make bench-seeds` | the three reset runs at seeds 1 to 300, listing every run that does not pass (none at 30328b7) |
 | `make lookup-sweep` | the lookup figures of the adopted start rules and of earlier ones, over eight seeds (runs/lookup_sweep.txt) |
 | `make occ-sim`, `make occ-sim-netlist` | the clock controller testbench on the RTL, and on each controller copied out of the final netlist |
 | `make occ-figures` | the shift and capture figures of doc/test.rst, from the controller simulation |
