@@ -87,3 +87,4 @@ run,rtl_commit,stage,mode,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 069,1f2fde7,eco,all,SS+FF,18.5,0.0,13.7,,,30043,59.94,INJECT mend with the flow of f98a17d: 69090 synthesized cells; mclk capture insertion 335.2 ps at SS over the project's 330 ps (page buffer gates fed from nodes up to 150 um away); flow timing; not kept
 070,1f2fde7,eco,all,SS+FF,41.7,0.0,13.4,,,30043,59.94,069 with gate nodes on the root for gates beyond 90 um of every node and padded branches aimed 10 ps under the latest: mclk capture insertion 325.4 ps and skew 62.0 ps at SS; aim of 6 ps gave 326.6 ps and setup +16.7 ps; flow timing
 071,1f2fde7,signoff,all,SS+TT+FF,51.4,0.0,10.7,,0,30043,59.94,make signoff SIGNOFF_RECORD=--record from a clean clone of 9b55ca0 (run 070's layout rebuilt): SIGNOFF PASS (29 passed) and 11 of 11 project checks; mclk capture insertion 325.4 ps; SRAM hold at FF 14.8 ps; power 165.71 mW; IR 1.62%; mutant 16 survives as in run 067; 84 min
+072,1f2fde7,signoff,all,SS+TT+FF,51.4,0.0,10.7,,0,30043,59.94,release run of release 1.3: make signoff SIGNOFF_RECORD=--release from a clean clone of b41bea9 (run 070's layout rebuilt): SIGNOFF PASS with the release bars (30 passed; record 35 of 35) and 11 of 11 project checks; figures equal run 071's; 81 min

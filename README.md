@@ -18,9 +18,9 @@ ones committed at 0c36c26, 3bf2806 and f349f0b.
 
 ## Status
 
-**Head: the INJECT mend after release 1.2, laid out once and run through sign-off (run 071):
-SIGNOFF PASS and all eleven project checks pass. Not signed off: the lookup bound stands in
-signoff/pending.** In release 1.2 a second write of INJECT = 1 that reached mclk in the cycle in
+**Release 1.3 (commit b41bea9): the INJECT mend after release 1.2, laid out once and run through
+sign-off (run 071) and a release run (run 072): SIGNOFF PASS with the release bars and all eleven
+project checks pass. Not signed off: the lookup bound stands in signoff/pending.** In release 1.2 a second write of INJECT = 1 that reached mclk in the cycle in
 which the filter reported a bank's use of the first left INJECT reading 1 with injection closed to
 every later lookup. The RTL of 1f2fde7 closes injection only in the two cycles before the
 register file clears INJECT, so a 1 written at that edge arms the next row write (design review,
@@ -41,11 +41,11 @@ eleven project checks passing; it renewed runs/signoff.csv and runs/clock_tree.c
 carries the INJECT defect.
 
 The table gives each target with the figures of release 1.2 (run 067, which release run 068
-repeated figure for figure) and of the head (run 071). The report lines are in the records of
-runs 067, 068 and 071. Release 1.1's figures are in the README at f98a17d, and release 1.0's at
+repeated figure for figure) and of release 1.3 (run 071, which release run 072 repeated figure
+for figure). The report lines are in the records of runs 067, 068, 071 and 072. Release 1.1's figures are in the README at f98a17d, and release 1.0's at
 0c36c26.
 
-| Target (requirements) | Limit | Release 1.2 (runs 067 and 068) | Head (run 071) | Check |
+| Target (requirements) | Limit | Release 1.2 (runs 067 and 068) | Release 1.3 (runs 071 and 072) | Check |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, every mode | slack >= 0 | worst +29.3 ps (func and capture at SS), +206.8 ps in shift; 66 of 66 items pass | worst +51.4 ps (func and capture at SS), +109.4 ps in shift; 66 of 66 items pass | sign-off slack |
 | Hold at SS, TT and FF, every mode | slack >= 0 | worst at FF: +12.4 ps in every mode | worst at FF: +10.7 ps in every mode | sign-off slack |
@@ -184,6 +184,25 @@ f349f0b, release 1.1's those at 3bf2806 and release 1.0's those at 0c36c26. doc/
 modes and which view goes with each, with release 1.0's figures and the head's clock figures;
 doc/test.rst describes both clock controllers for test integration.
 
+## Release 1.3
+
+Release 1.3 is commit b41bea9: the RTL of 1f2fde7, the testbench of 30328b7, the flow of 0de16b8,
+the layout of run 070, the views that `make views` builds from it and the LEF abstract and timing
+models committed in views/, which are the same. Its release run is run 072: `make signoff
+SIGNOFF_RECORD=--release` in a clean clone of b41bea9 rebuilt the layout, ran `signoff run
+signoff/bime.toml -D flow=build/flow --out build/signoff/full -j 8 --release` and the eleven
+project checks, and ended SIGNOFF PASS with 30 checks passed, the record check within bounds on
+all 35 figures, and every project check passing, in 81 minutes. Its figures are run 071's, in the
+table above. After b41bea9 come documents and run records only. CI (.ci/run with an empty HOME)
+passed at e5c7dbb, whose design, flow and views are release 1.3's, in 1,086 s.
+
+Release 1.3 mends the INJECT defect of release 1.2 (design review, row B5): a write of INJECT = 1
+that reached mclk in the cycle in which the filter reported a use could leave INJECT reading 1
+with injection closed. Its mclk tree feeds the clock gates far from every node through gate nodes
+of their own. The change was laid out by a new run of the whole flow; no functional ECO or metal
+patch was made. It is not signed off, and carries one listed miss, the lookup bound
+(lookup-latency, after three designs).
+
 ## Release 1.2
 
 Release 1.2 is commit f349f0b: the RTL of 5a63017, the testbench of 083e328, the layout of run
@@ -201,7 +220,7 @@ hung when completions were not popped, register acks during an mclk reset, INJEC
 writes, and walk snoops left unused. A MIG_DST write behind a command held outside a full command
 queue is now refused and MIG_DST[31] says so (interface specification, sections Page migration and
 Registers). It is not signed off, and carries one listed miss, the lookup bound (lookup-latency,
-after three designs). It also carries the INJECT defect that the head mends (design review, row
+after three designs). It also carries the INJECT defect that release 1.3 mends (design review, row
 B5): a write of INJECT = 1 in the cycle in which the filter reports a use can leave INJECT reading
 1 with injection closed until INJECT is written 0 or mclk reset.
 
