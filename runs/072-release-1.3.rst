@@ -22,4 +22,4 @@ on 111 of the die's 551 windows.
 CI (.ci/run with an empty HOME) passed in a clean clone of e5c7dbb, whose design, flow and views
 are release 1.3's, in 1,086 s: sign-off's lock, design, bench, coverage and mutants checks pass,
 the placed design passes make check-floorplan, the equivalence proof passes and sign-off's early
-run ends partial, with no check failing, as at every landing.
+run on the placed DEF ends partial, with no check failing.
